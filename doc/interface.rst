@@ -1,0 +1,517 @@
+Bayeux-TCE interface
+====================
+
+Bayeux-TCE sits in the read-to-write path of the drive. Equalized ADC samples
+enter on the west edge, timing errors and write-path targets leave on the east
+edge, and firmware reaches the block over a 32-bit AHB-Lite slave port on the
+south edge. This document gives everything that can be seen at the ports and in
+the registers. The arithmetic behind the results is in the plan, section
+Function.
+
+Ports
+-----
+
+Every output is driven by a register. Every input goes to a register or to a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk_sample``
+     - in
+     - 1
+     -
+     - west
+     - Sample clock, 1.4 GHz (714 ps)
+   * - ``rst_sample_n``
+     - in
+     - 1
+     - async
+     - west
+     - Sample-domain reset, active low
+   * - ``adc_data``
+     - in
+     - 32
+     - ``clk_sample``
+     - west
+     - Four signed 8-bit samples, lane 0 in bits 7:0 is the earliest
+   * - ``adc_valid``
+     - in
+     - 1
+     - ``clk_sample``
+     - west
+     - The four samples of this cycle are valid
+   * - ``adc_sync``
+     - in
+     - 1
+     - ``clk_sample``
+     - west
+     - Lane 0 of this cycle carries pattern bit 0
+   * - ``ted_valid``
+     - out
+     - 1
+     - ``clk_sample``
+     - east
+     - ``ted_error`` holds the error of a cycle with at least one transition
+   * - ``ted_error``
+     - out
+     - 12
+     - ``clk_sample``
+     - east
+     - Signed timing error of that cycle, 0 when ``ted_valid`` is low
+   * - ``tgt_valid``
+     - out
+     - 1
+     - ``clk_sample``
+     - east
+     - High for one cycle when new targets appear
+   * - ``tgt_laser_power``
+     - out
+     - 12
+     - ``clk_sample``
+     - east
+     - Laser-power target, unsigned
+   * - ``tgt_write_current``
+     - out
+     - 12
+     - ``clk_sample``
+     - east
+     - Write-current target, unsigned
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - Fabric clock, 500 MHz, asynchronous to ``clk_sample``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - Fabric-domain reset, active low, released synchronously to ``hclk``
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - south
+     - Interrupt, active high, level
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Test mode: reset synchronizers bypassed from the pins
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - both
+     - south
+     - Scan chains 0 to 11 on ``clk_sample``, 12 to 15 on ``hclk``. The outputs are tied low in the RTL and wired when scan is inserted.
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     - south
+     - Memory BIST request, synchronized to ``clk_sample``
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - ``clk_sample``
+     - south
+     - BIST finished, and BIST found a fault
+
+Sample port
+-----------
+
+The drive's PRBS pattern restarts from its seed every 8,192 bits, and
+``adc_sync`` marks the cycle whose lane 0 carries pattern bit 0. Samples arrive
+four to a cycle with no backpressure. A cycle with ``adc_valid`` low carries no
+samples, and ``adc_sync`` is ignored in it.
+
+Ingress is locked in a cycle when ``adc_sync`` has come exactly 2,048 valid
+cycles after the previous ``adc_sync``, and stays locked while every later sync
+comes on time and ``adc_valid`` stays high. The exact rule is in the plan,
+section Lock. A cycle with ``adc_valid`` low, a sync at any other cycle and a
+missing sync each clear the lock, and so does a reset.
+
+A record is the 2,048 cycles (8,192 samples) that start at a sync. A record
+starts on a sync in a locked cycle, while ``ENABLE.capture`` is set and a half
+of the capture buffer is free. The sync that follows 2,048 cycles later must
+keep the lock, or the record is dropped. This closing sync can open the next
+record as well. A record that loses its lock at any cycle up to and including
+its closing sync is dropped and counted in ``SYNC_ERRORS``. A sync that would
+start a record when no half is free is counted in ``NO_HALF_DROPS``, and the
+samples of that record are not kept.
+
+Timing-error port
+-----------------
+
+The detector checks every pattern transition of the live stream. For each cycle
+that holds at least one transition while ingress is locked, ``ted_valid`` is
+high and ``ted_error`` holds the saturated sum of the cycle's transition errors
+(the plan, section Timing-error detector). The error for a transition whose
+later sample is driven on ``adc_data`` in cycle 0 appears on ``ted_error`` in
+cycle 6. In every other cycle ``ted_valid`` is low and ``ted_error`` is 0.
+
+Target port
+-----------
+
+After a successful fit, ``tgt_laser_power`` and ``tgt_write_current`` change to
+the new targets and ``tgt_valid`` is high for exactly that one cycle. The
+targets then hold until the next successful fit. Both targets change in the
+same cycle, so the write-path controller never sees a mixed pair. A failed fit
+leaves the targets unchanged and ``tgt_valid`` low. After a sample reset or
+during BIST the targets are 0 and ``tgt_valid`` is low.
+
+AHB-Lite port
+-------------
+
+The slave decodes ``haddr[15:0]`` and takes a transfer when ``hsel``,
+``htrans[1]`` and ``hready`` are high. IDLE and BUSY transfers get a zero-wait
+OKAY response. ``hburst`` and ``hprot`` are ignored, so a burst is a sequence
+of single transfers. Every transfer to a register or to the map is a 32-bit
+access. The slave answers with an ERROR response and no effect to:
+
+- a transfer whose ``hsize`` is not 2 (32 bits);
+- a transfer whose ``haddr[1:0]`` is not 0;
+- an address that is not in the register map;
+- a write to a read-only register or to the record map;
+- an access to a sample-side register or to the map while the sample domain is
+  in reset or in BIST (``STATUS.sample_ready`` low).
+
+An ERROR response takes two cycles, as AHB-Lite requires: ``hresp`` high with
+``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. Fabric-side
+registers answer with one wait state. Sample-side registers and the map cross to
+the sample clock with a request and acknowledge handshake, so they take wait
+states; a sample-side access completes within 24 ``hclk`` cycles.
+
+Register map
+------------
+
+Addresses are byte offsets. Fields that are not listed read as 0 and ignore
+writes. Sample-side registers take their reset values at a sample reset and
+keep them through BIST. Fabric-side registers take theirs at a fabric reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - side
+     - access
+     - fields (bits) and reset value
+   * - 0x000
+     - ``ID``
+     - fabric
+     - RO
+     - Block identity and version, 0x54434501
+   * - 0x004
+     - ``STATUS``
+     - fabric
+     - RO
+     - ``sample_ready`` (0): the sample domain is out of reset and not in BIST; ``bist_active`` (1)
+   * - 0x008
+     - ``IRQ_STATUS``
+     - fabric
+     - RW1C
+     - ``record_done`` (0), ``record_dropped`` (1), ``fit_done`` (2), ``fit_error`` (3); reset 0
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - fabric
+     - RW
+     - Same bits as ``IRQ_STATUS``; reset 0
+   * - 0x040
+     - ``CTRL``
+     - sample
+     - WO, reads 0
+     - ``scan_start`` (0), ``fit_start`` (1), ``count_clear`` (2); each is a command taken when written as 1
+   * - 0x044
+     - ``ENABLE``
+     - sample
+     - RW
+     - ``capture`` (0); reset 0
+   * - 0x048
+     - ``POSITION``
+     - sample
+     - RW
+     - ``offset`` (5:0), ``zone`` (11:8); reset 0
+   * - 0x04C
+     - ``WINDOW``
+     - sample
+     - RW
+     - ``start`` (12:0), first lag of the 192-lag window; reset 0
+   * - 0x050
+     - ``PATTERN_SEED``
+     - sample
+     - RW
+     - ``seed`` (15:0), pattern bits 0 to 15; reset 0xFFFF
+   * - 0x054
+     - ``PATTERN_POLY``
+     - sample
+     - RW
+     - ``taps`` (15:3), bits 2:0 read as 0; reset 0x6000 (PRBS15)
+   * - 0x058
+     - ``TED_CTRL``
+     - sample
+     - RW
+     - ``shift`` (1:0), left shift of the cycle error before saturation; reset 0
+   * - 0x05C
+     - ``FIT_CTRL``
+     - sample
+     - RW
+     - ``zone`` (3:0), the zone that the fit reads; reset 0
+   * - 0x060
+     - ``LP_BASE``
+     - sample
+     - RW
+     - ``base`` (11:0); reset 0x800
+   * - 0x064
+     - ``LP_GAIN``
+     - sample
+     - RW
+     - ``gain`` (15:0), signed; reset 0
+   * - 0x068
+     - ``WC_BASE``
+     - sample
+     - RW
+     - ``base`` (11:0); reset 0x800
+   * - 0x06C
+     - ``WC_GAIN``
+     - sample
+     - RW
+     - ``gain`` (15:0), signed; reset 0
+   * - 0x070
+     - ``PIPE_STATUS``
+     - sample
+     - RO
+     - ``locked`` (0), ``capturing`` (1), ``array_busy`` (2), ``peak_busy`` (3), ``fit_busy`` (4), ``fit_error`` (5): the last fit failed
+   * - 0x074
+     - ``RECORDS``
+     - sample
+     - RO
+     - Entries written, 16 bits, saturating
+   * - 0x078
+     - ``SYNC_ERRORS``
+     - sample
+     - RO
+     - Records dropped for a lost lock or a missing closing sync, 16 bits, saturating
+   * - 0x07C
+     - ``NO_HALF_DROPS``
+     - sample
+     - RO
+     - Records not captured because no half was free, 16 bits, saturating
+   * - 0x080
+     - ``SCAN_ID``
+     - sample
+     - RO
+     - ``id`` (7:0), advanced by each ``scan_start``; reset 0
+   * - 0x084
+     - ``FIT_SLOPE``
+     - sample
+     - RO
+     - ``b_q`` (15:0), signed, from the last successful fit; reset 0
+   * - 0x088
+     - ``FIT_CURVE``
+     - sample
+     - RO
+     - ``c_q`` (15:0), signed, from the last successful fit; reset 0
+   * - 0x08C
+     - ``FIT_COUNT``
+     - sample
+     - RO
+     - ``n`` (6:0), valid offsets that the last fit read
+   * - 0x090
+     - ``TARGETS``
+     - sample
+     - RO
+     - ``laser_power`` (11:0), ``write_current`` (27:16), as on the east port
+   * - 0x100 to 0x17C
+     - ``VALID[0..31]``
+     - sample
+     - RO
+     - Bit b of ``VALID[w]`` is the valid flag of entry 32w + b
+   * - 0x2000 to 0x3FFC
+     - record map
+     - sample
+     - RO
+     - Entry i at 0x2000 + 8i (low word) and 0x2004 + 8i (high word)
+
+``CTRL`` commands in one write are taken in the order ``count_clear``,
+``scan_start``, ``fit_start``. ``count_clear`` clears ``RECORDS``,
+``SYNC_ERRORS`` and ``NO_HALF_DROPS``. ``scan_start`` clears every valid flag
+and advances ``SCAN_ID`` by one, modulo 256. ``fit_start`` starts a fit, or is
+ignored while a fit is running.
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. Each sample-side event sets its status bit once it has crossed
+to ``hclk``, so several events of one kind between two reads set the bit once.
+``record_done`` follows each entry write, ``record_dropped`` each count in
+``SYNC_ERRORS`` or ``NO_HALF_DROPS``, and ``fit_done`` or ``fit_error`` the end
+of each fit.
+
+Record map
+----------
+
+The record store holds 1,024 entries of 64 bits, one for each offset (0 to 63)
+and zone (0 to 15). Entry i = 64 x zone + offset. An entry is valid once the
+peak unit has written it in the current scan. An invalid entry reads whatever
+its SRAM holds, which is undefined after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry bits
+     - field
+     - format
+   * - 11:0
+     - ``position``
+     - Unsigned lag within the window, 8 integer and 4 fraction bits
+   * - 23:12
+     - ``width``
+     - Unsigned half-height width in lags, 8 integer and 4 fraction bits
+   * - 39:24
+     - ``jitter_sum``
+     - Signed sum of transition errors over 8, saturated to 16 bits
+   * - 63:40
+     - ``jitter_sq``
+     - Unsigned sum of squared transition errors over 16, saturated to 24 bits
+
+The low word of entry i is entry bits 31:0 and the high word is bits 63:32. A
+read of a low word reads the whole entry from its SRAM, latches all 64 bits and
+returns bits 31:0. A read of any high word returns bits 63:32 of the latch, so
+read the low word first. A peak write between the two reads changes the SRAM
+but not the latch, so the pair always comes from one record. The latch is
+cleared by a sample reset and by BIST.
+
+Resets
+------
+
+``rst_sample_n`` and ``hresetn`` are asserted asynchronously. Each is released
+through a synchronizer of its own domain followed by two more register stages,
+so the domain's logic enters and leaves reset on its own clock edges. In test
+mode the synchronizers are bypassed from the pin. Both clocks must run during a
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it resets
+     - what keeps running
+   * - ``rst_sample_n``
+     - 24 ``clk_sample`` cycles and 8 ``hclk`` cycles
+     - All sample-side state: configuration to its reset values, counters, lock,
+       both capture halves, the array, peak unit and fit, the valid flags, the
+       entry latch, the targets (0, ``tgt_valid`` low), ``ted_valid`` (low),
+       BIST results, and the sample side of every handshake
+     - The fabric side: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` keep their
+       values, and fabric-side registers stay accessible
+   * - ``hresetn``
+     - 8 ``hclk`` cycles and 24 ``clk_sample`` cycles
+     - ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq`` (low), the bus interface and the
+       fabric side of every handshake
+     - The whole sample side: capture, correlation, fit, configuration and
+       the east ports
+
+A reset of one domain alone returns that domain to idle and drops any half-done
+handshake on both sides, and the other domain keeps running. No event crosses
+because of a reset: every event receiver re-arms while either domain is in
+reset, and an event in flight when a reset starts is lost. While the sample
+domain is in reset, ``STATUS.sample_ready`` is low and sample-side accesses get
+an ERROR response. An access that is in flight when a sample reset starts
+completes with ERROR, or with OKAY if the sample side had already answered it;
+a write that completed with ERROR may still have been applied before the reset
+cleared it.
+
+The bus interface takes an AHB transfer in the first cycle after ``hresetn``
+rises. Its address phase is registered by flip-flops that are reset by
+``hresetn`` itself, which AHB releases synchronously to ``hclk``, and the slave
+inserts wait states until its internal reset ends, then executes the transfer.
+``hreadyout`` is high during a fabric reset.
+
+Memory BIST
+-----------
+
+BIST starts when the synchronized ``mbist_en`` rises while ``test_mode`` is low.
+It holds the whole sample-side function in its reset state, except the
+configuration registers, and runs a March C- test of all 21 SRAMs at the sample
+clock. ``mbist_done`` rises within 3,000 ``clk_sample`` cycles, with
+``mbist_fail`` high if any read differed. Both hold until ``mbist_en`` falls,
+and are low while ``mbist_en`` is low. When the synchronized ``mbist_en`` falls,
+the function leaves reset with every valid flag cleared and the configuration
+as it was. While BIST runs, ``STATUS.bist_active`` is high and sample-side
+accesses get an ERROR response.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - resource
+     - outcome
+   * - Peak-unit entry write and an AHB map read
+     - record store
+     - The write goes first and the read waits. A low-word read that follows
+       the write returns the new entry.
+   * - Peak-unit entry write and a fit read
+     - record store
+     - The write goes first. The fit reads each valid entry once, in offset
+       order, and uses what it reads; the order of a fit against a record in
+       flight is free.
+   * - Fit read and an AHB map read
+     - record store
+     - The fit read goes first and the AHB read waits.
+   * - ``scan_start`` and an entry write in the same cycle
+     - valid flags
+     - ``scan_start`` is taken first, so the write is checked against the new
+       ``SCAN_ID`` and dropped.
+   * - An entry write of a record whose scan number is not ``SCAN_ID``
+     - record store
+     - Dropped with no event and no count. A record always carries the scan
+       number that was current at its opening sync.
+   * - Shadow-chain write and peak-unit read
+     - profile store
+     - They never meet: the peak unit finishes reading a profile before the
+       next record's first shadow result is written.
+   * - Configuration write during a record
+     - record tag
+     - A record uses the configuration that is applied in the cycle of its
+       opening sync, for its whole life. A write applied after that sync takes
+       effect from the next record.
+   * - Configuration write and read of the same register
+     - register
+     - Handled in the order the AHB transfers complete.
+   * - BIST and the function
+     - every SRAM
+     - BIST holds the function in reset, so they never share an SRAM. Records
+       in flight when BIST starts are lost, and every valid flag is cleared.
+   * - Sample reset and an AHB access
+     - handshake
+     - See Resets.
