@@ -160,8 +160,8 @@ For j = 0 to 191 the profile value is
    y[j] = sum over n = 0 .. 8191 of x[n] x p[(n - k_j) mod 8192],
    with k_j = (``start`` + j) mod 8192.
 
-The correlation is circular because the pattern repeats every 8,192 bits. |y|
-is at most 2^20, so y is exact in 22 signed bits and never saturates. Pass q
+The correlation is circular because the pattern repeats every 8,192 bits. The
+magnitude of y is at most 2^20, so y is exact in 22 signed bits and never saturates. Pass q
 computes lags j = ``LAGS`` x q to ``LAGS`` x q + ``LAGS`` - 1; lags of 192 and
 above are computed in the last pass and discarded.
 
@@ -467,3 +467,627 @@ drives ``bist_hold``, ``bist_active``, ``mbist_done``, ``mbist_fail`` and one
 shared BIST bus (``bist_sel``, ``bist_ce``, ``bist_we``, ``bist_addr``,
 ``bist_data``, ``bist_cmp``, ``bist_exp``) to all 21 wrappers, whose
 ``bist_err`` outputs it ORs.
+
+Floorplan
+---------
+
+The floorplan follows the data. Samples enter on the west edge, are stored in
+the capture buffer, are correlated in the middle, and leave as entries,
+targets and timing errors at the east end. The bus and test pins are on the
+south edge. Figures marked as estimates come before the first synthesis, and
+no flow result is used in this section.
+
+Outline
+~~~~~~~
+
+The 21 SRAMs take a fixed area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_256x32``
+     - 17
+     - 8.36 x 42
+     - 5,969
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+     - 2,809
+   * - all
+     - 21
+     -
+     - 8,778
+
+The core is sized for 62% utilization with a 2:1 outline, long side east-west:
+
+   core area = (cell area + macro area) / 0.62
+
+Cell area counts every placed standard cell with the taps, and no filler or
+decap. It is measured on the placed scan netlist before the clock tree and
+again after routing. For the planned 80,000 instances the estimate is about
+19,100 um2 of cells (about 0.24 um2 an instance), which gives a core of about
+45,000 um2, near 300 x 150 um. The first synthesis gives the real cell area,
+and the outline is fixed at RTL freeze.
+
+The SRAM parts described below take about 173 um of the width whatever the
+cell area. A smaller first synthesis therefore narrows the array part first.
+Below a core height of about 120 um the band between the north and south SRAM
+rows is too low for ingress and the peak unit.
+
+SRAM pairs and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM has all its signal pins on M4 along its 42 um west edge, so the
+SRAMs are placed in pairs whose pin edges face a shared channel. The west SRAM
+of a pair is mirrored (``MY``) and the east one is placed ``R0``. No SRAM is
+rotated, so its M4 pins keep their access from the channel along M4's
+horizontal tracks.
+
+The channel holds each wrapper's BIST multiplexers, read registers and compare
+logic, and about five hold buffers for every input, because every SRAM input
+needs 50 ps of hold at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - per pair
+     - ``fakeram7_256x32``
+     - ``fakeram_256x64``
+   * - inputs, clock excluded
+     - 84
+     - 148
+   * - hold buffers at five per input
+     - 420
+     - 740
+   * - read register bits
+     - 64
+     - 128
+   * - signal nets at the pins
+     - 150
+     - 278
+   * - cell area in the channel (estimate)
+     - 72 um2
+     - 126 um2
+   * - cell width at 50% density over 42 um
+     - 3.4 um
+     - 6.0 um
+   * - channel width between pin edges
+     - 8 um
+     - 12 um
+
+The channel width beyond the cells leaves room for pin access and for the
+nets that turn out of the channel's open end. The SRAMs obstruct M1 to M4
+only, so the nets can also cross them on M5 to M7.
+
+Every macro edge without pins has a 2 um halo, so back-to-back pairs stand
+4 um apart. The SRAM rows are placed flush with the north and south core
+edges, so that no short row without a tap is left outside them. Each channel
+carries a soft blockage, because the placer otherwise fills channels with
+unrelated logic and global routing overflows at their open ends.
+
+Parts
+~~~~~
+
+Positions are measured from the south-west corner of the core and are
+estimates on the 300 x 150 um outline. The rows are 42 um high, so the band
+between a north and a south row runs from y = 44 to 106 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - x (um)
+     - contents
+   * - West
+     - 0 to 113
+     - Capture half A in the north row and half B in the south row, eight
+       SRAMs each in four pairs (4 x 24.7 um + 3 x 4 um of halos). Ingress,
+       the detector and the array's feeder sit in the band between the rows,
+       ingress and the detector next to the west pins.
+   * - Middle
+     - 113 to 240
+     - The correlation array at full height, groups of eight lags laid from
+       west to east along the sample and pattern pipeline. No SRAM stands
+       over it.
+   * - East
+     - 240 to 300
+     - The profile SRAM at the array's east end in the north row, pins
+       facing west into the array. The four record SRAMs in one pair in the
+       north row and one in the south row (45.4 um each). The peak unit and
+       the least-squares unit in the band between them, next to the east
+       pins.
+   * - South edge
+     - 190 to 250
+     - The bus interface under the array's east end, from the south edge
+       to about y = 30 um, with the sample-side register file beside it.
+
+The register file stands next to the bus interface because every crossing
+word is bounded to one sample period (714 ps).
+
+By the estimate, the array at 96 lags holds about 57,000 instances and
+13,700 um2 of cells, which is 72% of the middle part, while the band between
+the capture rows is under 30% full. The groups nearest the feeder can
+therefore start in the east end of that band. The first placement's density
+map decides how far.
+
+Pins
+~~~~
+
+Pins are placed by script, found by name, in interface order along their
+edge, at about 1 um pitch. West and east pins are on M4, south pins on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - pins
+     - count
+     - span (estimate)
+   * - Sample clock, reset and port
+     - west
+     - ``clk_sample``, ``rst_sample_n``, ``adc_data[31:0]``,
+       ``adc_valid``, ``adc_sync``
+     - 36
+     - y = 57 to 93 um, in the band between the capture rows
+   * - Timing errors and targets
+     - east
+     - ``ted_valid``, ``ted_error[11:0]``, ``tgt_valid``,
+       ``tgt_laser_power[11:0]``, ``tgt_write_current[11:0]``
+     - 38
+     - y = 56 to 94 um, in the band between the record rows
+   * - Test
+     - south
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
+       ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - 37
+     - x = 113 to 150 um
+   * - AHB-Lite and interrupt
+     - south
+     - ``hclk``, ``hresetn``, the AHB inputs and outputs, ``irq``
+     - 100
+     - x = 150 to 250 um, under the bus interface
+
+That is 211 pins. The south pins stay between the south capture row and the
+south record row, so that none of them is routed over an SRAM.
+
+Timing-error corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+The timing error crosses the whole outline in six registers (see Timing
+budget). The input register, the transition errors and the cycle-sum register
+sit with the detector next to the west pins, and the output register next to
+the east pins. The two corridor registers (``ted_mid1_*`` and
+``ted_mid2_*``) are placed by script at fixed points at mid-height, about one
+third and two thirds of the way east, so each of the three hops spans about a
+third of the die width (about 100 um on the estimate). Their nets are held to
+M5 to M7. A buffered hop of 100 um is estimated at well under 100 ps at SS,
+against about 550 ps of logic and wire in a cycle. The registers are fixed
+because the placer would otherwise pull them toward one end and leave one hop
+with two thirds of the die.
+
+Clock trees
+-----------
+
+Each clock has a tree of its own, built after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - root
+     - sinks (estimate)
+     - balanced over
+   * - ``clk_sample``
+     - west pin, in the band between the capture rows
+     - about 8,000 flip-flops, the clock gates and all 21 SRAMs
+     - the whole die
+   * - ``hclk``
+     - south pin, under the bus interface
+     - about 300 flip-flops of the bus interface, the fabric side of the
+       handshakes and the interrupt
+     - the bus interface
+
+The input registers of ``clk_sample`` sit at the west edge and its output
+registers at the east edge, and every register on a port path must receive
+its clock within 30 ps of the tree's mean arrival. The sample tree is
+therefore balanced across the whole die, not only from its root. The AHB
+port registers are held to the same 30 ps against the mean of ``hclk``.
+
+The SRAM clock pins are disconnected before the tree is built and joined to
+the register tree afterwards. Left on the tree builder's separate macro tree,
+an SRAM is clocked well ahead of the registers around it, and hold repair on
+its inputs then runs out of buffers.
+
+The clock buffers of the sample tree are spread over the array instead of
+being clustered at branch points, because the array is the IR hot spot under
+the virus workload. Each clock gate stands at the head of the registers that
+it gates, and its branch has a subtree of its own.
+
+Every register clock pin must see a slew of at most 60 ps at the typical
+corner, the ASAP7 limit of sign-off. The flow estimates clock wires with the
+resistance of M5 (about 19 ohm/um) instead of the platform's 51 ohm/um, so its
+tree matches the routed one. The insertion delay of the sample tree is
+estimated at about 300 ps. The Liberty views give the built figure.
+
+Power grid and IR budget
+------------------------
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - horizontal rails
+     - Follow-pin rails of every row
+   * - M5
+     - vertical
+     - Straps from the rails upward, also crossing the SRAMs' M4 supply
+       stripes
+   * - M6
+     - horizontal
+     - Straps
+   * - M7
+     - vertical
+     - Straps
+   * - M8
+     - horizontal
+     - Mesh, wide straps over about a third of the layer for each rail
+   * - M9
+     - vertical
+     - Mesh, at least two straps of each rail under every bump pad
+
+Signals use M1 to M7 only, and M8 and M9 carry nothing but the grid.
+
+Bumps sit at a 50 um pitch over the whole outline in a checkerboard centred
+on it, with VDD and VSS alternating. The nearest bumps of one rail are
+therefore 50 x 1.414 = 70.7 um apart on the diagonal, and 100 um apart along
+a row or column. On the 300 x 150 um estimate there are 18 sites, nine for
+each rail, and each bump feeds about 5,000 um2. A bump lands on M9 through a
+16 um pad, and the rail's source points are where its M9 straps lie under its
+pads.
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is 3% static drop per rail at 1.25 times the virus
+power. Static drop is linear in current, so this is 3 / 1.25 = 2.4% at the
+virus power, which sign-off measures. At the typical corner's 0.7 V that is
+16.8 mV per rail.
+
+The virus power is estimated at about 80 mW, about 1.8 W/mm2 on the core, and
+the SRAMs count for 36.8 mW of it (17 x 1.6 mW and 4 x 2.4 mW). Each bump then
+carries about 9 mW, or 13 mA at 0.7 V (estimate).
+
+The proposed split of the 2.4% is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - share
+     - drop at 0.7 V
+   * - Pads and the M8 and M9 mesh, down to the vias onto M7
+     - 1.2%
+     - 8.4 mV
+   * - M7 straps down to the M1 rails
+     - 1.2%
+     - 8.4 mV
+   * - Total at the virus power
+     - 2.4%
+     - 16.8 mV
+
+The split is confirmed or moved by the early static analysis on the placed
+database, with the bumps as sources and the estimated current by region,
+before routing. A mesh like the stock M8 and M9 grid was estimated at 3 to
+3.6% under this checkerboard (the design review, DR-11), which is why the
+mesh is widened.
+
+The grid is sized by region from the power map. The capture and record rows
+draw as much per area as the array (1.6 to 3.1 W/mm2, estimate), so they get
+the same dense mesh, with extra M5 straps over the SRAMs. Hot spots are
+cleared with added straps and vias and by spreading clock buffers. Activity
+and clock are never derated to meet the limit. IR maps from before and after
+the fixes are kept in ``runs/``.
+
+The platform gives M8 and M9 no resistance, so the early analysis sets them
+from the extraction rules first, and stops otherwise. Via arrays between M6
+and M7 and between M8 and M9 take cut pitches that pass the DRC deck, because
+the default arrays break its via spacing.
+
+Timing budget
+-------------
+
+Sample cycle
+~~~~~~~~~~~~
+
+At SS, 0.63 V and 100 C, a path between two registers of ``clk_sample`` has
+this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - Period
+     - 714
+   * - Clock-to-Q of an LVT flip-flop
+     - about 60
+   * - Setup
+     - about 15
+   * - Setup uncertainty
+     - 21
+   * - 5% OCV on the clock and data paths that are not shared
+     - about 35
+   * - Skew
+     - about 30
+   * - Left for logic and wire
+     - about 550
+
+Every figure but the period and the uncertainty is an estimate until the
+first placed timing. A NAND2 takes about 20 ps at SS, so 550 ps is about 25
+gate levels with their wires. The lag cell, the 22-bit accumulation, the detector's error and every
+SRAM read are registered so that no path needs more. The SRAM read takes about
+240 ps after the 10% derate on its typical-only model (estimate), so its data
+is registered before use. Setup and hold are met at SS and at FF, with 5% OCV
+on cells and nets, in every mode.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - period
+     - external delay
+     - uncertainty
+     - left inside the block
+   * - ``adc_*``, inputs
+     - 714
+     - 285
+     - 21
+     - about 400 ps from the pin to the first register, setup included
+   * - ``ted_*``, ``tgt_*``, outputs
+     - 714
+     - 355
+     - 21
+     - about 340 ps from the clock for clock-to-Q, buffer and wire
+   * - AHB-Lite and ``irq``
+     - 2,000
+     - 900
+     - 50
+     - about 1,050 ps either way
+
+The input registers therefore stand next to the west pins and the output
+registers next to the east pins, both within 30 ps of the mean clock arrival.
+
+Timing-error latency
+~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in pin cycles. A sample driven on ``adc_data`` in cycle 0
+gives its error on ``ted_error`` in cycle 6, which is the limit, so the path
+holds exactly six registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - place
+     - holds the error in cycle
+   * - Input register
+     - west pins
+     - 1 (the sample)
+   * - Transition errors, one per lane
+     - detector
+     - 2
+   * - Cycle sum, shift and saturation
+     - detector
+     - 3
+   * - ``ted_mid1_*``
+     - one third east
+     - 4
+   * - ``ted_mid2_*``
+     - two thirds east
+     - 5
+   * - Output register
+     - east pins
+     - 6
+
+No register can be added, so the corridor must meet timing as placed.
+
+Size
+----
+
+The record period is 2,048 x ceil(192 / ``LAGS``) cycles. The values that
+section Units allows give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LAGS``
+     - passes
+     - record period (cycles)
+   * - 96
+     - 2
+     - 4,096
+   * - 64
+     - 3
+     - 6,144
+   * - 48
+     - 4
+     - 8,192
+   * - 40
+     - 5
+     - 10,240
+   * - 32
+     - 6
+     - 12,288
+
+The build's check stops before synthesis when ``LAGS`` is not a multiple of
+8 from 32 to 128, or when ``LAGS`` minus 8 needs no more passes than
+``LAGS``. That leaves exactly these five values. The
+specification's goal ``bench_record_cycles`` is at most 4,096, so only 96
+meets the throughput, and any other value needs the throughput target
+changed first.
+
+The size target is about 80,000 instances. The array at 96 lags is about
+57,000 of them, about 600 a lag (estimate). The first synthesis count is
+recorded in ``runs/``. If it is off 80,000, the planned size is corrected in
+the documents, and nothing is padded or cut. The specification's ceiling is
+160,000 cells, twice the plan.
+
+Test and scan
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - 714 ps and 2.0 ns
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` free with an input delay
+     - both at 5 ns
+   * - ``mbist``
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+     - 714 ps and 2.0 ns
+
+Every flip-flop is swapped to an ``SDFH`` scan cell by script after the
+floorplan and stitched by location after the first global placement. ASAP7's
+``SDFH`` cells have only QN, so every flop inverts and a chain of odd length
+returns its data inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops (estimate)
+     - length (estimate)
+   * - 0 to 11
+     - ``clk_sample``
+     - about 8,000
+     - about 670
+   * - 12 to 15
+     - ``hclk``
+     - about 300
+     - about 75
+
+The chains follow these rules:
+
+- Each chain holds the flip-flops of one clock domain only, so no lockup latch
+  is needed.
+- The chains of one domain are balanced within 10% of each other.
+- The two flip-flops with asynchronous clear in every ``tce_reset_sync`` stay
+  off the chains, because ASAP7 has no scan flop with asynchronous clear. In
+  test mode the reset synchronizers are bypassed from the pins.
+- No chain ends on a synchronizer's first stage (``meta`` of a
+  ``tce_sync``).
+- The test enable of every clock gate is ``scan_en``, so gated registers
+  shift and stay timed in shift mode.
+
+By the estimate the ``hclk`` chains are about a ninth as long as the sample
+chains, and the sample chains set the shift time (about 670 shift cycles at
+5 ns). If the first synthesis confirms the counts, moving chains to
+``clk_sample`` (15 and 1, for example) shortens the test. The split of 12
+and 4 stands in the interface document until then, and any change is made
+there first.
+
+Verification plan
+-----------------
+
+The reference model in ``model/`` gives the expected results. The
+self-checking testbench is written from the specification by someone other
+than the RTL's author, and you select a run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``scan``
+     - Reduced scans through the whole record pipeline with a distinct timing
+       offset for each record, every entry against the model, and a last
+       record followed by ``adc_valid`` low and then a fit
+   * - ``lock``
+     - Syncs early, twice, late and missing, ``adc_valid`` low in mid-record,
+       a reset released mid-pattern, and a late slip (a closing sync at 2,049
+       cycles), checking ``ted_valid``, entries and counters
+   * - ``config``
+     - Window-start and seed writes during capture, each pass and the peak
+       search, and a record whose energy lies only in its last words
+   * - ``regs``
+     - AHB access to every register and the record map, every ERROR case, and
+       a peak write between the two words of an entry read
+   * - ``resets``
+     - Each reset alone at its minimum length, in mid-traffic and in each
+       cycle of a crossing, both resets together, from random start states,
+       and an access in the first cycle after each reset ends
+   * - ``bist``
+     - BIST entered in mid-record and during a map read, the ERROR responses,
+       and the first record after exit
+   * - ``fit``
+     - Fits with zero, one, two and more valid offsets, targets, ``tgt_valid``
+       and ``fit_error``, and packed entry fields against the model
+   * - ``scanrestart``
+     - ``scan_start`` while the last record of the previous scan is still in
+       flight
+   * - ``virus``
+     - One record captured live while the array correlates the other, with
+       full-scale samples and errors and AHB map reads beside them. It prints
+       ``record_cycles``, ``ted_latency_cycles``, ``virus_from_ns`` and
+       ``virus_to_ns``, and asserts that capture and correlation both run
+       throughout that window
+
+The project's own scripts cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+   * - Scan shift simulation
+     - A pattern shifted through every chain of the final netlist in shift
+       mode, with each chain's inversion
+   * - Four-state reset simulation
+     - A short run of the netlist with the simulator from an unknown state, in
+       which no control output is unknown after each reset
+   * - SLVT share
+     - SLVT cells are at most 25% of all cells
+   * - Utilization and outline
+     - Utilization within 2 points of 62% as defined in section Floorplan, and
+       the 2:1 outline
+   * - ``scripts/check_floorplan``
+     - The placed design and the flow's settings against the floorplan and
+       scan targets: keep-outs, pin sides, macro orientation, the 16 chains by
+       domain and their balance, and signal layers M1 to M7
+   * - Early IR estimate
+     - Static drop on the placed database with the bumps as sources, and the
+       split of the 2.4%
+   * - ``LAGS`` rule
+     - The rule of section Size, before synthesis
+
+Sign-off is ``signoff run signoff/bayeux_tce.toml``, at both corners with the
+specification's limits and goals (``macro_power_mw`` at least 36.8,
+``bench_record_cycles`` at most 4,096 and ``bench_ted_latency_cycles`` at most
+6). CI runs ``signoff run signoff/bayeux_tce.toml --only lock,design,bench``
+and ``--early`` on the placed database at every landing, together with the
+flow through detailed routing, an equivalence proof of its last netlist
+against the RTL and the floorplan check. ``make signoff`` rebuilds from a
+clean checkout to GDS and runs the command and the scripts above. Each miss
+stands in ``signoff/pending`` with its figure until it is fixed.

@@ -1,0 +1,242 @@
+Bayeux-TCE design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets from the kit's files and the
+sign-off command's help, and reported only faults that they could show with a
+failing case. No flow was run for the review. The IR figures of DR-11 and
+DR-12 are estimates from a resistive-sheet model.
+
+The plan was fixed as stated and then reviewed again in the same way. That
+second review found RR-01 to RR-04, and each of their failing cases was
+confirmed against the plan. Every fix below is part of the specification now
+(the plan and the interface document).
+
+The last column names what exercises each case: a testbench run
+(``+test=NAME``), a sign-off check or goal, or one of the project's own
+scripts. It says what the run does, not that it passes. Results are kept in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - serious
+     - The shadow chain drained only during the following pass. When no
+       record followed, the last record of a scan kept lags 96 to 191 in its
+       shadow registers, and its profile and entry were never completed.
+     - The shadow chain drains straight after every pass under its own
+       enable, and the peak unit starts on the last profile word.
+     - ``scan``, whose last record is followed by ``adc_valid`` low and then
+       a fit
+   * - DR-02
+     - serious
+     - A single set of jitter-sum registers was overwritten by the next
+       record about 300 cycles before the previous entry was written, so
+       every entry carried its successor's jitter.
+     - The jitter sums travel in each half's record tag, and the peak unit
+       writes the whole entry once, since the macros have no write mask.
+     - ``scan``, with a distinct timing offset for each record
+   * - DR-03
+     - serious
+     - Exact jitter sums need 23 and 34 bits, which leaves 7 bits of the
+       64-bit entry for position and width.
+     - The entry is packed as 12, 12, 16 and 24 bits, with the scaling and
+       saturation given in the specification and the model.
+     - ``fit``, ``virus`` (full-scale errors)
+   * - DR-04
+     - serious
+     - Group g sees each word g cycles late behind its pipeline registers.
+       A copy in the same cycle for every group moved the last 4g samples of
+       each pass into the next one.
+     - The end-of-pass strobe travels with the data, and group g copies g
+       cycles after group 0.
+     - ``config``, with a record whose energy lies only in its last words
+   * - DR-05
+     - serious
+     - A configuration write between a record's passes split its profile
+       between two window starts, or correlated it against a new seed, and
+       the entry was still stored as valid.
+     - Each half's tag takes the applied configuration at the opening sync,
+       and every stage uses its own record's tag.
+     - ``config``, with window-start and seed writes in each phase of a
+       record
+   * - DR-06
+     - serious
+     - A reset of one domain alone moved a toggle or its receiver's last-seen
+       value, so the other side saw a record event and raised ``irq`` with no
+       record made.
+     - Every event receiver re-arms while either domain is in reset. A reset
+       creates no event, and an event in flight is lost.
+     - ``resets``, with each reset alone at its minimum length in each
+       ``hclk`` cycle of a crossing
+   * - DR-07
+     - serious
+     - A sample reset in mid-pass left partial sums in accumulators whose
+       clock gate had closed, and the first record after the reset was added
+       onto them.
+     - An accumulator loads the first term of each pass instead of adding it,
+       and every clock gate is held open while its domain is in reset.
+     - ``resets``, with a sample reset at random words of each pass, and the
+       four-state reset simulation
+   * - DR-08
+     - serious
+     - BIST took the SRAMs during a scan. Map reads returned march data, and
+       entries marked valid held it, which the fit then used.
+     - The synchronized ``mbist_en`` holds the sample-side function in reset,
+       sample-side accesses get ERROR during BIST, and every valid flag is
+       clear on exit.
+     - ``bist``, entered in mid-record and during a map read
+   * - DR-09
+     - serious
+     - An early, doubled or missing ``adc_sync``, ``adc_valid`` low in
+       mid-record, or a reset released mid-pattern left the detector working
+       against an unaligned pattern, and a record with a phase jump could be
+       stored as valid.
+     - Ingress keeps a lock state. A record that loses the lock is dropped
+       and counted, and ``ted_valid`` is high only while locked.
+     - ``lock``
+   * - DR-10
+     - serious
+     - With a fabric copy and a sample copy of the configuration, ``hresetn``
+       alone cleared the fabric copy, and the next whole-word write changed
+       the other fields without notice.
+     - The configuration lives only on the sample side. Writes cross as
+       address and value, and reads come back through the handshake.
+     - ``resets``, with a write, a fabric reset alone, a read-back and a
+       one-field write, and the four-state reset simulation
+   * - DR-11
+     - serious
+     - The VDD and VSS checkerboard at 50 um gives each rail half the bumps of
+       a lattice per rail. At about 1.7 W/mm2 a mesh like the stock M8 and M9
+       grid was estimated at 3 to 3.6% against 2.4%.
+     - The M8 and M9 mesh is sized for the checkerboard, with about a third
+       of each layer per rail and at least two straps of each rail under
+       every pad. An early static analysis splits the budget before routing.
+     - Early IR estimate, then ``signoff run signoff/bayeux_tce.toml --only
+       power,ir`` on the routed database with the virus activity
+   * - DR-12
+     - serious
+     - The SRAM rows at both ends draw 1.6 to 3.1 W/mm2, as much as the
+       array, but only the array had the dense grid. The west part was
+       estimated at 3.4 to 4.1%.
+     - The grid is sized by region from a power map, and the SRAM rows get
+       the dense mesh and extra M5 straps.
+     - Early IR estimate, and the IR map of ``--only power,ir`` read for the
+       west, middle and east parts
+   * - DR-13
+     - serious
+     - Every ``LAGS`` from 96 to 128 needs two passes, so raising it above 96
+       toward the size target added up to 32 idle lags, about 19,000 cells
+       and 8 to 11 mW, for no throughput.
+     - ``LAGS`` takes only the smallest value for its pass count (96, 64, 48,
+       40, 32). A size that is still off 80,000 corrects the planned size.
+     - The build's ``LAGS`` rule check, and the goal
+       ``bench_record_cycles``
+   * - DR-14
+     - minor
+     - Counting latency from the edge that registers the sample allowed seven
+       registers and seven pin cycles.
+     - Latency counts pin cycles from the cycle in which the sample is
+       driven, with at most six registers including both port registers.
+     - The goal ``bench_ted_latency_cycles``
+   * - DR-15
+     - minor
+     - Capture and correlation overlap in only 2,048 of every 4,096 cycles, so
+       power averaged over whole periods halved the capture side's activity.
+     - The virus run prints ``virus_from_ns`` and ``virus_to_ns`` around an
+       interval in which both run, and power is measured there.
+     - ``virus``, which asserts that both run throughout the window, and
+       ``--only power,ir``
+   * - DR-16
+     - minor
+     - An entry read as two words with two SRAM reads could return halves of
+       two records when the peak unit wrote between them.
+     - The low-word read latches all 64 bits, and the high-word read returns
+       the latch.
+     - ``regs``, with a peak write timed between the two words
+   * - DR-17
+     - minor
+     - A clock gate's test enable held at 1 by ``test_mode`` leaves the gated
+       registers untimed in the flow's shift mode, so their shift hold is
+       never repaired, although sign-off times it.
+     - The test enable is ``scan_en`` alone, which the shift mode leaves
+       free.
+     - The flow's shift-mode hold report at FF, read against sign-off's
+   * - DR-18
+     - minor
+     - The kit's SRAM Liberty keeps 129 uW of leakage, so a copy without
+       internal power still counts 1.73 and 2.53 mW for each SRAM.
+     - The run-time copy drops the leakage as well, and a goal holds macro
+       power at 36.8 mW or more.
+     - The goal ``macro_power_mw``, in every sign-off run
+   * - DR-19
+     - minor
+     - The plan put the SRAM pins on a short edge. They run along the 42 um
+       west edge, so each pair's channel is 42 um long and must hold about
+       five hold buffers per input.
+     - Each part of the floorplan is sized from its pairs and 42 um channels.
+     - ``scripts/check_floorplan`` (pin sides, macro orientation, keep-outs)
+   * - DR-20
+     - minor
+     - A fit with fewer than three valid offsets divides by zero and could
+       send a full-scale target.
+     - The fit needs three valid offsets and a nonzero determinant. Otherwise
+       it leaves the targets unchanged and sets ``fit_error``.
+     - ``fit``, with zero, one and two valid offsets
+   * - RR-01
+     - serious
+     - An asynchronous assertion of ``rst_sample_n`` passed straight through
+       the reset synchronizer to synchronous-reset registers, untimed. The
+       fit's ``tgt_valid`` could capture 1 while some ``tgt_laser_power``
+       bits captured 0, which is a valid but wrong target for a cycle, and
+       the clock gates' enables saw the same untimed edge.
+     - Two plain flip-flops follow the synchronizer, and the domain and its
+       clock gates are reset only from the second. Their cycles are part of
+       the minimum reset length.
+     - ``resets``, the four-state reset simulation, and sign-off timing of
+       the paths from the second stage
+   * - RR-02
+     - serious
+     - A record with a late slip (its closing sync at cycle 2,049 instead of
+       2,048) was complete and released before the missing sync cleared the
+       lock. A record with two reduced peaks four lags apart was stored as
+       valid.
+     - A record is released only when its closing sync at cycle 2,048 keeps
+       the lock, and is otherwise dropped and counted in ``SYNC_ERRORS``. The
+       last record of a scan needs its closing sync too.
+     - ``lock``, with a sync at cycle 2,049, and ``scan``
+   * - RR-03
+     - serious
+     - An AHB transfer in the first cycle after ``hresetn`` rose was lost,
+       because the synchronizer still held the bus interface in reset while
+       ``hready`` was high.
+     - The address-phase registers and the ``hreadyout`` control are reset by
+       ``hresetn`` directly, which AHB releases synchronously to ``hclk``. The
+       slave inserts wait states until its internal reset ends, then executes
+       the transfer.
+     - ``resets``, with a transfer in the first cycle after each reset ends
+   * - RR-04
+     - serious
+     - The last record of scan 1 was still in the array when firmware started
+       scan 2 and cleared the valid flags. Its entry was written afterwards
+       and became valid in scan 2.
+     - Each record carries the ``SCAN_ID`` of its opening sync,
+       ``scan_start`` advances ``SCAN_ID``, and an entry write whose number
+       is not current is dropped.
+     - ``scanrestart``
+
+The first review also worked these through and found them to hold: one
+record every 4,096 cycles in steady state, 22-bit accumulators, 192 profile
+values in 256 words, 1,024 entries for 64 offsets and 16 zones, the SRAM read
+of about 240 ps after the derate (an estimate on the typical-only SRAM model),
+the port budgets, the pin counts per edge, the macro area and the wire delay
+of the timing-error corridor. The SLVT cap could not be judged by reading and
+is left to the flow's SLVT check.

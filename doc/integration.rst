@@ -1,0 +1,206 @@
+Bayeux-TCE integration
+======================
+
+Bayeux-TCE is delivered as one flat hard block, ``bayeux_tce``, in ASAP7. It
+takes equalized ADC samples on its west edge, drives timing errors and
+write-path targets on its east edge, and is reached by firmware over an
+AHB-Lite slave port on its south edge, where the test pins are too. The
+outline is about 300 x 150 um (an estimate until RTL freeze). The ports and
+registers are given in the interface document, and this note covers what you
+need to place and connect the block in the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - function and BIST
+     - scan shift
+   * - ``clk_sample``
+     - west
+     - 714 ps (1.4 GHz)
+     - 5 ns
+   * - ``hclk``
+     - south
+     - 2.0 ns (500 MHz)
+     - 5 ns
+
+The two clocks are asynchronous in every mode, and the block holds every
+crossing between them. Give ``clk_sample`` the clock of the ADC front end and
+of the write-path controller, since both its ports are synchronous to it.
+
+The port budgets count from the mean clock arrival at the block's own
+registers, which lies one insertion delay after the clock pin (about 300 ps,
+estimate). The Liberty views give the built figure. Balance the chip's tree
+so that the registers that drive ``adc_*`` and take ``ted_*`` and ``tgt_*``
+see the clock at that mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - what the chip must meet, from the block's mean clock arrival
+   * - ``adc_*``
+     - Data valid by 285 ps after the edge, and held to the edge
+   * - ``ted_*``, ``tgt_*``
+     - The receiving path may take up to 355 ps, setup included
+   * - AHB-Lite and ``irq``
+     - 900 ps on inputs and on outputs
+
+Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on
+every output. A longer connection needs a buffer on the chip side.
+
+Resets
+------
+
+``rst_sample_n`` and ``hresetn`` are active low and asserted asynchronously.
+``rst_sample_n`` may also be released at any time, because the block
+synchronizes it. ``hresetn`` must be released synchronously to ``hclk``, as
+AHB requires. Both clocks must run during either reset, and each reset must
+stay low for at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_sample_n``
+     - 24 ``clk_sample`` cycles and 8 ``hclk`` cycles
+   * - ``hresetn``
+     - 8 ``hclk`` cycles and 24 ``clk_sample`` cycles
+
+Either reset can be applied alone, and the other domain keeps running. After a
+sample reset, firmware must wait for ``STATUS.sample_ready`` before it touches
+a sample-side register or the map, because those accesses get an ERROR
+response until then.
+
+Bus connection
+--------------
+
+The block is a single AHB-Lite slave with a 64 KB window (``haddr[15:0]``).
+Connect ``hready`` to the bus's multiplexed HREADY, not to the block's own
+``hreadyout``, because the slave takes a transfer only when ``hsel``,
+``htrans[1]`` and ``hready`` are all high. ``hreadyout`` goes back to the
+matrix's response multiplexer with ``hresp`` and ``hrdata``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response
+   * - IDLE or BUSY
+     - OKAY with no wait state
+   * - Fabric-side register
+     - OKAY after one wait state
+   * - Sample-side register or record map
+     - OKAY within 24 ``hclk`` cycles, through the crossing
+   * - Any access that the interface document lists as an error
+     - ERROR in two cycles
+
+Every access must be a 32-bit aligned single transfer. Bursts are taken as a
+sequence of singles, and ``hprot`` is ignored. A sample-side access holds the
+slave for up to 24 ``hclk`` cycles, so a master that polls for events should
+read ``IRQ_STATUS`` on the fabric side. ``hreadyout`` is high during a
+fabric reset, so the block never stalls the bus while it is held in reset. A
+transfer in the first cycle after ``hresetn`` rises is accepted and completed
+after a few wait states.
+
+``irq`` is a level output on ``hclk``. Connect it to a level-sensitive input
+of the interrupt controller.
+
+Write-path controller
+---------------------
+
+The east ports are registered outputs on ``clk_sample`` with no handshake.
+
+``ted_valid`` is high in every cycle that carries at least one pattern
+transition while ingress is locked, and ``ted_error`` then holds the signed
+error of that cycle. In every other cycle ``ted_error`` is 0. An error comes
+out six cycles after the sample that caused it was driven on ``adc_data``,
+and the controller must take it in that cycle.
+
+``tgt_valid`` is a one-cycle pulse after each successful fit.
+``tgt_laser_power`` and ``tgt_write_current`` change together in that cycle
+and then hold, so the controller can load the pair on the pulse. After a
+sample reset and during BIST both targets are 0 and ``tgt_valid`` is low. The
+controller should therefore keep its own defaults until the first pulse.
+
+Test
+----
+
+``test_mode`` is static. Tie it low in function and BIST, and drive it high
+only for scan test, where it bypasses the reset synchronizers from the reset
+pins.
+
+There are 16 scan chains, shifted at 200 MHz on both clocks with ``scan_en``
+high. Chains 0 to 11 are on ``clk_sample`` and chains 12 to 15 on ``hclk``.
+Each chain holds one clock domain only, so no chain needs a lockup latch.
+``scan_en`` is also the clock gates' test enable. Every scan flop inverts, so a
+chain of odd length returns its data inverted. The order and length of every
+chain are those of the hand-off netlist. The flip-flops of the reset
+synchronizers are not on any chain.
+
+Memory BIST starts when ``mbist_en`` rises with ``test_mode`` low. The block
+synchronizes ``mbist_en`` to ``clk_sample``, so it may change at any time.
+``mbist_done`` rises within 3,000 ``clk_sample`` cycles, with ``mbist_fail``
+high if an SRAM failed, and both hold until ``mbist_en`` falls. BIST keeps the
+configuration, and every record-map entry is invalid after it.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, at the ASAP7 core voltage (0.7 V
+nominal). It is signed off at SS (0.63 V, 100 C) and at FF.
+
+The block is fed from bumps at a 50 um pitch over its whole outline, in a
+checkerboard centred on the outline with VDD and VSS alternating. Each bump
+lands on M9 through a 16 um pad. The chip's bump map over the block must match
+these positions, because the block's own M8 and M9 mesh has its straps under
+the pads. Signals use M1 to M7 and the grid takes M8 and M9, so no chip
+routing can cross the block.
+
+The static IR limit belongs to the block alone and is counted from the bumps.
+The drop in the bumps and the package is outside it. Under the virus workload
+the block draws about 80 mW (estimate), of which the 21 SRAMs count for
+36.8 mW.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed database into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``bayeux_tce.gds``
+     - The routed block merged with the cell and SRAM layouts
+   * - LEF
+     - ``bayeux_tce.lef``
+     - Outline, pins, obstructions on M1 to M9, and the VDD and VSS pins
+   * - Liberty
+     - ``bayeux_tce_slow.lib``, ``bayeux_tce_fast.lib``
+     - Timing at SS and at FF, each written in a session with only its own
+       corner loaded
+   * - Netlist
+     - ``bayeux_tce.v``
+     - The final netlist, scan chains included
+   * - SPEF
+     - ``bayeux_tce_slow.spef``, ``bayeux_tce_fast.spef``
+     - Parasitics extracted at maximum and minimum RC
+   * - SDC
+     - ``bayeux_tce_func.sdc``, ``bayeux_tce_shift.sdc``,
+       ``bayeux_tce_mbist.sdc``
+     - The block's constraints, one file for each mode
+
+The SRAMs have only a typical timing view, derated by 10%. Every port of the
+block is registered, so no Liberty arc passes through an SRAM, but the
+internal timing that stands behind the views rests on that model and is an
+estimate.
