@@ -1,0 +1,58 @@
+# Bayeux-TCE sign-off configuration
+
+include = "signoff/bayeux_tce.limits.toml"
+
+# Built views
+# [files] names the synthesized netlist, the routed database and the GDS once the flow writes them.
+
+# SRAM views
+# [[macro]] names fakeram7_256x32 and fakeram_256x64 with the run-time Liberty copies that leave out the kit's placeholder power.
+
+# Power sources
+# [power] adds the bump sources of the checkerboard to the locked workload.
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Sample reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+modes = ["func", "mbist"]
+reason = "Asserted asynchronously and released through the reset synchronizer of clk_sample"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n"]
+modes = ["shift"]
+reason = "Test mode bypasses the reset synchronizer, and the pin is timed against the shift clock"
+
+# BIST request
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "An outside pin, synchronized to clk_sample before the BIST controller reads it"
+
+# Events and handshakes between clk_sample and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*u_sync_*meta*"]
+reason = "Every single-bit crossing, request, acknowledge and event toggle enters the first stage of a tce_sync"
+
+# Scan ports and enable
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped and stitched in the layout, where the chains reach their ports"
