@@ -96,13 +96,13 @@ matrix's response multiplexer with ``hresp`` and ``hrdata``.
    * - Fabric-side register
      - OKAY after one wait state
    * - Sample-side register or record map
-     - OKAY within 24 ``hclk`` cycles, through the crossing
+     - OKAY within 32 ``hclk`` cycles, through the crossing
    * - Any access that the interface document lists as an error
      - ERROR in two cycles
 
 Every access must be a 32-bit aligned single transfer. Bursts are taken as a
 sequence of singles, and ``hprot`` is ignored. A sample-side access holds the
-slave for up to 24 ``hclk`` cycles, so a master that polls for events should
+slave for up to 32 ``hclk`` cycles, so a master that polls for events should
 read ``IRQ_STATUS`` on the fabric side. ``hreadyout`` is high during a
 fabric reset, so the block never stalls the bus while it is held in reset. A
 transfer in the first cycle after ``hresetn`` rises is accepted and completed

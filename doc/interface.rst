@@ -207,7 +207,8 @@ An ERROR response takes two cycles, as AHB-Lite requires: ``hresp`` high with
 ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. Fabric-side
 registers answer with one wait state. Sample-side registers and the map cross to
 the sample clock with a request and acknowledge handshake, so they take wait
-states; a sample-side access completes within 24 ``hclk`` cycles.
+states. A sample-side access completes within 32 ``hclk`` cycles, which
+includes the wait behind a fit that holds the record store.
 
 Register map
 ------------
