@@ -214,8 +214,11 @@ Register map
 ------------
 
 Addresses are byte offsets. Fields that are not listed read as 0 and ignore
-writes. Sample-side registers take their reset values at a sample reset and
-keep them through BIST. Fabric-side registers take theirs at a fabric reset.
+writes. Sample-side registers take their reset values at a sample reset. The
+configuration registers and ``SCAN_ID`` keep their values through BIST, while
+the counters, ``PIPE_STATUS``, the fit results and ``TARGETS`` return to their
+reset values, because BIST holds the function in reset. Fabric-side registers
+take their reset values at a fabric reset.
 
 .. list-table::
    :header-rows: 1

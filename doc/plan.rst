@@ -202,8 +202,12 @@ from the pins to the east pins is six registers: the input register, the
 transition errors, the cycle sum and saturation, two corridor registers, and
 the output register.
 
-A record's jitter sums run over its transitions n = 0 to 8,191 (transition 0
-uses x[-1] and s[8191]):
+The live pattern restarts from the ``seed`` and ``taps`` applied at each valid
+sync, so a change of either reaches the detector at the next sync. A record's
+jitter sums run over its transitions n = 0 to 8,191. Transition 0 uses x[-1]
+and the live pattern bit of cycle S - 1, which is bit 8,191 of the pattern
+restarted at the sync before S. It differs from the record's own s[8191] only
+when ``PATTERN_SEED`` or ``PATTERN_POLY`` changed between those two syncs.
 
 - ``jitter_sum`` = sat_s((sum of e[n]) >> 3, 16);
 - ``jitter_sq`` = sat_u((sum of e[n]^2) >> 4, 24).
@@ -245,6 +249,8 @@ targets, ``FIT_SLOPE``, ``FIT_CURVE`` and ``tgt_valid`` stay as they were.
 - ``laser_power`` = sat_u(``LP_BASE`` + ((``LP_GAIN`` x c_q) >> 8), 12);
 - ``write_current`` = sat_u(``WC_BASE`` + ((``WC_GAIN`` x b_q) >> 8), 12).
 
+The fit uses the bases and gains applied at ``fit_start``. D is positive
+whenever n is 3 or more, because the offsets are distinct.
 The targets, ``FIT_SLOPE`` and ``FIT_CURVE`` change together, ``tgt_valid``
 pulses, ``PIPE_STATUS.fit_error`` clears and ``fit_done`` is raised. The fit
 ends within 2,000 cycles of the applied ``fit_start``.
