@@ -6,7 +6,16 @@ include = "signoff/bayeux_tce.limits.toml"
 # [files] names the synthesized netlist, the routed database and the GDS once the flow writes them.
 
 # SRAM views
-# [[macro]] names fakeram7_256x32 and fakeram_256x64 with the run-time Liberty copies that leave out the kit's placeholder power.
+# The Liberty copies leave out the kit's placeholder internal power and leakage, so that the limits' specified power per instance stands alone.
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/lib/fakeram7_256x32.lib" }
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/lib/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.v"]
 
 # Power sources
 # [power] adds the bump sources of the checkerboard to the locked workload.
