@@ -1,0 +1,16 @@
+# Bayeux-TCE timing repair
+
+# Repair setup at the slow corner and hold at the fast one
+# The SRAM inputs need about 50 ps of hold at every corner, which the pin
+# channels hold room for.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+
+# Hold SLVT under its cap, then mend setup without threshold swaps
+recover_lvt $flow(slvt_limit) $flow(slvt_margin)
+repair_timing -setup -skip_vt_swap -setup_margin $flow(setup_margin)
+
+detailed_placement
+check_placement
+report_slvt_share "timing repair"

@@ -1,0 +1,275 @@
+# Bayeux-TCE floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set halo $flow(macro_halo)
+
+# Sum the netlist's cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+set scan_twins [dict create {*}$flow(scan_map)]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[dbu_um [$master getWidth]] * [dbu_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(.*)$} [$master getName] -> base tag]} {
+    set twin [$db findMaster [dict get $scan_twins $base]_ASAP7_75t_$tag]
+    set scan_growth [expr {$scan_growth + ([dbu_um [$twin getWidth]] - [dbu_um [$master getWidth]]) * 0.27}]
+  }
+}
+
+# Size a 2:1 outline for the target utilization
+# Taps are counted at one per tap distance in every row, plus both ends.
+set tap_master [$db findMaster $flow(tap_cell)]
+set tap_area [expr {[dbu_um [$tap_master getWidth]] * 0.27}]
+set margin $flow(core_margin)
+set aspect $flow(aspect)
+set placed_area [expr {($cell_area + $scan_growth) * $flow(repair_growth)}]
+set core_area [expr {($placed_area + $macro_area) / $flow(utilization)}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set a [expr {1.0 / $aspect}]
+  set b [expr {-2.0 * $margin * (1.0 + 1.0 / $aspect)}]
+  set c [expr {4.0 * $margin * $margin - $core_area}]
+  set die_width [snap_up [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}] 0.54]
+  set die_height [expr {$die_width / $aspect}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set rows [expr {round($core_height / 0.27)}]
+  set taps [expr {$rows * (ceil($core_width / $flow(tap_distance)) + 2)}]
+  set core_area [expr {($placed_area + $taps * $tap_area + $macro_area) / $flow(utilization)}]
+}
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, about %d taps" \
+        $cell_area $scan_growth $macro_area [expr {int($taps)}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site $flow(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $flow(platform)/openRoad/make_tracks.tcl
+apply_layout_settings
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$die_width - $margin}]
+set core_y1 [expr {$die_height - $margin}]
+
+# Find the SRAMs
+set capture [find_indexed_macros fakeram7_256x32 u_capture u_ram.u_macro]
+set records [find_indexed_macros fakeram_256x64 u_records u_ram.u_macro]
+set profile [find_single_macro fakeram7_256x32 {^u_profile[./]u_ram[./]u_macro$}]
+if {[dict size $capture] != 16 || [dict size $records] != 4} {
+  error "found [dict size $capture] capture and [dict size $records] record SRAMs"
+}
+
+# Size the pin channel between a mirrored pair
+# Each macro input takes five hold buffers and each output a register. The
+# channel holds both macros' share at half density, plus the two halos, and
+# never less than 8.64 um, which leaves 4.6 um of rows for the pins' wiring.
+set ram_small [dict get $capture 0]
+set ram_wide [dict get $records 0]
+set ram_height [master_height $ram_small]
+set buffer_area [expr {[dbu_um [[$db findMaster BUFx2_ASAP7_75t_L] getWidth]] * 0.27}]
+set register_area [expr {[dbu_um [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]] * 0.27}]
+set inputs 0
+set outputs 0
+foreach mterm [[$ram_small getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} {
+    continue
+  }
+  if {[$mterm getIoType] eq "INPUT"} {
+    incr inputs
+  } else {
+    incr outputs
+  }
+}
+set channel_logic [expr {2 * (5 * $inputs * $buffer_area + $outputs * $register_area)}]
+set channel_width [snap_up [expr {$channel_logic / ($ram_height * 0.5) + 2 * $halo}] 0.54]
+set channel_width [expr {max($channel_width, 8.64)}]
+puts [format "floorplan: %d inputs and %d outputs a macro, pin channel %.2f um" $inputs $outputs $channel_width]
+
+# Place the capture buffer in the west part
+# Half A runs along the north edge and half B along the south edge, in pairs
+# whose pin edges face a shared channel. Pairs stand back to back with only
+# their halos between them.
+set small_width [master_width $ram_small]
+set pair_width [expr {2 * $small_width + $channel_width}]
+set pair_pitch [expr {$pair_width + 2 * $halo}]
+set north_y [expr {$core_y1 - $ram_height}]
+set south_y $core_y0
+set channels {}
+puts "floorplan: capture buffer"
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$core_x0 + $pair * $pair_pitch}]
+  foreach {half y} [list 0 $north_y 8 $south_y] {
+    set west_bank [expr {$half + 2 * $pair}]
+    place_sram [dict get $capture $west_bank] $x $y MY
+    place_sram [dict get $capture [expr {$west_bank + 1}]] [expr {$x + $small_width + $channel_width}] $y R0
+    lappend channels [list [expr {$x + $small_width}] $y [expr {$x + $small_width + $channel_width}] [expr {$y + $ram_height}]]
+  }
+}
+set west_part_end [expr {$core_x0 + 4 * $pair_pitch - 2 * $halo}]
+
+# Place the offset scan records in the east part
+set wide_width [master_width $ram_wide]
+set east_part_start [expr {$core_x1 - 2 * $wide_width - $channel_width}]
+puts "floorplan: offset scan records"
+foreach {west_bank y} [list 0 $north_y 2 $south_y] {
+  place_sram [dict get $records $west_bank] $east_part_start $y MY
+  place_sram [dict get $records [expr {$west_bank + 1}]] [expr {$east_part_start + $wide_width + $channel_width}] $y R0
+  lappend channels [list [expr {$east_part_start + $wide_width}] $y [expr {$east_part_start + $wide_width + $channel_width}] [expr {$y + $ram_height}]]
+}
+
+# Place the profile store at the array's east end, pins facing the array
+set array_end [expr {$east_part_start - 2 * $halo - $small_width}]
+puts "floorplan: profile store"
+place_sram $profile $array_end $north_y R0
+puts [format "floorplan: west part to %.1f um, array to %.1f um, east part from %.1f um" \
+        $west_part_end $array_end $east_part_start]
+
+# Keep unrelated logic out of the pin channels
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  soft_blockage [expr {$x1 + $halo}] $y1 [expr {$x2 - $halo}] $y2
+}
+
+# Place the pins in interface order
+set mid_low [expr {$south_y + $ram_height + $halo + 1.0}]
+set mid_high [expr {$north_y - $halo - 1.0}]
+set west_pins [concat [port_bits adc_data 32] adc_valid adc_sync clk_sample rst_sample_n]
+place_edge_pins west [lreverse $west_pins] $mid_low $mid_high $flow(pin_layer_horizontal)
+set east_pins [concat ted_valid [port_bits ted_error 12] tgt_valid [port_bits tgt_laser_power 12] \
+                 [port_bits tgt_write_current 12]]
+place_edge_pins east [lreverse $east_pins] $mid_low $mid_high $flow(pin_layer_horizontal)
+
+# Put the AHB pins under the array's east end and the test pins west of them
+# The south row is free under the profile store, so the AHB pins may run to
+# its east edge. The pitch narrows to eight M5 tracks where the array is short.
+set ahb_pins [concat hclk hresetn hsel [port_bits haddr 16] [port_bits htrans 2] hwrite \
+                [port_bits hsize 3] [port_bits hburst 3] [port_bits hprot 4] [port_bits hwdata 32] \
+                hready hreadyout hresp [port_bits hrdata 32] irq]
+set test_pins [concat test_mode scan_en [port_bits scan_in 16] [port_bits scan_out 16] mbist_en \
+                 mbist_done mbist_fail]
+set south_start [expr {$west_part_end + 2 * $halo}]
+set south_end [expr {$array_end + $small_width}]
+set pin_gap 4.0
+set pin_count [expr {[llength $ahb_pins] + [llength $test_pins]}]
+set pin_pitch [expr {min(0.576, ($south_end - $south_start - $pin_gap) / $pin_count)}]
+if {$pin_pitch < 0.384} {
+  error [format "south pins need %.1f um under the array, which has %.1f um" \
+           [expr {$pin_count * 0.384 + $pin_gap}] [expr {$south_end - $south_start}]]
+}
+set ahb_end $south_end
+set ahb_start [expr {$ahb_end - ([llength $ahb_pins] - 1) * $pin_pitch}]
+place_edge_pins south $ahb_pins $ahb_start $ahb_end $flow(pin_layer_vertical)
+set test_end [expr {$ahb_start - $pin_gap}]
+set test_start [expr {$test_end - ([llength $test_pins] - 1) * $pin_pitch}]
+place_edge_pins south $test_pins $test_start $test_end $flow(pin_layer_vertical)
+
+# Fix the timing-error corridor registers at a third and two thirds of the width
+# The corridor crosses the die within its latency, so its stages stay put and
+# space is left for their scan twins.
+set mid_height [expr {$die_height / 2.0}]
+foreach {stage share} {ted_mid1 1 ted_mid2 2} {
+  set stage_regs [get_cells -quiet "${stage}_*"]
+  if {[llength $stage_regs] == 0} {
+    error "no $stage registers"
+  }
+  set insts {}
+  foreach cell $stage_regs {
+    lappend insts [$block findInst [get_full_name $cell]]
+  }
+  set x [expr {$die_width * $share / 3.0}]
+  place_register_cluster $insts $x $mid_height 2 2.16
+  puts [format "floorplan: %d %s registers fixed at %.1f %.1f um" [llength $insts] $stage $x $mid_height]
+}
+
+# Insert taps, keeping rows a halo away from the macros
+tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_cell) -endcap_master $flow(tap_cell) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# M8 and M9 straps are sized for the checkerboard of bumps: each rail covers
+# about a third of the layer, and a 6 um pitch puts at least two straps of each
+# rail under every 16 um pad.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Cross the SRAMs' M4 supply stripes with M5 straps at twice the core density
+# The grid's halo stays inside the rows' halo, so that the rails beside a
+# macro still meet core straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $flow(sram_masters) \
+  -orient {R0 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# Write the bump sources, where each rail's M9 straps lie under its own pads
+# Bumps stand at a 50 um pitch, centred on the outline, VDD and VSS alternating.
+set bump_pitch 50.0
+set pad_size 16.0
+set columns [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
+set sources [dict create VDD {} VSS {}]
+set pads 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $bump_rows} {incr row} {
+    set x [expr {$die_width / 2.0 + ($column - ($columns - 1) / 2.0) * $bump_pitch}]
+    set y [expr {$die_height / 2.0 + ($row - ($bump_rows - 1) / 2.0) * $bump_pitch}]
+    set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set straps 0
+    set seen {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set x1 [dbu_um [$box xMin]]
+        set x2 [dbu_um [$box xMax]]
+        if {$x1 >= $x - $pad_size / 2 && $x2 <= $x + $pad_size / 2 && [lsearch -exact $seen $x1] < 0} {
+          lappend seen $x1
+          dict lappend sources $net_name [list M9 [expr {($x1 + $x2) / 2.0}] $y]
+          incr straps
+        }
+      }
+    }
+    if {$straps < 2} {
+      error [format "pad of %s at %.1f %.1f has %d straps under it" $net_name $x $y $straps]
+    }
+    incr pads
+  }
+}
+set handle [open $flow(build)/power_sources.toml w]
+foreach net_name {VDD VSS} {
+  set points {}
+  foreach point [dict get $sources $net_name] {
+    lappend points [format {["%s", %.3f, %.3f]} {*}$point]
+  }
+  puts $handle "sources.$net_name = \[[join $points {, }]\]"
+}
+close $handle
+puts "floorplan: $pads pads, sources in $flow(build)/power_sources.toml"

@@ -1,0 +1,105 @@
+# Bayeux-TCE flow settings
+
+# Name the design and its folders
+set flow(design) bayeux_tce
+set flow(design_dir) [file dirname [file normalize [info script]]]
+set flow(build) [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set flow(lib_build) [expr {[info exists ::env(LIB_BUILD)] ? $::env(LIB_BUILD) : "build/lib"}]
+set flow(sdc) [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set flow(hooks) [expr {[info exists ::env(PNR_HOOKS)] ? $::env(PNR_HOOKS) : {}}]
+set flow(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Point at the kit
+set flow(platform) $::env(FLOW_HOME)/platforms/asap7
+set flow(lib_dir) $flow(platform)/lib/NLDM
+set flow(tech_lef) $flow(platform)/lef/asap7_tech_1x_201209.lef
+set flow(site) asap7sc7p5t
+set flow(tap_cell) TAPCELL_ASAP7_75t_L
+
+# Use LVT as the base and SLVT where timing needs it
+set flow(vt_tags) {L SL}
+set flow(vt_names) {LVT SLVT}
+set flow(cell_lefs) {}
+foreach tag $flow(vt_tags) {
+  lappend flow(cell_lefs) $flow(platform)/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Take the SRAM Liberty from its run-time copy without power
+set flow(sram_masters) {fakeram7_256x32 fakeram_256x64}
+set flow(macro_lefs) {}
+set flow(sram_libs) {}
+foreach master $flow(sram_masters) {
+  lappend flow(macro_lefs) $flow(platform)/lef/$master.lef
+  lappend flow(sram_libs) $flow(lib_build)/$master.lib
+}
+
+# List each corner's Liberty, SRAMs last
+set flow(corners) {ss ff}
+set flow(setup_corner) ss
+set flow(hold_corner) ff
+set flow(corner_code,ss) SS
+set flow(corner_code,ff) FF
+foreach corner $flow(corners) {
+  set code $flow(corner_code,$corner)
+  set flow(libs,$corner) {}
+  foreach vt $flow(vt_names) {
+    lappend flow(libs,$corner) \
+      $flow(lib_dir)/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $flow(lib_dir)/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $flow(lib_dir)/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $flow(lib_dir)/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $flow(lib_dir)/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  lappend flow(libs,$corner) {*}$flow(sram_libs)
+}
+
+# Bar cells from synthesis and repair
+# DFFHQx4 has no scan twin, and the xp and x1p cells are the kit's crowded ones.
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DHL* DLL*}
+
+# Keep signals on M2 to M7 and the grid on M8 and M9
+set flow(signal_layers) {M2 M7}
+set flow(clock_layers) {M4 M7}
+set flow(corridor_layers) {M5 M7}
+set flow(grid_layer_rc) {M8 8.4e-3 M9 8.9e-3}
+
+# Size the floorplan
+set flow(utilization) 0.62
+set flow(aspect) 2.0
+set flow(core_margin) 1.08
+set flow(macro_halo) 2.0
+set flow(tap_distance) 25
+set flow(pin_layer_horizontal) M4
+set flow(pin_layer_vertical) M5
+set flow(pin_track,M4) {0.012 0.048}
+set flow(pin_track,M5) {0.012 0.048}
+
+# Allow for the area that repair adds before the clock tree
+# Repair added 2 to 3% to the scan netlist in the runs so far.
+set flow(repair_growth) 1.03
+
+# Swap each register for its scan twin and stitch 16 chains
+set flow(scan_map) {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set flow(scan_chains) 16
+set flow(scan_chain_map) constraints/scan_chains.tcl
+set flow(scan_enable) scan_en
+set flow(scan_in) scan_in
+set flow(scan_out) scan_out
+set flow(scan_exclude) {*u_rst_sync*}
+set flow(sync_pattern) {*u_sync*}
+
+# Place
+set flow(place_density) 0.64
+
+# Cap SLVT a point under the specification's limit, for the repairs to come
+# A cell goes back to LVT only with this much setup slack, in ps.
+set flow(slvt_limit) 0.24
+set flow(slvt_margin) 60
+
+# Repair after the clock tree, margins in ps
+set flow(setup_margin) 5
+set flow(hold_margin) 10
