@@ -138,3 +138,5 @@ clean:
 	rm -rf $(BUILD) $(LIB_BUILD)
 
 FORCE:
+
+include mk/test.mk

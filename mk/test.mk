@@ -1,0 +1,38 @@
+# Tests and checks
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: test check_lags model_test cases_check bench signoff_bench early
+
+# Everything that CI runs
+test: check_lags model_test cases_check bench signoff_bench flow early
+
+# Parameter rule before synthesis
+check_lags:
+	$(PYTHON) scripts/check_lags.py $(DESIGN_PARAMS)
+$(BUILD)/1_synth/$(DESIGN).v: | check_lags
+
+# Reference model self-checks
+model_test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# Committed cases equal a fresh generation
+cases_check:
+	rm -rf build/cases_check
+	$(PYTHON) model/gen_cases.py --out build/cases_check
+	diff -r -q tests/cases build/cases_check
+	@echo "cases_check: committed cases equal a fresh generation"
+
+# Testbench on the RTL, all runs
+bench:
+	scripts/run_bench.sh
+
+# Sign-off's lock, design and bench checks
+signoff_bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# Sign-off's early checks on the legal placement
+early: $(BUILD)/6_legal_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/6_legal_place.def --out build/signoff_early

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Figures are at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainties, in mode ``func`` unless the row says otherwise. Placed timing
+uses estimated wires and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_sample (ps)
+     - WNS hclk (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis
+     - 608f541
+     - synthesis
+     - -149 (ideal, unrepaired)
+     -
+     - -85,630
+     -
+     -
+     -
+     - 16,613
+     - `first_synthesis.rst`
+   * - first placement
+     - 608f541
+     - legal placement
+     - +22.1
+     - +521.0
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 9,193 placed
+     - `first_synthesis.rst`
