@@ -948,11 +948,12 @@ specification's goal ``bench_record_cycles`` is at most 4,096, so only 96
 meets the throughput, and any other value needs the throughput target
 changed first.
 
-The size target is about 80,000 instances. The array at 96 lags is about
-57,000 of them, about 600 a lag (estimate). The first synthesis count is
-recorded in ``runs/``. If it is off 80,000, the planned size is corrected in
-the documents, and nothing is padded or cut. The specification's ceiling is
-160,000 cells, twice the plan.
+The size target was about 80,000 instances. The first synthesis at 96 lags
+gave 53,311 cells (11,262 registers), of which the array is about 30,000, 299
+cells a lag cell. 96 is the largest allowed value and the one nearest 80,000,
+so ``LAGS`` stays at 96, and the planned size is corrected to about 55,000
+instances, the count of the placed scan netlist. Nothing is padded or cut. The
+specification's ceiling is 160,000 cells.
 
 Test and scan
 -------------
