@@ -66,6 +66,7 @@
    "+test=resets +phase_ps=1333 +verilator+rand+reset+2 +verilator+seed+3",
    "+test=bist",
    "+test=fit",
+   "+test=peak",
    "+test=scanrestart",
    "+test=virus"
   ]
