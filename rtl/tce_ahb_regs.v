@@ -223,7 +223,9 @@ module tce_ahb_regs (
 
     // Return read data
     always @(posedge hclk) begin
-        if (decode_now && fabric_hit) begin
+        if (hrst) begin
+            hrdata <= 32'd0;
+        end else if (decode_now && fabric_hit) begin
             hrdata <= fabric_value;
         end else if (bus_state == BUS_WAIT && ready_sync && ack_arrived) begin
             hrdata <= sample_value;
