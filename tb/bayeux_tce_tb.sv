@@ -195,7 +195,9 @@ module bayeux_tce_tb;
   int          latency_cycles = -1;
 
   // Report a failure
-  task automatic fail(string message);
+  // A function, so that functions may report too; the run ends from its own process.
+  bit stop_requested = 1'b0;
+  function automatic void fail(string message);
     if (run_over) return;
     failures++;
     if (failures <= FAIL_LIMIT && cycle < 0)
@@ -204,9 +206,9 @@ module bayeux_tce_tb;
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     if (failures == FAIL_LIMIT) begin
       $display("bench: stopping after %0d failures", FAIL_LIMIT);
-      finish_run();
+      stop_requested = 1'b1;
     end
-  endtask
+  endfunction
 
   function automatic string op_where(int index);
     return $sformatf("ops.txt line %0d '%s'", op_line[index], op_text[index]);
@@ -1068,6 +1070,12 @@ module bayeux_tce_tb;
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
   endtask
+
+  // Stop after too many failures
+  initial begin
+    wait (stop_requested);
+    finish_run();
+  end
 
   // Main sequence
   initial begin
