@@ -29,9 +29,9 @@ cases_check:
 bench:
 	scripts/run_bench.sh
 
-# Sign-off's lock, design and bench checks
+# Sign-off's lock, design, bench and mutant checks
 signoff_bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
 
 # Sign-off's early checks on the legal placement
 early: $(BUILD)/6_legal_place.odb
