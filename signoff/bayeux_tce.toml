@@ -59,6 +59,26 @@ from = ["*"]
 to = ["*u_sync_*meta*"]
 reason = "Every single-bit crossing, request, acknowledge and event toggle enters the first stage of a tce_sync"
 
+# Held words of the bus handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_word", "u_regs.request_write", "u_regs.request_data"]
+to = ["u_regs.cmd_word", "u_regs.cmd_write", "u_regs.cmd_data"]
+reason = "Address, write flag and value are held from the request toggle until the acknowledge returns, and the sample side loads them only when its synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.sample_value"]
+to = ["u_regs.hrdata"]
+reason = "The read value is held from the acknowledge toggle until the next request, and the bus side loads it only when its synchronized acknowledge toggle changes"
+
+# Bus inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]",
+         "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "A burst is a sequence of single transfers and protection is not decoded, so hburst, hprot and the SEQ bit of htrans have no use; no register field lies above bit 15"
+
 # Scan ports and enable
 [[inserted]]
 hold = { scan_en = 0 }
