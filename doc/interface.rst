@@ -210,6 +210,11 @@ the sample clock with a request and acknowledge handshake, so they take wait
 states. A sample-side access completes within 32 ``hclk`` cycles, which
 includes the wait behind a fit that holds the record store.
 
+``hrdata`` changes only on the ``hclk`` edge that ends an OKAY data phase,
+where a read returns its data, and a fabric reset clears it to 0. It holds its
+value between transfers and through an ERROR response. The value that a write
+leaves on it is not defined.
+
 Register map
 ------------
 

@@ -155,7 +155,7 @@ class Case:
         op = tm.Op(cycle, kind, **fields)
         longest = tm.op_duration(op, self.after_fabric_reset)[1]
         self.head = cycle + longest
-        if kind == "RSTH":
+        if kind in ("RSTH", "RCUT"):
             self.after_fabric_reset = True
         elif kind in tm.BUS_OPS:
             self.after_fabric_reset = False
@@ -184,6 +184,9 @@ class Case:
 
     def fabric_reset(self, at, count=9):
         return self._op(at, "RSTH", count=count)
+
+    def cut_read(self, address, delay, count=9, at=0):
+        return self._op(at, "RCUT", address=address, value=delay, count=count)
 
     def mbist(self, value, at):
         return self._op(self.exact(at), "MBIST", value=value)
@@ -310,6 +313,9 @@ def case_scan():
     case.start()
     case.configure((IRQ_ENABLE, 0x1), (CTRL, SCAN_START), (WINDOW, CENTRED_START), (ENABLE, 1))
     plan = [(3, 4), (3, 14), (9, 0), (3, 24), (9, 21), (3, 34), (3, 44), (9, 42), (3, 58), (9, 63)]
+
+    # Fill zone 3 to 16 offsets, so that the count of its fit reaches 16
+    plan += [(3, offset) for offset in (0, 9, 19, 29, 31, 39, 49, 52, 61, 63)]
     first = case.head + 300
     opens = steady_opens(first, len(plan))
 
@@ -350,7 +356,7 @@ def case_scan():
     case.targets(at=fit.cycle + tm.SAMPLE_ACCESS + tm.FIT_LIMIT + tm.MARGIN + 20)
     for address in (FIT_SLOPE, FIT_CURVE, TARGETS):
         case.read(address)
-    case.read(FIT_COUNT, expect=6)
+    case.read(FIT_COUNT, expect=sum(1 for zone, _ in plan if zone == 3))
     case.read(PIPE_STATUS, expect=0)
     case.read(IRQ_STATUS, expect=0x4)
     case.irq(expect=1)
@@ -803,6 +809,13 @@ def case_resets():
     case.fabric_reset(case.head + 5)
     case.read(POSITION, expect=position_word(zone, 20), note="first access after hresetn")
     case.read(STATUS, expect=0x1)
+    case.irq(expect=0)
+
+    # Reads cut by hresetn after each count of wait states, each behind an ID read so hrdata differs
+    for delay in range(1, 9):
+        case.read(ID)
+        case.cut_read(POSITION, delay)
+    case.read(POSITION, expect=position_word(zone, 20), note="first access after the cut reads")
     case.irq(expect=0)
     case.end(case.head + 20)
     return case

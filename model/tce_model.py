@@ -374,6 +374,8 @@ class Op:
             return "RSTS %d %d" % (self.count, self.phase)
         if kind == "RSTH":
             return "RSTH %d" % self.count
+        if kind == "RCUT":
+            return "RCUT 0x%04x %d %d" % (self.address, self.value, self.count)
         if kind == "MBIST":
             return "MBIST %d" % self.value
         if kind == "BIST":
@@ -405,6 +407,11 @@ def op_duration(op, after_fabric_reset=False):
         return op.count, op.count + (0 if op.phase is None else 1)
     if op.kind == "RSTH":
         return int(HCLK_CYCLES * op.count), int(HCLK_CYCLES * (op.count + 1)) + 2
+    if op.kind == "RCUT":
+        longest = int(HCLK_CYCLES * (op.value + op.count + 4)) + 2
+        if after_fabric_reset:
+            longest += FABRIC_WAKE
+        return int(HCLK_CYCLES * (op.value + op.count + 1)), longest
     if op.kind == "END":
         return 0, 0
     return 0, 1
@@ -424,7 +431,7 @@ def schedule_ops(ops):
         op.e_lo = op.s_lo + shortest
         op.e_hi = op.s_hi + longest
         end_lo, end_hi = op.e_lo, op.e_hi
-        if op.kind == "RSTH":
+        if op.kind in ("RSTH", "RCUT"):
             after_fabric_reset = True
         elif op.kind in BUS_OPS:
             after_fabric_reset = False
@@ -744,6 +751,11 @@ class Block:
                 self._push(op.s_hi + SYNC_STAGES, 0, self._bist_leave, op)
         elif kind == "RSTH":
             self._push(op.e_hi, 6, self._fabric_reset, op)
+        elif kind == "RCUT":
+            mapped = decode(op.address, False) is not None
+            if not mapped or not sample_address(op.address) or MAP_BASE <= op.address < MAP_END:
+                raise CaseError("%s must read a sample-side register" % op.where())
+            self._push(op.e_hi, 6, self._cut_read, op)
         elif kind in BUS_OPS:
             self._push(op.e_hi, 6, self._bus_op, op)
         elif kind in CHECK_OPS:
@@ -762,6 +774,12 @@ class Block:
         self.irq_enable = 0
         for bit in range(4):
             self.touch("irq%d" % bit, op.s_lo, op.e_hi + FABRIC_WAKE, "op", "w", origin, op.where(), op.index)
+
+    def _cut_read(self, op):
+        # The read itself has no effect, but it must reach the sample side to race with the reset
+        if self._response(op) != "OKAY":
+            raise CaseError("%s meets the sample side in reset" % op.where())
+        self._fabric_reset(op)
 
     def _response(self, op):
         """OKAY or ERROR for a bus op, raising when it is not certain."""

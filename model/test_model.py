@@ -257,13 +257,35 @@ def test_race_is_refused():
         tm.Block(96).run(stim, ops)
 
 
+def cut_read_ops(address):
+    return [tm.Op(0, "RSTS", count=24), tm.Op(0, "RSTH", count=9),
+            tm.Op(200, "W", address=tm.IRQ_ENABLE, data=0xF),
+            tm.Op(300, "RCUT", address=address, value=4, count=9),
+            tm.Op(400, "R", address=tm.IRQ_ENABLE), tm.Op(600, "END")]
+
+
+def test_cut_read_is_a_fabric_reset():
+    stim = tm.Stimulus(np.zeros(600), np.zeros(600), np.zeros((600, 4)))
+    result = tm.Block(96).run(stim, cut_read_ops(tm.POSITION))
+    cut, read = result.ops[3], result.ops[4]
+    assert cut.line() == "300 RCUT 0x0048 4 9"
+    assert read.s_hi >= cut.e_hi and read.out_data == 0 and read.out_mask == 0xFFFFFFFF
+
+
+def test_cut_read_needs_a_sample_register():
+    stim = tm.Stimulus(np.zeros(600), np.zeros(600), np.zeros((600, 4)))
+    for address in (tm.ID, tm.MAP_BASE, 0x0094):
+        with pytest.raises(tm.CaseError):
+            tm.Block(96).run(stim, cut_read_ops(address))
+
+
 # Case files
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_ROOT = os.path.join(REPOSITORY, "tests", "cases")
 OP_ARGUMENTS = {"W": (2,), "R": (3,), "WE": (3,), "RE": (2,), "RSTS": (1, 2), "RSTH": (1,),
-                "MBIST": (1,), "BIST": (2,), "TGT": (2,), "NOTGT": (0,), "IRQ": (1,), "MARK": (1,),
-                "END": (0,)}
+                "RCUT": (3,), "MBIST": (1,), "BIST": (2,), "TGT": (2,), "NOTGT": (0,), "IRQ": (1,),
+                "MARK": (1,), "END": (0,)}
 
 
 def check_hex_file(path, digits, reserved):
@@ -313,7 +335,7 @@ def test_case_files_are_well_formed(name):
     folder = os.path.join(CASE_ROOT, name)
     assert os.path.isdir(folder), "missing %s, run model/gen_cases.py" % folder
     stream, end = check_case_folder(folder)
-    assert end <= 60000 and stream <= end
+    assert end <= 120000 and stream <= end
 
 
 def test_generator_writes_a_case(tmp_path):

@@ -152,6 +152,8 @@ module bayeux_tce_tb;
 
   // Bus monitor state
   bit in_data_phase = 1'b0;
+  logic [31:0] hrdata_previous = 32'hx;
+  logic        hreadyout_previous = 1'b1;
   bit error_first_seen = 1'b0;
   int data_phase_cycles = 0;
   bit bound_reported = 1'b0;
@@ -319,6 +321,7 @@ module bayeux_tce_tb;
     if (code == "RE")    return count == 2;
     if (code == "RSTS")  return count == 1 || count == 2;
     if (code == "RSTH")  return count == 1;
+    if (code == "RCUT")  return count == 3;
     if (code == "MBIST") return count == 1;
     if (code == "BIST")  return count == 2;
     if (code == "TGT")   return count == 2;
@@ -689,6 +692,15 @@ module bayeux_tce_tb;
         end
       end
 
+      // Check that hrdata holds between transfers
+      // It may move only on the edge that ends an OKAY data phase, or to 0 during hresetn low.
+      if (fabric_defined && !$isunknown(hrdata_previous) && hrdata !== hrdata_previous
+          && !(hreadyout === 1'b1 && hreadyout_previous === 1'b0 && hresp === 1'b0)
+          && !(!hresetn && hrdata === 32'd0))
+        fail($sformatf("hrdata moved from 0x%08h to 0x%08h with no transfer ending", hrdata_previous, hrdata));
+      hrdata_previous = hrdata;
+      hreadyout_previous = hreadyout;
+
       // Check the interrupt
       if (irq_enable_settle > 0) irq_enable_settle--;
       if (hresetn && fabric_defined) begin
@@ -891,6 +903,68 @@ module bayeux_tce_tb;
     hresetn = 1'b1;
   endtask
 
+  // Start a read and cut it with hresetn after some cycles of its data phase
+  task automatic cut_read_op(int index);
+    logic [15:0] address;
+    int          delay;
+    int          length;
+    int          waited;
+    address = op_arg0[index][15:0];
+    delay = int'(op_arg1[index]);
+    length = int'(op_arg2[index]);
+    if (op_arg0[index] > 64'hFFFF)
+      fail($sformatf("address out of range, %s", op_where(index)));
+    if (length < HCLK_RESET_MIN || length * HCLK_PERIOD < SAMPLE_RESET_MIN * period_ns)
+      fail($sformatf("fabric reset shorter than %0d hclk and %0d clk_sample cycles, %s",
+                     HCLK_RESET_MIN, SAMPLE_RESET_MIN, op_where(index)));
+    wait_cycle_point(op_cycle[index], drive_skew);
+    note_late(index);
+    if (!hresetn) begin
+      fail($sformatf("bus access while hresetn is low, %s", op_where(index)));
+      return;
+    end
+
+    // Drive the address phase
+    @(posedge hclk);
+    #(drive_skew);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    waited = 0;
+    forever begin
+      @(negedge hclk);
+      if (hready) break;
+      waited++;
+      if (waited > ACCESS_ABORT) begin
+        fail($sformatf("hready low for %0d cycles before the address phase", ACCESS_ABORT));
+        finish_run();
+      end
+    end
+
+    // Let the data phase run, then assert hresetn just after an hclk edge
+    @(posedge hclk);
+    #(drive_skew);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    repeat (delay) @(negedge hclk);
+    @(posedge hclk);
+    #(drive_skew);
+    hresetn = 1'b0;
+    irq_quiet = 1'b1;
+    irq_enable_shadow = 4'd0;
+    irq_enable_settle = 8;
+    fabric_fresh = 1'b1;
+    bus_transfers++;
+    $display("bench: cycle %0d, read of 0x%04h cut after %0d hclk cycles, hresetn low for %0d",
+             cycle, address, delay, length);
+    repeat (length) @(posedge hclk);
+    #(drive_skew);
+    haddr = 16'd0;
+    hresetn = 1'b1;
+  endtask
+
   // Run one check op now
   task automatic check_op(int index);
     string code;
@@ -928,6 +1002,8 @@ module bayeux_tce_tb;
         sample_reset_op(index);
       end else if (code == "RSTH") begin
         fabric_reset_op(index);
+      end else if (code == "RCUT") begin
+        cut_read_op(index);
       end else begin
         wait_cycle_point(op_cycle[index], drive_skew);
         note_late(index);
