@@ -4,10 +4,11 @@ Bayeux-TCE integration
 Bayeux-TCE is delivered as one flat hard block, ``bayeux_tce``, in ASAP7. It
 takes equalized ADC samples on its west edge, drives timing errors and
 write-path targets on its east edge, and is reached by firmware over an
-AHB-Lite slave port on its south edge, where the test pins are too. The
-outline is about 300 x 150 um (an estimate until RTL freeze). The ports and
-registers are given in the interface document, and this note covers what you
-need to place and connect the block in the chip.
+AHB-Lite slave port on its south edge, where the test pins are too. The die
+is 244.62 x 122.31 um in the first placement of the flow, and the outline is
+fixed at RTL freeze. The ports and registers are given in the interface
+document, and this note covers what you need to place and connect the block in
+the chip.
 
 Clocks
 ------
@@ -157,10 +158,12 @@ nominal). It is signed off at SS (0.63 V, 100 C) and at FF.
 
 The block is fed from bumps at a 50 um pitch over its whole outline, in a
 checkerboard centred on the outline with VDD and VSS alternating. Each bump
-lands on M9 through a 16 um pad. The chip's bump map over the block must match
-these positions, because the block's own M8 and M9 mesh has its straps under
-the pads. Signals use M1 to M7 and the grid takes M8 and M9, so no chip
-routing can cross the block.
+lands on M9 through a 16 um pad. On the outline of the first placement that
+is 15 sites, eight of VDD and seven of VSS, which the Bayeux-TCE power grid
+document lists with the grid's layers and the IR budget. The chip's bump
+map over the block must match these positions, because the block's own M8 and
+M9 mesh has its straps under the pads. Signals use M1 to M7 and the grid
+takes M8 and M9, so no chip routing can cross the block.
 
 The static IR limit belongs to the block alone and is counted from the bumps.
 The drop in the bumps and the package is outside it. Under the virus workload

@@ -477,11 +477,15 @@ shared BIST bus (``bist_sel``, ``bist_ce``, ``bist_we``, ``bist_addr``,
 Floorplan
 ---------
 
-The floorplan follows the data. Samples enter on the west edge, are stored in
-the capture buffer, are correlated in the middle, and leave as entries,
-targets and timing errors at the east end. The bus and test pins are on the
-south edge. Figures marked as estimates come before the first synthesis, and
-no flow result is used in this section.
+The floorplan follows the data. Samples enter on the west edge and are stored
+in the capture buffer, the array correlates them in the middle, and entries,
+targets and timing errors leave at the east end. The bus and test pins are on
+the south edge. ``flow/bayeux_tce/floorplan.tcl`` sizes the outline, finds the
+SRAMs, ports and corridor registers by name and places them, and builds the
+power grid. In this section "the first placement" is the run through legal
+placement at commit 608f541 that the run record First synthesis and placement
+describes. Its floorplan log prints the positions given here, which are die
+coordinates in um.
 
 Outline
 ~~~~~~~
@@ -513,16 +517,47 @@ The core is sized for 62% utilization with a 2:1 outline, long side east-west:
    core area = (cell area + macro area) / 0.62
 
 Cell area counts every placed standard cell with the taps, and no filler or
-decap. It is measured on the placed scan netlist before the clock tree and
-again after routing. For the planned 80,000 instances the estimate is about
-19,100 um2 of cells (about 0.24 um2 an instance), which gives a core of about
-45,000 um2, near 300 x 150 um. The first synthesis gives the real cell area,
-and the outline is fixed at RTL freeze.
+decap. ``scripts/check_floorplan`` measures it on the placed scan netlist
+before the clock tree, and again after routing.
 
-The SRAM parts described below take about 173 um of the width whatever the
-cell area. A smaller first synthesis therefore narrows the array part first.
-Below a core height of about 120 um the band between the north and south SRAM
-rows is too low for ingress and the peak unit.
+The floorplan script predicts the placed cell area from the synthesized
+netlist. It adds the growth of the scan swap (each scan twin is wider than its
+flop) and 3% for placement repair, which added 2 to 3% in the runs so far, and
+it counts a tap every 25 um in every row and one at each end. For the first
+placement this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - Standard cells of the synthesized netlist
+     - 8,014
+   * - Growth of the scan swap
+     - 821
+   * - Repair, 3% of both
+     - 265
+   * - Taps, 445 rows of 12 at 0.029 um2
+     - 156
+   * - SRAMs
+     - 8,778
+   * - Sum
+     - 18,034
+   * - Core at 62%
+     - 29,087
+
+With a margin of 1.08 um (four rows) on each side and the die width rounded up
+to 0.54 um (two rows), the die is 244.62 x 122.31 um and the core
+242.46 x 120.15 um, which is 29,132 um2. The first placement measured 9,193 um2
+of cells and taps beside the 8,778 um2 of SRAMs, a utilization of 61.7%. The
+script sizes the outline from the netlist in every run until RTL freeze, when
+the outline is fixed.
+
+The SRAM parts described below and their halos take 171.9 um of the
+242.46 um core width whatever the cell area, so the cell area sets only the
+width of the middle part (70.6 um). The core height of 120.15 um leaves a band
+of 36.15 um between the north and south SRAM rows, 32.15 um inside their
+halos.
 
 SRAM pairs and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,8 +569,10 @@ rotated, so its M4 pins keep their access from the channel along M4's
 horizontal tracks.
 
 The channel holds each wrapper's BIST multiplexers, read registers and compare
-logic, and about five hold buffers for every input, because every SRAM input
-needs 50 ps of hold at every corner.
+logic, and the hold repair of the SRAM inputs, which need about 50 ps of hold
+at every corner. The script sizes it for five ``BUFx2`` on every input and one
+``SDFHx1`` on every output, at 50% density along the 42 um edge, with a 2 um
+halo on each side.
 
 .. list-table::
    :header-rows: 1
@@ -546,41 +583,44 @@ needs 50 ps of hold at every corner.
    * - inputs, clock excluded
      - 84
      - 148
-   * - hold buffers at five per input
-     - 420
-     - 740
-   * - read register bits
+   * - outputs
      - 64
      - 128
-   * - signal nets at the pins
-     - 150
-     - 278
-   * - cell area in the channel (estimate)
-     - 72 um2
-     - 126 um2
+   * - cell area in the channel
+     - 53.9 um2
+     - 100.6 um2
    * - cell width at 50% density over 42 um
-     - 3.4 um
-     - 6.0 um
-   * - channel width between pin edges
-     - 8 um
-     - 12 um
+     - 2.6 um
+     - 4.8 um
+   * - with both halos
+     - 6.6 um
+     - 8.8 um
+   * - channel as built
+     - 8.64 um
+     - 8.64 um
 
-The channel width beyond the cells leaves room for pin access and for the
-nets that turn out of the channel's open end. The SRAMs obstruct M1 to M4
-only, so the nets can also cross them on M5 to M7.
+The script takes the width from the ``fakeram7_256x32`` pair and keeps at
+least 8.64 um, which leaves 4.64 um of rows between the halos for the wiring
+of the pins. Every channel of the first placement is therefore 8.64 um wide.
+The record pairs take the same width, so their channel cells fill 52% of the
+rows (100.6 um2 over 4.64 x 42 um) against the 50% of the rule. Hold repair
+after the clock tree uses delay cells, one of which takes the place of about
+three buffers (``flow/bayeux_tce/repair.tcl``), so five buffers an input is a
+high count.
 
-Every macro edge without pins has a 2 um halo, so back-to-back pairs stand
-4 um apart. The SRAM rows are placed flush with the north and south core
-edges, so that no short row without a tap is left outside them. Each channel
-carries a soft blockage, because the placer otherwise fills channels with
+The SRAMs obstruct M1 to M4 only, so nets can also cross them on M5 to M7.
+
+Every macro edge has a 2 um halo, so back-to-back pairs stand 4 um apart. The
+SRAM rows are placed flush with the north and south core edges, so that no
+short row without a tap is left outside them. Each channel carries a soft
+blockage between its halos, because the placer otherwise fills channels with
 unrelated logic and global routing overflows at their open ends.
 
 Parts
 ~~~~~
 
-Positions are measured from the south-west corner of the core and are
-estimates on the 300 x 150 um outline. The rows are 42 um high, so the band
-between a north and a south row runs from y = 44 to 106 um.
+The north SRAM row runs from y = 79.23 to 121.23 um and the south row from
+y = 1.08 to 43.08 um.
 
 .. list-table::
    :header-rows: 1
@@ -589,136 +629,168 @@ between a north and a south row runs from y = 44 to 106 um.
      - x (um)
      - contents
    * - West
-     - 0 to 113
-     - Capture half A in the north row and half B in the south row, eight
-       SRAMs each in four pairs (4 x 24.7 um + 3 x 4 um of halos). Ingress,
-       the detector and the array's feeder sit in the band between the rows,
-       ingress and the detector next to the west pins.
+     - 1.08 to 114.52
+     - Capture half A (banks 0 to 7) in the north row and half B (banks 8 to
+       15) in the south row, four pairs each at a pitch of 29.36 um: two
+       SRAMs of 8.36 um, the 8.64 um channel and 4 um of halos. The band
+       between the rows is left to the placer.
    * - Middle
-     - 113 to 240
-     - The correlation array at full height, groups of eight lags laid from
-       west to east along the sample and pattern pipeline. No SRAM stands
-       over it.
+     - 116.52 to 187.10
+     - No SRAM. The correlation array at full core height.
    * - East
-     - 240 to 300
-     - The profile SRAM at the array's east end in the north row, pins
-       facing west into the array. The four record SRAMs in one pair in the
-       north row and one in the south row (45.4 um each). The peak unit and
-       the least-squares unit in the band between them, next to the east
-       pins.
-   * - South edge
-     - 190 to 250
-     - The bus interface under the array's east end, from the south edge
-       to about y = 30 um, with the sample-side register file beside it.
+     - 189.10 to 243.54
+     - The profile SRAM at x = 189.10 um in the north row, placed ``R0`` so
+       that its pins face west into the array. The four record SRAMs from
+       x = 201.46 um, banks 0 and 1 as a pair in the north row and banks 2
+       and 3 in the south row, 42.08 um per pair. The south row under the
+       profile SRAM is left free.
+   * - South pins
+     - 119.6 to 197.5
+     - The test pins, then the AHB pins, between the south capture row and
+       the south record row.
 
-The register file stands next to the bus interface because every crossing
-word is bounded to one sample period (714 ps).
-
-By the estimate, the array at 96 lags holds about 57,000 instances and
-13,700 um2 of cells, which is 72% of the middle part, while the band between
-the capture rows is under 30% full. The groups nearest the feeder can
-therefore start in the east end of that band. The first placement's density
-map decides how far.
+The script fixes only the SRAMs, the pins, the channel blockages and the two
+corridor stages, and the timing-driven placer places everything else. In the
+first placement it laid groups 0 to 3 of the array in the west band (x = 3 to
+99 um) and groups 4 to 11 in the middle part. Ingress and the detector went to
+about x = 90 to 175 um, the peak unit next to the profile SRAM, and the bus
+interface and the least-squares unit in the south half at about x = 145 to 220
+um. These positions were read from the registers of the legal placement.
 
 Pins
 ~~~~
 
-Pins are placed by script, found by name, in interface order along their
-edge, at about 1 um pitch. West and east pins are on M4, south pins on M5.
+The script places the pins by name, in the order of its port lists along each
+edge, on the routing tracks. West and east pins are on M4, within the band and
+1 um clear of the SRAM halos. South pins are on M5.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - edge
-     - pins
+     - pins, in order
      - count
-     - span (estimate)
+     - span in the first placement
    * - Sample clock, reset and port
      - west
-     - ``clk_sample``, ``rst_sample_n``, ``adc_data[31:0]``,
-       ``adc_valid``, ``adc_sync``
+     - ``rst_sample_n``, ``clk_sample``, ``adc_sync``, ``adc_valid``,
+       ``adc_data[31]`` to ``adc_data[0]``, south to north
      - 36
-     - y = 57 to 93 um, in the band between the capture rows
+     - y = 46.1 to 76.2 um, 0.86 um pitch
    * - Timing errors and targets
      - east
-     - ``ted_valid``, ``ted_error[11:0]``, ``tgt_valid``,
-       ``tgt_laser_power[11:0]``, ``tgt_write_current[11:0]``
+     - ``tgt_write_current[11:0]``, ``tgt_laser_power[11:0]``,
+       ``tgt_valid``, ``ted_error[11:0]``, ``ted_valid``, south to north
      - 38
-     - y = 56 to 94 um, in the band between the record rows
+     - y = 46.1 to 76.2 um, 0.81 um pitch
    * - Test
      - south
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
-       ``mbist_en``, ``mbist_done``, ``mbist_fail``
+       ``mbist_en``, ``mbist_done``, ``mbist_fail``, west to east
      - 37
-     - x = 113 to 150 um
+     - x = 119.6 to 139.3 um
    * - AHB-Lite and interrupt
      - south
-     - ``hclk``, ``hresetn``, the AHB inputs and outputs, ``irq``
+     - ``hclk``, ``hresetn``, the AHB inputs and outputs, ``irq``, west to
+       east
      - 100
-     - x = 150 to 250 um, under the bus interface
+     - x = 143.3 to 197.5 um
 
-That is 211 pins. The south pins stay between the south capture row and the
-south record row, so that none of them is routed over an SRAM.
+That is 211 pins. The south pins share one pitch, which is the 78.9 um from
+x = 118.52 um to the east edge of the profile SRAM, less a 4 um gap between
+the two groups, over the 137 pins (0.547 um). The script caps the
+pitch at 0.576 um (12 M5 tracks) and stops when it falls below 0.384 um
+(8 tracks). The south pins stay between the south capture row and the south
+record row, so that none of them is routed over an SRAM, and the AHB pins run
+under the profile SRAM, where the south row is free.
 
 Timing-error corridor
 ~~~~~~~~~~~~~~~~~~~~~
 
-The timing error crosses the whole outline in six registers (see Timing
-budget). The input register, the transition errors and the cycle-sum register
-sit with the detector next to the west pins, and the output register next to
-the east pins. The two corridor registers (``ted_mid1_*`` and
-``ted_mid2_*``) are placed by script at fixed points at mid-height, about one
-third and two thirds of the way east, so each of the three hops spans about a
-third of the die width (about 100 um on the estimate). Their nets are held to
-M5 to M7. A buffered hop of 100 um is estimated at well under 100 ps at SS,
-against about 550 ps of logic and wire in a cycle. The registers are fixed
+The timing error crosses the die in six registers (see Timing budget). The
+script fixes the two corridor stages (``ted_mid1_*`` and ``ted_mid2_*``, 13
+registers each) at mid-height, y = 61.2 um, and at one third and two thirds of
+the die width, x = 81.5 and 163.1 um. Each stage stands in two columns 2.16 um
+apart on every second row, so that the scan twins and later buffers fit beside
+it. A router hook holds the 52 corridor nets to M5 to M7. The stages are fixed
 because the placer would otherwise pull them toward one end and leave one hop
-with two thirds of the die.
+with two thirds of the die. A buffered hop of 82 um is estimated at well under
+100 ps at SS, against about 550 ps of logic and wire in a cycle.
+
+The other four registers of the path are left to the placer. In the first
+placement the detector's cycle-sum register (``u_ted.err``) stood at about
+x = 100 to 108 um, east of ``ted_mid1_*``, and the output register at about
+x = 170 to 180 um. The middle hop of 81.6 um is then the only long one, and
+the output path carries the last 70 um to the east pins inside its port
+budget. Every corridor path met timing at legal placement.
 
 Clock trees
 -----------
 
-Each clock has a tree of its own, built after placement.
+Each clock gets a tree of its own after legal placement, built by
+``flow/bayeux_tce/clock.tcl`` in the clock stage from LVT buffers:
+``BUFx12`` at the root and ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12``
+below it. Clock nets are routed on M4 to M7.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - root
-     - sinks (estimate)
-     - balanced over
+     - sinks in the first placement
    * - ``clk_sample``
-     - west pin, in the band between the capture rows
-     - about 8,000 flip-flops, the clock gates and all 21 SRAMs
-     - the whole die
+     - west pin, y = 47.0 um
+     - 11,141 scan flops of chains 0 to 11, the two flops of the reset
+       synchronizer, the 16 clock gates and all 21 SRAMs
    * - ``hclk``
-     - south pin, under the bus interface
-     - about 300 flip-flops of the bus interface, the fabric side of the
-       handshakes and the interrupt
-     - the bus interface
+     - south pin, x = 143.3 um
+     - 113 scan flops of chains 12 to 15 and the two flops of the reset
+       synchronizer
 
-The input registers of ``clk_sample`` sit at the west edge and its output
-registers at the east edge, and every register on a port path must receive
-its clock within 30 ps of the tree's mean arrival. The sample tree is
-therefore balanced across the whole die, not only from its root. The AHB
-port registers are held to the same 30 ps against the mean of ``hclk``.
+The tree builder is given a bound of 15 ps of skew and 55 ps of slew at SS
+(``flow/bayeux_tce/setup.tcl``). Sign-off allows 60 ps of slew at every
+register clock pin at the typical corner, the ASAP7 limit, and the bound at SS
+leaves room under it. The clock script prices clock wires at the resistance of
+M5 (about 19 ohm/um), where the trunks are routed, instead of the platform's
+51 ohm/um for clock wires, so that the estimate matches the routed tree.
 
-The SRAM clock pins are disconnected before the tree is built and joined to
-the register tree afterwards. Left on the tree builder's separate macro tree,
-an SRAM is clocked well ahead of the registers around it, and hold repair on
-its inputs then runs out of buffers.
+Port budgets count from the mean clock arrival at the block's registers, so
+the constraints are read again once the tree stands and the port delays follow
+it. Every register on a port path must receive its clock within 30 ps of its
+tree's mean arrival. The input registers of the first placement spread from
+x = 1 to 102 um and the output registers stand well inside the east edge, so
+the sample tree is balanced across the whole die and not only from its root.
+The AHB port registers are held to the same 30 ps against the mean of
+``hclk``.
 
-The clock buffers of the sample tree are spread over the array instead of
-being clustered at branch points, because the array is the IR hot spot under
-the virus workload. Each clock gate stands at the head of the registers that
-it gates, and its branch has a subtree of its own.
+The SRAM clock pins are disconnected before the tree is built, and the
+registers that shared each SRAM's clock net are noted. Left on the tree
+builder's separate macro tree, an SRAM is clocked well ahead of the registers
+around it, and hold repair on its inputs then runs out of buffers. Once the
+tree stands, each SRAM gets a twin of the leaf buffer that drives its nearest
+noted register. The twin takes the leaf's input net, stands at that register
+and drives only the SRAM clock pin. The SRAM is then clocked with the
+registers around it, and the leaf keeps its load, because an SRAM clock pin
+loads a buffer as much as a whole leaf of registers.
 
-Every register clock pin must see a slew of at most 60 ps at the typical
-corner, the ASAP7 limit of sign-off. The flow estimates clock wires with the
-resistance of M5 (about 19 ohm/um) instead of the platform's 51 ohm/um, so its
-tree matches the routed one. The insertion delay of the sample tree is
-estimated at about 300 ps. The Liberty views give the built figure.
+Scan shift times ``scan_en`` against both clocks. Against a fabric tree about
+150 ps ahead of the sample tree, hold fails at the scan-enable pin of every
+sample register. The clock script therefore inserts ``BUFx4`` buffers at the
+``hclk`` pin, one at a time, until the mean arrival of ``hclk`` at SS is within
+half a buffer of that of ``clk_sample``, with at most 24 buffers. A chain of
+tree buffers tracks the sample tree over the corners.
+
+After the tree, ``flow/bayeux_tce/repair.tcl`` repairs setup at SS with a
+5 ps margin and hold at FF with a 10 ps margin, using the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``) for hold. It then returns SLVT cells to LVT
+where they keep 60 ps of setup slack, until SLVT is at most 24% of the cells,
+and repairs setup again without threshold swaps.
+
+The insertion delay of the sample tree is estimated at about 300 ps. The
+clock tree run record in ``runs/`` will hold the measured insertion delays and
+skews and the length of the fabric delay chain, and the Liberty views give the
+delays for integration.
 
 Power grid and IR budget
 ------------------------
@@ -726,41 +798,71 @@ Power grid and IR budget
 Grid
 ~~~~
 
+``flow/bayeux_tce/floorplan.tcl`` builds one grid over the whole core, and
+the Bayeux-TCE power grid document gives it for chip integration. Widths
+and pitches are in um, and the pitch is that of a VDD and VSS pair.
+
 .. list-table::
    :header-rows: 1
 
    * - layer
      - direction
+     - width
+     - pitch
      - use
    * - M1, M2
-     - horizontal rails
+     - horizontal
+     - 0.018
+     - 0.54
      - Follow-pin rails of every row
    * - M5
      - vertical
-     - Straps from the rails upward, also crossing the SRAMs' M4 supply
-       stripes
+     - 0.12
+     - 5.4
+     - Straps from the rails upward, and 2.7 over the SRAMs, where they
+       cross the SRAMs' M4 supply stripes
    * - M6
      - horizontal
+     - 0.288
+     - 5.4
      - Straps
    * - M7
      - vertical
+     - 0.544
+     - 5.4
      - Straps
    * - M8
      - horizontal
-     - Mesh, wide straps over about a third of the layer for each rail
+     - 1.9
+     - 6.0
+     - Mesh, 32% of the layer for each rail
    * - M9
      - vertical
-     - Mesh, at least two straps of each rail under every bump pad
+     - 1.9
+     - 6.0
+     - Mesh, two or three straps of each rail under every bump pad
 
 Signals use M1 to M7 only, and M8 and M9 carry nothing but the grid.
 
-Bumps sit at a 50 um pitch over the whole outline in a checkerboard centred
-on it, with VDD and VSS alternating. The nearest bumps of one rail are
-therefore 50 x 1.414 = 70.7 um apart on the diagonal, and 100 um apart along
-a row or column. On the 300 x 150 um estimate there are 18 sites, nine for
-each rail, and each bump feeds about 5,000 um2. A bump lands on M9 through a
-16 um pad, and the rail's source points are where its M9 straps lie under its
-pads.
+The M8 and M9 straps are sized for the bump checkerboard. A strap of 1.9 um
+stays under the layer's maximum width of 2.0 um. A strap lies wholly under a
+16 um pad when its centre falls in a window of 14.1 um, and at a pitch of
+6 um that window always holds two straps of each rail, and three where they
+fall well.
+
+Bumps sit at a 50 um pitch over the whole outline in a checkerboard centred on
+it, with VDD and VSS alternating. The nearest bumps of one rail are therefore
+50 x 1.414 = 70.7 um apart on the diagonal, and 100 um apart along a row or
+column. On the first placement's outline five columns and three rows of sites
+fit with their pads inside the die. That gives 15 sites, eight of VDD (the
+corners among them) and seven of VSS (the centre among them). Each VDD bump
+feeds about 3,740 um2 of the die and each VSS bump about 4,270 um2. A bump
+lands on M9 through a 16 um pad, and the rail's source points are where its M9
+straps lie under its pads.
+
+Via arrays between M6 and M7 take a cut pitch of 78 nm, and between M8 and M9
+of 114 nm, because the default arrays break the DRC deck's via spacing. The
+routing run record in ``runs/`` will hold the DRC result.
 
 IR budget
 ~~~~~~~~~
@@ -770,9 +872,15 @@ power. Static drop is linear in current, so this is 3 / 1.25 = 2.4% at the
 virus power, which sign-off measures. At the typical corner's 0.7 V that is
 16.8 mV per rail.
 
-The virus power is estimated at about 80 mW, about 1.8 W/mm2 on the core, and
-the SRAMs count for 36.8 mW of it (17 x 1.6 mW and 4 x 2.4 mW). Each bump then
-carries about 9 mW, or 13 mA at 0.7 V (estimate).
+The virus power was estimated at about 80 mW for the planned 80,000 instances,
+with 36.8 mW of it in the SRAMs (17 x 1.6 mW and 4 x 2.4 mW). The built design
+has about 55,000 instances but 11,262 registers, more than the about 8,300
+flip-flops that the plan expected, so the estimate of 80 mW stands until the
+virus run measures the power. On the 29,132 um2 core that is about 2.7 W/mm2,
+above the 1.7 W/mm2 at which the design review (DR-11) estimated the stock mesh
+at 3 to 3.6%. At 0.7 V the block then draws about 114 mA, so each of the eight
+VDD bumps carries about 14 mA and each of the seven VSS bumps about 16 mA
+(estimate). The VSS rail, with one bump fewer, is expected to set the drop.
 
 The proposed split of the 2.4% is:
 
@@ -793,22 +901,20 @@ The proposed split of the 2.4% is:
      - 16.8 mV
 
 The split is confirmed or moved by the early static analysis on the placed
-database, with the bumps as sources and the estimated current by region,
-before routing. A mesh like the stock M8 and M9 grid was estimated at 3 to
-3.6% under this checkerboard (the design review, DR-11), which is why the
-mesh is widened.
+database, with the bump sources of the floorplan and the estimated current by
+region, before routing. Sign-off then measures the drop on the routed
+database with the virus activity.
 
-The grid is sized by region from the power map. The capture and record rows
-draw as much per area as the array (1.6 to 3.1 W/mm2, estimate), so they get
-the same dense mesh, with extra M5 straps over the SRAMs. Hot spots are
+The grid is the same over the whole die, so the capture and record rows, which
+draw as much per area as the array (1.6 to 3.1 W/mm2, estimate), get the same
+mesh as the array, and the SRAMs get twice the M5 density. Hot spots are
 cleared with added straps and vias and by spreading clock buffers. Activity
 and clock are never derated to meet the limit. IR maps from before and after
 the fixes are kept in ``runs/``.
 
-The platform gives M8 and M9 no resistance, so the early analysis sets them
-from the extraction rules first, and stops otherwise. Via arrays between M6
-and M7 and between M8 and M9 take cut pitches that pass the DRC deck, because
-the default arrays break its via spacing.
+The platform gives M8 and M9 no resistance, so the flow sets them to 8.4 and
+8.9 ohm/um for its own estimates (``flow/bayeux_tce/setup.tcl``). Sign-off
+takes the kit's resistances whatever the flow sets.
 
 Timing budget
 -------------
@@ -817,35 +923,52 @@ Sample cycle
 ~~~~~~~~~~~~
 
 At SS, 0.63 V and 100 C, a path between two registers of ``clk_sample`` has
-this budget.
+this budget. The last column is the worst path of the first placement, in the
+peak unit from ``y_max`` to the divisor register, with ideal clocks.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ps
+     - budget (ps)
+     - first placement (ps)
    * - Period
      - 714
-   * - Clock-to-Q of an LVT flip-flop
-     - about 60
+     - 714
+   * - Clock-to-Q of an LVT scan flop (``SDFHx1``)
+     - about 90
+     - 86.6
    * - Setup
-     - about 15
+     - about 33
+     - 32.5
    * - Setup uncertainty
      - 21
-   * - 5% OCV on the clock and data paths that are not shared
-     - about 35
+     - 21
+   * - 5% OCV on the clock paths that are not shared
+     - about 15 (estimate)
+     - 0, ideal clocks
    * - Skew
-     - about 30
-   * - Left for logic and wire
-     - about 550
+     - 15, the tree's bound
+     - 0, ideal clocks
+   * - Logic and wire, with 5% OCV on the data path
+     - about 540
+     - 551.9 in 16 cells
+   * - Slack
+     - 0
+     - 22.1
 
-Every figure but the period and the uncertainty is an estimate until the
-first placed timing. A NAND2 takes about 20 ps at SS, so 550 ps is about 25
-gate levels with their wires. The lag cell, the 22-bit accumulation, the detector's error and every
-SRAM read are registered so that no path needs more. The SRAM read takes about
-240 ps after the 10% derate on its typical-only model (estimate), so its data
-is registered before use. Setup and hold are met at SS and at FF, with 5% OCV
-on cells and nets, in every mode.
+The OCV on the clock assumes that about half of the 300 ps insertion delay is
+not shared. A NAND2 takes about 20 ps at SS, so 540 ps is about 25 gate
+levels with their wires. The lag cell, the 22-bit accumulation, the detector's
+error and every SRAM read are registered so that no path needs more. The SRAM
+read takes about 240 ps after the 10% derate on its typical-only model
+(estimate), so its data is registered before use.
+
+The first placement's 22.1 ps of slack is less than the 30 ps or so that
+clock OCV and skew can take, so the repair after the clock tree must recover
+the rest on the worst paths. The clock tree run record in ``runs/`` will hold
+the figures with the tree. Setup and hold must be met at SS and at FF, with
+5% OCV on cells and nets, in every mode.
 
 Ports
 ~~~~~
@@ -876,8 +999,10 @@ Port budgets count from the mean clock arrival at the block's registers.
      - 50
      - about 1,050 ps either way
 
-The input registers therefore stand next to the west pins and the output
-registers next to the east pins, both within 30 ps of the mean clock arrival.
+The port registers are left to the placer. In the first placement the
+``adc_data`` input registers spread over x = 1 to 102 um and the ``ted_*``
+output registers stood about 70 um inside the east edge, and every port path
+met its budget.
 
 Timing-error latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -890,25 +1015,25 @@ holds exactly six registers.
    :header-rows: 1
 
    * - register
-     - place
+     - placed by
      - holds the error in cycle
    * - Input register
-     - west pins
+     - the placer
      - 1 (the sample)
    * - Transition errors, one per lane
-     - detector
+     - the placer, with the detector
      - 2
    * - Cycle sum, shift and saturation
-     - detector
+     - the placer, with the detector
      - 3
    * - ``ted_mid1_*``
-     - one third east
+     - the script, x = 81.5 um
      - 4
    * - ``ted_mid2_*``
-     - two thirds east
+     - the script, x = 163.1 um
      - 5
    * - Output register
-     - east pins
+     - the placer
      - 6
 
 No register can be added, so the corridor must meet timing as placed.
@@ -974,26 +1099,33 @@ Test and scan
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
      - 714 ps and 2.0 ns
 
-Every flip-flop is swapped to an ``SDFH`` scan cell by script after the
-floorplan and stitched by location after the first global placement. ASAP7's
-``SDFH`` cells have only QN, so every flop inverts and a chain of odd length
-returns its data inverted.
+The scan swap stage replaces the flip-flops with their ``SDFH`` scan twins
+after the floorplan, and the scan stitch stage links the chains after global
+placement. ASAP7's ``SDFH`` cells have only QN, so every flop inverts and a
+chain of odd length returns its data inverted. In the first placement the swap
+took 11,254 flops and left out the 4 of the reset synchronizers.
+
+The chains of each domain come from ``constraints/scan_chains.tcl``. The
+stitch cuts the domain's flops into strips of equal count from west to east,
+one strip a chain, and each chain climbs the west half of its strip and comes
+down the east half, so that both ends lie near the scan pins on the south
+edge.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flip-flops (estimate)
-     - length (estimate)
+     - flops in the first placement
+     - length
    * - 0 to 11
      - ``clk_sample``
-     - about 8,000
-     - about 670
+     - 11,141
+     - 928 or 929
    * - 12 to 15
      - ``hclk``
-     - about 300
-     - about 75
+     - 113
+     - 28 or 29
 
 The chains follow these rules:
 
@@ -1004,16 +1136,16 @@ The chains follow these rules:
   off the chains, because ASAP7 has no scan flop with asynchronous clear. In
   test mode the reset synchronizers are bypassed from the pins.
 - No chain ends on a synchronizer's first stage (``meta`` of a
-  ``tce_sync``).
+  ``tce_sync``). The stitch moves the nearest other flop to the end of such a
+  chain.
 - The test enable of every clock gate is ``scan_en``, so gated registers
   shift and stay timed in shift mode.
 
-By the estimate the ``hclk`` chains are about a ninth as long as the sample
-chains, and the sample chains set the shift time (about 670 shift cycles at
-5 ns). If the first synthesis confirms the counts, moving chains to
-``clk_sample`` (15 and 1, for example) shortens the test. The split of 12
-and 4 stands in the interface document until then, and any change is made
-there first.
+The sample chains set the shift time, 929 shift cycles at 5 ns (4.6 us a
+load), while the ``hclk`` chains are 28 or 29 long. A split of 15 and 1 would
+give sample chains of 742 or 743 and one ``hclk`` chain of 113, and shorten
+each load by a fifth. The split of 12 and 4 stands in the interface document,
+and any change is made there first.
 
 Verification plan
 -----------------
