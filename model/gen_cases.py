@@ -150,14 +150,16 @@ class Case:
 
     # Ops
 
-    def _op(self, at, kind, **fields):
+    def _op(self, at, kind, behind=False, **fields):
         cycle = max(int(at), self.head)
+        if behind:
+            cycle = self.ops[-1].cycle + tm.op_duration(self.ops[-1], self.after_fabric_reset)[0]
         op = tm.Op(cycle, kind, **fields)
         longest = tm.op_duration(op, self.after_fabric_reset)[1]
-        self.head = cycle + longest
-        if kind in ("RSTH", "RCUT"):
+        self.head = max(self.head, cycle) + longest
+        if kind in tm.FABRIC_RESET_OPS:
             self.after_fabric_reset = True
-        elif kind in tm.BUS_OPS:
+        elif kind in tm.TRANSFER_OPS:
             self.after_fabric_reset = False
         self.ops.append(op)
         return op
@@ -170,8 +172,9 @@ class Case:
     def write(self, address, value, at=0, note=""):
         return self._op(at, "W", address=address, data=value, note=note)
 
-    def read(self, address, at=0, mask=0xFFFFFFFF, loose=False, expect=None, note=""):
-        return self._op(at, "R", address=address, mask=mask, loose=loose, expect=expect, note=note)
+    def read(self, address, at=0, mask=0xFFFFFFFF, loose=False, expect=None, note="", behind=False):
+        return self._op(at, "R", behind=behind, address=address, mask=mask, loose=loose, expect=expect,
+                        note=note)
 
     def write_error(self, address, value=0, size=2, at=0, note=""):
         return self._op(at, "WE", address=address, data=value, size=size, note=note)
@@ -187,6 +190,14 @@ class Case:
 
     def cut_read(self, address, delay, count=9, at=0):
         return self._op(at, "RCUT", address=address, value=delay, count=count)
+
+    def both_resets(self, at, count=24, fabric_count=9, phase=0, behind=False):
+        """Both resets from one instant, at a cycle or as soon as the op before it ends."""
+        at = at if behind else self.exact(at)
+        return self._op(at, "RSTB", behind=behind, count=count, fabric_count=fabric_count, phase=phase)
+
+    def cut_sample(self, address, delay, write=False, value=0, count=24, at=0):
+        return self._op(at, "SCUT", address=address, write=write, data=value, value=delay, count=count)
 
     def mbist(self, value, at):
         return self._op(self.exact(at), "MBIST", value=value)
@@ -718,7 +729,7 @@ def case_resets():
     # hresetn alone in pass 1 of record 0, with a record_dropped event pending
     case.read(IRQ_STATUS, at=opens[1] + FRAME + 300, expect=0x2)
     case.fabric_reset(opens[1] + FRAME + 900)
-    case.read(POSITION, expect=position_word(zone, 11), note="first access after hresetn")
+    case.read(POSITION, expect=position_word(zone, 11), note="first access after hresetn", behind=True)
     case.read(IRQ_STATUS, expect=0)
     case.read(IRQ_ENABLE, expect=0)
     case.write(IRQ_ENABLE, 0xF)
@@ -792,11 +803,10 @@ def case_resets():
     case.entry(record.index, at=case.after(record), note="record after a reset in pass 1")
     case.valid_word(record.index, expect=1 << (record.index & 31))
 
-    # Both resets together, then hresetn alone again in another phase of hclk
+    # Both resets from one instant at their minimum lengths, then hresetn alone in another phase of hclk
     both_at = case.head + 50
-    case.sample_reset(both_at)
-    case.fabric_reset(both_at)
-    case.read(IRQ_STATUS, expect=0, note="first access after both resets")
+    case.both_resets(both_at, phase=100)
+    case.read(IRQ_STATUS, expect=0, note="first access after both resets", behind=True)
     case.read(IRQ_ENABLE, expect=0)
     case.irq(expect=0)
     settle = both_at + 24 + 30 + tm.MARGIN + 30
@@ -807,7 +817,7 @@ def case_resets():
     case.read(TARGETS, expect=0)
     case.write(POSITION, position_word(zone, 20))
     case.fabric_reset(case.head + 5)
-    case.read(POSITION, expect=position_word(zone, 20), note="first access after hresetn")
+    case.read(POSITION, expect=position_word(zone, 20), note="first access after hresetn", behind=True)
     case.read(STATUS, expect=0x1)
     case.irq(expect=0)
 
@@ -816,6 +826,65 @@ def case_resets():
         case.read(ID)
         case.cut_read(POSITION, delay)
     case.read(POSITION, expect=position_word(zone, 20), note="first access after the cut reads")
+    case.irq(expect=0)
+
+    # Both resets in mid-traffic, with a record in the array, the next in capture and a write just before
+    case.configure((IRQ_ENABLE, 0xF), *config[1:4])
+    case.resume()
+    case.frame(zone, 10)
+    lost = case.frame(zone, 10)
+    case.write(POSITION, position_word(zone, 14), at=lost + 800)
+    captured = case.frame(zone, 14)
+    case.frame(zone, 14, cycles=1)
+    case.simulate()
+    record = case.record(lost)
+    access = case.write(POSITION, position_word(zone, 15), at=record.A + 1200, note="just before both resets")
+    case.both_resets(0, phase=500, behind=True)
+    case.read(IRQ_STATUS, expect=0, note="first access after both resets in mid-traffic", behind=True)
+    case.read(IRQ_ENABLE, expect=0)
+    case.irq(expect=0)
+    case.write(IRQ_ENABLE, 0xF)
+    settle = access.cycle + tm.SAMPLE_ACCESS + 24 + tm.MARGIN + 30
+    for address, (_, reset) in tm.CONFIG.items():
+        case.read(address, at=settle, expect=reset)
+        settle = 0
+    for address in tm.COUNTERS + (SCAN_ID, FIT_COUNT, TARGETS):
+        case.read(address, expect=0)
+    case.read(PIPE_STATUS, mask=0x3E, expect=0)
+    case.valid_word(record.index, expect=0)
+    case.read(IRQ_STATUS, at=case.after(record), expect=0, note="no event from the records that the resets took")
+    case.irq(expect=0)
+    case.simulate()
+    if case.record(lost).state != "lost" or case.record(captured).state != "lost":
+        raise tm.CaseError("resets: the records in flight outlive both resets")
+
+    # The next record after both resets
+    case.configure(*config[1:4], at=case.quiet(case.head, 3 * tm.SAMPLE_ACCESS))
+    case.resume()
+    case.frame(zone, 10)
+    after_both = case.frame(zone, 10)
+    case.write(ENABLE, 0, at=after_both + 1000)
+    case.frame(zone, 10, cycles=1)
+    case.simulate()
+    record = case.record(after_both)
+    case.entry(record.index, at=case.after(record), note="first record after both resets")
+    case.valid_word(record.index, expect=1 << (record.index & 31))
+    case.read(RECORDS, expect=1)
+    case.read(IRQ_STATUS, expect=0x1)
+    case.write(IRQ_STATUS, 0xF)
+
+    # A read and a write cut by rst_sample_n in each hclk cycle of the handshake and past its end
+    for delay in range(12):
+        for write in (False, True):
+            case.write(POSITION, position_word(zone, 30 + delay))
+            case.write(LP_GAIN, 0x1000 + delay)
+            case.cut_sample(POSITION, delay, write=write, value=position_word(zone, 50 + delay))
+            case.read(IRQ_STATUS, expect=0, note="first access after rst_sample_n", behind=True)
+            case.irq(expect=0)
+            settle = case.head + tm.MARGIN + 30
+            case.read(POSITION, at=settle, expect=tm.CONFIG[POSITION][1], note="reset value after the cut")
+            case.read(LP_GAIN, expect=tm.CONFIG[LP_GAIN][1])
+    case.read(IRQ_STATUS, expect=0, note="no event from the cut accesses")
     case.irq(expect=0)
     case.end(case.head + 20)
     return case

@@ -23,11 +23,24 @@ SYNC_STAGES = 3
 RESET_STAGES = 4
 
 # Bus timing in pin cycles
-HCLK_CYCLES = 2.0 / 0.714
+SAMPLE_PERIOD_NS = 0.714
+HCLK_PERIOD_NS = 2.0
+HCLK_CYCLES = HCLK_PERIOD_NS / SAMPLE_PERIOD_NS
 SAMPLE_ACCESS = 78
 FABRIC_ACCESS = 15
 FABRIC_WAKE = 17
 DECISION = 6
+
+# Shortest reset lengths, in cycles of each clock
+SAMPLE_RESET_MIN = 24
+FABRIC_RESET_MIN = 8
+
+# Race of a sample reset with a request in flight
+# A request leaves after the decode wait state and is answered no sooner than three sample edges
+# later, and a falling rst_sample_n stops every answer from its third sample edge on.
+REQUEST_LAUNCH = 1
+ANSWER_FIRST = 3
+RESET_ENTRY = 3
 
 # Distance kept between a check and anything it could race with
 MARGIN = 100
@@ -324,12 +337,20 @@ def sample_address(address):
 # Ops
 
 BUS_OPS = ("W", "R", "WE", "RE")
+FABRIC_RESET_OPS = ("RSTH", "RCUT", "RSTB")
+TRANSFER_OPS = BUS_OPS + ("SCUT",)
 CHECK_OPS = ("BIST", "TGT", "NOTGT", "IRQ")
+
+# Responses that a cut access may get
+ANSWER_OKAY = 1
+ANSWER_ERROR = 2
+ANSWER_EITHER = ANSWER_OKAY | ANSWER_ERROR
 
 
 class Op:
     def __init__(self, cycle, kind, address=0, data=0, size=2, count=0, phase=None, value=0,
-                 name="", mask=0xFFFFFFFF, loose=False, expect=None, note=""):
+                 name="", mask=0xFFFFFFFF, loose=False, expect=None, note="", write=False,
+                 fabric_count=0):
         self.cycle = int(cycle)
         self.kind = kind
         self.address = address
@@ -343,6 +364,10 @@ class Op:
         self.loose = loose
         self.expect = expect
         self.note = note
+        self.write = write
+        self.fabric_count = fabric_count
+        self.answers = 0
+        self.after_fabric_reset = False
         self.index = -1
         self.s_lo = self.s_hi = self.e_lo = self.e_hi = self.cycle
         self.nominal = None
@@ -376,6 +401,12 @@ class Op:
             return "RSTH %d" % self.count
         if kind == "RCUT":
             return "RCUT 0x%04x %d %d" % (self.address, self.value, self.count)
+        if kind == "RSTB":
+            return "RSTB %d %d %d" % (self.count, self.fabric_count, self.phase)
+        if kind == "SCUT":
+            data = self.data if self.write else self.out_data
+            return "SCUT 0x%04x %d 0x%08x %d %d %d" % (self.address, int(self.write), data, self.value,
+                                                      self.count, self.answers)
         if kind == "MBIST":
             return "MBIST %d" % self.value
         if kind == "BIST":
@@ -412,6 +443,15 @@ def op_duration(op, after_fabric_reset=False):
         if after_fabric_reset:
             longest += FABRIC_WAKE
         return int(HCLK_CYCLES * (op.value + op.count + 1)), longest
+    if op.kind == "RSTB":
+        shortest = max(op.count, int(HCLK_CYCLES * op.fabric_count))
+        return shortest, max(op.count + 1, int(HCLK_CYCLES * (op.fabric_count + 1)) + 2)
+    if op.kind == "SCUT":
+        shortest = int(HCLK_CYCLES * (op.value + 1)) + op.count
+        longest = max(int(HCLK_CYCLES * (op.value + 3)) + op.count + 2, SAMPLE_ACCESS)
+        if after_fabric_reset:
+            longest += FABRIC_WAKE
+        return shortest, longest
     if op.kind == "END":
         return 0, 0
     return 0, 1
@@ -430,10 +470,11 @@ def schedule_ops(ops):
         shortest, longest = op_duration(op, after_fabric_reset)
         op.e_lo = op.s_lo + shortest
         op.e_hi = op.s_hi + longest
+        op.after_fabric_reset = after_fabric_reset
         end_lo, end_hi = op.e_lo, op.e_hi
-        if op.kind in ("RSTH", "RCUT"):
+        if op.kind in FABRIC_RESET_OPS:
             after_fabric_reset = True
-        elif op.kind in BUS_OPS:
+        elif op.kind in TRANSFER_OPS:
             after_fabric_reset = False
     return ops
 
@@ -672,23 +713,26 @@ class Block:
                 record.state = "lost"
 
     def _sample_reset(self, op):
-        start = op.s_hi
+        late = 0 if op.phase is None else 1
+        self._reset_sample_side(op, op.s_lo, op.s_hi, op.s_lo, late)
+
+    def _reset_sample_side(self, op, lo, hi, quiet_from, late):
+        """A sample reset that falls in [lo, hi], with nothing else moving from quiet_from on."""
         length = op.count
         origin = self._new_origin()
         self._kill_pending()
         self._reset_function(keep_config=False)
-        self.held_until = start + length + RESET_STAGES
+        self.held_until = hi + length + RESET_STAGES
         self.sample_reset_active = True
-        self.touch("sample", start - 2, start + SETTLE, "op", "w", origin, op.where(), op.index)
-        self.touch("sample", start + length, start + length + RESET_STAGES + SETTLE, "op", "w",
+        self.touch("sample", quiet_from - 2, hi + SETTLE, "op", "w", origin, op.where(), op.index)
+        self.touch("sample", lo + length, hi + length + RESET_STAGES + SETTLE, "op", "w",
                    origin, op.where(), op.index)
-        late = 0 if op.phase is None else 1
-        self.ready_gaps.append((start - 2, start + SETTLE, start + length + late + DECISION,
-                                start + length + 20, op))
-        self.uncertain(STATUS, start - 2, start + SETTLE, 1, op.index)
-        self.uncertain(STATUS, start + length, start + length + 20, 1, op.index)
-        self.ted_skips.append((start - TED_GUARD, start + length + RESET_STAGES + TED_GUARD))
-        self._push(start + length, 0, self._sample_release)
+        self.ready_gaps.append((lo - 2, hi + SETTLE, lo + length + late + DECISION,
+                                hi + length + 20, op))
+        self.uncertain(STATUS, lo - 2, hi + SETTLE, 1, op.index)
+        self.uncertain(STATUS, lo + length, hi + length + 20, 1, op.index)
+        self.ted_skips.append((quiet_from - TED_GUARD, hi + length + RESET_STAGES + TED_GUARD))
+        self._push(lo + length, 0, self._sample_release)
 
     def _sample_release(self):
         self.sample_reset_active = False
@@ -751,6 +795,14 @@ class Block:
                 self._push(op.s_hi + SYNC_STAGES, 0, self._bist_leave, op)
         elif kind == "RSTH":
             self._push(op.e_hi, 6, self._fabric_reset, op)
+        elif kind == "RSTB":
+            # Both are taken after the ops that end in their first cycle, which the bench ran before them
+            self._check_reset_lengths(op, op.count, op.fabric_count)
+            self._push(op.s_hi, 7, self._sample_reset, op)
+            self._push(op.e_hi, 6, self._fabric_reset, op)
+        elif kind == "SCUT":
+            self._check_reset_lengths(op, op.count, None)
+            self._push(op.s_hi, 7, self._cut_sample_access, op)
         elif kind == "RCUT":
             mapped = decode(op.address, False) is not None
             if not mapped or not sample_address(op.address) or MAP_BASE <= op.address < MAP_END:
@@ -774,6 +826,50 @@ class Block:
         self.irq_enable = 0
         for bit in range(4):
             self.touch("irq%d" % bit, op.s_lo, op.e_hi + FABRIC_WAKE, "op", "w", origin, op.where(), op.index)
+
+    @staticmethod
+    def _check_reset_lengths(op, sample_count, fabric_count):
+        sample_short = (sample_count < SAMPLE_RESET_MIN
+                        or sample_count * SAMPLE_PERIOD_NS < FABRIC_RESET_MIN * HCLK_PERIOD_NS)
+        fabric_short = fabric_count is not None and (
+            fabric_count < FABRIC_RESET_MIN or fabric_count * HCLK_PERIOD_NS < SAMPLE_RESET_MIN * SAMPLE_PERIOD_NS)
+        if sample_short or fabric_short:
+            raise CaseError("%s holds a reset for less than its minimum" % op.where())
+
+    def _cut_sample_access(self, op):
+        write = op.write
+        if op.after_fabric_reset:
+            raise CaseError("%s follows a fabric reset, so its data phase starts late" % op.where())
+        if op.size != 2 or op.address & 3 or decode(op.address, write) is None:
+            raise CaseError("%s gets ERROR even without the reset" % op.where())
+        if not sample_address(op.address) or op.address == CTRL or MAP_BASE <= op.address < MAP_END:
+            raise CaseError("%s must reach a sample-side register" % op.where())
+        if self._response(op) != "OKAY":
+            raise CaseError("%s meets the sample side in reset" % op.where())
+
+        # Expected data of a read that wins the race
+        if not write:
+            op.key = op.address
+            op.nominal = self.peek(op.address)
+            unsure = self._window_mask(op.key, op) | self.unknown.get(op.address, 0)
+            if unsure:
+                raise CaseError("%s reads a value that is not certain" % op.where())
+            op.out_data = op.nominal
+            op.out_mask = 0xFFFFFFFF
+
+        # Responses allowed by where the reset falls in the data phase
+        fall = op.value * HCLK_CYCLES
+        answers = ANSWER_EITHER
+        if fall + RESET_ENTRY < REQUEST_LAUNCH * HCLK_CYCLES + ANSWER_FIRST:
+            answers = ANSWER_ERROR
+        elif fall >= SAMPLE_ACCESS:
+            answers = ANSWER_OKAY
+        op.answers = answers
+
+        # The pin falls delay hclk cycles after the edge that starts the data phase
+        lo = op.s_lo + int(HCLK_CYCLES * (op.value + 1))
+        hi = op.s_hi + int(HCLK_CYCLES * (op.value + 2)) + 1
+        self._reset_sample_side(op, lo, hi, op.s_lo, 1)
 
     def _cut_read(self, op):
         # The read itself has no effect, but it must reach the sample side to race with the reset

@@ -279,13 +279,103 @@ def test_cut_read_needs_a_sample_register():
             tm.Block(96).run(stim, cut_read_ops(address))
 
 
+def quiet_stream(length):
+    return tm.Stimulus(np.zeros(length), np.zeros(length), np.zeros((length, 4)))
+
+
+def both_resets_ops(count=24, fabric_count=9):
+    return [tm.Op(0, "RSTS", count=24), tm.Op(0, "RSTH", count=9),
+            tm.Op(200, "W", address=tm.IRQ_ENABLE, data=0xF),
+            tm.Op(220, "W", address=tm.POSITION, data=0x0123),
+            tm.Op(400, "RSTB", count=count, fabric_count=fabric_count, phase=100),
+            tm.Op(425, "R", address=tm.IRQ_ENABLE), tm.Op(430, "IRQ"),
+            tm.Op(700, "R", address=tm.POSITION), tm.Op(900, "END")]
+
+
+def test_both_resets_clear_both_domains():
+    result = tm.Block(96).run(quiet_stream(900), both_resets_ops())
+    both, enable, irq, position = result.ops[4:8]
+    assert both.line() == "400 RSTB 24 9 100"
+    assert both.e_lo == 400 + 25 and both.e_hi == 400 + 30
+    assert enable.s_lo == both.e_lo and enable.out_data == 0 and enable.out_mask == 0xFFFFFFFF
+    assert irq.value == 0
+    assert position.out_data == 0 and position.out_mask == 0xFFFFFFFF
+
+
+def test_both_resets_need_their_minimum_lengths():
+    for count, fabric_count in ((23, 9), (24, 8)):
+        with pytest.raises(tm.CaseError, match="minimum"):
+            tm.Block(96).run(quiet_stream(900), both_resets_ops(count, fabric_count))
+
+
+def test_both_resets_refuse_a_sync_nearby():
+    stim = steady_stream(300, 2)
+    ops = [tm.Op(0, "RSTS", count=24), tm.Op(0, "RSTH", count=9),
+           tm.Op(300 + 2048 - 30, "RSTB", count=24, fabric_count=9, phase=0),
+           tm.Op(len(stim) + 100, "END")]
+    with pytest.raises(tm.CaseError, match="race"):
+        tm.Block(96).run(stim, ops)
+
+
+def cut_sample_ops(address=tm.POSITION, delay=0, write=False, settle=300):
+    return [tm.Op(0, "RSTS", count=24), tm.Op(0, "RSTH", count=9),
+            tm.Op(200, "W", address=tm.IRQ_ENABLE, data=0xF),
+            tm.Op(220, "W", address=tm.POSITION, data=0x0123),
+            tm.Op(300, "SCUT", address=address, write=write, data=0x0456, value=delay, count=24),
+            tm.Op(300 + settle, "R", address=tm.POSITION), tm.Op(1000, "END")]
+
+
+def test_cut_sample_answers_follow_the_delay():
+    wanted = {0: tm.ANSWER_ERROR, 1: tm.ANSWER_EITHER, 10: tm.ANSWER_EITHER, 28: tm.ANSWER_OKAY}
+    for delay, answers in wanted.items():
+        result = tm.Block(96).run(quiet_stream(1000), cut_sample_ops(delay=delay))
+        cut, after = result.ops[4:6]
+        assert cut.answers == answers
+        assert after.out_data == 0 and after.out_mask == 0xFFFFFFFF
+    result = tm.Block(96).run(quiet_stream(1000), cut_sample_ops(delay=2))
+    assert result.ops[4].line() == "300 SCUT 0x0048 0 0x00000123 2 24 3"
+    result = tm.Block(96).run(quiet_stream(1000), cut_sample_ops(delay=0, write=True))
+    assert result.ops[4].line() == "300 SCUT 0x0048 1 0x00000456 0 24 2"
+
+
+def test_cut_sample_needs_a_sample_register():
+    for address in (tm.ID, tm.CTRL, tm.MAP_BASE, 0x0094):
+        with pytest.raises(tm.CaseError):
+            tm.Block(96).run(quiet_stream(1000), cut_sample_ops(address=address))
+
+
+def test_cut_sample_refuses_a_short_reset_an_early_read_and_a_fabric_reset_before_it():
+    ops = cut_sample_ops()
+    ops[4].count = 23
+    with pytest.raises(tm.CaseError, match="minimum"):
+        tm.Block(96).run(quiet_stream(1000), ops)
+    with pytest.raises(tm.CaseError, match="races"):
+        tm.Block(96).run(quiet_stream(1000), cut_sample_ops(settle=100))
+    ops = cut_sample_ops()
+    ops[3] = tm.Op(220, "RSTH", count=9)
+    with pytest.raises(tm.CaseError, match="fabric reset"):
+        tm.Block(96).run(quiet_stream(1000), ops)
+
+
+def test_cut_sample_needs_the_sample_side_up_and_a_certain_value():
+    ops = cut_sample_ops()
+    ops[3] = tm.Op(280, "RSTS", count=24)
+    with pytest.raises(tm.CaseError, match="in reset"):
+        tm.Block(96).run(quiet_stream(1000), ops)
+    ops = [tm.Op(0, "RSTS", count=24), tm.Op(0, "RSTH", count=9), tm.Op(100, "MBIST", value=1),
+           tm.Op(3300, "MBIST", value=0), tm.Op(3500, "R", address=tm.ID),
+           tm.Op(3600, "SCUT", address=tm.RECORDS, value=3, count=24), tm.Op(4000, "END")]
+    with pytest.raises(tm.CaseError, match="not certain"):
+        tm.Block(96).run(quiet_stream(4000), ops)
+
+
 # Case files
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_ROOT = os.path.join(REPOSITORY, "tests", "cases")
 OP_ARGUMENTS = {"W": (2,), "R": (3,), "WE": (3,), "RE": (2,), "RSTS": (1, 2), "RSTH": (1,),
-                "RCUT": (3,), "MBIST": (1,), "BIST": (2,), "TGT": (2,), "NOTGT": (0,), "IRQ": (1,),
-                "MARK": (1,), "END": (0,)}
+                "RCUT": (3,), "RSTB": (3,), "SCUT": (6,), "MBIST": (1,), "BIST": (2,), "TGT": (2,),
+                "NOTGT": (0,), "IRQ": (1,), "MARK": (1,), "END": (0,)}
 
 
 def check_hex_file(path, digits, reserved):

@@ -118,6 +118,9 @@ module bayeux_tce_tb;
   longint      op_arg0 [$];
   longint      op_arg1 [$];
   longint      op_arg2 [$];
+  longint      op_arg3 [$];
+  longint      op_arg4 [$];
+  longint      op_arg5 [$];
   int          op_argc [$];
   string       op_name [$];
   int          op_line [$];
@@ -138,6 +141,9 @@ module bayeux_tce_tb;
   int      ted_compared = 0;
   int      ted_mismatches = 0;
   int      ted_skipped = 0;
+  int      cut_okay = 0;
+  int      cut_error = 0;
+  realtime fabric_release_time = -1.0;
 
   // Reset tracking
   int sample_reset_edges = 0;
@@ -322,6 +328,8 @@ module bayeux_tce_tb;
     if (code == "RSTS")  return count == 1 || count == 2;
     if (code == "RSTH")  return count == 1;
     if (code == "RCUT")  return count == 3;
+    if (code == "RSTB")  return count == 3;
+    if (code == "SCUT")  return count == 6;
     if (code == "MBIST") return count == 1;
     if (code == "BIST")  return count == 2;
     if (code == "TGT")   return count == 2;
@@ -339,7 +347,7 @@ module bayeux_tce_tb;
     string  line;
     string  code;
     longint number;
-    longint arguments [3];
+    longint arguments [6];
     bit     seen_end;
     int     previous_cycle;
     ok = 1'b0;
@@ -384,9 +392,7 @@ module bayeux_tce_tb;
       previous_cycle = int'(number);
 
       // Parse numeric arguments
-      arguments[0] = 0;
-      arguments[1] = 0;
-      arguments[2] = 0;
+      foreach (arguments[i]) arguments[i] = 0;
       if (code != "MARK") begin
         for (int i = 2; i < words.size(); i++) begin
           if (!parse_number(words[i], arguments[i - 2])) begin
@@ -402,6 +408,9 @@ module bayeux_tce_tb;
       op_arg0.push_back(arguments[0]);
       op_arg1.push_back(arguments[1]);
       op_arg2.push_back(arguments[2]);
+      op_arg3.push_back(arguments[3]);
+      op_arg4.push_back(arguments[4]);
+      op_arg5.push_back(arguments[5]);
       op_argc.push_back(words.size() - 2);
       op_name.push_back(code == "MARK" ? words[2] : "");
       op_line.push_back(line_number);
@@ -726,15 +735,22 @@ module bayeux_tce_tb;
     end
   endtask
 
+  // Check whether hresetn has just been released, so a transfer can start in this hclk cycle
+  function automatic bit at_fabric_release();
+    return $realtime == fabric_release_time;
+  endfunction
+
   // Perform one AHB-Lite transfer, with at least one IDLE cycle after it
   task automatic bus_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input logic [2:0] size, output bit error, output logic [31:0] read_data,
                               output int cycles);
     int waited;
 
-    // Drive the address phase
-    @(posedge hclk);
-    #(drive_skew);
+    // Drive the address phase, in the release cycle of hresetn when the op is already due
+    if (!at_fabric_release()) begin
+      @(posedge hclk);
+      #(drive_skew);
+    end
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = address;
@@ -901,6 +917,174 @@ module bayeux_tce_tb;
     repeat (length) @(posedge hclk);
     #(drive_skew);
     hresetn = 1'b1;
+    fabric_release_time = $realtime;
+  endtask
+
+  // Assert both resets at one instant and release each after its own length
+  // hresetn is released drive_skew after the first hclk edge that ends its length, as AHB releases it.
+  task automatic both_resets_op(int index);
+    int      sample_length;
+    int      fabric_length;
+    int      start;
+    realtime offset;
+    realtime fall;
+    sample_length = int'(op_arg0[index]);
+    fabric_length = int'(op_arg1[index]);
+    offset = op_arg2[index] / 1000.0;
+    if (offset >= period_ns) begin
+      fail($sformatf("reset phase not within one sample period, %s", op_where(index)));
+      return;
+    end
+    if (sample_length < SAMPLE_RESET_MIN || sample_length * period_ns < HCLK_RESET_MIN * HCLK_PERIOD)
+      fail($sformatf("sample reset shorter than %0d clk_sample and %0d hclk cycles, %s",
+                     SAMPLE_RESET_MIN, HCLK_RESET_MIN, op_where(index)));
+    if (fabric_length < HCLK_RESET_MIN || fabric_length * HCLK_PERIOD < SAMPLE_RESET_MIN * period_ns)
+      fail($sformatf("fabric reset shorter than %0d hclk and %0d clk_sample cycles, %s",
+                     HCLK_RESET_MIN, SAMPLE_RESET_MIN, op_where(index)));
+    wait_cycle_point(op_cycle[index], offset);
+    note_late(index);
+
+    // Fall together
+    start = cycle;
+    fall = $realtime;
+    rst_sample_n = 1'b0;
+    hresetn = 1'b0;
+    irq_quiet = 1'b1;
+    seed_shadow = 16'hFFFF;
+    taps_shadow = 16'h6000;
+    irq_enable_shadow = 4'd0;
+    irq_enable_settle = 8;
+    fabric_fresh = 1'b1;
+    $display("bench: cycle %0d, rst_sample_n low for %0d cycles and hresetn for %0d hclk cycles from %0d ps",
+             cycle, sample_length, fabric_length, op_arg2[index]);
+
+    // Release each on its own clock
+    fork
+      begin
+        wait_cycle_point(start + sample_length, offset);
+        rst_sample_n = 1'b1;
+      end
+      begin
+        @(posedge hclk);
+        while ($realtime - fall < fabric_length * HCLK_PERIOD - 0.001) @(posedge hclk);
+        #(drive_skew);
+        hresetn = 1'b1;
+        fabric_release_time = $realtime;
+      end
+    join
+  endtask
+
+  // Start a sample-side access and assert rst_sample_n some hclk cycles into its data phase
+  task automatic cut_sample_op(int index);
+    logic [15:0] address;
+    bit          write;
+    logic [31:0] data;
+    int          delay;
+    int          length;
+    logic [1:0]  answers;
+    int          waited;
+    int          cycles;
+    bit          error;
+    logic [31:0] read_data;
+    realtime     fall;
+    realtime     ended;
+    realtime     data_start;
+    address = op_arg0[index][15:0];
+    write = op_arg1[index][0];
+    data = op_arg2[index][31:0];
+    delay = int'(op_arg3[index]);
+    length = int'(op_arg4[index]);
+    answers = op_arg5[index][1:0];
+    if (op_arg0[index] > 64'hFFFF || op_arg1[index] > 1 || op_arg5[index] < 1 || op_arg5[index] > 3) begin
+      fail($sformatf("bad address, write flag or responses, %s", op_where(index)));
+      return;
+    end
+    if (length < SAMPLE_RESET_MIN || length * period_ns < HCLK_RESET_MIN * HCLK_PERIOD)
+      fail($sformatf("sample reset shorter than %0d clk_sample and %0d hclk cycles, %s",
+                     SAMPLE_RESET_MIN, HCLK_RESET_MIN, op_where(index)));
+    wait_cycle_point(op_cycle[index], drive_skew);
+    note_late(index);
+    if (write && (address == REG_IRQ_ENABLE || address == REG_CTRL || address == REG_ENABLE)) irq_quiet = 1'b0;
+
+    // Drive the address phase
+    @(posedge hclk);
+    #(drive_skew);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+    waited = 0;
+    forever begin
+      @(negedge hclk);
+      if (hready) break;
+      waited++;
+      if (waited > ACCESS_ABORT) begin
+        fail($sformatf("hready low for %0d cycles before the address phase", ACCESS_ABORT));
+        finish_run();
+      end
+    end
+
+    // Run the data phase and the reset side by side
+    @(posedge hclk);
+    data_start = $realtime;
+    #(drive_skew);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? data : 32'd0;
+    fork
+      begin
+        repeat (delay) @(posedge hclk);
+        if (delay > 0) #(drive_skew);
+        fall = $realtime;
+        rst_sample_n = 1'b0;
+        irq_quiet = 1'b1;
+        seed_shadow = 16'hFFFF;
+        taps_shadow = 16'h6000;
+        #(length * period_ns);
+        rst_sample_n = 1'b1;
+      end
+      begin
+        cycles = 0;
+        forever begin
+          @(negedge hclk);
+          cycles++;
+          if (hready) break;
+          if (cycles > ACCESS_ABORT) begin
+            fail($sformatf("access to 0x%04h hangs for %0d hclk cycles", address, ACCESS_ABORT));
+            finish_run();
+          end
+        end
+        error = hresp;
+        read_data = hrdata;
+        ended = $realtime;
+        @(posedge hclk);
+        #(drive_skew);
+        hwdata = 32'd0;
+        haddr = 16'd0;
+      end
+    join
+    bus_transfers++;
+    fabric_fresh = 1'b0;
+    if (error) begin
+      bus_errors++;
+      cut_error++;
+    end else begin
+      cut_okay++;
+    end
+    $display("bench: cycle %0d, %s of 0x%04h with rst_sample_n low from hclk cycle %0d of its data phase: %s in cycle %0.1f",
+             cycle, write ? "write" : "read", address, delay, response_name(error), (ended - data_start) / HCLK_PERIOD);
+
+    // Judge the response
+    if (!answers[error]) begin
+      fail($sformatf("%s response, expected %s, %s", response_name(error),
+                     answers == 2'b11 ? "OKAY or ERROR" : response_name(answers[1]), op_where(index)));
+    end else if (error && ended < fall) begin
+      fail($sformatf("ERROR response to an access that ended before rst_sample_n fell, %s", op_where(index)));
+    end else if (!error && !write && read_data != data) begin
+      fail($sformatf("hrdata 0x%08h, expected 0x%08h, %s", read_data, data, op_where(index)));
+    end
   endtask
 
   // Start a read and cut it with hresetn after some cycles of its data phase
@@ -963,6 +1147,7 @@ module bayeux_tce_tb;
     #(drive_skew);
     haddr = 16'd0;
     hresetn = 1'b1;
+    fabric_release_time = $realtime;
   endtask
 
   // Run one check op now
@@ -1004,6 +1189,14 @@ module bayeux_tce_tb;
         fabric_reset_op(index);
       end else if (code == "RCUT") begin
         cut_read_op(index);
+      end else if (code == "RSTB") begin
+        both_resets_op(index);
+      end else if (code == "SCUT") begin
+        cut_sample_op(index);
+      end else if ((code == "W" || code == "R" || code == "WE" || code == "RE")
+                   && at_fabric_release() && cycle >= op_cycle[index]) begin
+        note_late(index);
+        bus_op(index);
       end else begin
         wait_cycle_point(op_cycle[index], drive_skew);
         note_late(index);
@@ -1140,6 +1333,8 @@ module bayeux_tce_tb;
     end
     $display("bench: %s ends at cycle %0d: %0d ops (%0d late), %0d transfers (%0d ERROR), %0d ted lines compared, %0d skipped",
              test_name, cycle, current_op + 1, late_ops, bus_transfers, bus_errors, ted_compared, ted_skipped);
+    if (cut_okay + cut_error > 0)
+      $display("bench: %0d accesses cut by rst_sample_n, %0d OKAY and %0d ERROR", cut_okay + cut_error, cut_okay, cut_error);
     $display("FIGURE cycles %0d", cycle);
     run_over = 1'b1;
     if (failures == 0) $display("BENCH PASS");
