@@ -36,3 +36,11 @@ signoff_bench:
 # Sign-off's early checks on the legal placement
 early: $(BUILD)/6_legal_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/6_legal_place.def --out build/signoff_early
+
+# Early static IR estimate on the legal placement
+.PHONY: ir_early
+ir_early: $(BUILD)/6_legal_place.odb scripts/ir_estimate.tcl
+	@mkdir -p build/ir
+	FLOW_SETUP=$(SETUP) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/ir_estimate.tcl 2>&1 | tee build/ir/ir_estimate.log | grep "^ir:"
+	@grep -q "^ir: within" build/ir/ir_estimate.log

@@ -42,3 +42,14 @@ uses estimated wires and ideal clocks.
      - not routed
      - 9,193 placed
      - `first_synthesis.rst`
+   * - early IR estimate
+     - 6137d8c
+     - legal placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ir_early.rst`: 9.18 mV (1.31%) VDD, 7.12 mV (1.02%) VSS
