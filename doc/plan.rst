@@ -900,10 +900,31 @@ The proposed split of the 2.4% is:
      - 2.4%
      - 16.8 mV
 
-The split is confirmed or moved by the early static analysis on the placed
-database, with the bump sources of the floorplan and the estimated current by
-region, before routing. Sign-off then measures the drop on the routed
-database with the virus activity.
+The early static analysis on the placed database (``scripts/ir_estimate.tcl``,
+recorded in ``runs/ir_early.rst``), with the bumps as sources and 80 mW spread
+by region (36.8 mW in the SRAMs and an estimated 20%, 65% and 15% of the logic
+in the west part, the array and the east part), keeps the split. The mesh
+takes at most 0.89% and the layers below it at most 0.42%, and the worst drop
+is 1.31% on VDD at the middle of the east edge and 1.02% on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - west (mV)
+     - array (mV)
+     - east (mV)
+   * - VDD
+     - 6.92
+     - 7.55
+     - 9.18
+   * - VSS
+     - 6.28
+     - 7.09
+     - 7.12
+
+These are estimates: the current is not yet the virus run's. Sign-off then
+measures the drop on the routed database with the virus activity.
 
 The grid is the same over the whole die, so the capture and record rows, which
 draw as much per area as the array (1.6 to 3.1 W/mm2, estimate), get the same
