@@ -41,6 +41,7 @@ export SDC_READ_DIRS
 export SYNTH_EFFORT
 
 .PHONY: flow synth floorplan place picture report check_floorplan clean FORCE
+.PHONY: cts global_route detail_route route eco gds route_report check_routed clock_report signoff ci-flow
 .DELETE_ON_ERROR:
 
 flow: place report check_floorplan picture
@@ -50,6 +51,24 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/6_legal_place.odb
 picture: $(BUILD)/picture.png
 report: $(MODES:%=$(BUILD)/reports/6_legal_place.%.timing.rpt)
+
+# The ECO stage runs on the routed database when it is asked for, and the
+# final views then come from it
+ifneq ($(filter eco,$(MAKECMDGOALS))$(filter 1,$(ECO)),)
+FINAL_FROM := eco
+else
+FINAL_FROM := 10_fill
+endif
+ROUTE_STAGES = 7_cts 8_global_route 9_detail_route $(FINAL_FROM)
+
+cts: $(BUILD)/7_cts.odb
+global_route: $(BUILD)/8_global_route.odb
+detail_route: $(BUILD)/9_detail_route.odb
+route: $(BUILD)/final.gds route_report
+eco: $(BUILD)/final.gds route_report
+gds: $(BUILD)/final.gds
+route_report: $(foreach stage,$(ROUTE_STAGES),$(MODES:%=$(BUILD)/reports/$(stage).%.timing.rpt))
+
 
 # Stage stamps hold the hashes of a stage's inputs and settings, and change
 # only when that content does, so a stage is redone for content, not dates.
@@ -114,20 +133,84 @@ $(BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 $(BUILD)/6_legal_place.odb: $(STAMPS)/legal_place.sha
 	$(call stage,legal_place,$(call run_pnr,flow/stages/legal_place.tcl,$(LOGS)/legal_place.log))
 
-# Timing of the legal placement in each mode
+# Clock trees and repair, global and detailed route, fill
+SETTINGS_cts = $(SETTINGS_floorplan)
+SETTINGS_global_route = $(SETTINGS_floorplan)
+SETTINGS_detail_route = $(SETTINGS_floorplan)
+SETTINGS_fill = $(SETTINGS_floorplan)
+SETTINGS_eco = $(SETTINGS_floorplan)
+SETTINGS_final = $(SETTINGS_floorplan) $(FINAL_FROM)
+INPUTS_cts = $(BUILD)/6_legal_place.odb flow/stages/cts.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/repair.tcl \
+             $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(PNR_HOOKS)
+INPUTS_global_route = $(BUILD)/7_cts.odb flow/stages/global_route.tcl $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(PNR_HOOKS)
+INPUTS_detail_route = $(BUILD)/8_global_route.odb flow/stages/detail_route.tcl $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(PNR_HOOKS)
+INPUTS_fill = $(BUILD)/9_detail_route.odb flow/stages/fill.tcl $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(PNR_HOOKS)
+INPUTS_eco = $(BUILD)/10_fill.odb flow/stages/eco.tcl $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(PNR_HOOKS)
+INPUTS_final = $(BUILD)/$(FINAL_FROM).odb flow/stages/final.tcl $(SETUP) $(FLOW_LIB) $(PNR_HOOKS)
+
+$(STAMPS)/cts.sha: $(INPUTS_cts)
+$(STAMPS)/global_route.sha: $(INPUTS_global_route)
+$(STAMPS)/detail_route.sha: $(INPUTS_detail_route)
+$(STAMPS)/fill.sha: $(INPUTS_fill)
+$(STAMPS)/eco.sha: $(INPUTS_eco)
+$(STAMPS)/final.sha: $(INPUTS_final)
+
+$(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
+	$(call stage,cts,$(call run_pnr,flow/stages/cts.tcl,$(LOGS)/cts.log))
+$(BUILD)/8_global_route.odb: $(STAMPS)/global_route.sha
+	$(call stage,global_route,$(call run_pnr,flow/stages/global_route.tcl,$(LOGS)/global_route.log))
+$(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha
+	$(call stage,detail_route,$(call run_pnr,flow/stages/detail_route.tcl,$(LOGS)/detail_route.log))
+$(BUILD)/10_fill.odb: $(STAMPS)/fill.sha
+	$(call stage,fill,$(call run_pnr,flow/stages/fill.tcl,$(LOGS)/fill.log))
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	$(call stage,eco,$(call run_pnr,flow/stages/eco.tcl,$(LOGS)/eco.log))
+
+# Final database, DEF and netlist, then the GDS merged from the cells' own
+# Each view is written before any extraction.
+$(BUILD)/final.def: $(STAMPS)/final.sha
+	$(call stage,final,FINAL_FROM=$(FINAL_FROM) $(call run_pnr,flow/stages/final.tcl,$(LOGS)/final.log))
+$(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stages/gds.py
+	$(call stage,gds,klayout -zz -rd def=$(BUILD)/final.def -rd gds=$@ -r flow/stages/gds.py > $(LOGS)/gds.log 2>&1)
+
+# Timing of each stage in each mode
 define mode_report
-SETTINGS_report_$(1) = $$(SETTINGS_floorplan)
-INPUTS_report_$(1) = $(BUILD)/6_legal_place.odb flow/stages/report.tcl $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(call sdc_for,$(1)) $(PNR_HOOKS)
-$(STAMPS)/report_$(1).sha: $$(INPUTS_report_$(1))
-$(BUILD)/reports/6_legal_place.$(1).timing.rpt: $(STAMPS)/report_$(1).sha
-	$$(call stage,report_$(1),REPORT_STAGE=6_legal_place REPORT_MODE=$(1) REPORT_SDC=$(call sdc_for,$(1)) $$(call run_pnr,flow/stages/report.tcl,$(LOGS)/report_$(1).log))
+SETTINGS_report_$(1)_$(2) = $$(SETTINGS_floorplan)
+INPUTS_report_$(1)_$(2) = $(BUILD)/$(1).odb flow/stages/report.tcl $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(call sdc_for,$(2)) $(PNR_HOOKS)
+$(STAMPS)/report_$(1)_$(2).sha: $$(INPUTS_report_$(1)_$(2))
+$(BUILD)/reports/$(1).$(2).timing.rpt: $(STAMPS)/report_$(1)_$(2).sha
+	$$(call stage,report_$(1)_$(2),REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_SDC=$(call sdc_for,$(2)) $$(call run_pnr,flow/stages/report.tcl,$(LOGS)/report_$(1)_$(2).log))
 	@grep -h "^clock" $$@
 endef
-$(foreach mode,$(MODES),$(eval $(call mode_report,$(mode))))
+$(foreach stage,6_legal_place $(ROUTE_STAGES),$(foreach mode,$(MODES),$(eval $(call mode_report,$(stage),$(mode)))))
 
 # Floorplan and scan targets on the legal placement
 check_floorplan: $(BUILD)/6_legal_place.odb
 	CHECK_DEF=$(BUILD)/6_legal_place.def openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# Routed checks, on the ECO's layout where it ran
+check_routed: $(BUILD)/final.def
+	CHECK_DEF=$(BUILD)/final.def CHECK_DRC=$(BUILD)/reports/$(FINAL_FROM).drc.rpt SIGNOFF_PENDING=signoff/pending \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_routed.tcl 2>&1 \
+	  | tee $(LOGS)/check_routed.log | grep -v "^\\[INFO\\|^\\[WARN"
+	@tail -1 $(LOGS)/check_routed.log | grep -q "all passed"
+
+# Clock skew and insertion at every corner
+clock_report: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/reports
+	CLOCK_DEF=$(BUILD)/final.def openroad -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
+	  > $(LOGS)/clock_report.log 2>&1 || { tail -5 $(LOGS)/clock_report.log; exit 1; }
+	@sed -n '/^clock report/,$$p' $(LOGS)/clock_report.log | tee $(BUILD)/reports/clock_report.txt
+
+# Whole sign-off from a clean build, outside CI
+signoff:
+	$(MAKE) clean
+	$(MAKE) eco check_routed check_floorplan clock_report
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# CI's flow at full size through detailed routing, with the layout checks
+ci-flow: check_routed check_floorplan early
 
 # Layout picture
 $(BUILD)/picture.png: $(BUILD)/6_legal_place.odb flow/stages/picture.tcl

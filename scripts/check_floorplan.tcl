@@ -111,6 +111,7 @@ if {[dict get $counts fakeram7_256x32] == 17 && [dict get $counts fakeram_256x64
   fail $message
 }
 set halo $flow(macro_halo)
+set track [expr {round([lindex $flow(pin_track,M4) 1] * $dbu)}]
 set message "macro halo of $halo um"
 if {$halo > 0} { pass $message } else { fail $message }
 set boxes {}
@@ -124,8 +125,8 @@ foreach inst $macros {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "$name is [$inst getPlacementStatus], not fixed"
   }
-  set on_south [expr {[$box yMin] == [$core yMin]}]
-  set on_north [expr {[$box yMax] == [$core yMax]}]
+  set on_south [expr {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $track}]
+  set on_north [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < $track}]
   if {!$on_south && !$on_north} {
     fail "$name stands in neither SRAM row"
   }

@@ -3,7 +3,10 @@
 include = "signoff/bayeux_tce.limits.toml"
 
 # Built views
-# [files] names the synthesized netlist, the routed database and the GDS once the flow writes them.
+[files]
+synth = "build/flow/1_synth/bayeux_tce.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # SRAM views
 # The Liberty copies leave out the kit's placeholder internal power and leakage, so that the limits' specified power per instance stands alone.
@@ -18,7 +21,46 @@ lib = { typical = "build/lib/fakeram_256x64.lib" }
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Power sources
-# [power] adds the bump sources of the checkerboard to the locked workload.
+# Each rail is fed where its M9 straps lie under its own bumps, in a checkerboard at a 50 um pitch.
+[power]
+sources.VDD = [
+  ["M9", 29.080, 11.155],
+  ["M9", 23.080, 11.155],
+  ["M9", 17.080, 11.155],
+  ["M9", 29.080, 111.155],
+  ["M9", 23.080, 111.155],
+  ["M9", 17.080, 111.155],
+  ["M9", 77.080, 61.155],
+  ["M9", 71.080, 61.155],
+  ["M9", 125.080, 11.155],
+  ["M9", 119.080, 11.155],
+  ["M9", 125.080, 111.155],
+  ["M9", 119.080, 111.155],
+  ["M9", 179.080, 61.155],
+  ["M9", 173.080, 61.155],
+  ["M9", 167.080, 61.155],
+  ["M9", 227.080, 11.155],
+  ["M9", 221.080, 11.155],
+  ["M9", 227.080, 111.155],
+  ["M9", 221.080, 111.155],
+]
+sources.VSS = [
+  ["M9", 26.080, 61.155],
+  ["M9", 20.080, 61.155],
+  ["M9", 74.080, 11.155],
+  ["M9", 68.080, 11.155],
+  ["M9", 74.080, 111.155],
+  ["M9", 68.080, 111.155],
+  ["M9", 128.080, 61.155],
+  ["M9", 122.080, 61.155],
+  ["M9", 116.080, 61.155],
+  ["M9", 176.080, 11.155],
+  ["M9", 170.080, 11.155],
+  ["M9", 176.080, 111.155],
+  ["M9", 170.080, 111.155],
+  ["M9", 224.080, 61.155],
+  ["M9", 218.080, 61.155],
+]
 
 # Modes, the functional one first
 [[mode]]

@@ -5,57 +5,40 @@ set block [ord::get_db_block]
 # Price clock wires on M5, where the trunks are routed
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree builder
-# The builder puts macros on a tree of their own that clocks them well ahead of
-# the registers. Each SRAM is hung on a register leaf of its own clock once
-# the tree stands, and the registers that shared its net are noted for that.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $flow(sram_masters)} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  set peers {}
-  foreach peer [$net getITerms] {
-    if {[string match SDFH* [[[$peer getInst] getMaster] getName]]} {
-      lappend peers [$peer getInst]
-    }
-  }
-  if {[llength $peers] == 0} {
-    error "no register shares the clock of [$inst getName]"
-  }
-  lappend sram_clocks [list $inst $peers]
-  $iterm disconnect
-}
-
-# Build the tree from LVT buffers, with the trunk on strong ones
+# Build the trees from LVT buffers, with the trunks on strong ones
+# The SRAM clock pins stay on their nets, as this builder balances them as
+# sinks with the registers instead of on a macro tree of their own.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
-
-# Hang each SRAM on the leaf net of the nearest register that shared its clock
-foreach item $sram_clocks {
-  lassign $item inst peers
-  set box [$inst getBBox]
-  set best ""
-  set best_distance 1e30
-  foreach peer $peers {
-    set peer_box [$peer getBBox]
-    set distance [expr {abs([$peer_box xMin] - [$box xMin]) + abs([$peer_box yMin] - [$box yMin])}]
-    if {$distance < $best_distance} {
-      set best $peer
-      set best_distance $distance
-    }
-  }
-  [$inst findITerm clk] connect [[$best findITerm CLK] getNet]
-}
-puts "clock: [llength $sram_clocks] SRAMs hung on register leaves"
+  -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
+mark_tree_built
 
 # Time the tree and read the constraints again, so port budgets follow it
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
 read_constraints
-repair_clock_nets
 estimate_parasitics -placement
+
+# Delay the fabric tree to the sample tree's mean arrival
+# Scan shift times scan_en on both clocks, and against a fabric tree that is
+# 150 ps early it misses hold at the SE pin of every sample register. A chain
+# of tree buffers at the fabric root tracks the sample tree over the corners.
+set corner $flow(setup_corner)
+set target [mean_clock_arrival clk_sample $corner]
+set fabric_pin [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set location [list [dbu_um [$fabric_pin xMin]] [dbu_um [$fabric_pin yMax]]]
+set chain 0
+set fabric [mean_clock_arrival hclk $corner]
+while {$chain < $flow(balance_chain_limit)} {
+  insert_buffer -buffer_cell $flow(balance_buffer) -net hclk -location $location \
+    -buffer_name clkbuf_balance -net_name clknet_balance
+  estimate_parasitics -placement
+  incr chain
+  set delayed [mean_clock_arrival hclk $corner]
+  set step [expr {$delayed - $fabric}]
+  set fabric $delayed
+  if {$target - $fabric < $step / 2} {
+    break
+  }
+}
+puts [format "clock: %d buffers delay hclk to %.1f ps, clk_sample at %.1f ps, %s" $chain \
+        [mean_clock_arrival hclk $corner] $target $corner]
 report_clock_skew

@@ -92,6 +92,14 @@ set channel_width [snap_up [expr {$channel_logic / ($ram_height * 0.5) + 2 * $ha
 set channel_width [expr {max($channel_width, 8.64)}]
 puts [format "floorplan: %d inputs and %d outputs a macro, pin channel %.2f um" $inputs $outputs $channel_width]
 
+# Put the SRAM rows against the core edges with their pins on M4 tracks
+# The pins lie at whole M4 pitches from each macro's origin, so the origin
+# must too, or the router finds no access to them. That leaves less than a
+# track, and no row, between an SRAM row and the core edge.
+set m4_pitch [lindex $flow(pin_track,M4) 1]
+set north_y [snap_down [expr {$core_y1 - $ram_height}] $m4_pitch]
+set south_y [snap_up $core_y0 $m4_pitch]
+
 # Place the capture buffer in the west part
 # Half A runs along the north edge and half B along the south edge, in pairs
 # whose pin edges face a shared channel. Pairs stand back to back with only
@@ -99,8 +107,6 @@ puts [format "floorplan: %d inputs and %d outputs a macro, pin channel %.2f um" 
 set small_width [master_width $ram_small]
 set pair_width [expr {2 * $small_width + $channel_width}]
 set pair_pitch [expr {$pair_width + 2 * $halo}]
-set north_y [expr {$core_y1 - $ram_height}]
-set south_y $core_y0
 set channels {}
 puts "floorplan: capture buffer"
 for {set pair 0} {$pair < 4} {incr pair} {

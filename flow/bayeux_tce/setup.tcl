@@ -6,6 +6,7 @@ set flow(design_dir) [file dirname [file normalize [info script]]]
 set flow(build) [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set flow(lib_build) [expr {[info exists ::env(LIB_BUILD)] ? $::env(LIB_BUILD) : "build/lib"}]
 set flow(sdc) [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set flow(mode) func
 set flow(hooks) [expr {[info exists ::env(PNR_HOOKS)] ? $::env(PNR_HOOKS) : {}}]
 set flow(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -34,12 +35,15 @@ foreach master $flow(sram_masters) {
 }
 
 # List each corner's Liberty, SRAMs last
+# The flow times the slow and fast corners, and reports add the typical one.
 set flow(corners) {ss ff}
 set flow(setup_corner) ss
 set flow(hold_corner) ff
 set flow(corner_code,ss) SS
+set flow(corner_code,tt) TT
 set flow(corner_code,ff) FF
-foreach corner $flow(corners) {
+set flow(report_corners) {ss tt ff}
+foreach corner $flow(report_corners) {
   set code $flow(corner_code,$corner)
   set flow(libs,$corner) {}
   foreach vt $flow(vt_names) {
@@ -62,6 +66,12 @@ set flow(signal_layers) {M2 M7}
 set flow(clock_layers) {M4 M7}
 set flow(corridor_layers) {M5 M7}
 set flow(grid_layer_rc) {M8 8.4e-3 M9 8.9e-3}
+
+# Fill the rows with plain fillers of both flavours
+set flow(fill_cells) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# Hold back a share of each layer's tracks from global routing
+set flow(layer_adjustments) {M2-M7 0.25}
 
 # Size the floorplan
 set flow(utilization) 0.62
@@ -100,6 +110,18 @@ set flow(place_density) 0.64
 set flow(slvt_limit) 0.24
 set flow(slvt_margin) 60
 
+# Bound the clock trees, in ps
+# Slew is bounded at the slow corner, which leaves the typical one under
+# sign-off's 60 ps.
+set flow(clock_max_skew) 15
+set flow(clock_max_slew) 55
+set flow(balance_buffer) BUFx4_ASAP7_75t_L
+set flow(balance_chain_limit) 24
+
+# Time scan shift and BIST beside the functional mode once the tree stands
+set flow(other_modes) {shift constraints/shift.sdc mbist constraints/mbist.sdc}
+
 # Repair after the clock tree, margins in ps
 set flow(setup_margin) 5
 set flow(hold_margin) 10
+set flow(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

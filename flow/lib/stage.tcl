@@ -19,6 +19,7 @@ proc read_libraries {} {
 proc apply_layout_settings {} {
   global flow
   source $flow(platform)/setRC.tcl
+  set_extraction_rules_file $flow(platform)/rcx_patterns.rules
   # Give the grid layers resistance and next to no capacitance, as they carry no signals
   foreach {layer resistance} $flow(grid_layer_rc) {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
@@ -33,11 +34,65 @@ proc apply_layout_settings {} {
 }
 
 # Read the flow's constraints
+# Once a tree stands, the clocks are propagated and the port budgets count
+# from its mean arrival, so the constraints must be read after that is known.
+# The other modes then get scenes of their own at every corner, so that
+# repairs see the paths that only scan shift or BIST times.
 proc read_constraints {} {
   global flow
+  set ::clock_tree_built [tree_built]
+  set_mode $flow(mode)
   foreach sdc $flow(sdc) {
     read_sdc $sdc
   }
+  if {!$::clock_tree_built} {
+    return
+  }
+  set_propagated_clock [all_clocks]
+  foreach {mode sdc} $flow(other_modes) {
+    set new [expr {[llength [get_modes $mode]] == 0}]
+    read_sdc -mode $mode $sdc
+    if {$new} {
+      foreach corner $flow(corners) {
+        define_scene ${corner}_$mode -mode $mode -liberty $flow(libs,$corner)
+      }
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode $flow(mode)
+}
+
+# Mark the database as holding a clock tree, or find that mark
+proc mark_tree_built {} {
+  odb::dbBoolProperty_create [ord::get_db_block] clock_tree_built 1
+}
+
+proc tree_built {} {
+  set mark [odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built]
+  return [expr {$mark ne "NULL" && [$mark getValue]}]
+}
+
+# Time the wires as far as they are built: extracted once routed, from the
+# global routes after those, else from the placement
+proc time_wires {} {
+  global flow
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    extract_parasitics -for_timing
+    return extracted
+  }
+  if {![catch {estimate_parasitics -global_routing}]} {
+    return global_routes
+  }
+  estimate_parasitics -placement
+  return placement
 }
 
 # Open the database of an earlier stage, with or without the constraints

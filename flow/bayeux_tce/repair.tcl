@@ -1,8 +1,12 @@
-# Bayeux-TCE timing repair
+# Bayeux-TCE timing repair after the clock tree
+
+# Free the delay cells for hold
+# The SRAM inputs need about 50 ps of hold at every corner, which the pin
+# channels hold room for, and one delay cell there takes the place of three
+# buffers.
+unset_dont_use $flow(hold_cells)
 
 # Repair setup at the slow corner and hold at the fast one
-# The SRAM inputs need about 50 ps of hold at every corner, which the pin
-# channels hold room for.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)

@@ -1,0 +1,29 @@
+# Global route stage
+
+source $::env(FLOW_SETUP)
+source flow/lib/stage.tcl
+source flow/lib/cells.tcl
+
+load_stage 7_cts
+
+# Route on the gcell grid, with the capacity that detailed routing needs held back
+foreach {layers adjustment} $flow(layer_adjustments) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -verbose
+
+# Repair setup and hold on the routes, then route the touched nets again
+global_route -start_incremental
+estimate_parasitics -global_routing
+unset_dont_use $flow(hold_cells)
+repair_timing -setup -setup_margin $flow(setup_margin)
+# Pad only the ends that miss the margin, as padding the others took two
+# thousand buffers for 3 ps
+repair_timing -hold -hold_margin $flow(hold_margin) -hold_missed_only
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+report_slvt_share "global route"
+
+save_stage 8_global_route
