@@ -54,7 +54,9 @@ report: $(MODES:%=$(BUILD)/reports/6_legal_place.%.timing.rpt)
 
 # The ECO stage runs on the routed database when it is asked for, and the
 # final views then come from it
-ifneq ($(filter eco,$(MAKECMDGOALS))$(filter 1,$(ECO)),)
+# CI takes it too, since routed hold at the fast corner comes within 1 ps of
+# zero without it.
+ifneq ($(filter eco ci-flow,$(MAKECMDGOALS))$(filter 1,$(ECO)),)
 FINAL_FROM := eco
 else
 FINAL_FROM := 10_fill

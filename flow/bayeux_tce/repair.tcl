@@ -2,8 +2,8 @@
 
 # Free the delay cells for hold
 # The SRAM inputs need about 50 ps of hold at every corner, which the pin
-# channels hold room for, and one delay cell there takes the place of three
-# buffers.
+# channels hold room for, and the kit bars its delay cells with its crowded
+# xp cells.
 unset_dont_use $flow(hold_cells)
 
 # Repair setup at the slow corner and hold at the fast one

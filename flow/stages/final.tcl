@@ -8,8 +8,8 @@ load_stage $::env(FINAL_FROM) 0
 # Write the database, the DEF and the netlist without fill and taps
 save_stage final
 set physical {}
-foreach master [[ord::get_db_block] getInsts] {
-  set name [[$master getMaster] getName]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
   if {[regexp {^(FILLER|DECAP|TAPCELL)} $name] && $name ni $physical} {
     lappend physical $name
   }

@@ -17,8 +17,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 unset_dont_use $flow(hold_cells)
 repair_timing -setup -setup_margin $flow(setup_margin)
-# Pad only the ends that miss the margin, as padding the others took two
-# thousand buffers for 3 ps
+# Pad only the ends that miss the margin
+# Padding the ends that met it as well took 2,000 buffers for 3 ps.
 repair_timing -hold -hold_margin $flow(hold_margin) -hold_missed_only
 detailed_placement
 check_placement
