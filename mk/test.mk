@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: test check_lags model_test cases_check bench signoff_bench early
 
 # Everything that CI runs
-test: check_lags model_test cases_check bench signoff_bench flow early
+test: check_lags model_test cases_check bench signoff_bench flow early ci-flow
 
 # Parameter rule before synthesis
 check_lags:
