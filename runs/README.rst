@@ -53,3 +53,14 @@ uses estimated wires and ideal clocks.
      -
      -
      - `ir_early.rst`: 9.18 mV (1.31%) VDD, 7.12 mV (1.02%) VSS
+   * - first routed design, whole sign-off
+     - f9d209e
+     - GDS, ECO, SIGNOFF PASS
+     - +33.4
+     - +477.5 (flow)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 9,392
+     - `first_signoff.rst`
