@@ -18,40 +18,50 @@ profile and record SRAMs in the east part, pins west, east and south.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit 608f541 unless
-the row says otherwise. Placed figures use estimated wires and ideal clocks.
+Routed figures come from the whole sign-off of the flow at commit f9d209e
+(`runs/first_signoff.rst`), which gave SIGNOFF PASS; placed figures from
+commit 608f541 (`runs/first_synthesis.rst`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| Sample clock at SS, 5% OCV | 714 ps, WNS >= 0 | placed WNS +22.1 ps (func, mbist) | `runs/first_synthesis.rst` |
-| Fabric clock at SS | 2.0 ns | placed WNS +521 ps | `runs/first_synthesis.rst` |
-| Hold at FF | >= 0 | not yet measured (no clock tree) | |
-| Timing-error latency | <= 6 cycles | 6 cycles (bench `virus` run) | `make bench` |
-| Record period | <= 4,096 cycles | 4,096 cycles (bench `virus` run) | `make bench` |
-| SLVT share | <= 25% of cells | 13.9% of placed cells | `make check_floorplan` |
-| Outline | 2:1 at 62% | 244.62 x 122.31 um, 61.7% | `runs/first_synthesis.rst` |
-| Static IR drop at 1.25 x virus power | <= 3% (2.4% at virus power) | not yet measured | |
-| Instances | about 80,000 planned | 53,311 synthesized, 55,028 placed | `runs/first_synthesis.rst` |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at 714 ps and 2.0 ns | +33.4 ps | `runs/first_signoff.rst` |
+| Hold at SS, TT and FF | >= 0 | +8.7 ps (FF) | `runs/first_signoff.rst` |
+| Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run |
+| Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run |
+| SLVT share | <= 25% of cells | 16.0% of the routed cells | `make check_routed` |
+| Outline | 2:1 at 62% | 244.62 x 122.31 um; 61.7% placed, 62.9% routed | `runs/first_synthesis.rst`, sign-off |
+| Static IR drop at the virus power | <= 2.4% (3% at 1.25 x) | 1.88% (VSS), 1.69% (VDD) | `runs/first_signoff.rst` |
+| SRAM power counted | >= 36.8 mW | 36.9 mW of 75.6 mW | sign-off goal `macro_power_mw` |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass | sign-off |
+| Coverage | 90% lines and branches | 100% and 98.6% | sign-off |
+| Instances | about 80,000 planned | 53,311 synthesized, 60,447 routed | `runs/first_synthesis.rst` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the reference model and its cases, the whole
-RTL at full size, the testbench, the constraints of the three modes, and the
-flow through legal placement with scan chains, whose placed timing meets the
-trial targets.
+table (`doc/design_review.rst`), the grid description (`doc/power_grid.rst`),
+the reference model and its cases, the whole RTL at full size, the testbench
+(12 runs, mutants and coverage), the constraints of the three modes, and the
+flow to a routed database and GDS. One whole `signoff run` on that layout gave
+SIGNOFF PASS. `signoff/pending` is therefore empty and absent.
 
-Open: clock trees, routing, GDS and the whole sign-off. The design is not
-signed off. Open items stand in `signoff/pending`.
+Open: RTL freeze is not declared yet; the hand-off views (LEF, Liberty, SPEF,
+SDC) have no make target yet; `make signoff` has not been run as one command
+from a clean checkout, since the stages were run in turn; coverage is not yet
+in CI. Three mutants survive that change no output (`runs/mutants.rst`). The
+detector and ingress were placed in the middle of the die rather than at the
+west pins, which timing allows.
 
 ## Use
 
 `make test` is the test command, and `.ci/run` calls it. It runs the LAGS rule
 check, the reference model's self-checks, a fresh generation of the cases
 against the committed ones, the testbench on the RTL, `signoff run --only
-lock,design,bench`, the flow at full size through legal placement, the
-floorplan and scan check, and `signoff run --early` on the placed design.
+lock,design,bench,mutants`, the flow at full size through detailed routing and
+the ECO, the routed and floorplan checks, and `signoff run --early` on the
+placed design.
 
+- `make eco gds`: the routed, ECO-repaired layout and its GDS; `make signoff` rebuilds from clean and runs the whole sign-off.
 - `make flow`: synthesis, floorplan, scan swap, global placement, scan stitch,
   legal placement, reports and the picture, under `build/flow/`.
 - `make bench`: every run of the testbench (`scripts/run_bench.sh`).
