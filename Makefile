@@ -56,7 +56,7 @@ report: $(MODES:%=$(BUILD)/reports/6_legal_place.%.timing.rpt)
 # final views then come from it
 # CI takes it too, since routed hold at the fast corner comes within 1 ps of
 # zero without it.
-ifneq ($(filter eco ci-flow,$(MAKECMDGOALS))$(filter 1,$(ECO)),)
+ifneq ($(filter eco ci-flow test,$(MAKECMDGOALS))$(filter 1,$(ECO)),)
 FINAL_FROM := eco
 else
 FINAL_FROM := 10_fill
