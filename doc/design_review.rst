@@ -221,7 +221,10 @@ scripts. It says what the run does, not that it passes. Results are kept in
      - The address-phase registers and the ``hreadyout`` control are reset by
        ``hresetn`` directly, which AHB releases synchronously to ``hclk``. The
        slave inserts wait states until its internal reset ends, then executes
-       the transfer.
+       the transfer. AHB asserts ``hresetn`` asynchronously, so in the cycle of
+       the assertion these few registers can take an untimed value; the master
+       is in reset then and starts no transfer, and the next edge resets them.
+       This remains a listed weakness.
      - ``resets``, with a transfer in the first cycle after each reset ends
    * - RR-04
      - serious
