@@ -10,11 +10,12 @@ write-current targets. It is one flat ASAP7 block, `bayeux_tce`, at a 1.4 GHz
 sample clock, with 21 SRAMs and about 55,000 instances. Firmware reaches it
 over 32-bit AHB-Lite.
 
-<img src="runs/placed.png" width="520" alt="Legal placement of bayeux_tce">
+<img src="doc/routed.png" width="520" alt="Routed layout of bayeux_tce">
 
-The picture is the legal placement of commit 608f541 (`make flow`): capture
-SRAMs north and south in the west part, the correlation array in the middle,
-profile and record SRAMs in the east part, pins west, east and south.
+The picture is the routed layout that passed sign-off (flow of commit
+f9d209e, `make eco`): capture SRAMs north and south in the west part, the
+correlation array in the middle, profile and record SRAMs in the east part,
+pins west, east and south. The legal placement is `runs/placed.png`.
 
 ## Targets and results
 
