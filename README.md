@@ -49,7 +49,7 @@ SIGNOFF PASS. `signoff/pending` is therefore empty and absent.
 Open: RTL freeze is not declared yet; the hand-off views (LEF, Liberty, SPEF,
 SDC) have no make target yet; `make signoff` has not been run as one command
 from a clean checkout, since the stages were run in turn; coverage is not yet
-in CI. Three mutants survive that change no output (`runs/mutants.rst`). The
+in CI. Three mutants survive that change no output (`runs/mutants.rst`). The four-state reset simulation passes on the RTL but fails on the routed netlist, because `scan_out` (16 outputs, the ends of the scan chains) stays unknown in functional mode; this miss is not yet a row of `signoff/pending`, since the routed check reads only sign-off keys there. The
 detector and ingress were placed in the middle of the die rather than at the
 west pins, which timing allows.
 
