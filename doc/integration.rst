@@ -137,7 +137,9 @@ only for scan test, where it bypasses the reset synchronizers from the reset
 pins.
 
 There are 16 scan chains, shifted at 200 MHz on both clocks with ``scan_en``
-high. Chains 0 to 11 are on ``clk_sample`` and chains 12 to 15 on ``hclk``.
+high. Chains 0 to 14 are on ``clk_sample`` and chain 15 on ``hclk``. The
+longest chain has 743 flops. Each ``scan_out`` is low while ``scan_en`` is
+low.
 Each chain holds one clock domain only, so no chain needs a lockup latch.
 ``scan_en`` is also the clock gates' test enable. Every scan flop inverts, so a
 chain of odd length returns its data inverted. The order and length of every

@@ -11,8 +11,9 @@ Function.
 Ports
 -----
 
-Every output is driven by a register. Every input goes to a register or to a
-synchronizer.
+Every functional output is driven by a register, and each scan output by its
+chain's last register through an AND gate with ``scan_en``. Every input goes
+to a register or to a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ synchronizer.
      - 16
      - both
      - south
-     - Scan chains 0 to 11 on ``clk_sample``, 12 to 15 on ``hclk``. The outputs are tied low in the RTL and wired when scan is inserted.
+     - Scan chains 0 to 14 on ``clk_sample``, 15 on ``hclk``. The outputs are tied low in the RTL. Once scan is inserted each output is its chain's end gated by ``scan_en``, so it is low whenever ``scan_en`` is low.
    * - ``mbist_en``
      - in
      - 1

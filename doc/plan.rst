@@ -611,8 +611,11 @@ high count.
 The SRAMs obstruct M1 to M4 only, so nets can also cross them on M5 to M7.
 
 Every macro edge has a 2 um halo, so back-to-back pairs stand 4 um apart. The
-SRAM rows are placed flush with the north and south core edges, so that no
-short row without a tap is left outside them. Each channel carries a soft
+SRAM rows are placed against the north and south core edges, so that no
+short row without a tap is left outside them. Each SRAM's origin lies on the
+0.048 um M4 pitch, because its pins lie at whole pitches from the origin and
+the router finds no access to them otherwise. That leaves less than one track,
+and no row, between an SRAM row and the core edge. Each channel carries a soft
 blockage between its halos, because the placer otherwise fills channels with
 unrelated logic and global routing overflows at their open ends.
 
@@ -741,11 +744,11 @@ below it. Clock nets are routed on M4 to M7.
      - sinks in the first placement
    * - ``clk_sample``
      - west pin, y = 47.0 um
-     - 11,141 scan flops of chains 0 to 11, the two flops of the reset
+     - 11,141 scan flops of chains 0 to 14, the two flops of the reset
        synchronizer, the 16 clock gates and all 21 SRAMs
    * - ``hclk``
      - south pin, x = 143.3 um
-     - 113 scan flops of chains 12 to 15 and the two flops of the reset
+     - 113 scan flops of chain 15 and the two flops of the reset
        synchronizer
 
 The tree builder is given a bound of 15 ps of skew and 55 ps of slew at SS
@@ -764,15 +767,12 @@ the sample tree is balanced across the whole die and not only from its root.
 The AHB port registers are held to the same 30 ps against the mean of
 ``hclk``.
 
-The SRAM clock pins are disconnected before the tree is built, and the
-registers that shared each SRAM's clock net are noted. Left on the tree
-builder's separate macro tree, an SRAM is clocked well ahead of the registers
-around it, and hold repair on its inputs then runs out of buffers. Once the
-tree stands, each SRAM gets a twin of the leaf buffer that drives its nearest
-noted register. The twin takes the leaf's input net, stands at that register
-and drives only the SRAM clock pin. The SRAM is then clocked with the
-registers around it, and the leaf keeps its load, because an SRAM clock pin
-loads a buffer as much as a whole leaf of registers.
+The SRAM clock pins stay on their clock nets while the tree is built. The tree
+builder balances them as sinks together with the registers, and the routed
+tree clocks each SRAM 0 to 11 ps after the registers around it. Taking the
+pins off before the tree and hanging each on a twin of its nearest leaf buffer
+was tried first, and left the SRAMs 10 to 65 ps late with 105 ps of slew at
+their pins.
 
 Scan shift times ``scan_en`` against both clocks. Against a fabric tree about
 150 ps ahead of the sample tree, hold fails at the scan-enable pin of every
@@ -1139,14 +1139,14 @@ edge.
      - clock
      - flops in the first placement
      - length
-   * - 0 to 11
+   * - 0 to 14
      - ``clk_sample``
      - 11,141
-     - 928 or 929
-   * - 12 to 15
+     - 742 or 743
+   * - 15
      - ``hclk``
      - 113
-     - 28 or 29
+     - 113
 
 The chains follow these rules:
 
@@ -1162,11 +1162,15 @@ The chains follow these rules:
 - The test enable of every clock gate is ``scan_en``, so gated registers
   shift and stay timed in shift mode.
 
-The sample chains set the shift time, 929 shift cycles at 5 ns (4.6 us a
-load), while the ``hclk`` chains are 28 or 29 long. A split of 15 and 1 would
-give sample chains of 742 or 743 and one ``hclk`` chain of 113, and shorten
-each load by a fifth. The split of 12 and 4 stands in the interface document,
-and any change is made there first.
+The sample chains set the shift time, 743 shift cycles at 5 ns (3.7 us a
+load). The fabric domain holds 1% of the flops, so it gets one chain of 113,
+and the sample domain the other 15. A split of 12 and 4 would give sample
+chains of 929 and make each load a quarter longer.
+
+Each scan output leaves its chain's last flop through an AND gate with
+``scan_en``. The output is therefore low outside shift, as the RTL's tie has
+it, rather than showing a datapath flop that no reset sets. The gate is the
+one cell between a chain and its port.
 
 Verification plan
 -----------------

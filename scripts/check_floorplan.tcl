@@ -371,6 +371,15 @@ for {set index 0} {$index < $target_chains} {incr index} {
     continue
   }
   set found [source_of [$out getNet]]
+
+  # Step through the gate that holds the output low outside shift
+  set gate [lindex $found 1]
+  if {[lindex $found 0] ne "inst" || ![string match AND2* [[$gate getMaster] getName]]
+      || [source_of [[$gate findITerm B] getNet]] ne [list port $flow(scan_enable) 0]} {
+    fail "chain $index reaches $flow(scan_out)\[$index\] from [describe $found], not a gate with $flow(scan_enable)"
+    continue
+  }
+  set found [source_of [[$gate findITerm A] getNet]]
   set length 0
   set domains {}
   set last ""

@@ -25,6 +25,7 @@ proc judge {ok message} {
 
 # Read the pending list of sign-off
 # A row's key is NAME:CHECK or NAME:CHECK:ITEM, and * may stand in NAME and ITEM.
+# Keys of another form are the project's own rows.
 set pending {}
 if {[file exists $pending_file]} {
   set handle [open $pending_file r]
@@ -36,7 +37,8 @@ if {[file exists $pending_file]} {
     set key [lindex [split $line] 0]
     set fields [split $key :]
     if {[llength $fields] < 2} {
-      cannot_run "unreadable row in $pending_file: $line"
+      puts "pending: project row $key"
+      continue
     }
     lassign $fields name check
     set item [join [lrange $fields 2 end] :]

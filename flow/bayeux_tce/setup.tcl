@@ -99,6 +99,7 @@ set flow(scan_chain_map) constraints/scan_chains.tcl
 set flow(scan_enable) scan_en
 set flow(scan_in) scan_in
 set flow(scan_out) scan_out
+set flow(scan_out_gate) AND2x2_ASAP7_75t_L
 set flow(scan_exclude) {*u_rst_sync*}
 set flow(sync_pattern) {*u_sync*}
 

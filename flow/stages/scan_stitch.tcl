@@ -123,6 +123,11 @@ dict for {root indexes} $chain_indexes {
     dict set chain_of $index $chain
   }
 }
+set gate_master [[ord::get_db] findMaster $flow(scan_out_gate)]
+if {$gate_master eq "NULL"} {
+  error "no cell $flow(scan_out_gate)"
+}
+set scan_enable [port_net $flow(scan_enable)]
 foreach index [lsort -integer [dict keys $chain_of]] {
   lassign [dict get $chain_of $index] x root order
   set previous [port_net "$flow(scan_in)\[$index\]"]
@@ -131,19 +136,37 @@ foreach index [lsort -integer [dict keys $chain_of]] {
     set previous [output_net $inst QN]
   }
 
-  # Take the scan output off its tie and onto the last register
+  # Gate the last register with the scan enable onto the scan output
+  # The output then stays low outside shift, as the RTL's tie has it, rather
+  # than showing a datapath register that no reset sets.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
+
+  # Take the scan output off its tie and onto the gate
   set out_name "$flow(scan_out)\[$index\]"
   set out_net [port_net $out_name]
   set driver [net_driver $out_net]
+  set bterm [$block findBTerm $out_name]
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     $input disconnect
-    $input connect $previous
+    $input connect $gated
+    set anchor [[$driver getInst] getBBox]
   } else {
-    set bterm [$block findBTerm $out_name]
     $bterm disconnect
-    $bterm connect $previous
+    $bterm connect $gated
+    set anchor [$bterm getBBox]
   }
+
+  # Put the gate by its pin, for legal placement to settle
+  set core [$block getCoreArea]
+  set x [expr {min(max([$anchor xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$anchor yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   puts [format "scan stitch: chain %2d of %-10s %5d registers" $index $root [llength $order]]
 }
 

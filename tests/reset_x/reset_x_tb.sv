@@ -119,7 +119,7 @@ module reset_x_tb;
         unknown |= check("tgt_write_current", $isunknown(tgt_write_current), sample_armed);
         unknown |= check("mbist_done", $isunknown(mbist_done), sample_armed);
         unknown |= check("mbist_fail", $isunknown(mbist_fail), sample_armed);
-        unknown |= check("scan_out[11:0]", $isunknown(scan_out[11:0]), sample_armed);
+        unknown |= check("scan_out[14:0]", $isunknown(scan_out[14:0]), sample_armed);
         if (unknown) sample_last_unknown = sample_cycle;
         if (sample_armed) sample_checks++;
     end
@@ -133,7 +133,7 @@ module reset_x_tb;
         unknown |= check("hresp", $isunknown(hresp), fabric_armed);
         unknown |= check("irq", $isunknown(irq), fabric_armed);
         unknown |= check("hrdata", $isunknown(hrdata), fabric_armed);
-        unknown |= check("scan_out[15:12]", $isunknown(scan_out[15:12]), fabric_armed);
+        unknown |= check("scan_out[15]", $isunknown(scan_out[15]), fabric_armed);
         if (unknown) fabric_last_unknown = fabric_cycle;
         if (fabric_armed) fabric_checks++;
     end
