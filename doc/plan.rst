@@ -444,9 +444,11 @@ Record store, fit and registers
 the fit read (``fit_req``, ``fit_index[9:0]``; ``fit_grant``, and
 ``fit_data[63:0]`` valid two cycles after the grant), and the map read
 (``map_req``, ``map_index[9:0]``; ``map_grant``, ``map_data[63:0]`` likewise).
-A request is held until its grant. It keeps the 1,024 valid flags and offers
-them as ``valid_word[31:0]`` for ``valid_sel[4:0]`` and as ``zone_valid[63:0]``
-for ``zone_sel[3:0]``, both combinational. It takes ``scan_start`` (pulse) and
+A request is held until its grant. The peak write and the map read drop their
+request in the cycle after its grant, so a map read enables the record SRAMs
+once. The store keeps the 1,024 valid flags and offers them as
+``valid_word[31:0]`` for ``valid_sel[4:0]`` and as ``zone_valid[63:0]`` for
+``zone_sel[3:0]``, both combinational. It takes ``scan_start`` (pulse) and
 ``scan_id[7:0]``, and pulses ``written`` for each entry that it writes.
 
 ``u_lsq`` takes ``fit_start`` (pulse), ``fit_zone[3:0]``, ``lp_base``,
@@ -454,6 +456,8 @@ for ``zone_sel[3:0]``, both combinational. It takes ``scan_start`` (pulse) and
 It drives the east target registers and ``tgt_valid`` directly, and gives
 ``fit_slope[15:0]``, ``fit_curve[15:0]``, ``fit_count[6:0]``, ``fit_busy``,
 ``fit_failed`` (level), ``fit_done`` and ``fit_error`` (pulses).
+Outside reset, its clock gate opens with ``fit_start``, stays open for one
+cycle after ``fit_busy`` falls, and is then closed until the next ``fit_start``.
 
 ``u_regs`` holds the AHB slave, ``ID``, ``STATUS``, ``IRQ_STATUS``,
 ``IRQ_ENABLE`` and ``irq`` on ``hclk``, and the sample-side register file, the

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: test check_lags model_test cases_check bench signoff_bench early
 
 # Everything that CI runs
-test: check_lags model_test cases_check bench signoff_bench flow early ci-flow
+test: check_lags model_test cases_check bench idle_rules signoff_bench flow early ci-flow
 
 # Parameter rule before synthesis
 check_lags:
@@ -44,3 +44,9 @@ ir_early: $(BUILD)/6_legal_place.odb scripts/ir_estimate.tcl
 	FLOW_SETUP=$(SETUP) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  scripts/ir_estimate.tcl 2>&1 | tee build/ir/ir_estimate.log | grep "^ir:"
 	@grep -q "^ir: within" build/ir/ir_estimate.log
+
+# Idle rules of the plan that only internal signals show, on the RTL
+.PHONY: idle_rules
+idle_rules:
+	BENCH_BUILD=build/tb_idle BENCH_EXTRA=tests/idle_rules/tce_idle_rules.sv scripts/run_bench.sh
+	@grep -h "idle rules" build/tb_idle/logs/*.log | sed 's/^- /    /'

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
 
-build_dir=build/tb
+build_dir=${BENCH_BUILD:-build/tb}
 log_dir=$build_dir/logs
 period_ns=0.714
 mkdir -p "$log_dir"
@@ -35,7 +35,7 @@ echo "run_bench: building with Verilator"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --timescale 1ns/1ps --top-module bayeux_tce_tb -Mdir "$build_dir/obj" \
-      $rtl_files tb/bayeux_tce_tb.sv > "$build_dir/build.log" 2>&1; then
+      $rtl_files tb/bayeux_tce_tb.sv ${BENCH_EXTRA:-} > "$build_dir/build.log" 2>&1; then
   tail -n 30 "$build_dir/build.log"
   echo "run_bench: build failed, see $build_dir/build.log"
   echo "0 passed, ${#runs[@]} failed"
