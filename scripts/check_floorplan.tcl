@@ -94,6 +94,13 @@ set aspect [expr {$die_width / $die_height}]
 set message [format "outline %.3f to 1, long side east-west" $aspect]
 if {abs($aspect - $target_aspect) < 0.01} { pass $message } else { fail $message }
 
+# Check the outline of RTL freeze
+if {[info exists flow(frozen_die)]} {
+  lassign $flow(frozen_die) frozen_width frozen_height
+  set message [format "die %.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+  if {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001} { pass $message } else { fail $message }
+}
+
 # Check the SLVT share
 set share [expr {$cells > 0 ? double($slvt) / $cells : 1.0}]
 set message [format "SLVT %d of %d cells, %.1f%%, limit %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_cap}]]

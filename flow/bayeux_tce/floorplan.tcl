@@ -45,6 +45,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, about %d taps" \
         $cell_area $scan_growth $macro_area [expr {int($taps)}]]
+puts [format "floorplan: sized die %.2f x %.2f um" $die_width $die_height]
+
+# Keep the outline of RTL freeze
+if {[info exists flow(frozen_die)]} {
+  lassign $flow(frozen_die) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set sized_utilization [expr {($placed_area + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: frozen die, sized for %.1f%% by this netlist" [expr {100.0 * $sized_utilization}]]
+}
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site $flow(site) \

@@ -77,6 +77,9 @@ set flow(layer_adjustments) {M2-M7 0.25}
 set flow(utilization) 0.62
 set flow(aspect) 2.0
 set flow(core_margin) 1.08
+
+# Fix the outline from RTL freeze on, as sized from the frozen netlist
+set flow(frozen_die) {244.62 122.31}
 set flow(macro_halo) 2.0
 set flow(tap_distance) 25
 set flow(pin_layer_horizontal) M4
