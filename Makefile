@@ -205,10 +205,12 @@ clock_report: $(BUILD)/final.def
 	  > $(LOGS)/clock_report.log 2>&1 || { tail -5 $(LOGS)/clock_report.log; exit 1; }
 	@sed -n '/^clock report/,$$p' $(LOGS)/clock_report.log | tee $(BUILD)/reports/clock_report.txt
 
-# Whole sign-off from a clean build, outside CI
+# Whole sign-off from a clean build, with the project's own checks and the
+# hand-off views, outside CI
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco check_routed check_floorplan clock_report
+	$(MAKE) eco check_routed check_floorplan clock_report netlist_checks idle_rules
+	$(MAKE) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 # CI's flow at full size through detailed routing, with the layout checks
@@ -225,3 +227,4 @@ clean:
 FORCE:
 
 include mk/test.mk
+include mk/handoff.mk

@@ -175,8 +175,11 @@ the block draws about 80 mW (estimate), of which the 21 SRAMs count for
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``.
+``make handoff`` builds the views of the routed block into ``build/handoff/``
+and then checks that they agree. It reads the routed database, netlist and GDS
+(``build/flow/final.*``) and the constraints, and never reruns the flow, so
+route the block first with ``make route`` or ``make eco``. A view is rebuilt
+whenever the content of one of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -189,23 +192,62 @@ Hand-off views
      - The routed block merged with the cell and SRAM layouts
    * - LEF
      - ``bayeux_tce.lef``
-     - Outline, pins, obstructions on M1 to M9, and the VDD and VSS pins
+     - Outline, signal pins on M4 and M5 at the edges, VDD and VSS pins on
+       the M8 and M9 straps, and every layer obstructed over the outline
    * - Liberty
      - ``bayeux_tce_slow.lib``, ``bayeux_tce_fast.lib``
-     - Timing at SS and at FF, each written in a session with only its own
-       corner loaded
+     - Timing model of the functional mode at SS and at FF
    * - Netlist
      - ``bayeux_tce.v``
-     - The final netlist, scan chains included
+     - The final netlist with the scan chains, without fill, decap and tap
+       cells
    * - SPEF
      - ``bayeux_tce_slow.spef``, ``bayeux_tce_fast.spef``
-     - Parasitics extracted at maximum and minimum RC
+     - Extracted parasitics of every net, one file for each corner
    * - SDC
      - ``bayeux_tce_func.sdc``, ``bayeux_tce_shift.sdc``,
        ``bayeux_tce_mbist.sdc``
-     - The block's constraints, one file for each mode
+     - The constraints of each mode as plain SDC
+
+Each timing model is written in a session that loads only its own corner's
+libraries and SPEF, because with both corners loaded the fast model would take
+the slow clock-to-output and hide hold misses at the top. The models come from
+the functional SDC without its ``set_driving_cell`` lines, so no arc includes
+the assumed ``BUFx4_ASAP7_75t_L``, and you time the chip's own driver of each
+input. The setup and hold checks of the inputs include the block's derates.
+The clock-to-output arcs do not, so derate the cell ``bayeux_tce`` with
+``-cell_delay`` as you derate your own cells.
+
+The ASAP7 extraction rules hold a single RC model, so there is no maximum or
+minimum RC. Both SPEF files hold the same nominal extraction, made in each
+corner's session, and the slow and fast views differ only in their cell
+libraries. Sign-off extracts the block the same way.
+
+Each SDC file is written after its mode has been read on the extracted layout
+with the clocks propagated. Every port budget counts from a named register
+clock pin (``-reference_pin``) near the mean clock arrival, as sign-off times
+it, and the files need none of the project's Tcl. The input drivers name no
+library, so you can read any file with either corner loaded.
+
+The VDD and VSS pins of the LEF are the M8 and M9 straps alone, because the
+chip reaches the supplies through its pads over M9. The grid below M8 stays
+under the obstructions.
+
+The check at the end (``scripts/check_handoff.py``) fails ``make handoff``
+unless every view is present and not empty, and:
+
+- the LEF's signal pins and the pins of each Liberty cell ``bayeux_tce`` equal
+  the netlist's ports, with the same directions,
+- the VDD and VSS pins of the LEF lie on M8 and M9 only,
+- every clock-to-output table of the slow model exceeds the fast one's,
+- each SPEF names the design and its ports and holds ``*D_NET`` entries,
+- each SDC creates both clocks, names only ports of the netlist, and holds no
+  Tcl of the project and no library name,
+- the netlist holds scan flops and no fill, decap or tap cell, and the GDS
+  holds a structure ``bayeux_tce``.
 
 The SRAMs have only a typical timing view, derated by 10%. Every port of the
-block is registered, so no Liberty arc passes through an SRAM, but the
+block is registered, each scan output behind one AND gate with ``scan_en``,
+so no Liberty arc passes through an SRAM, but the
 internal timing that stands behind the views rests on that model and is an
 estimate.
