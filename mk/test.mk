@@ -5,9 +5,10 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test check_lags model_test cases_check bench signoff_bench early
+.PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
 # Everything that CI runs
-test: check_lags model_test cases_check bench idle_rules signoff_bench flow early ci-flow
+test: check_lags model_test cases_check bench idle_rules signoff_bench coverage flow early ci-flow netlist_checks handoff
 
 # Parameter rule before synthesis
 check_lags:
@@ -44,6 +45,26 @@ ir_early: $(BUILD)/6_legal_place.odb scripts/ir_estimate.tcl
 	FLOW_SETUP=$(SETUP) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  scripts/ir_estimate.tcl 2>&1 | tee build/ir/ir_estimate.log | grep "^ir:"
 	@grep -q "^ir: within" build/ir/ir_estimate.log
+
+# Checks of the final netlist: equivalence with scan held off, a pattern
+# through every chain, and no unknown output after reset
+netlist_checks: equivalence scan_shift reset_x reset_x_netlist
+
+equivalence: $(BUILD)/final.def
+	scripts/equivalence.sh --netlist $(BUILD)/final.v
+
+scan_shift: $(BUILD)/final.def
+	scripts/scan_shift.sh --netlist $(BUILD)/final.v
+
+reset_x:
+	RESET_X_BUILD=build/verif/reset_x scripts/reset_x.sh
+
+reset_x_netlist: $(BUILD)/final.def
+	RESET_X_BUILD=build/verif/reset_x_netlist scripts/reset_x.sh --netlist $(BUILD)/final.v
+
+# Sign-off's line and branch coverage over every bench run
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff_coverage
 
 # Idle rules of the plan that only internal signals show, on the RTL
 .PHONY: idle_rules
