@@ -211,7 +211,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) eco check_routed check_floorplan clock_report netlist_checks idle_rules
 	$(MAKE) handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # CI's flow at full size through detailed routing, with the layout checks
 ci-flow: check_routed check_floorplan early
