@@ -52,14 +52,13 @@ place: $(BUILD)/6_legal_place.odb
 picture: $(BUILD)/picture.png
 report: $(MODES:%=$(BUILD)/reports/6_legal_place.%.timing.rpt)
 
-# The ECO stage runs on the routed database when it is asked for, and the
-# final views then come from it
-# CI takes it too, since routed hold at the fast corner comes within 1 ps of
-# zero without it.
-ifneq ($(filter eco ci-flow test,$(MAKECMDGOALS))$(filter 1,$(ECO)),)
-FINAL_FROM := eco
-else
+# The final views come from the ECO on the routed database, since routed hold
+# at the fast corner comes within 1 ps of zero without it. ECO=0 takes them
+# from the filled route instead.
+ifeq ($(ECO),0)
 FINAL_FROM := 10_fill
+else
+FINAL_FROM := eco
 endif
 ROUTE_STAGES = 7_cts 8_global_route 9_detail_route $(FINAL_FROM)
 
@@ -216,10 +215,16 @@ signoff:
 # CI's flow at full size through detailed routing, with the layout checks
 ci-flow: check_routed check_floorplan early
 
-# Layout picture
+# Layout pictures, placed and routed
 $(BUILD)/picture.png: $(BUILD)/6_legal_place.odb flow/stages/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_legal_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/stages/picture.tcl > $(LOGS)/picture.log 2>&1
+
+.PHONY: routed_picture
+routed_picture: $(BUILD)/routed.png
+$(BUILD)/routed.png: $(BUILD)/final.def flow/stages/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/stages/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD) $(LIB_BUILD)
