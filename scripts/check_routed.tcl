@@ -264,10 +264,18 @@ judge [expr {$violations == 0}] "$violations router violations in $drc_report"
 # Report utilization, taps and macros in, fill out
 set cell_area 0
 set macro_area 0
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
+  }
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
@@ -281,6 +289,10 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 puts [format "     utilization after routing %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2" \
         [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / $dbu2}] \
         [expr {$macro_area / $dbu2}] [expr {$core_area / $dbu2}]]
+
+# Hold the SLVT share of the final netlist to the specification's 25%
+set slvt_share [expr {$logic_cells > 0 ? double($slvt_cells) / $logic_cells : 1.0}]
+judge [expr {$slvt_share <= 0.25}] [format "SLVT %d of %d cells, %.1f%%, limit 25%%" $slvt_cells $logic_cells [expr {100 * $slvt_share}]]
 
 # Extract the routed wires once for the timing of every mode
 set spef [file rootname $def].spef
