@@ -553,9 +553,32 @@ placement this gives:
 With a margin of 1.08 um (four rows) on each side and the die width rounded up
 to 0.54 um (two rows), the die is 244.62 x 122.31 um and the core
 242.46 x 120.15 um, which is 29,132 um2. The first placement measured 9,193 um2
-of cells and taps beside the 8,778 um2 of SRAMs, a utilization of 61.7%. The
-script sizes the outline from the netlist in every run until RTL freeze, when
-the outline is fixed.
+of cells and taps beside the 8,778 um2 of SRAMs, a utilization of 61.7%.
+
+The RTL is frozen at commit b4f0183, whose RTL is that of commit db988ba, and
+from then on the outline is fixed in ``flow/bayeux_tce/setup.tcl`` rather than
+sized from each run's netlist. An RTL change after freeze must name in its
+commit the report, review finding or failing test that calls for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline at freeze
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 244.62
+     - 122.31
+     - 29,919
+   * - core
+     - 242.46
+     - 120.15
+     - 29,132
+
+The flow of the freeze commit measured 61.7% utilization on the placed scan
+netlist before the clock tree (9,184 um2 of cells and taps) and 63.1% after
+routing (9,591 um2), with ``make check_floorplan`` and ``make check_routed``.
 
 The SRAM parts described below and their halos take 171.9 um of the
 242.46 um core width whatever the cell area, so the cell area sets only the
@@ -791,10 +814,12 @@ After the tree, ``flow/bayeux_tce/repair.tcl`` repairs setup at SS with a
 where they keep 60 ps of setup slack, until SLVT is at most 24% of the cells,
 and repairs setup again without threshold swaps.
 
-The insertion delay of the sample tree is estimated at about 300 ps. The
-clock tree run record in ``runs/`` will hold the measured insertion delays and
-skews and the length of the fabric delay chain, and the Liberty views give the
-delays for integration.
+The insertion delay of the sample tree was estimated at about 300 ps. The
+routed tree at freeze measured 292 ps at SS on ``clk_sample`` and 301 ps on
+``hclk``, with 14.2 ps of skew at SS and 9.7 ps at TT over all sinks, SRAMs
+included (``make clock_report``, ``runs/freeze_signoff.rst``). The fabric
+delay chain has 8 buffers in that run. The Liberty
+views of ``make handoff`` give the delays for integration.
 
 Power grid and IR budget
 ------------------------
@@ -866,7 +891,7 @@ straps lie under its pads.
 
 Via arrays between M6 and M7 take a cut pitch of 78 nm, and between M8 and M9
 of 114 nm, because the default arrays break the DRC deck's via spacing. The
-routing run record in ``runs/`` will hold the DRC result.
+DRC deck passed on the routed block (``runs/freeze_signoff.rst``).
 
 IR budget
 ~~~~~~~~~
@@ -991,8 +1016,8 @@ read takes about 240 ps after the 10% derate on its typical-only model
 
 The first placement's 22.1 ps of slack is less than the 30 ps or so that
 clock OCV and skew can take, so the repair after the clock tree must recover
-the rest on the worst paths. The clock tree run record in ``runs/`` will hold
-the figures with the tree. Setup and hold must be met at SS and at FF, with
+the rest on the worst paths. With the tree and the ECO, sign-off measured
++27.5 ps of setup and +8.5 ps of hold (``runs/freeze_signoff.rst``). Setup and hold must be met at SS and at FF, with
 5% OCV on cells and nets, in every mode.
 
 Ports
@@ -1236,7 +1261,8 @@ The project's own scripts cover what the sign-off command does not measure.
      - A short run of the netlist with the simulator from an unknown state, in
        which no control output is unknown after each reset
    * - SLVT share
-     - SLVT cells are at most 25% of all cells
+     - SLVT cells are at most 25% of the cells of the final netlist, in
+       ``scripts/check_routed.tcl``
    * - Utilization and outline
      - Utilization within 2 points of 62% as defined in section Floorplan, and
        the 2:1 outline
@@ -1253,9 +1279,11 @@ The project's own scripts cover what the sign-off command does not measure.
 Sign-off is ``signoff run signoff/bayeux_tce.toml``, at both corners with the
 specification's limits and goals (``macro_power_mw`` at least 36.8,
 ``bench_record_cycles`` at most 4,096 and ``bench_ted_latency_cycles`` at most
-6). CI runs ``signoff run signoff/bayeux_tce.toml --only lock,design,bench``
-and ``--early`` on the placed database at every landing, together with the
-flow through detailed routing, an equivalence proof of its last netlist
-against the RTL and the floorplan check. ``make signoff`` rebuilds from a
-clean checkout to GDS and runs the command and the scripts above. Each miss
+6). CI runs ``signoff run signoff/bayeux_tce.toml --only
+lock,design,bench,mutants``, ``--only coverage`` and ``--early`` on the placed
+database at every landing, together with the flow through detailed routing
+and the ECO, the routed and floorplan checks, an equivalence proof of the
+routed netlist against the RTL, the scan shift and reset simulations, the
+idle rules and the hand-off. ``make signoff`` rebuilds from a clean checkout
+to GDS and runs the command and the scripts above. Each miss
 stands in ``signoff/pending`` with its figure until it is fixed.

@@ -64,3 +64,25 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,392
      - `first_signoff.rst`
+   * - scan outputs gated, chains 15 and 1
+     - 8618993
+     - GDS, ECO, routed checks
+     - +27.5
+     - +541.0 (flow)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 9,591 routed
+     - `freeze_signoff.rst`
+   * - RTL freeze, ``make signoff`` from clean
+     - c2259b9
+     - GDS, ECO, hand-off, SIGNOFF PASS
+     - +27.5
+     - +541.0 (flow)
+     - 0
+     - +8.5 (FF, ``shift``)
+     - 0
+     - 0
+     - 9,442 (sign-off)
+     - `freeze_signoff.rst`
