@@ -7,8 +7,8 @@ floorplan and clock checks, the netlist checks, the idle rules and the
 hand-off, and then one whole ``signoff run signoff/bayeux_tce.toml``. It gave
 SIGNOFF PASS: 28 checks passed in ``func``, ``shift`` and ``mbist`` at SS, TT
 and FF, and frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge. The whole command took 36 minutes, of which sign-off took about 10 and
-its DRC deck 8. The figures were recorded in ``runs/signoff.csv``.
+judge. The whole command took 36 minutes, of which sign-off took about 10.
+The figures were recorded in ``runs/signoff.csv``.
 
 Cause and fix
 -------------
@@ -75,9 +75,9 @@ From sign-off's slack check:
     hold/shift/FF   0.008485 ns  mbist_en to u_mbist.u_sync_mbist_en.meta$_DFF_P_/D
     removal/func/SS 0.042785 ns  hresetn to u_rst_sync_fabric.sync_q$_DFF_PN0_/RESETN
 
-The setup path is the least-squares unit's multiplier, and the hold paths are
-scan-input paths between neighbouring flops and the BIST request into its
-synchronizer, each padded by the ECO.
+The setup path ends in the partial products of the least-squares unit's
+multiplier. The worst hold paths are a scan input fed by the previous flop of
+its chain and the BIST request into its synchronizer.
 
 Static IR drop per region at the virus power, from
 ``scripts/ir_regions.py build/signoff/bayeux_tce/ir``:

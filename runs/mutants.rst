@@ -80,7 +80,7 @@ The project's own check ``make idle_rules`` holds both rules. It binds
 ``tests/idle_rules/tce_idle_rules.sv`` into the bench, runs all twelve runs on
 the RTL with Verilator outside sign-off, and also holds the peak write's
 request to the same rule. On the unmutated RTL it passed all twelve runs (each
-saw 4 to 40 grants, and four runs saw fit starts). On hand-mutated copies of
+saw 4 to 40 grants, and five runs saw fit starts). On hand-mutated copies of
 the RTL it failed every run, with ``fit clock gate open while the fit unit is
 idle`` for 106 and ``map_req still high in the cycle after map_grant`` for
 109. Sign-off's mutant check does not run it, so 106 and 109 stay survivors
