@@ -15,8 +15,9 @@ over 32-bit AHB-Lite.
 The picture is the routed layout that passed sign-off at RTL freeze
 (`make signoff` at commit c2259b9, drawn by `make routed_picture`): capture
 SRAMs north and south in the west part, the correlation array in the middle,
-profile and record SRAMs in the east part, pins west, east and south. The legal
-placement is `runs/placed.png`.
+profile and record SRAMs in the east part, pins west, east and south. The first
+legal placement (commit 608f541, before the scan-output gates) is
+`runs/placed.png`.
 
 ## Targets and results
 
