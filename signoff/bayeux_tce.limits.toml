@@ -105,3 +105,9 @@ max = 4096
 [[goal]]
 figure = "bench_ted_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 244.62 x 122.31 um, 2:1 at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29919
+max = 29920
