@@ -1242,10 +1242,38 @@ than the RTL's author, and you select a run with ``+test=NAME``.
        flight
    * - ``virus``
      - One record captured live while the array correlates the other, with
-       full-scale samples and errors and AHB map reads beside them. It prints
+       the stimulus of section Power workload and AHB map reads beside them. It prints
        ``record_cycles``, ``ted_latency_cycles``, ``virus_from_ns`` and
        ``virus_to_ns``, and asserts that capture and correlation both run
        throughout that window
+
+Power workload
+~~~~~~~~~~~~~~
+
+The ``virus`` run drives the function as hard as it allows. The pattern
+generator is set to a pattern of period 2 (seed ``0x5555``, taps ``0x0080``),
+so every sample is a transition and the detector sends an error in every
+cycle. With that pattern, lag k of word n takes the term
+x0 - x1 + x2 - x3 of the word's four samples for lags of one parity, and its negation for the other. Each
+record's first word is (64, -64, 64, -63), and the later words alternate
+between (-128, 127, -128, 127) and (127, -128, 127, -128), starting with the
+first. The terms are then +255 and after that -510 and +510 in turn, so every
+accumulator swings between +255 and -255 and its upper 21 bits flip in every
+cycle, and every sample bit toggles in every cycle on the port, in the capture
+SRAMs and along the array. The pattern bits stay still, which costs less than
+it gains, because a pattern that toggles every bit in every cycle together
+with samples that do the same leaves each lag's sign-corrected samples
+constant.
+
+Records follow one another with no idle cycle, so capture writes and array
+reads take every cycle that the record pipeline allows. AHB map reads run
+throughout the power window at one per longest sample-side access (78 cycles),
+the spacing at which the model can still place every response. The window is
+record 3's capture, 2,048 cycles in which capture and correlation both run.
+
+You select another stimulus with ``model/gen_cases.py virus --virus NAME``
+(``random`` and ``alternate``), for a comparison only. The run record Power
+workload gives the power of each.
 
 The project's own scripts cover what the sign-off command does not measure.
 

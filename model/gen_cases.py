@@ -1146,11 +1146,45 @@ def case_scanrestart():
 
 # Run 9: power workload
 
+# Virus stimuli
+# Each names the pattern (seed, taps) and a function that gives a record's samples.
+# A pattern of period 8 whose second word complements its first toggles every pattern bit
+# each cycle. A pattern of period 2 keeps the pattern bits still but makes every lag's term
+# x0 - x1 + x2 - x3 or its negation, so that samples alternating between two words give
+# terms of +510 and -510 in turn. A first word of half that term then makes every
+# accumulator swing between +255 and -255, flipping its upper 21 bits in every cycle.
+VIRUS_HALF_WORD = (64, -64, 64, -63)
+VIRUS_WORDS = ((-128, 127, -128, 127), (127, -128, 127, -128))
+
+
+def virus_random(case):
+    return case.rng.choice(np.array([-128, 127]), (FRAME, 4))
+
+
+def virus_alternate(case):
+    words = np.array([[127] * 4, [-128] * 4])
+    return words[np.arange(FRAME) % 2]
+
+
+def virus_flip(case):
+    words = np.array(VIRUS_WORDS)[np.arange(FRAME) % 2]
+    words[0] = VIRUS_HALF_WORD
+    return words
+
+
+VIRUS_STIMULI = {
+    "random": ((0xA5A5, 0x0080), virus_random),
+    "alternate": ((0xA5A5, 0x0080), virus_alternate),
+    "flip": ((0x5555, 0x0080), virus_flip),
+}
+VIRUS_STIMULUS = "flip"
+
+
 def case_virus():
     case = Case("virus", 909)
     case.start()
     zone = 7
-    toggling = (0xA5A5, 0x0080)
+    toggling, record_samples = VIRUS_STIMULI[VIRUS_STIMULUS]
     case.configure((IRQ_ENABLE, 0x1), (PATTERN_SEED, toggling[0]), (PATTERN_POLY, toggling[1]),
                    (WINDOW, CENTRED_START), (POSITION, position_word(zone, 0)), (ENABLE, 1))
     case.pattern = toggling
@@ -1164,10 +1198,10 @@ def case_virus():
     start_head = case.head
     case.run_actions(positions)
 
-    # Full-scale random samples, every bit of every lane toggling
+    # Records of the chosen stimulus, back to back
     case.idle(first)
     for sync in range(first, opens[-1] + FRAME + 1, FRAME):
-        case.frame(samples=case.rng.choice(np.array([-128, 127]), (FRAME, 4)))
+        case.frame(samples=record_samples(case))
     check_opens(case, opens, plan)
     records = [case.record(sync) for sync in opens]
 
@@ -1282,13 +1316,16 @@ CASES = {
 
 
 def main():
-    global LAGS
+    global LAGS, VIRUS_STIMULUS
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--virus", default=VIRUS_STIMULUS, choices=sorted(VIRUS_STIMULI),
+                        help="stimulus of the virus run")
     parser.add_argument("--out", default=CASE_ROOT, help="folder of the case folders")
     parser.add_argument("--lags", type=int, default=LAGS, help="LAGS of the design")
     arguments = parser.parse_args()
     LAGS = arguments.lags
+    VIRUS_STIMULUS = arguments.virus
     names = arguments.names or list(CASES)
     for name in names:
         if name not in CASES:
