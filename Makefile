@@ -1,11 +1,14 @@
 # Bayeux-TCE build
 
 DESIGN    := bayeux_tce
-BUILD     := build/flow
+BUILD     ?= build/flow
 LIB_BUILD := build/lib
 LOGS      := $(BUILD)/logs
 STAMPS    := $(BUILD)/stamps
 THREADS   ?= 8
+
+# IR fixes of the grid and clock tree, IR_FIXES=0 for the layout from before them
+IR_FIXES  ?= 1
 
 include tools/tools.mk
 
@@ -39,6 +42,7 @@ export DESIGN_PARAMS
 export RTL_INCLUDES
 export SDC_READ_DIRS
 export SYNTH_EFFORT
+export IR_FIXES
 
 .PHONY: flow synth floorplan place picture report check_floorplan clean FORCE
 .PHONY: cts global_route detail_route route eco gds route_report check_routed clock_report signoff ci-flow
@@ -105,7 +109,7 @@ $(BUILD)/1_synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	@grep -h "FLOW-040" $(LOGS)/synth.log || true
 
 # Floorplan, scan swap, global placement, scan stitch and legal placement
-SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS)
+SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS) ir_fixes=$(IR_FIXES)
 SETTINGS_scan_swap = $(SETTINGS_floorplan)
 SETTINGS_global_place = $(SETTINGS_floorplan)
 SETTINGS_scan_stitch = $(SETTINGS_floorplan)

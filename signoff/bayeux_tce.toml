@@ -2,11 +2,15 @@
 
 include = "signoff/bayeux_tce.limits.toml"
 
+# Flow folder, build/flow_before for the layout from before the IR fixes
+[vars]
+layout = "build/flow"
+
 # Built views
 [files]
-synth = "build/flow/1_synth/bayeux_tce.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/1_synth/bayeux_tce.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # SRAM views
 # The Liberty copies leave out the kit's placeholder internal power and leakage, so that the limits' specified power per instance stands alone.

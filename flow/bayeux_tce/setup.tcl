@@ -10,6 +10,9 @@ set flow(mode) func
 set flow(hooks) [expr {[info exists ::env(PNR_HOOKS)] ? $::env(PNR_HOOKS) : {}}]
 set flow(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
+# IR fixes of the grid and the clock tree, 0 to build the layout from before them
+set flow(ir_fixes) [expr {[info exists ::env(IR_FIXES)] ? $::env(IR_FIXES) : 1}]
+
 # Point at the kit
 set flow(platform) $::env(FLOW_HOME)/platforms/asap7
 set flow(lib_dir) $flow(platform)/lib/NLDM
