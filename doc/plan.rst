@@ -1253,17 +1253,22 @@ Power workload
 The ``virus`` run drives the function as hard as it allows. The pattern
 generator is set to a pattern of period 2 (seed ``0x5555``, taps ``0x0080``),
 so every sample is a transition and the detector sends an error in every
-cycle. With that pattern, lag k of word n takes the term
-x0 - x1 + x2 - x3 of the word's four samples for lags of one parity, and its negation for the other. Each
-record's first word is (64, -64, 64, -63), and the later words alternate
-between (-128, 127, -128, 127) and (127, -128, 127, -128), starting with the
-first. The terms are then +255 and after that -510 and +510 in turn, so every
-accumulator swings between +255 and -255 and its upper 21 bits flip in every
-cycle, and every sample bit toggles in every cycle on the port, in the capture
-SRAMs and along the array. The pattern bits stay still, which costs less than
-it gains, because a pattern that toggles every bit in every cycle together
-with samples that do the same leaves each lag's sign-corrected samples
-constant.
+cycle. With that pattern, the lag cells of one parity take the term
+x0 - x1 + x2 - x3 of each streamed word and those of the other parity its
+negation. Each record's first word is (64, -64, 64, -63), and the later words
+alternate between (-128, 127, -128, 127) and (127, -128, 127, -128), starting
+with the first. Every sample bit then toggles in every cycle on the port, in
+the capture SRAMs and along the array.
+
+The array streams a pass from ``LAGS`` - 1 samples past the window start, and
+pass 1 from 96 samples later. Pass 1 of the correlated record is the pass that
+fills the power window, so the run sets the window start to 8,001, which makes
+that pass begin at sample 0 with every streamed word on a record word. The
+terms are then +255 for the first word and -510 and +510 in turn after it, so
+every accumulator swings between +255 and -255 and flips its upper 21 bits in
+every cycle of the pass. The pattern bits stay still. A pattern that toggles
+every bit in every cycle, together with samples that do the same, leaves each
+lag's sign-corrected samples constant, so the accumulators would only count.
 
 Records follow one another with no idle cycle, so capture writes and array
 reads take every cycle that the record pipeline allows. AHB map reads run

@@ -1154,7 +1154,11 @@ def case_scanrestart():
 # terms of +510 and -510 in turn. A first word of half that term then makes every
 # accumulator swing between +255 and -255, flipping its upper 21 bits in every cycle.
 VIRUS_HALF_WORD = (64, -64, 64, -63)
-VIRUS_WORDS = ((-128, 127, -128, 127), (127, -128, 127, -128))
+# The array streams a pass from LAGS - 1 samples past the window start, 96 samples later
+# in pass 1, and pass 1 of a record fills the power window. A start of 8001 makes that
+# pass begin at sample 0, on the half word, with every stream word on a record word.
+VIRUS_FLIP_START = 8192 - 2 * LAGS + 1
+VIRUS_WORDS = ((127, -128, 127, -128), (-128, 127, -128, 127))
 
 
 def virus_random(case):
@@ -1173,9 +1177,9 @@ def virus_flip(case):
 
 
 VIRUS_STIMULI = {
-    "random": ((0xA5A5, 0x0080), virus_random),
-    "alternate": ((0xA5A5, 0x0080), virus_alternate),
-    "flip": ((0x5555, 0x0080), virus_flip),
+    "random": ((0xA5A5, 0x0080), virus_random, CENTRED_START),
+    "alternate": ((0xA5A5, 0x0080), virus_alternate, CENTRED_START),
+    "flip": ((0x5555, 0x0080), virus_flip, VIRUS_FLIP_START),
 }
 VIRUS_STIMULUS = "flip"
 
@@ -1184,9 +1188,9 @@ def case_virus():
     case = Case("virus", 909)
     case.start()
     zone = 7
-    toggling, record_samples = VIRUS_STIMULI[VIRUS_STIMULUS]
+    toggling, record_samples, window_start = VIRUS_STIMULI[VIRUS_STIMULUS]
     case.configure((IRQ_ENABLE, 0x1), (PATTERN_SEED, toggling[0]), (PATTERN_POLY, toggling[1]),
-                   (WINDOW, CENTRED_START), (POSITION, position_word(zone, 0)), (ENABLE, 1))
+                   (WINDOW, window_start), (POSITION, position_word(zone, 0)), (ENABLE, 1))
     case.pattern = toggling
     first = case.head + 300
     count = 6
