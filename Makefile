@@ -237,3 +237,4 @@ FORCE:
 
 include mk/test.mk
 include mk/handoff.mk
+include mk/ir.mk
