@@ -13,6 +13,16 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
 mark_tree_built
 
+# Spread the clock buffers
+# Leaf buffers drive the most current in the block and the builder puts them
+# side by side where sinks cluster, so each gets free sites on both sides.
+if {$flow(ir_fixes)} {
+  set clock_buffers [get_cells -quiet clkbuf_*]
+  set_placement_padding -instances $clock_buffers -left $flow(clock_buffer_padding) -right $flow(clock_buffer_padding)
+  detailed_placement
+  puts "clock: [llength $clock_buffers] clock buffers padded by $flow(clock_buffer_padding) sites a side"
+}
+
 # Time the tree and read the constraints again, so port budgets follow it
 read_constraints
 estimate_parasitics -placement

@@ -221,7 +221,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# With the IR fixes the M5 straps stand at half the pitch, which halves the M1
+# and M2 run from any cell to a strap where the array and the middle band
+# drew the largest drop below the mesh.
+set m5_pitch [expr {$flow(ir_fixes) ? 2.7 : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
@@ -243,6 +247,18 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Feed both ends of the rails in every SRAM channel
+if {$flow(ir_fixes)} {
+  set added 0
+  set channels [sram_channels $flow(sram_masters)]
+  foreach channel $channels {
+    foreach net_name {VDD VSS} {
+      incr added [feed_channel_rails $net_name $channel $flow(channel_feed_limit)]
+    }
+  }
+  puts "floorplan: $added M5 straps feed the rail ends of [llength $channels] channels"
+}
 
 # Write the bump sources, where each rail's M9 straps lie under its own pads
 # Bumps stand at a 50 um pitch, centred on the outline, VDD and VSS alternating.
