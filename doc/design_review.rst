@@ -243,3 +243,74 @@ of about 240 ps after the derate (an estimate on the typical-only SRAM model),
 the port budgets, the pin counts per edge, the macro area and the wire delay
 of the timing-error corridor. The SLVT cap could not be judged by reading and
 is left to the flow's SLVT check.
+
+Layout review at RTL freeze
+---------------------------
+
+The routed layout of the freeze sign-off (commit c2259b9) was reviewed in the
+same way, from its pictures, reports and sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - LR-01
+     - minor
+     - The README's picture was 2.5 MB of routing, in which the SRAMs, the
+       array, the channels and the pins could not be read, and no picture
+       showed where each unit was placed.
+     - A small layout picture (``doc/layout.png``) and a placement picture
+       coloured by unit (``doc/units.png``), both drawn from the routed DEF
+       by ``scripts/unit_picture.py``.
+     - ``scripts/unit_picture.py`` on the routed layout of the release
+   * - LR-02
+     - minor
+     - Ingress and the detector were placed at about x = 150 um, in the
+       array, while the plan put them at the west pins, and the first
+       corridor hop ran 72 um west.
+     - The plan states from the net lengths why the placer's place is right
+       (section Parts) and keeps the fixed corridor stages, whose hops all
+       meet timing. The westward hop is a listed weakness.
+     - ``scripts/unit_nets.py``, ``FIGURE ted_latency_cycles`` of the
+       ``virus`` run, and sign-off's port budgets
+   * - LR-03
+     - minor
+     - The grid description gave the first placement's grid and figures,
+       not the final grid.
+     - The Bayeux-TCE power grid document gives the final grid with its
+       hot-spot fixes on one page.
+     - Read against ``flow/bayeux_tce/floorplan.tcl`` and the run record IR
+       closure
+   * - LR-04
+     - minor
+     - The IR maps carried no scale, SRAM outlines or bumps, so the maps of
+       two runs could not be compared.
+     - ``scripts/ir_picture.py`` draws each rail on a scale in mV given on
+       the command line, with a legend, the SRAM outlines, the bump pads and
+       the worst node.
+     - The maps of the run record IR closure, before and after on one scale
+   * - LR-05
+     - serious
+     - The virus workload drove the accumulators at 0.12 toggles per bit and
+       cycle, and the IR hot spot that the requirements name could not be
+       judged on it. The first replacement stimulus reached only the odd
+       lags, because a pass streams from ``LAGS`` - 1 samples past the window
+       start.
+     - The stimulus of section Power workload of the plan, with the window
+       start that aligns pass 1 to the stored words (0.95 toggles per bit).
+     - Run record Power workload, and sign-off's power check on the
+       ``virus`` run
+   * - LR-06
+     - serious
+     - The rails of the SRAM channels were fed from one end or their middle
+       only, and at the virus power the top of channel 6-7 dropped 8.25 mV
+       below the mesh, 15.2 mV in all on VSS.
+     - Straps at every unfed rail end, M5 at half the pitch, and padded
+       clock buffers.
+     - ``scripts/ir_hotspots.py`` on ``scripts/ir_split.tcl``, and sign-off's
+       IR check

@@ -680,12 +680,50 @@ y = 1.08 to 43.08 um.
        the south record row.
 
 The script fixes only the SRAMs, the pins, the channel blockages and the two
-corridor stages, and the timing-driven placer places everything else. In the
-first placement it laid groups 0 to 3 of the array in the west band (x = 3 to
-99 um) and groups 4 to 11 in the middle part. Ingress and the detector went to
-about x = 90 to 175 um, the peak unit next to the profile SRAM, and the bus
-interface and the least-squares unit in the south half at about x = 145 to 220
-um. These positions were read from the registers of the legal placement.
+corridor stages, and the timing-driven placer places everything else. It lays
+groups 0 to 3 of the array in the west band and groups 4 to 11 in the middle
+part, the peak unit next to the profile SRAM, and the bus interface and the
+least-squares unit in the south half at about x = 145 to 220 um. The unit
+placement picture (``doc/units.png``, drawn by ``scripts/unit_picture.py``)
+shows every cell coloured by its unit.
+
+Ingress and the detector stand in the array, with their registers' centroid
+at x = 152 um, and not at the west pins as the first plan had them. That place
+is right for them, as the net lengths of ``scripts/unit_nets.py`` on the
+routed layout show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - wire (um)
+     - per net (um)
+   * - West sample pins to ingress
+     - 124
+     - 3,419
+     - 28
+   * - Ingress to the 16 capture SRAM wrappers
+     - 470
+     - 14,587
+     - 31
+   * - Ingress to the array (record tags, release and feeder control)
+     - 520
+     - 1,158
+     - 2.2
+   * - Ingress to the detector
+     - 366
+     - 3,334
+     - 9.1
+
+Ingress drives 520 nets into the array and 470 into capture banks spread from
+x = 1 to 115 um, against 34 pin bits. At the west pins the array's nets alone
+would run about 100 um each, some 50,000 um of wire, to save part of the
+3,400 um on the pin side, and the capture nets would grow as much as they
+shrink. The placer keeps the input registers (``data_q``, ``valid_q`` and
+``sync_q``) between the pins and the ingress, at x = 92 um, and the west port
+paths meet their budget. The detector reads the ingress's aligned samples and
+pattern over 366 nets and follows it.
 
 Pins
 ~~~~
@@ -748,12 +786,16 @@ because the placer would otherwise pull them toward one end and leave one hop
 with two thirds of the die. A buffered hop of 82 um is estimated at well under
 100 ps at SS, against about 550 ps of logic and wire in a cycle.
 
-The other four registers of the path are left to the placer. In the first
-placement the detector's cycle-sum register (``u_ted.err``) stood at about
-x = 100 to 108 um, east of ``ted_mid1_*``, and the output register at about
-x = 170 to 180 um. The middle hop of 81.6 um is then the only long one, and
-the output path carries the last 70 um to the east pins inside its port
-budget. Every corridor path met timing at legal placement.
+The other four registers of the path are left to the placer. The stages were
+fixed at the thirds for a detector at the west pins. With the detector in the
+array (section Parts, x = 153 um), the first hop runs 72 um west to
+``ted_mid1_*``, and the path then crosses east over ``ted_mid2_*`` to the
+output register. Its nets measure 36, 43 and 37 um on average per hop (71 um
+at most) and 7 um from the output register to the pins, each hop within one
+cycle, and the latency stays at six registers and six pin cycles
+(``FIGURE ted_latency_cycles``). Stages moved to suit the detector's place
+would shorten the first hop, but every corridor path meets timing as it is,
+so the stages stay fixed and the westward hop is a listed weakness.
 
 Clock trees
 -----------
@@ -793,6 +835,12 @@ x = 1 to 102 um and the output registers stand well inside the east edge, so
 the sample tree is balanced across the whole die and not only from its root.
 The AHB port registers are held to the same 30 ps against the mean of
 ``hclk``.
+
+The builder places leaf buffers side by side where sinks cluster, and each
+leaf buffer draws more current than any other standard cell of the block. Once
+the tree stands, the clock script pads every clock buffer with two free sites
+on each side and legalizes the placement again, so that no two clock buffers
+abut and their current spreads over more rails.
 
 The SRAM clock pins stay on their clock nets while the tree is built. The tree
 builder balances them as sinks together with the registers, and the routed
@@ -847,9 +895,10 @@ and pitches are in um, and the pitch is that of a VDD and VSS pair.
    * - M5
      - vertical
      - 0.12
-     - 5.4
-     - Straps from the rails upward, and 2.7 over the SRAMs, where they
-       cross the SRAMs' M4 supply stripes
+     - 2.7
+     - Straps from the rails upward, over the SRAMs too, where they cross
+       the SRAMs' M4 supply stripes, and added straps at the rail ends of
+       every SRAM channel
    * - M6
      - horizontal
      - 0.288
@@ -872,6 +921,15 @@ and pitches are in um, and the pitch is that of a VDD and VSS pair.
      - Mesh, two or three straps of each rail under every bump pad
 
 Signals use M1 to M7 only, and M8 and M9 carry nothing but the grid.
+
+The rows of a channel between two mirrored SRAMs are 4.6 um long, and the M5
+pitch does not place a strap of each rail near both ends of them. A rail fed
+from one end carries all its cells' current through one end of a thin M1 and
+M2 run, which in the layout of the freeze sign-off put 8.3 mV below the mesh
+at the top of the channel beside the array. The script therefore adds an M5
+strap, with the core grid's cut stack at each rail and a cut to each M6 strap
+that it crosses, near every rail end that lies more than 1 um from a cut onto
+M5 (22 straps in the 10 channels).
 
 The M8 and M9 straps are sized for the bump checkerboard. A strap of 1.9 um
 stays under the layer's maximum width of 2.0 um. A strap lies wholly under a
@@ -957,10 +1015,38 @@ measures the drop on the routed database with the virus activity.
 
 The grid is the same over the whole die, so the capture and record rows, which
 draw as much per area as the array (1.6 to 3.1 W/mm2, estimate), get the same
-mesh as the array, and the SRAMs get twice the M5 density. Hot spots are
-cleared with added straps and vias and by spreading clock buffers. Activity
-and clock are never derated to meet the limit. IR maps from before and after
-the fixes are kept in ``runs/``.
+mesh as the array. Hot spots are cleared with added straps and vias and by
+spreading clock buffers. Activity and clock are never derated to meet the
+limit.
+
+Hot spots
+~~~~~~~~~
+
+The drop of the M8 and M9 mesh follows the distance to the bumps and changes
+slowly over the die. A local fault of the grid, such as a rail fed from one
+end or current crowded onto a few rails, shows in the drop that arises below
+the mesh. ``scripts/ir_split.tcl`` measures that part by solving the routed
+grid a second time with an ideal M8, M9 and V8, with sign-off's power of every
+instance and the same bump sources.
+
+A hot spot is a square of 10 um of the die whose worst drop below the mesh
+exceeds 0.6% of the supply (4.2 mV), half of the 1.2% that the budget gives
+the layers under M8. The median square stood at 2.0 mV in the layout of the
+freeze sign-off, so a hot spot is more than twice the median.
+``scripts/ir_hotspots.py`` lists the hot spots of a solve with the clock
+buffers in each, and fails when there is one.
+
+The virus run measured 90.1 mW (section Power workload). On the layout of the
+freeze sign-off it found 16 hot spots, the worst 8.25 mV on VSS at the top of
+channel 6-7 and 5.26 mV on VDD at the same place. Two causes were found. The
+rails of every SRAM channel were fed from one end or from their middle only,
+and the M5 pitch of 5.4 um gave the rows of the middle band and the array a
+run of up to 2.7 um of M1 and M2 to the nearest strap, where the lag cells and
+the repair buffers of the capture read paths draw the most current. The
+straps at the channel rail ends, M5 at half the pitch and the spread clock
+buffers cleared both. The layout after these fixes has no hot spot: the worst
+square is 2.77 mV on VDD and 2.40 mV on VSS, and the median 1.1 mV. The run
+record IR closure gives the maps, the region tables and the figures.
 
 The platform gives M8 and M9 no resistance, so the flow sets them to 8.4 and
 8.9 ohm/um for its own estimates (``flow/bayeux_tce/setup.tcl``). Sign-off

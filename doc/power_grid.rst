@@ -2,19 +2,17 @@ Bayeux-TCE power grid
 =====================
 
 The block has one supply, VDD and VSS at 0.7 V, fed from chip bumps that land
-on M9. A mesh on M9 and M8 spreads the current over the die, straps on M7, M6
+on M9. The M9 and M8 mesh spreads the current over the die, straps on M7, M6
 and M5 carry it down, and follow-pin rails on M1 and M2 feed the rows. Signals
-use M1 to M7, so M8 and M9 hold nothing but the grid and no chip wiring can
-cross the block. ``flow/bayeux_tce/floorplan.tcl`` builds the grid and writes
-the bump sources. The figures below are those of the first placement (die
-244.62 x 122.31 um, commit 608f541), which the run record First synthesis and
-placement describes, and positions are die coordinates in um.
+use M1 to M7, so no chip wiring can cross the block on M8 or M9.
+``flow/bayeux_tce/floorplan.tcl`` builds the grid with ``flow/lib/grid.tcl``
+and writes the bump sources. Positions are die coordinates in um, on the
+outline frozen at 244.62 x 122.31 um.
 
 Layers
 ------
 
-The pitch is that of a VDD and VSS pair, and the gap lies between the two
-rails. The strap counts are those of the floorplan DEF.
+The pitch is that of a VDD and VSS pair.
 
 .. list-table::
    :header-rows: 1
@@ -22,192 +20,114 @@ rails. The strap counts are those of the floorplan DEF.
    * - layer
      - direction
      - width
-     - gap
      - pitch
      - share per rail
-     - straps per rail
+     - where
    * - M1, M2
      - horizontal
      - 0.018
-     -
      - 0.54
      -
      - Follow-pin rails on every row edge
    * - M5
      - vertical
      - 0.12
-     - 0.072
-     - 5.4
-     - 2.2%
-     - Over the whole core
-   * - M5 over the SRAMs
-     - vertical
-     - 0.12
-     - 0.072
      - 2.7
      - 4.4%
-     - Over each SRAM
+     - The whole core, SRAMs included, where the straps cross the SRAMs' M4
+       supply stripes
+   * - M5, channel ends
+     - vertical
+     - 0.12
+     -
+     -
+     - One strap near every end of an SRAM channel's rails that lies more
+       than 1 um from a cut onto M5, 22 in the 10 channels
    * - M6
      - horizontal
      - 0.288
-     - 0.096
      - 5.4
      - 5.3%
-     - 23
+     - The whole core
    * - M7
      - vertical
      - 0.544
-     - 0.256
      - 5.4
      - 10.1%
-     - 45
+     - The whole core
    * - M8
      - horizontal
      - 1.9
-     - 1.1
      - 6.0
      - 31.7%
-     - 20
+     - Mesh, VSS at y = 2.08 + 6k and VDD at y = 5.08 + 6k
    * - M9
      - vertical
      - 1.9
-     - 1.1
      - 6.0
      - 31.7%
-     - 40 VDD, 41 VSS
+     - Mesh, VSS at x = 2.08 + 6k and VDD at x = 5.08 + 6k
 
-The M9 straps are centred at x = 2.08 + 6k for VSS and x = 5.08 + 6k for VDD,
-and the M8 straps at the same values of y. A strap of 1.9 um stays under the
-layer's maximum width of 2.0 um. It lies wholly under a 16 um pad when its
-centre falls in a window of 14.1 um, which at a 6 um pitch always holds two
-straps of each rail, and three where they fall well.
+Each crossing of an M5 strap with a rail of its net has a stack of cuts
+through M2, M3 and M4. M6 to M7 cuts use a pitch of 78 nm and M8 to M9 cuts
+114 nm, because the default arrays break the DRC deck's via spacing. The
+other levels take the kit's arrays, 2 cuts from M5 to M6, 168 from M7 to M8 and
+272 from M8 to M9 at each crossing.
 
-Each SRAM brings its supply on M4 stripes. A second grid over every SRAM adds
-the M5 straps at 2.7 um, which connect down to those stripes and up to M6. Its
-halo is 0.5 um, inside the 2 um halo of the rows, so that the rails beside an
-SRAM still meet core straps.
+Bumps
+-----
 
-Vias
-----
+Bumps stand at a 50 um pitch in a checkerboard centred on the die, five
+columns at x = 22.31 + 50i and three rows at y = 11.155 + 50j. VDD takes the
+sites where i + j is even (8 bumps, the corners among them) and VSS the others
+(7 bumps, the centre among them). Each bump lands on M9 through a 16 um pad,
+which always covers two or three M9 straps of its rail, and sign-off feeds the
+rail at those straps under the pad's centre (19 points for VDD and 15 for VSS,
+``build/flow/power_sources.toml``). The chip's bump map over the block must
+match these sites.
 
-.. list-table::
-   :header-rows: 1
-
-   * - between
-     - cut pitch
-     - cuts at a crossing
-   * - M1 and M2
-     - kit default
-     - A row of cuts along each rail
-   * - M2 and M5
-     - kit default
-     - A stack through M3 and M4 where an M5 strap crosses a rail
-   * - M4 and M5
-     - kit default
-     - Where an SRAM strap crosses an SRAM supply stripe
-   * - M5 and M6
-     - kit default
-     - 2
-   * - M6 and M7
-     - 78 nm, set by the script
-     - 28 (7 by 4)
-   * - M7 and M8
-     - kit default, 78 nm
-     - 168 (7 by 24)
-   * - M8 and M9
-     - 114 nm, set by the script
-     - 272 (17 by 16)
-
-The script sets the two cut pitches because the default arrays break the DRC
-deck's via spacing. The routing run record in ``runs/`` will hold the DRC
-result of the routed grid.
-
-Bumps and pads
+Hot-spot fixes
 --------------
 
-The chip's bumps stand at a 50 um pitch in a checkerboard centred on the die,
-with VDD and VSS alternating, and each lands on M9 through a 16 um pad. Every
-site whose pad fits inside the die is used, which on this outline gives five
-columns and three rows.
+The grid of the freeze sign-off had M5 at a pitch of 5.4 um and no channel
+straps. Under the virus workload (90.1 mW) it dropped 13.4 mV on VDD and
+15.2 mV on VSS, and 16 squares of 10 um broke the hot-spot rule of the plan
+(more than 4.2 mV below the mesh). Three changes cleared them:
 
-.. list-table::
-   :header-rows: 1
-   :stub-columns: 1
+- Straps at the channel rail ends. The rows between mirrored SRAMs are 4.6 um
+  long and were fed from one end or their middle only, which put 8.25 mV below
+  the mesh at the top of the channel beside the array.
+- M5 at half the pitch over the core, which halves the M1 and M2 run to a
+  strap in the array and the middle band.
+- Two free sites on each side of every clock buffer, so that leaf buffers no
+  longer abut.
 
-   * - y / x (um)
-     - 22.31
-     - 72.31
-     - 122.31
-     - 172.31
-     - 222.31
-   * - 111.155
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 61.155
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-   * - 11.155
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
+``IR_FIXES=0`` builds the grid without them, which rebuilds the freeze
+layout exactly. The run record IR closure has the maps before and after.
 
-That is eight VDD bumps and seven VSS bumps. The nearest bumps of one rail are
-70.7 um apart on the diagonal and 100 um apart along a row or column. The
-chip's bump map over the block must match these sites. The number of sites
-follows the outline, so if the outline moves, you must take the new sites and
-sources from the next floorplan run.
+Results
+-------
 
-Sources for sign-off
---------------------
-
-The script writes each rail's feed points to ``build/flow/power_sources.toml``
-as ``sources.VDD`` and ``sources.VSS``, in the form of sign-off's power
-sources. A point lies on M9 at the centre of each strap of the rail that lies
-wholly under one of its own pads, at the height of the pad's centre. The
-script stops if a pad has fewer than two such straps. The first placement has
-19 VDD points and 15 VSS points, two or three under every pad.
-
-Sign-off takes the layer resistances from the kit. The flow's own estimates
-give M8 and M9 8.4 and 8.9 ohm/um (``flow/bayeux_tce/setup.tcl``), because the
-platform has no values for them.
-
-IR budget
----------
-
-The specification allows 3% static drop per rail at 1.25 times the virus
-power. Static drop is linear in current, so sign-off holds the drop at the
-virus power to 2.4%, which is 16.8 mV at the typical corner's 0.7 V.
+Sign-off's static drop at the virus power, against 16.8 mV (2.4%), which is
+the specification's 3% at 1.25 times that power:
 
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - share
-     - drop at 0.7 V
-   * - Pads and the M8 and M9 mesh, down to the vias onto M7
-     - 1.2%
-     - 8.4 mV
-   * - M7 straps down to the M1 rails
-     - 1.2%
-     - 8.4 mV
-   * - Total at the virus power
-     - 2.4%
-     - 16.8 mV
+   * - rail
+     - before the fixes
+     - after the fixes
+     - below the mesh, after
+   * - VDD
+     - 13.35 mV (1.91%)
+     - 11.28 mV (1.61%)
+     - 2.77 mV
+   * - VSS
+     - 15.18 mV (2.17%)
+     - 9.77 mV (1.40%)
+     - 2.40 mV
 
-The virus power is estimated at about 80 mW, with 36.8 mW in the SRAMs, and
-the estimate stands until the virus run measures it. That is about 2.7 W/mm2
-on the 29,132 um2 core. At 0.7 V each VDD bump then carries
-about 14 mA and each VSS bump about 16 mA (estimate), so the VSS rail is
-expected to set the drop. The early static analysis on the placed database
-confirms or moves the split, and sign-off measures the drop on the routed
-database with the virus activity. The IR run record in ``runs/`` will hold
-both, with the maps from before and after any hot-spot fix. The drop in the
-bumps and the package is outside the budget.
+At 1.25 times the virus power the block drops 2.0% on VDD, which leaves 1.0%
+of the 3% for the package and the chip's grid. About three quarters of the
+remaining drop arises in the M8 and M9 mesh, at the points farthest from the
+rail's bumps, so a chip that adds bumps over the block lowers it most.
