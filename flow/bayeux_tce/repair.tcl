@@ -15,6 +15,10 @@ repair_timing -hold -hold_margin $flow(hold_margin)
 recover_lvt $flow(slvt_limit) $flow(slvt_margin)
 repair_timing -setup -skip_vt_swap -setup_margin $flow(setup_margin)
 
+# Keep a buffer between every input port and its logic
+set buffered [rebuffer_input_ports $flow(port_buffer)]
+puts "repair: [llength $buffered] input ports buffered again: $buffered"
+
 detailed_placement
 check_placement
 report_slvt_share "timing repair"

@@ -125,6 +125,7 @@ set flow(slvt_margin) 60
 set flow(clock_max_skew) 15
 set flow(clock_max_slew) 55
 set flow(balance_buffer) BUFx4_ASAP7_75t_L
+set flow(port_buffer) BUFx4_ASAP7_75t_L
 set flow(balance_chain_limit) 24
 
 # Time scan shift and BIST beside the functional mode once the tree stands

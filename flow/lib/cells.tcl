@@ -65,3 +65,37 @@ proc recover_lvt {limit margin} {
   }
   report_slvt_share recover_lvt
 }
+
+# Put a buffer back between an input port and its logic
+# Hold repair can leave an input port's net driving logic beside the delay
+# cells that it inserts, as it did on scan_en, and a port must reach its logic
+# through a buffer. Returns the ports that got one.
+proc rebuffer_input_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+        set logic 1
+        break
+      }
+    }
+    if {!$logic || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+    set name [$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ plain
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location \
+      -buffer_name port_buffer_$plain -net_name port_net_$plain
+    lappend buffered $name
+  }
+  return $buffered
+}

@@ -41,6 +41,10 @@ repair_timing -setup -setup_margin $flow(setup_margin)
 # Padding the ends that met it as well took 2,000 buffers for 3 ps.
 repair_timing -hold -hold_margin $flow(hold_margin) -hold_missed_only
 
+# Keep a buffer between every input port and its logic
+set buffered [rebuffer_input_ports $flow(port_buffer)]
+puts "eco: [llength $buffered] input ports buffered again: $buffered"
+
 # Place the new and resized cells, with every other cell locked where it stands
 set statuses {}
 foreach inst [$block getInsts] {
