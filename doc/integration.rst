@@ -5,10 +5,40 @@ Bayeux-TCE is delivered as one flat hard block, ``bayeux_tce``, in ASAP7. It
 takes equalized ADC samples on its west edge, drives timing errors and
 write-path targets on its east edge, and is reached by firmware over an
 AHB-Lite slave port on its south edge, where the test pins are too. The die
-is 244.62 x 122.31 um in the first placement of the flow, and the outline is
-fixed at RTL freeze. The ports and registers are given in the interface
-document, and this note covers what you need to place and connect the block in
-the chip.
+is 244.62 x 122.31 um, fixed at RTL freeze. The ports and registers are given
+in the interface document, and this note covers what you need to place and
+connect the block in the chip. Figures are those of the release sign-off
+(``runs/release_1.0.rst``).
+
+Pins
+----
+
+Every signal pin is placed by the floorplan script in interface order along
+its edge, on M4 at the west and east edges and on M5 at the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - span (um)
+   * - West, south to north
+     - ``rst_sample_n``, ``clk_sample``, ``adc_sync``, ``adc_valid``,
+       ``adc_data[31]`` to ``adc_data[0]``
+     - y = 46.1 to 76.2
+   * - East, south to north
+     - ``tgt_write_current[11:0]``, ``tgt_laser_power[11:0]``,
+       ``tgt_valid``, ``ted_error[11:0]``, ``ted_valid``
+     - y = 46.1 to 76.2
+   * - South, west to east
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
+       ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - x = 119.6 to 139.3
+   * - South, west to east
+     - ``hclk``, ``hresetn``, the AHB inputs and outputs, ``irq``
+     - x = 143.3 to 197.5
+
+The LEF abstract of the hand-off gives each pin's exact shape.
 
 Clocks
 ------
@@ -34,10 +64,31 @@ crossing between them. Give ``clk_sample`` the clock of the ADC front end and
 of the write-path controller, since both its ports are synchronous to it.
 
 The port budgets count from the mean clock arrival at the block's own
-registers, which lies one insertion delay after the clock pin (about 300 ps,
-estimate). The Liberty views give the built figure. Balance the chip's tree
-so that the registers that drive ``adc_*`` and take ``ted_*`` and ``tgt_*``
-see the clock at that mean arrival.
+registers, which lies one insertion delay after the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - ``clk_sample``
+     - 284 ps
+     - 208 ps
+     - 165 ps
+   * - ``hclk``
+     - 303 ps
+     - 224 ps
+     - 177 ps
+
+The block's registers receive ``clk_sample`` within 12 ps of each other at TT
+and the port registers within 6 ps of the mean. Balance the chip's tree so
+that the registers that drive ``adc_*`` and take ``ted_*`` and ``tgt_*`` see
+the clock at that mean arrival. The Liberty views of the hand-off hold the
+port arcs of each corner, counted from the clock pin, so they include these
+latencies. For example ``ted_error[0]`` leaves 355 ps after ``clk_sample`` at
+SS and 203 ps at FF at the smallest load.
 
 .. list-table::
    :header-rows: 1
@@ -160,17 +211,47 @@ nominal). It is signed off at SS (0.63 V, 100 C) and at FF.
 
 The block is fed from bumps at a 50 um pitch over its whole outline, in a
 checkerboard centred on the outline with VDD and VSS alternating. Each bump
-lands on M9 through a 16 um pad. On the outline of the first placement that
-is 15 sites, eight of VDD and seven of VSS, which the Bayeux-TCE power grid
-document lists with the grid's layers and the IR budget. The chip's bump
-map over the block must match these positions, because the block's own M8 and
-M9 mesh has its straps under the pads. Signals use M1 to M7 and the grid
-takes M8 and M9, so no chip routing can cross the block.
+lands on M9 through a 16 um pad. The chip's bump map over the block must match
+these sites, because the block's own M8 and M9 mesh has its straps under the
+pads. Signals use M1 to M7 and the grid takes M8 and M9, so no chip routing
+can cross the block.
 
-The static IR limit belongs to the block alone and is counted from the bumps.
-The drop in the bumps and the package is outside it. Under the virus workload
-the block draws about 80 mW (estimate), of which the 21 SRAMs count for
-36.8 mW.
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y / x (um)
+     - 22.31
+     - 72.31
+     - 122.31
+     - 172.31
+     - 222.31
+   * - 111.155
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 61.155
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 11.155
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Under the virus workload the block draws 90.0 mW at TT, of which the 21 SRAMs
+count for 37.0 mW (estimate, from the stated SRAM power). Its static drop from
+the bumps is 11.3 mV (1.61%) on VDD and 9.8 mV (1.40%) on VSS at that power,
+so 2.0% and 1.75% at 1.25 times it, against the specification's 3%. In a
+hierarchy the drops add, so the block leaves 1.0% of the supply (7 mV) on VDD
+and 1.25% on VSS for the bumps, the package and the chip's grid above the
+block. The Bayeux-TCE power grid document gives the grid and its maps.
 
 Hand-off views
 --------------

@@ -701,11 +701,11 @@ routed layout show:
      - per net (um)
    * - West sample pins to ingress
      - 124
-     - 3,419
+     - 3,418
      - 28
    * - Ingress to the 16 capture SRAM wrappers
-     - 470
-     - 14,587
+     - 469
+     - 14,586
      - 31
    * - Ingress to the array (record tags, release and feeder control)
      - 520
@@ -716,7 +716,7 @@ routed layout show:
      - 3,334
      - 9.1
 
-Ingress drives 520 nets into the array and 470 into capture banks spread from
+Ingress drives 520 nets into the array and 469 into capture banks spread from
 x = 1 to 115 um, against 34 pin bits. At the west pins the array's nets alone
 would run about 100 um each, some 50,000 um of wire, to save part of the
 3,400 um on the pin side, and the capture nets would grow as much as they
