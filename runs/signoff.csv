@@ -4,16 +4,16 @@ bayeux_tce,bench_record_cycles,4096
 bayeux_tce,bench_ted_latency_cycles,6
 bayeux_tce,bench_virus_from_ns,10862.4
 bayeux_tce,bench_virus_to_ns,12324.6
-bayeux_tce,cell_area_um2,9441.94
+bayeux_tce,cell_area_um2,9363.86
 bayeux_tce,core_area_um2,29131.6
 bayeux_tce,die_area_um2,29919.5
 bayeux_tce,excepted_endpoints,432
 bayeux_tce,exceptions,13
-bayeux_tce,hold_slack_ns,0.008485
+bayeux_tce,hold_slack_ns,0.008696
 bayeux_tce,max_delays_ns,0.714
 bayeux_tce,period_ns,0.714
-bayeux_tce,power_mw,75.583
-bayeux_tce,setup_slack_ns,0.027478
+bayeux_tce,power_mw,90.0432
+bayeux_tce,setup_slack_ns,0.022232
 bayeux_tce,synth_cells,53203
 bayeux_tce,timed_endpoints,82135
-bayeux_tce,wire_length_um,335236
+bayeux_tce,wire_length_um,333556
