@@ -213,8 +213,8 @@ clock_report: $(BUILD)/final.def
 signoff:
 	$(MAKE) clean
 	$(MAKE) eco check_routed check_floorplan clock_report netlist_checks idle_rules
-	$(MAKE) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) handoff IR_AFTER_RUN=build/signoff/$(DESIGN)
 
 # CI's flow at full size through detailed routing, with the layout checks
 ci-flow: check_routed check_floorplan early

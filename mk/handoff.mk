@@ -4,17 +4,37 @@ HANDOFF ?= build/handoff
 HANDOFF_WORK := $(BUILD)/handoff
 PYTHON ?= python3
 
-HANDOFF_FROM := $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds
+HANDOFF_FROM := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 HANDOFF_CORNERS := slow fast
 HANDOFF_CORNER_slow := ss
 HANDOFF_CORNER_fast := ff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .odb .def _virus.saif _virus.txt \
                    $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
 
-.PHONY: handoff handoff_routed
+# IR maps and voltage tables of both rails, before and after the hot-spot fixes
+IR_BEFORE_RUN ?= build/ir_before
+IR_AFTER_RUN ?= build/ir_after
+IR_BEFORE_BUILD ?= build/flow_before
+HANDOFF_IR_RUNS := before after
+HANDOFF_IR_RUN_before = $(IR_BEFORE_RUN)
+HANDOFF_IR_RUN_after = $(IR_AFTER_RUN)
+HANDOFF_IR_VIEWS := $(foreach run,$(HANDOFF_IR_RUNS),$(foreach rail,VDD VSS,\
+                      $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).png $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).voltage.csv.gz))
 
-handoff: $(HANDOFF_VIEWS)
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(DESIGN)
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) $(DESIGN) --build $(BUILD)
+HANDOFF_RUN_INFO = $(PYTHON) scripts/check_handoff.py --run-info
+
+.PHONY: handoff handoff_views handoff_routed
+
+# Every view, with the IR maps from two sign-off power and IR runs
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS)
+	$(call handoff_manifest,$(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS))
+	$(HANDOFF_CHECK) --ir-before $(IR_BEFORE_RUN) --ir-after $(IR_AFTER_RUN)
+
+# The views that need no sign-off run, as CI builds them
+handoff_views: $(HANDOFF_VIEWS)
+	$(call handoff_manifest,$(HANDOFF_VIEWS))
+	$(HANDOFF_CHECK) --without-ir
 
 # Stop early when the block has not been routed
 handoff_routed:
@@ -31,34 +51,72 @@ SETTINGS_$(1) = $$(PNR_CMD)
 $(STAMPS)/$(1).sha: $(filter-out $(HANDOFF_FROM),$(INPUTS_$(1))) | handoff_routed
 endef
 
-# Layout and netlist
+# Commit, work tree and run of each view, which the manifest lists
+# A view without a record is made again, so that every listed view has one.
+HANDOFF_RECORDS := $(HANDOFF_WORK)/records/$(subst /,_,$(HANDOFF))
+handoff_unrecorded = $(if $(wildcard $(HANDOFF_RECORDS)/$(1)),,FORCE)
+
+# Note the commit and run of a view, $(1) view and $(2) run
+handoff_record = mkdir -p $(HANDOFF_RECORDS) && printf '%s\t%s\t%s\n' "$$(git rev-parse --short=12 HEAD)" \
+  "$$(test -z "$$(git status --porcelain)" && echo clean || echo modified)" \
+  "make $(or $(MAKECMDGOALS),handoff): $(2)" > $(HANDOFF_RECORDS)/$(notdir $(1))
+
+# Write the manifest of the views $(1)
+define handoff_manifest
+	@{ echo "# Hand-off of $(DESIGN), written by make $@ (mk/handoff.mk)"; \
+	  printf 'view\tsha256\tcommit\ttree\trun\n'; \
+	  for view in $(notdir $(1)); do \
+	    test -s $(HANDOFF_RECORDS)/$$view || { echo "handoff: no record of $$view in $(HANDOFF_RECORDS)" >&2; exit 1; }; \
+	    printf '%s\t%s\t%s\n' $$view "$$(sha256sum < $(HANDOFF)/$$view | cut -c1-64)" "$$(cat $(HANDOFF_RECORDS)/$$view)"; \
+	  done; } > $(HANDOFF)/MANIFEST.tsv.new
+	@mv -f $(HANDOFF)/MANIFEST.tsv.new $(HANDOFF)/MANIFEST.tsv
+	@echo "handoff: $(HANDOFF)/MANIFEST.tsv lists $(words $(1)) views"
+endef
+
+# Layout, routed database and netlist
 INPUTS_handoff_gds = $(BUILD)/final.gds
+INPUTS_handoff_odb = $(BUILD)/final.odb
+INPUTS_handoff_def = $(BUILD)/final.def
 INPUTS_handoff_netlist = $(BUILD)/final.v
 $(eval $(call handoff_stamp,handoff_gds))
+$(eval $(call handoff_stamp,handoff_odb))
+$(eval $(call handoff_stamp,handoff_def))
 $(eval $(call handoff_stamp,handoff_netlist))
 
-$(HANDOFF)/$(DESIGN).gds: $(STAMPS)/handoff_gds.sha
+$(HANDOFF)/$(DESIGN).gds: $(STAMPS)/handoff_gds.sha $(call handoff_unrecorded,$(DESIGN).gds)
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.gds $@
-$(HANDOFF)/$(DESIGN).v: $(STAMPS)/handoff_netlist.sha
+	@$(call handoff_record,$@,copy of $(BUILD)/final.gds)
+$(HANDOFF)/$(DESIGN).odb: $(STAMPS)/handoff_odb.sha $(call handoff_unrecorded,$(DESIGN).odb)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.odb $@
+	@$(call handoff_record,$@,copy of $(BUILD)/final.odb)
+$(HANDOFF)/$(DESIGN).def: $(STAMPS)/handoff_def.sha $(call handoff_unrecorded,$(DESIGN).def)
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.def $@
+	@$(call handoff_record,$@,copy of $(BUILD)/final.def)
+$(HANDOFF)/$(DESIGN).v: $(STAMPS)/handoff_netlist.sha $(call handoff_unrecorded,$(DESIGN).v)
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
+	@$(call handoff_record,$@,copy of $(BUILD)/final.v)
 
 # Abstract
 INPUTS_handoff_lef = $(BUILD)/final.odb flow/stages/handoff_lef.tcl $(SETUP) $(FLOW_LIB) $(PNR_HOOKS) $(SRAM_LIBS)
 $(eval $(call handoff_stamp,handoff_lef))
 
-$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff_lef.sha
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff_lef.sha $(call handoff_unrecorded,$(DESIGN).lef)
 	@mkdir -p $(@D)
 	$(call stage,handoff_lef,HANDOFF_OUT=$@ $(call run_pnr,flow/stages/handoff_lef.tcl,$(LOGS)/handoff_lef.log))
+	@$(call handoff_record,$@,flow/stages/handoff_lef.tcl on $(BUILD)/final.odb)
 
 # Constraints of each mode
 define handoff_sdc
 INPUTS_handoff_sdc_$(1) = $(BUILD)/final.odb flow/stages/handoff_sdc.tcl $(SETUP) $(FLOW_LIB) $(SDC_FILES) $(PNR_HOOKS) $(SRAM_LIBS)
 $$(eval $$(call handoff_stamp,handoff_sdc_$(1)))
-$(HANDOFF)/$(DESIGN)_$(1).sdc: $(STAMPS)/handoff_sdc_$(1).sha
+$(HANDOFF)/$(DESIGN)_$(1).sdc: $(STAMPS)/handoff_sdc_$(1).sha $(call handoff_unrecorded,$(DESIGN)_$(1).sdc)
 	@mkdir -p $$(@D)
 	$$(call stage,handoff_sdc_$(1),HANDOFF_MODE=$(1) HANDOFF_SDC=$(call sdc_for,$(1)) HANDOFF_OUT=$$@ $$(call run_pnr,flow/stages/handoff_sdc.tcl,$(LOGS)/handoff_sdc_$(1).log))
+	@$$(call handoff_record,$$@,flow/stages/handoff_sdc.tcl of $(call sdc_for,$(1)) on $(BUILD)/final.odb)
 endef
 $(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode))))
 
@@ -77,12 +135,82 @@ INPUTS_handoff_lib_$(1) = $(BUILD)/final.odb flow/stages/handoff_lib.tcl $(HANDO
                           $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc $(SETUP) $(FLOW_LIB) $(PNR_HOOKS) $(SRAM_LIBS)
 $$(eval $$(call handoff_stamp,handoff_spef_$(1)))
 $$(eval $$(call handoff_stamp,handoff_lib_$(1)))
-$(HANDOFF)/$(DESIGN)_$(1).spef: $(STAMPS)/handoff_spef_$(1).sha
+$(HANDOFF)/$(DESIGN)_$(1).spef: $(STAMPS)/handoff_spef_$(1).sha $(call handoff_unrecorded,$(DESIGN)_$(1).spef)
 	@mkdir -p $$(@D)
 	$$(call stage,handoff_spef_$(1),HANDOFF_CORNER=$(HANDOFF_CORNER_$(1)) HANDOFF_OUT=$$@ $$(call run_pnr,flow/stages/handoff_spef.tcl,$(LOGS)/handoff_spef_$(1).log))
+	@$$(call handoff_record,$$@,flow/stages/handoff_spef.tcl at $(HANDOFF_CORNER_$(1)) on $(BUILD)/final.odb)
 handoff_lib_env_$(1) = HANDOFF_CORNER=$(HANDOFF_CORNER_$(1)) HANDOFF_VIEW=$(1) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef \
                        HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
-$(HANDOFF)/$(DESIGN)_$(1).lib: $(STAMPS)/handoff_lib_$(1).sha
+$(HANDOFF)/$(DESIGN)_$(1).lib: $(STAMPS)/handoff_lib_$(1).sha $(call handoff_unrecorded,$(DESIGN)_$(1).lib)
 	$$(call stage,handoff_lib_$(1),$$(handoff_lib_env_$(1)) HANDOFF_OUT=$$@ $$(call run_pnr,flow/stages/handoff_lib.tcl,$(LOGS)/handoff_lib_$(1).log))
+	@$$(call handoff_record,$$@,flow/stages/handoff_lib.tcl at $(HANDOFF_CORNER_$(1)) on $(BUILD)/final.odb)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# Switching activity of the final netlist over the virus window
+VIRUS_THREADS ?= 4
+INPUTS_handoff_virus = $(BUILD)/final.v scripts/virus_activity.sh scripts/scan_shift.sh tb/bayeux_tce_tb.sv \
+                       $(sort $(wildcard tb/macros/*.v tests/cases/virus/*)) $(sort $(wildcard tools/activity*)) tools/saif_window.py
+$(eval $(call handoff_stamp,handoff_virus))
+SETTINGS_handoff_virus = +test=virus
+
+$(HANDOFF)/$(DESIGN)_virus.saif: $(STAMPS)/handoff_virus.sha $(call handoff_unrecorded,$(DESIGN)_virus.saif)
+	VIRUS_BUILD=$(HANDOFF_WORK)/virus scripts/virus_activity.sh --netlist $(BUILD)/final.v --out $@ --threads $(VIRUS_THREADS)
+	@$(call handoff_record,$@,scripts/virus_activity.sh on $(BUILD)/final.v)
+	@$(call handoff_record,$(@:.saif=.txt),scripts/virus_activity.sh on $(BUILD)/final.v)
+$(HANDOFF)/$(DESIGN)_virus.txt: $(HANDOFF)/$(DESIGN)_virus.saif
+
+# Sign-off power and IR on the current layout
+# The run is made again when its report names another DEF than the current one.
+$(IR_AFTER_RUN)/report.json: FORCE | handoff_routed
+	@if [ -s $@ ] && [ "$$($(HANDOFF_RUN_INFO) $(IR_AFTER_RUN) def_sha256)" = "$$(sha256sum < $(BUILD)/final.def | cut -c1-64)" ]; then \
+	  echo "handoff: $(IR_AFTER_RUN) is of the current $(BUILD)/final.def"; \
+	else \
+	  echo "handoff: sign-off power and IR of $(BUILD) into $(IR_AFTER_RUN)"; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D layout=$(BUILD) --out $(IR_AFTER_RUN); \
+	  test -s $(IR_AFTER_RUN)/ir/VDD.voltage.csv -a -s $(IR_AFTER_RUN)/ir/VSS.voltage.csv \
+	    || { echo "handoff: no voltage tables in $(IR_AFTER_RUN)/ir"; exit 1; }; \
+	fi
+
+# Layout from before the fixes and its sign-off power and IR, made only when missing
+# The flow build takes about 5 minutes on 8 threads and the sign-off run about
+# 11. A failed IR check is kept, since the drop before the fixes may be over
+# the limit.
+ifneq ($(IR_BEFORE_RUN),$(IR_AFTER_RUN))
+$(IR_BEFORE_RUN)/report.json: | handoff_routed
+	$(MAKE) BUILD=$(IR_BEFORE_BUILD) IR_FIXES=0 eco
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D layout=$(IR_BEFORE_BUILD) --out $(IR_BEFORE_RUN)
+	@test -s $@ -a -s $(IR_BEFORE_RUN)/ir/VDD.voltage.csv -a -s $(IR_BEFORE_RUN)/ir/VSS.voltage.csv \
+	  || { echo "handoff: no report or voltage tables in $(IR_BEFORE_RUN)"; exit 1; }
+endif
+
+# Map command, $(1) voltage table, $(2) rail, $(3) title, $(4) DEF, $(5) power sources and $(6) PNG
+# Both runs share one scale, whose top is 3% of the 0.7 V supply.
+HANDOFF_IR_SCALE_MV ?= 0 21
+HANDOFF_IR_PICTURE = $(PYTHON) scripts/ir_picture.py $(1) --rail $(2) --scale-mv $(HANDOFF_IR_SCALE_MV) \
+  --title "$(3)" --def $(4) --sources $(5) --out $(6)
+HANDOFF_IR_TITLE_before = before the hot-spot fixes ($(IR_BEFORE_RUN))
+HANDOFF_IR_TITLE_after = after the hot-spot fixes ($(IR_AFTER_RUN))
+
+# Voltage table and map of each rail of a run
+# The stamp holds the run's folder and report, so that another run or a new
+# one redraws the maps. The after maps take their outlines and pads from the
+# hand-off's own layout, which the check holds the after run to, and the
+# before maps from the layout that the before run read.
+define handoff_ir
+INPUTS_handoff_ir_$(1) = $(HANDOFF_IR_RUN_$(1))/report.json
+$$(eval $$(call handoff_stamp,handoff_ir_$(1)))
+SETTINGS_handoff_ir_$(1) = $(HANDOFF_IR_RUN_$(1))
+$(HANDOFF)/$(DESIGN)_ir_$(1)_%.voltage.csv.gz: $(STAMPS)/handoff_ir_$(1).sha
+	@mkdir -p $$(@D)
+	gzip -n -c $(HANDOFF_IR_RUN_$(1))/ir/$$*.voltage.csv > $$@
+	@verdict="$$$$($(HANDOFF_RUN_INFO) $(HANDOFF_IR_RUN_$(1)) verdict)" && \
+	  $$(call handoff_record,$$@,$(HANDOFF_IR_RUN_$(1))/ir/$$*.voltage.csv of sign-off $(HANDOFF_IR_RUN_$(1)) $$$$verdict)
+$(HANDOFF)/$(DESIGN)_ir_$(1)_%.png: $(STAMPS)/handoff_ir_$(1).sha scripts/ir_picture.py
+	@mkdir -p $$(@D)
+	layout_def=$(if $(filter after,$(1)),$(BUILD)/final.def,$$$$($(HANDOFF_RUN_INFO) $(HANDOFF_IR_RUN_$(1)) def)) && \
+	  $$(call HANDOFF_IR_PICTURE,$(HANDOFF_IR_RUN_$(1))/ir/$$*.voltage.csv,$$*,$(HANDOFF_IR_TITLE_$(1)),$$$$layout_def,$$$$(dirname $$$$layout_def)/power_sources.toml,$$@)
+	@verdict="$$$$($(HANDOFF_RUN_INFO) $(HANDOFF_IR_RUN_$(1)) verdict)" && \
+	  $$(call handoff_record,$$@,scripts/ir_picture.py of sign-off $(HANDOFF_IR_RUN_$(1)) $$$$verdict)
+endef
+$(foreach run,$(HANDOFF_IR_RUNS),$(eval $(call handoff_ir,$(run))))

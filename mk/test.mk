@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
 # Everything that CI runs
-test: check_lags model_test cases_check bench idle_rules signoff_bench coverage flow early ci-flow netlist_checks gds handoff
+test: check_lags model_test cases_check bench idle_rules signoff_bench coverage flow early ci-flow netlist_checks gds handoff_views
 
 # Parameter rule before synthesis
 check_lags:

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Hand-off view check"""
 
+import argparse
+import gzip
+import hashlib
+import json
 import re
 import sys
 from pathlib import Path
@@ -8,6 +12,10 @@ from pathlib import Path
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift", "mbist")
 PHYSICAL_CELLS = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s", re.M)
+PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+IR_RUNS = ("before", "after")
+RAILS = ("VDD", "VSS")
+NETLIST_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
 class CannotRun(Exception):
@@ -170,21 +178,373 @@ def spef_summary(path):
     return design, nets, ports
 
 
+def sha256_of(path, opener=open):
+    digest = hashlib.sha256()
+    try:
+        with opener(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 22), b""):
+                digest.update(block)
+    except (OSError, EOFError, gzip.BadGzipFile) as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    return digest.hexdigest()
+
+
+def netlist_instances(body):
+    """Instance names of the netlist body, without escapes."""
+    names = set()
+    for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", body, re.M):
+        if master not in NETLIST_KEYWORDS:
+            names.add(name.lstrip("\\"))
+    if not names:
+        raise CannotRun("netlist holds no instance")
+    return names
+
+
+def netlist_nets(body, ports):
+    wires = set(re.findall(r"^\s*wire\s+([A-Za-z_][\w$]*)\s*;", body, re.M))
+    buses = re.findall(r"^\s*wire\s*\[(\d+):(\d+)\]\s*([A-Za-z_][\w$]*)\s*;", body, re.M)
+    for msb, lsb, name in buses:
+        wires.update(bits(name, int(msb), int(lsb)))
+    return wires | set(ports)
+
+
+def def_summary(path):
+    """Design, die size in um, declared component count and names of the logic components."""
+    design, units, die, declared, names, physical = None, None, None, None, set(), 0
+    inside = False
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if inside:
+                    text = line.strip()
+                    if text.startswith("END COMPONENTS"):
+                        break
+                    if text.startswith("- "):
+                        fields = text.split()
+                        if len(fields) < 3:
+                            raise CannotRun(f"{path}: unparsed component line: {text[:80]}")
+                        if PHYSICAL_MASTER.match(fields[2]):
+                            physical += 1
+                        else:
+                            names.add(fields[1].replace("\\", ""))
+                elif line.startswith("DESIGN "):
+                    design = line.split()[1]
+                elif line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                    if len(numbers) != 4:
+                        raise CannotRun(f"{path}: unparsed DIEAREA: {line.strip()}")
+                    die = numbers
+                elif line.startswith("COMPONENTS "):
+                    declared = int(line.split()[1])
+                    inside = True
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    if None in (design, units, die, declared):
+        raise CannotRun(f"{path}: no DESIGN, UNITS, DIEAREA or COMPONENTS")
+    size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    return design, size, declared, names, physical
+
+
+def lef_size(path, design):
+    found = re.search(rf"^MACRO {re.escape(design)}\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", read_text(path), re.S | re.M)
+    if not found:
+        raise CannotRun(f"{path}: no SIZE of MACRO {design}")
+    return float(found.group(1)), float(found.group(2))
+
+
+def saif_tree(path):
+    """Nested lists of a SAIF file's parentheses."""
+    text = read_text(path)
+    text = re.sub(r"//[^\n]*", "", text)
+    root = []
+    stack = [root]
+    for token in re.findall(r'\(|\)|"[^"]*"|(?:\\.|[^\s()\\"])+', text):
+        if token == "(":
+            stack[-1].append([])
+            stack.append(stack[-1][-1])
+        elif token == ")":
+            if len(stack) == 1:
+                raise CannotRun(f"{path}: unbalanced parentheses")
+            stack.pop()
+        else:
+            stack[-1].append(token)
+    if len(stack) != 1 or len(root) != 1 or not root[0] or root[0][0] != "SAIFILE":
+        raise CannotRun(f"{path}: not one SAIFILE")
+    return root[0]
+
+
+def saif_summary(path):
+    """Duration in ps and {instance path: {net: (T0, T1, TC)}}."""
+    tree = saif_tree(path)
+    scale, duration, nets = None, None, {}
+    unit_ps = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
+
+    def walk(node, path_names):
+        for item in node:
+            if not isinstance(item, list) or not item:
+                continue
+            if item[0] == "INSTANCE":
+                walk(item[2:], path_names + [item[1].replace("\\", "")])
+            elif item[0] == "NET":
+                for net in item[1:]:
+                    values = {field[0]: int(field[1]) for field in net[1:] if isinstance(field, list) and len(field) == 2}
+                    if not {"T0", "T1", "TC"} <= set(values):
+                        raise CannotRun(f"{path}: net without T0, T1 and TC: {net[:1]}")
+                    nets.setdefault("/".join(path_names), {})[net[0].replace("\\", "")] = (values["T0"], values["T1"], values["TC"])
+
+    for item in tree[1:]:
+        if isinstance(item, list) and item and item[0] == "TIMESCALE":
+            found = re.match(r"^(\d+)\s*(fs|ps|ns|us)$", " ".join(item[1:]))
+            if not found:
+                raise CannotRun(f"{path}: unparsed TIMESCALE {item[1:]}")
+            scale = int(found.group(1)) * unit_ps[found.group(2)]
+        elif isinstance(item, list) and item and item[0] == "DURATION":
+            if len(item) != 2 or not item[1].isdigit():
+                raise CannotRun(f"{path}: unparsed DURATION {item[1:]}")
+            duration = int(item[1])
+    if scale is None or duration is None:
+        raise CannotRun(f"{path}: no TIMESCALE or DURATION")
+    try:
+        walk(tree[1:], [])
+    except (ValueError, IndexError) as error:
+        raise CannotRun(f"{path}: unparsed net: {error}")
+    return duration * scale, {key: {net: (t0 * scale, t1 * scale, tc) for net, (t0, t1, tc) in value.items()}
+                              for key, value in nets.items()}
+
+
+def key_values(path):
+    values, figures = {}, []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        if line.startswith("FIGURE ") or line == "BENCH PASS":
+            figures.append(line)
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            raise CannotRun(f"{path}:{number}: unparsed line: {line}")
+        values[fields[0]] = fields[1]
+    return values, figures
+
+
+def run_report(folder):
+    """The report of a sign-off folder and the (path, sha256) of the DEF that it read."""
+    path = Path(folder) / "report.json"
+    try:
+        report = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise CannotRun(f"{path}: {error}")
+    defs = [(name, digest) for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+    if len(defs) != 1:
+        raise CannotRun(f"{path}: {len(defs)} DEF inputs, one expected")
+    return report, defs[0]
+
+
+def run_verdict(report):
+    checks = report.get("checks", {})
+    statuses = ", ".join(f"{name} {checks[name].get('status')}" for name in ("power", "ir") if name in checks)
+    return f"SIGNOFF {report.get('verdict', 'unknown')} ({statuses or 'no power or ir check'})"
+
+
+def net_log(path):
+    text = read_text(path)
+    supply = re.search(r"^Supply voltage\s*:\s*([-\d.e+]+) V", text, re.M)
+    worst = re.search(r"^Worstcase IR drop\s*:\s*([-\d.e+]+) V", text, re.M)
+    if not supply or not worst:
+        raise CannotRun(f"{path}: no supply voltage or worst-case IR drop")
+    return float(supply.group(1)), float(worst.group(1))
+
+
+def voltage_table(path, rail, supply):
+    """Node count and worst drop in V of a gzipped voltage table."""
+    count, worst = 0, None
+    try:
+        with gzip.open(path, "rt") as handle:
+            header = handle.readline().strip()
+            if header != "Instance,Terminal,Layer,X location,Y location,Voltage":
+                raise CannotRun(f"{path} starts with '{header}'")
+            for number, line in enumerate(handle, 2):
+                try:
+                    volts = float(line.rsplit(",", 1)[1])
+                except (IndexError, ValueError):
+                    raise CannotRun(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+                drop = volts - supply if rail == "VSS" else supply - volts
+                worst = drop if worst is None or drop > worst else worst
+                count += 1
+    except (OSError, EOFError, gzip.BadGzipFile) as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    return count, worst
+
+
+def check_database(folder, design, build, ports, body):
+    """DEF and ODB against the other views and the build's final database."""
+    def_design, size, declared, names, physical = def_summary(folder / f"{design}.def")
+    lef = lef_size(folder / f"{design}.lef", design)
+    instances = netlist_instances(body)
+    judge(def_design == design, f"DEF is for design {def_design}")
+    judge(all(abs(a - b) < 0.0005 for a, b in zip(size, lef)),
+          f"DEF die {size[0]:g} x {size[1]:g} um equals the LEF size {lef[0]:g} x {lef[1]:g} um")
+    judge(declared == len(names) + physical, f"DEF declares {declared} components and lists {len(names) + physical}")
+    judge(names == instances, f"DEF has {len(names)} logic components and {physical} fill, decap and tap cells, "
+          f"the netlist {len(instances)} instances" + (f" ({len(names ^ instances)} names differ)" if names != instances else ""))
+    with open(folder / f"{design}.odb", "rb") as handle:
+        head = handle.read(1 << 24)
+    judge(head.startswith(b"EHTABDAN") and design.encode() in head, f"ODB is an OpenDB database of {design}")
+    for view, source in ((f"{design}.odb", "final.odb"), (f"{design}.def", "final.def"), (f"{design}.v", "final.v")):
+        same = sha256_of(folder / view) == sha256_of(build / source)
+        judge(same, f"{view} equals {build / source}" + ("" if same else ", the hand-off is stale"))
+
+
+def check_activity(folder, design, nets):
+    """Virus SAIF against its description, the bench log and the netlist."""
+    info, figures = key_values(folder / f"{design}_virus.txt")
+    missing = [key for key in ("from_ns", "to_ns", "window_ns", "scope", "nets", "netlist_sha256", "bench_log", "run")
+               if key not in info]
+    if missing:
+        raise CannotRun(f"{folder / f'{design}_virus.txt'}: no {' '.join(missing)}")
+    log_figures = [line for line in read_text(Path(info["bench_log"])).splitlines()
+                   if line.startswith("FIGURE ") or line == "BENCH PASS"]
+    printed = {line.split()[1]: float(line.split()[2]) for line in log_figures if line.startswith("FIGURE ")}
+    judge("BENCH PASS" in log_figures, f"bench log {info['bench_log']} ends the virus run with BENCH PASS")
+    judge(figures == log_figures, f"SAIF description holds the bench's {len(log_figures) - 1} FIGURE lines")
+    window = (float(info["from_ns"]), float(info["to_ns"]))
+    judge(window == (printed.get("virus_from_ns"), printed.get("virus_to_ns")),
+          f"SAIF window {window[0]} to {window[1]} ns is the one the bench printed")
+
+    duration, tree = saif_summary(folder / f"{design}_virus.saif")
+    length_ps = round((window[1] - window[0]) * 1000)
+    judge(round(duration) == length_ps, f"SAIF lasts {duration / 1000:.3f} ns, the window {length_ps / 1000:.3f} ns")
+    scope = info["scope"]
+    saif_nets = tree.get(scope, {})
+    others = sorted(path for path in tree if path != scope)
+    judge(saif_nets and not others, f"SAIF has {len(saif_nets)} nets in {scope}" +
+          (f" and nets in {len(others)} other instances ({others[0]})" if others else ""))
+    judge(str(len(saif_nets)) == info["nets"], f"SAIF description counts {info['nets']} nets")
+    unknown = sorted(set(saif_nets) - nets)
+    judge(saif_nets and not unknown, f"every SAIF net is a net of the netlist ({len(unknown)} are not"
+          + (f", such as {unknown[0]})" if unknown else ")"))
+    absent = sorted(nets - set(saif_nets))
+    judge(not absent, f"SAIF covers {len(nets) - len(absent)} of the netlist's {len(nets)} nets"
+          + (f", not {absent[0]}" if absent else ""))
+    wrong = [net for net, (low, high, toggles) in saif_nets.items()
+             if round(low + high) != length_ps or min(low, high, toggles) < 0]
+    judge(not wrong, f"T0 and T1 of every SAIF net add up to the window ({len(wrong)} do not)")
+    judge(info["netlist_sha256"] == sha256_of(folder / f"{design}.v"), "SAIF was traced on the hand-off netlist")
+    toggles = sum(values[2] for values in saif_nets.values())
+    cycles = (window[1] - window[0]) / float(info.get("period_ns", 1))
+    print(f"virus window: {len(saif_nets)} nets, {toggles} transitions, "
+          f"{toggles / max(len(saif_nets), 1) / cycles:.3f} per net and cycle", flush=True)
+
+
+def check_ir(folder, design, build, runs):
+    """Voltage tables and maps of both runs against their sign-off folders."""
+    digests = {}
+    for run in IR_RUNS:
+        report, (def_path, def_digest) = run_report(runs[run])
+        digests[run] = def_digest
+        print(f"{run} run {runs[run]}: {run_verdict(report)}, read {def_path}", flush=True)
+        items = {item.get("name"): item.get("text", "") for item in report.get("checks", {}).get("ir", {}).get("items", [])}
+        for rail in RAILS:
+            table = folder / f"{design}_ir_{run}_{rail}.voltage.csv.gz"
+            source = Path(runs[run]) / "ir" / f"{rail}.voltage.csv"
+            supply, logged = net_log(Path(runs[run]) / "ir" / f"{rail}.log")
+            count, worst = voltage_table(table, rail, supply)
+            source_count = sum(1 for _ in open(source)) - 1 if source.is_file() else None
+            judge(count > 0 and count == source_count, f"{run} {rail} table has {count} nodes, {source} {source_count}")
+            judge(sha256_of(table, gzip.open) == sha256_of(source), f"{run} {rail} table is {source}")
+            judge(f"{worst:.2e}" == f"{logged:.2e}", f"{run} {rail} worst drop {worst * 1000:.2f} mV, "
+                  f"{logged:.2e} V in {rail}.log")
+            reported = re.search(r"([\d.]+) mV", items.get(f"drop/{rail}", ""))
+            judge(reported is not None and float(f"{worst * 1000:.3g}") == float(reported.group(1)),
+                  f"{run} {rail} worst drop equals report.json drop/{rail}: {items.get(f'drop/{rail}', 'missing')}")
+            with open(folder / f"{design}_ir_{run}_{rail}.png", "rb") as handle:
+                judge(handle.read(8) == b"\x89PNG\r\n\x1a\n", f"{run} {rail} map is a PNG")
+    current = sha256_of(build / "final.def")
+    judge(digests["after"] == current, f"after run read the current {build / 'final.def'}" +
+          ("" if digests["after"] == current else f" (it read {digests['after'][:12]}, the build holds {current[:12]}), stale"))
+    judge(digests["before"] != digests["after"], "before and after runs read different DEFs" +
+          ("" if digests["before"] != digests["after"] else f" (both {digests['after'][:12]})"))
+
+
+def check_manifest(folder, views, left_out):
+    path = folder / "MANIFEST.tsv"
+    rows = {}
+    header = None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != ["view", "sha256", "commit", "tree", "run"]:
+                raise CannotRun(f"{path}:{number}: header {line}")
+            continue
+        if len(fields) != 5:
+            raise CannotRun(f"{path}:{number}: unparsed line: {line[:80]}")
+        rows[fields[0]] = fields[1:]
+    listed = set(rows) - set(left_out)
+    judge(rows and set(views) == listed, f"manifest lists {len(listed)} of {len(views)} views" +
+          "".join(f", {word} {' '.join(sorted(names))}" for word, names in
+                  (("missing", set(views) - listed), ("extra", listed - set(views))) if names))
+    wrong = [view for view, (digest, *_) in rows.items() if view in views and sha256_of(folder / view) != digest]
+    judge(rows and not wrong, f"every manifest checksum equals its file" + (f" (not {' '.join(sorted(wrong))})" if wrong else ""))
+    unrecorded = [view for view, (_, commit, tree, run) in rows.items()
+                  if not re.fullmatch(r"[0-9a-f]{7,40}", commit) or tree not in ("clean", "modified") or not run.strip()]
+    judge(not unrecorded, f"every manifest entry names a commit, the work tree and its run ({len(unrecorded)} do not)")
+    unjudged = [view for view, (*_, run) in rows.items() if "_ir_" in view and "SIGNOFF" not in run]
+    judge(not unjudged, f"every IR entry names its sign-off folder and verdict ({len(unjudged)} do not)")
+    trees = {tree for _, _, tree, _ in rows.values()}
+    print(f"manifest: commits {' '.join(sorted({row[1] for row in rows.values()}))}, work tree {' '.join(sorted(trees))}",
+          flush=True)
+
+
+def run_info(folder, field):
+    report, (def_path, def_digest) = run_report(folder)
+    values = {"verdict": run_verdict(report), "def": def_path, "def_sha256": def_digest}
+    if field not in values:
+        raise CannotRun(f"no field {field}, one of {' '.join(values)}")
+    print(values[field])
+
+
 def main():
-    if len(sys.argv) != 3:
-        raise CannotRun("usage: check_handoff.py HANDOFF_DIR DESIGN")
-    folder, design = Path(sys.argv[1]), sys.argv[2]
-    views = [f"{design}.gds", f"{design}.lef", f"{design}.v"]
+    parser = argparse.ArgumentParser(description="Check the hand-off views of a block.")
+    parser.add_argument("folder", nargs="?", type=Path)
+    parser.add_argument("design", nargs="?")
+    parser.add_argument("--build", type=Path, help="flow folder of the final database")
+    parser.add_argument("--ir-before", help="sign-off folder of the run before the hot-spot fixes")
+    parser.add_argument("--ir-after", help="sign-off folder of the run after them")
+    parser.add_argument("--without-ir", action="store_true", help="leave out the IR maps and voltage tables")
+    parser.add_argument("--run-info", nargs=2, metavar=("RUN", "FIELD"), help="print verdict, def or def_sha256 of a run")
+    args = parser.parse_args()
+    if args.run_info:
+        run_info(*args.run_info)
+        return False
+    if not args.folder or not args.design or not args.build:
+        raise CannotRun("usage: check_handoff.py HANDOFF_DIR DESIGN --build DIR (--ir-before RUN --ir-after RUN | --without-ir)")
+    if not args.without_ir and not (args.ir_before and args.ir_after):
+        raise CannotRun("give --ir-before and --ir-after, or --without-ir")
+    folder, design = args.folder, args.design
+    views = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.odb", f"{design}.def",
+             f"{design}_virus.saif", f"{design}_virus.txt"]
     views += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     views += [f"{design}_{mode}.sdc" for mode in MODES]
+    ir_views = [f"{design}_ir_{run}_{rail}.{kind}" for run in IR_RUNS for rail in RAILS for kind in ("png", "voltage.csv.gz")]
+    if args.without_ir:
+        print(f"check_handoff: left out {len(ir_views)} IR views (maps and voltage tables before and after the "
+              f"hot-spot fixes), which need sign-off power and IR runs: {' '.join(ir_views)}", flush=True)
+    else:
+        views += ir_views
+    required = views + ["MANIFEST.tsv"]
 
     # Every view present and non-empty
     print(f"check_handoff: {folder}", flush=True)
-    missing = [view for view in views if not (folder / view).is_file() or (folder / view).stat().st_size == 0]
-    judge(not missing, f"{len(views) - len(missing)} of {len(views)} views present" +
+    missing = [view for view in required if not (folder / view).is_file() or (folder / view).stat().st_size == 0]
+    judge(not missing, f"{len(required) - len(missing)} of {len(required)} views present" +
           (f", missing or empty: {' '.join(missing)}" if missing else ""))
     if missing:
-        return
+        return args.without_ir
 
     # Netlist ports, scan and physical cells
     ports, body = netlist_ports(folder / f"{design}.v", design)
@@ -265,12 +625,30 @@ def main():
             tail = block[-len(name):]
     judge(head == b"\x00\x06\x00\x02" and found, f"GDS holds a structure {design}")
 
+    # Routed database and DEF
+    check_database(folder, design, args.build, ports, body)
+
+    # Virus activity
+    check_activity(folder, design, netlist_nets(body, ports))
+
+    # IR tables and maps
+    if not args.without_ir:
+        check_ir(folder, design, args.build, {"before": args.ir_before, "after": args.ir_after})
+
+    # Manifest checksums
+    check_manifest(folder, views, ir_views if args.without_ir else [])
+    return args.without_ir
+
 
 if __name__ == "__main__":
     try:
-        main()
+        without_ir = main()
     except CannotRun as error:
         print(f"check_handoff: cannot run: {error}", flush=True)
         sys.exit(2)
+    if "--run-info" in sys.argv:
+        sys.exit(0)
+    if without_ir:
+        print("check_handoff: IR maps and voltage tables not checked (make handoff checks them)", flush=True)
     print(f"check_handoff: {results['passed']} passed, {results['failed']} failed", flush=True)
     sys.exit(1 if results["failed"] or not results["passed"] else 0)
