@@ -258,9 +258,11 @@ Hand-off views
 
 ``make handoff`` builds the views of the routed block into ``build/handoff/``
 and then checks that they agree. It reads the routed database, netlist and GDS
-(``build/flow/final.*``) and the constraints, and never reruns the flow, so
-route the block first with ``make route`` or ``make eco``. A view is rebuilt
-whenever the content of one of its inputs changes.
+(``build/flow/final.*``), the constraints and two sign-off power and IR runs,
+and never reruns the flow, so route the block first with ``make eco``. A view
+is rebuilt whenever the content of one of its inputs changes.
+``make handoff_views`` builds every view but the IR maps, without a sign-off
+run, and says which views it left out.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +270,9 @@ whenever the content of one of its inputs changes.
    * - view
      - file
      - contents
+   * - Routed database
+     - ``bayeux_tce.odb``, ``bayeux_tce.def``
+     - The final database of the router and its DEF
    * - GDS
      - ``bayeux_tce.gds``
      - The routed block merged with the cell and SRAM layouts
@@ -289,6 +294,22 @@ whenever the content of one of its inputs changes.
      - ``bayeux_tce_func.sdc``, ``bayeux_tce_shift.sdc``,
        ``bayeux_tce_mbist.sdc``
      - The constraints of each mode as plain SDC
+   * - Virus activity
+     - ``bayeux_tce_virus.saif``, ``bayeux_tce_virus.txt``
+     - Switching activity of every net of the final netlist over the virus
+       window that sign-off's power check uses (10,862.368 to 12,324.640 ns,
+       2,048 cycles), under the scope ``bayeux_tce_tb/dut``, and the window
+       and run that made it
+   * - IR maps
+     - ``bayeux_tce_ir_before_VDD.png`` and the like, with
+       ``*.voltage.csv.gz``
+     - Static drop of each rail before and after the hot-spot fixes on one
+       scale of 0 to 21 mV (3% of 0.7 V), and sign-off's voltage at every
+       instance supply pin that each map is drawn from
+   * - Manifest
+     - ``MANIFEST.tsv``
+     - Each view's sha256, the commit and work-tree state it was built from,
+       and the run that made it
 
 Each timing model is written in a session that loads only its own corner's
 libraries and SPEF, because with both corners loaded the fast model would take
@@ -315,7 +336,10 @@ chip reaches the supplies through its pads over M9. The grid below M8 stays
 under the obstructions.
 
 The check at the end (``scripts/check_handoff.py``) fails ``make handoff``
-unless every view is present and not empty, and:
+unless every view is present and not empty, every checksum of the manifest
+matches, the DEF and database are the routed block of the other views, the
+SAIF covers the window that the testbench printed, the after maps come from a
+sign-off run of the current DEF and the before maps from another DEF, and:
 
 - the LEF's signal pins and the pins of each Liberty cell ``bayeux_tce`` equal
   the netlist's ports, with the same directions,
@@ -332,3 +356,15 @@ block is registered, each scan output behind one AND gate with ``scan_en``,
 so no Liberty arc passes through an SRAM, but the
 internal timing that stands behind the views rests on that model and is an
 estimate.
+
+Rebuilding and checking the block
+---------------------------------
+
+The block rebuilds from its repository with the installed tools (the README
+names them). ``make signoff`` cleans the build, runs synthesis, the layout
+flow and the ECO to GDS, the project's own checks (routed and floorplan
+checks, clock report, equivalence, scan shift, four-state reset simulation
+and idle rules) and the whole sign-off, and then builds and checks the
+hand-off, about an hour on 8 threads. ``make test`` is the shorter set that
+CI runs. ``make eco BUILD=build/flow_before IR_FIXES=0`` rebuilds the layout
+from before the hot-spot fixes, which the before maps come from.

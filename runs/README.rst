@@ -86,3 +86,69 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,442 (sign-off)
      - `freeze_signoff.rst`
+   * - virus stimuli on the freeze layout (four runs of ``--only power,ir``)
+     - 22898e8, 8ca7711
+     - sign-off power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_workload.rst`: 75.6 to 90.1 mW, IR 1.70% to 2.17%
+   * - freeze layout rebuilt with ``IR_FIXES=0``, settled virus
+     - 8ca7711
+     - GDS, sign-off power and IR, 16 hot spots
+     - +27.5 (freeze)
+     -
+     - 0
+     - +8.5 (freeze)
+     - 1 track, 0 edges short
+     - 0
+     - 9,442 (sign-off at freeze)
+     - `ir_closure.rst`: 13.35 mV VDD, 15.18 mV VSS
+   * - first grid fixes, channel feeds judged over all rails
+     - work tree before 53fe8cf
+     - GDS, ECO, sign-off power and IR
+     - +21.0 (flow)
+     -
+     - 0
+     - +10.1 (flow, FF)
+     - 1 track, 0 edges short
+     - 0
+     -
+     - `ir_closure.rst`: VDD 12.9 mV at channel 6-7
+   * - grid fixes with each rail judged alone
+     - 53fe8cf
+     - GDS, ECO, sign-off power and IR
+     - +16.4 (flow)
+     -
+     - 0
+     - +10.1 (flow, FF)
+     - 10 tracks, 0 edges short
+     - 0
+     -
+     - `ir_closure.rst`: 11.28 mV VDD, 9.77 mV VSS, no hot spot
+   * - ``make signoff --record`` from a clean clone
+     - a79c423
+     - GDS, ECO, hand-off, SIGNOFF FAIL (electrical)
+     - +23.9
+     - +493 (flow)
+     - 0
+     - +9.0 (FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,364 (sign-off)
+     - `ir_closure.rst`: ``scan_en`` drove logic without a port buffer
+   * - ``make signoff --record`` from a clean clone
+     - 72dbfed
+     - GDS, ECO, hand-off, SIGNOFF PASS
+     - +22.2
+     - +495.5 (shift, sign-off)
+     - 0
+     - +8.7 (FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,364 (sign-off)
+     - `ir_closure.rst`, `signoff.csv`

@@ -10,55 +10,59 @@ write-current targets. It is one flat ASAP7 block, `bayeux_tce`, at a 1.4 GHz
 sample clock, with 21 SRAMs and about 55,000 instances. Firmware reaches it
 over 32-bit AHB-Lite.
 
-<img src="doc/routed.png" width="520" alt="Routed layout of bayeux_tce">
+<img src="doc/layout.png" width="600" alt="Layout of bayeux_tce: SRAMs, array, channels and pins">
 
-The picture is the routed layout that passed sign-off at RTL freeze
-(`make signoff` at commit c2259b9, drawn by `make routed_picture`): capture
-SRAMs north and south in the west part, the correlation array in the middle,
-profile and record SRAMs in the east part, pins west, east and south. The first
-legal placement (commit 608f541, before the scan-output gates) is
-`runs/placed.png`.
+The routed layout of the release (drawn by `scripts/unit_picture.py`): capture
+SRAMs A0 to A7 and B0 to B7 north and south in the west part with their pin
+channels, the correlation array in the middle, the profile and record SRAMs in
+the east part, pins west, east and south. `doc/units.png` shows every cell
+coloured by its unit.
 
 ## Targets and results
 
-Routed figures come from one `make signoff` at commit c2259b9, which rebuilt
-the block from a clean build and gave SIGNOFF PASS (`runs/freeze_signoff.rst`).
+The figures come from one `make signoff --record` run of commit 72dbfed from
+a clean clone, which rebuilt the block and gave SIGNOFF PASS
+(`runs/ir_closure.rst`), and the IR figures of the freeze layout from the run
+record Power workload. Static drop is measured under the virus workload of
+section Power workload of the plan (90.0 mW).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, every mode | WNS >= 0 at 714 ps and 2.0 ns | +27.5 ps | sign-off |
-| Hold at SS, TT and FF | >= 0 | +8.5 ps (FF) | sign-off |
-| Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run |
-| Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run |
-| SLVT share | <= 25% of cells | 11.3% of the routed cells | `make check_routed` |
-| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed, 63.1% routed | `make check_floorplan`, `make check_routed` |
-| Static IR drop at the virus power | <= 2.4% (3% at 1.25 x) | 1.70% (VSS), 1.62% (VDD) | sign-off |
-| SRAM power counted | >= 36.8 mW | 36.9 mW of 75.6 mW | sign-off goal `macro_power_mw` |
-| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 11.8 ps, port registers within 7.1 ps, slew 37.1 ps | sign-off |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass | sign-off |
-| Coverage | 90% lines and branches | 100% and 98.6% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off |
-| Instances | about 80,000 planned | 53,224 synthesized, 60,927 routed | synthesis and ECO logs |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at 714 ps and 2.0 ns | +22.2 ps | sign-off, 72dbfed |
+| Hold at SS, TT and FF | >= 0 | +8.7 ps (FF) | sign-off, 72dbfed |
+| Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run, 72dbfed |
+| Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run, 72dbfed |
+| SLVT share | <= 25% of cells | 12.9% of the routed cells | `make check_routed`, 72dbfed |
+| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed, 62.8% routed | `make check_floorplan`, `make check_routed`, 72dbfed |
+| Static IR drop at the virus power | <= 2.4% (3% at 1.25 x) | 1.62% (VDD), 1.40% (VSS); before the fixes 1.91% and 2.17% | sign-off, 72dbfed; `build/ir_before` of c2259b9's layout |
+| IR hot spots (plan's rule, 4.2 mV below the mesh) | none | none, worst 2.79 mV; 16 before the fixes | `scripts/ir_hotspots.py`, 72dbfed |
+| SRAM power counted | >= 36.8 mW | 37.0 mW of 90.0 mW | sign-off goal `macro_power_mw`, 72dbfed |
+| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | sign-off, 72dbfed |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass | sign-off, 72dbfed |
+| Coverage | 90% lines and branches | 100% and 98.6% | sign-off, 72dbfed |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, 72dbfed |
+| Instances | about 80,000 planned | 53,203 synthesized, 59,621 placed | sign-off, 72dbfed |
 
 ## Status
 
-RTL freeze is declared at commit b4f0183, whose RTL is that of commit db988ba.
-From then on the outline is fixed at a die of 244.62 x 122.31 um (29,919 um2)
-and a core of 242.46 x 120.15 um (29,132 um2), the 2:1 outline that 62%
-utilization gave, with 61.7% measured on the placed scan netlist and 63.1%
-after routing. An RTL change after freeze names in its commit the report,
-review finding or failing test that calls for it.
+RTL freeze is declared at commit b4f0183, whose RTL is that of commit db988ba,
+with the outline fixed at a die of 244.62 x 122.31 um. No RTL has changed
+since. After freeze the virus workload was settled (`runs/power_workload.rst`),
+the grid's hot spots were cleared at their cause and timing was closed again
+(`runs/ir_closure.rst`), and the hand-off gained the routed database, the virus
+activity, the IR maps before and after and a manifest.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the grid description (`doc/power_grid.rst`),
-the reference model and its cases, the whole RTL at full size, the testbench
-(12 runs, mutants and coverage), the constraints of the three modes, the flow
-to a routed, ECO-repaired database and GDS, the hand-off views (`make
-handoff`), and the project's own checks: scan shift simulation through all 16
-chains, four-state reset simulation of the RTL and the routed netlist,
+table with the layout review at freeze (`doc/design_review.rst`), the grid
+description (`doc/power_grid.rst`), the integration notes
+(`doc/integration.rst`), the reference model and its cases, the RTL at full
+size, the testbench (12 runs, mutants and coverage), the constraints of the
+three modes, the flow to a routed, ECO-repaired database and GDS, the hand-off
+(`make handoff`), and the project's own checks: scan shift simulation through
+all 16 chains, four-state reset simulation of the RTL and the routed netlist,
 equivalence of the routed netlist with the RTL, clock report, routed and
-floorplan checks, and the idle rules. One `make signoff` from a clean build
-gave SIGNOFF PASS, so `signoff/pending` is empty and absent.
+floorplan checks, IR hot spots, and the idle rules. `signoff/pending` is empty
+and absent.
 
 Open and listed:
 
@@ -68,11 +72,15 @@ Open and listed:
 - `hresetn`'s asynchronous assertion reaches the bus address-phase registers
   untimed for one cycle while the master is also in reset (review finding
   RR-03 in `doc/design_review.rst`).
-- The detector and ingress are placed in the middle of the die rather than at
-  the west pins, which timing allows.
+- Ingress and the detector stand in the array, where their nets put them
+  (section Parts of the plan), and the fixed first corridor stage then makes
+  the timing error's first hop run 72 um west. Every hop meets timing.
 - The hand-off views are checked against each other but were not timed at a
   chip level. SRAM timing and power rest on the kit's typical views, so power
-  and IR drop are estimates.
+  and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
+  the slow and fast SPEF are the same extraction.
+- The clock-buffer padding's share of the IR gain was not measured alone, and
+  current density is not judged, since the kit states no limit.
 
 ## Use
 
@@ -83,13 +91,18 @@ against the committed ones, the testbench and the idle rules on the RTL,
 at full size through detailed routing and the ECO, the routed and floorplan
 checks, `signoff run --early` on the placed design, equivalence of the routed
 netlist with the RTL, the scan shift and four-state reset simulations, and
-`make handoff` with its check. On this machine it takes about 15 minutes.
+`make handoff_views` with its check. On this machine it takes about 20
+minutes.
 
 - `make signoff`: cleans the build, rebuilds to GDS, runs the project's own
-  checks and the hand-off, and then the whole sign-off (about 40 minutes).
+  checks and the whole sign-off, and then builds the hand-off with the IR
+  maps (about an hour on 8 threads).
 - `make eco gds`: the routed, ECO-repaired layout and its GDS.
 - `make handoff`: the views for chip integration in `build/handoff/`
-  (`doc/integration.rst`, section Hand-off views).
+  (`doc/integration.rst`, section Hand-off views), after a whole sign-off or
+  with its own sign-off power and IR runs.
+- `make ir_maps`, `make ir_split`: IR maps and region tables of a sign-off
+  run, and the drop below the mesh (`scripts/ir_hotspots.py` lists hot spots).
 - `make flow`: synthesis, floorplan, scan swap, global placement, scan stitch,
   legal placement, reports and the picture, under `build/flow/`.
 - `make bench`: every run of the testbench (`scripts/run_bench.sh`).
@@ -97,8 +110,8 @@ netlist with the RTL, the scan shift and four-state reset simulations, and
 
 Needed: the sign-off command `signoff`, the team's synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, Yosys,
-OpenROAD, Verilator and KLayout, GNU make, bc, and Python 3 with numpy and
-pytest. `build/` is where every result lands.
+OpenROAD, Verilator and KLayout, GNU make, bc, and Python 3 with numpy,
+pytest and matplotlib. `build/` is where every result lands.
 
 ## Layout
 
