@@ -134,7 +134,7 @@ uses estimated wires and ideal clocks.
      - a79c423
      - GDS, ECO, hand-off, SIGNOFF FAIL (electrical)
      - +23.9
-     - +493 (flow)
+     -
      - 0
      - +9.0 (FF)
      - 1 track, 0 edges short
@@ -145,7 +145,7 @@ uses estimated wires and ideal clocks.
      - 72dbfed
      - GDS, ECO, hand-off, SIGNOFF PASS
      - +22.2
-     - +495.5 (shift, sign-off)
+     -
      - 0
      - +8.7 (FF)
      - 1 track, 0 edges short
