@@ -247,7 +247,7 @@ can cross the block.
 
 Under the virus workload the block draws 90.0 mW at TT, of which the 21 SRAMs
 count for 37.0 mW (estimate, from the stated SRAM power). Its static drop from
-the bumps is 11.3 mV (1.61%) on VDD and 9.8 mV (1.40%) on VSS at that power,
+the bumps is 11.3 mV (1.62%) on VDD and 9.8 mV (1.40%) on VSS at that power,
 so 2.0% and 1.75% at 1.25 times it, against the specification's 3%. In a
 hierarchy the drops add, so the block leaves 1.0% of the supply (7 mV) on VDD
 and 1.25% on VSS for the bumps, the package and the chip's grid above the

@@ -1045,7 +1045,7 @@ run of up to 2.7 um of M1 and M2 to the nearest strap, where the lag cells and
 the repair buffers of the capture read paths draw the most current. The
 straps at the channel rail ends, M5 at half the pitch and the spread clock
 buffers cleared both. The layout after these fixes has no hot spot: the worst
-square is 2.77 mV on VDD and 2.40 mV on VSS, and the median 1.1 mV. The run
+square is 2.79 mV on VDD and 2.41 mV on VSS, and the median 1.1 mV. The run
 record IR closure gives the maps, the region tables and the figures.
 
 The platform gives M8 and M9 no resistance, so the flow sets them to 8.4 and

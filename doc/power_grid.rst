@@ -120,12 +120,12 @@ the specification's 3% at 1.25 times that power:
      - below the mesh, after
    * - VDD
      - 13.35 mV (1.91%)
-     - 11.28 mV (1.61%)
-     - 2.77 mV
+     - 11.34 mV (1.62%)
+     - 2.79 mV
    * - VSS
      - 15.18 mV (2.17%)
      - 9.77 mV (1.40%)
-     - 2.40 mV
+     - 2.41 mV
 
 At 1.25 times the virus power the block drops 2.0% on VDD, which leaves 1.0%
 of the 3% for the package and the chip's grid. About three quarters of the

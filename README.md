@@ -18,6 +18,12 @@ channels, the correlation array in the middle, the profile and record SRAMs in
 the east part, pins west, east and south. `doc/units.png` shows every cell
 coloured by its unit.
 
+## Release 1.0
+
+Release 1.0 is commit a4e73c2: one `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout of it gave SIGNOFF PASS with every project script and the
+hand-off check passing (`runs/release_1.0.rst`). Its figures equal those below.
+
 ## Targets and results
 
 The figures come from one `make signoff --record` run of commit 72dbfed from
