@@ -257,8 +257,9 @@ Each hot spot of the before map, with its clock buffers:
      - 2 to 2
 
 The straps did the work. The padding spread the buffers within their squares
-but moved few across a square's edge (24 to 25 in the 16 squares), so its share
-of the gain is small and was not measured alone. About three quarters of the
+but moved few across a square's edge: the 13 squares that held a hot spot of
+either rail held 28 clock buffers before and 26 after. Its share of the gain is
+small and was not measured alone. About three quarters of the
 remaining drop is the mesh's, at the points farthest from each rail's bumps.
 
 Timing after the grid changes
@@ -305,7 +306,8 @@ Runs that failed or taught something
 
 - The first flow with the fixes (channel straps judged by the union of cuts
   over all rails) missed a core VDD strap that stops short inside channel 6-7,
-  and VDD at the channel's top rose to 12.9 mV. The script now judges each
+  and VDD at the channel's top rose to 12.9 mV (measured under the first,
+  misaligned virus stimulus, 85.8 mW). The script now judges each
   rail alone.
 - The first whole ``make signoff`` after the fixes (commit a79c423) failed
   sign-off's electrical check: hold repair had left ``scan_en`` driving nine

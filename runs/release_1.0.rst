@@ -3,8 +3,10 @@ Release 1.0
 
 Release 1.0 of ``bayeux_tce`` is commit a4e73c2. Its figures were recorded
 first by ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at commit 72dbfed
-(``runs/signoff.csv``, committed in 499162a); the commits between change
-documents, records and the hand-off only.
+(``runs/signoff.csv``, committed in 499162a). The commits between change
+documents, records, the hand-off and the order of ``make signoff`` (the
+hand-off now follows the sign-off), and the release layout's DEF has the same
+sha256 (``5032d04eb5f3c409...``) as the recorded one.
 
 Commands
 --------
@@ -32,10 +34,12 @@ Verdict
    SIGNOFF PASS bayeux_tce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    check_handoff: 78 passed, 0 failed
 
-Every project script passed (``check_routed: all passed``,
-``check_floorplan: all passed``, the clock report with no figure over its
-limit, equivalence proved, 16 chains shifted, both reset simulations and the
-idle rules passed).
+Every project script that ``make signoff`` runs passed: ``check_routed: all
+passed``, ``check_floorplan: all passed``, ``clock_report: 0 figures over the
+30.0 ps offset or the 60.0 ps typical slew``, ``equivalence: 1 passed``,
+``scan_shift: 16 passed``, both ``reset_x: 1 passed``, the idle rules with no
+gate or request error, and ``virus_activity: 1 passed``. The IR hot-spot check
+is not part of it; it passed by hand on the same layout (``runs/ir_closure.rst``).
 
 Figures against the targets
 ---------------------------

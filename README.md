@@ -67,7 +67,9 @@ three modes, the flow to a routed, ECO-repaired database and GDS, the hand-off
 (`make handoff`), and the project's own checks: scan shift simulation through
 all 16 chains, four-state reset simulation of the RTL and the routed netlist,
 equivalence of the routed netlist with the RTL, clock report, routed and
-floorplan checks, IR hot spots, and the idle rules. `signoff/pending` is empty
+floorplan checks, and the idle rules. The IR hot-spot check
+(`scripts/ir_hotspots.py` on `make ir_split`) was run by hand on the release
+layout and is not part of `make signoff`. `signoff/pending` is empty
 and absent.
 
 Open and listed:
