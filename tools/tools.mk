@@ -20,3 +20,6 @@ run_pnr = $(PNR_CMD) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null 2>&1
 
 # Versions, folded into the stage hashes so that a new tool redoes its stages
 TOOL_VERSIONS = gatesyn 0.19.0, laypnr 0.25.0
+
+# Commands of the team tools, which make signoff checks for before its first stage
+TEAM_TOOL_COMMANDS = $(SYNTH_CMD) $(PNR_CMD) poppy eqcheck
