@@ -84,9 +84,10 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Virus workload, over the interval in which capture and correlation overlap
+# Virus workload, over the interval in which capture and correlation overlap, at the slow corner of the targets
 [power]
 workload = "test=virus"
+corner = "SS"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 macro_mw = { fakeram7_256x32 = 1.6, fakeram_256x64 = 2.4 }
