@@ -38,3 +38,13 @@ ir_split:
 	$(IR_PICTURE) $(IR_SPLIT_OUT)/VDD.below.csv --rail VDD --title "ideal mesh, $(IR_DEF)" --out $(IR_SPLIT_OUT)/VDD.below.png
 	$(IR_PICTURE) $(IR_SPLIT_OUT)/VSS.below.csv --rail VSS --title "ideal mesh, $(IR_DEF)" --out $(IR_SPLIT_OUT)/VSS.below.png
 	$(PYTHON) scripts/ir_regions.py $(IR_SPLIT_OUT) --below --def $(IR_DEF) --out $(IR_SPLIT_OUT)/regions
+
+# Hot spots by the plan's rule, on the sign-off layout at sign-off's corner
+# The split solve takes sign-off's instance power and supply, so the rule is
+# judged at the corner that the limits name.
+HOTSPOT_OUT ?= build/ir_maps/hotspots
+.PHONY: ir_hotspots
+ir_hotspots:
+	$(MAKE) ir_split IR_SPLIT_OUT=$(HOTSPOT_OUT)
+	$(PYTHON) scripts/ir_hotspots.py $(HOTSPOT_OUT) --def $(IR_DEF) > $(HOTSPOT_OUT)/hotspots.txt; \
+	  status=$$?; cat $(HOTSPOT_OUT)/hotspots.txt; exit $$status

@@ -13,9 +13,9 @@ import matplotlib.pyplot as plt
 import numpy as np
 from matplotlib.patches import Rectangle
 
-from ir_regions import SUPPLY, fail, plain, read_def, read_nodes, say
+from ir_regions import fail, plain, read_def, read_nodes, say, supply_of
 
-LIMIT_MV = 16.8
+LIMIT_PCT = 2.4
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
 MAX_BYTES = 250_000
@@ -55,8 +55,8 @@ def bump_pads(die, sources_file):
     return pads
 
 
-def drop_grid(path, rail, die, bin_um):
-    nodes = list(read_nodes(path, rail))
+def drop_grid(path, rail, die, bin_um, supply):
+    nodes = list(read_nodes(path, rail, supply))
     shape = (math.ceil((die[3] - die[1]) / bin_um), math.ceil((die[2] - die[0]) / bin_um))
     xs, ys, drops = (np.array([node[index] for node in nodes]) for index in (1, 2, 3))
     rows = np.clip(((ys - die[1]) // bin_um).astype(int), 0, shape[0] - 1)
@@ -71,7 +71,9 @@ def drop_grid(path, rail, die, bin_um):
 def draw(args):
     die, macros = read_def(args.def_file)
     pads = bump_pads(die, args.sources)
-    grid, worst = drop_grid(args.csv, args.rail, die, args.bin_um)
+    supply = supply_of(os.path.dirname(args.csv) or ".")
+    limit_mv = LIMIT_PCT / 100 * supply * 1e3
+    grid, worst = drop_grid(args.csv, args.rail, die, args.bin_um, supply)
     low, high = args.scale_mv
     drop_mv, inst, x, y = worst
     say(f"{args.rail} worst {drop_mv:.2f} mV at {inst} ({x:.1f}, {y:.1f}), "
@@ -89,8 +91,8 @@ def draw(args):
     extend = {(True, True): "both", (True, False): "max", (False, True): "min"}.get((above, below), "neither")
     bar = figure.colorbar(image, ax=axes, fraction=0.03, pad=0.02, extend=extend)
     bar.set_label(f"{args.rail} static drop (mV)")
-    if low < LIMIT_MV <= high:
-        bar.ax.axhline(LIMIT_MV, color="black", linewidth=2)
+    if low < limit_mv <= high:
+        bar.ax.axhline(limit_mv, color="black", linewidth=2)
 
     # Draw the die and the SRAMs
     axes.add_patch(Rectangle(die[:2], die[2] - die[0], die[3] - die[1], fill=False, color="black", linewidth=1.5))
@@ -119,12 +121,12 @@ def draw(args):
     axes.set_xlabel("x (um)")
     axes.set_ylabel("y (um)")
     axes.set_title(f"{args.rail} static drop, {args.title}\n"
-                   f"worst {drop_mv:.2f} mV ({drop_mv / SUPPLY / 10:.2f}% of {SUPPLY} V) at {inst} ({x:.1f}, {y:.1f})",
+                   f"worst {drop_mv:.2f} mV ({drop_mv / supply / 10:.2f}% of {supply:g} V) at {inst} ({x:.1f}, {y:.1f})",
                    fontsize=10)
     figure.text(0.01, 0.01, f"Worst drop in each {args.bin_um} um bin, grey where no node. "
                 f"Magenta above the scale, white below it. "
                 f"Pads {PAD_SIZE:.0f} um: {args.rail} solid white, the other rail dashed. "
-                f"Limit {LIMIT_MV} mV.\nMade by scripts/ir_picture.py from {args.csv}.", fontsize=7)
+                f"Limit {limit_mv:.1f} mV ({LIMIT_PCT}% of {supply:g} V).\nMade by scripts/ir_picture.py from {args.csv}.", fontsize=7)
     figure.tight_layout(rect=(0, 0.04, 1, 1))
 
     # Save, lowering the resolution until the file is small enough

@@ -6,12 +6,13 @@ import re
 import statistics
 import sys
 
-SUPPLY = 0.7
 RAILS = ("VDD", "VSS")
 GROUPS = {"u_capture": "capture", "u_profile": "profile", "u_records": "record"}
 KNOWN_SIZES = {"fakeram7_256x32": (8.36, 42.0), "fakeram_256x64": (16.72, 42.0)}
 TURNED = {"E", "W", "FE", "FW"}
-PART_BUDGET_MV = 8.4
+PART_BUDGET_PCT = 1.2
+SUPPLY_LINES = (("VDD.log", re.compile(r"^Supply voltage\s*:\s*([-\d.eE+]+) V", re.M)),
+                ("ir_split.log", re.compile(r"^ir_split: supply ([-\d.eE+]+) V", re.M)))
 
 
 def say(message):
@@ -24,6 +25,19 @@ def plain(name):
 
 def fail(message):
     raise SystemExit(f"{os.path.basename(sys.argv[0])}: FAIL, {message}")
+
+
+def supply_of(folder):
+    """Return the supply in volts that the solve of a folder was run at."""
+    for name, pattern in SUPPLY_LINES:
+        path = os.path.join(folder, name)
+        if os.path.exists(path):
+            with open(path) as handle:
+                found = pattern.search(handle.read())
+            if not found:
+                fail(f"no supply voltage in {path}")
+            return float(found.group(1))
+    fail(f"no solve log ({' or '.join(name for name, _ in SUPPLY_LINES)}) in {folder}")
 
 
 class Macro:
@@ -142,7 +156,7 @@ def regions_of(die, macros):
     return regions
 
 
-def read_nodes(path, rail):
+def read_nodes(path, rail, supply):
     """Yield (instance, x, y, drop in V) for every node of a voltage file."""
     ground = rail == "VSS"
     try:
@@ -165,16 +179,16 @@ def read_nodes(path, rail):
             if len(fields) < 6:
                 fail(f"unparsed line {number} of {path}: {line.strip()}")
             count += 1
-            yield ",".join(fields[:-5]), x, y, volts if ground else SUPPLY - volts
+            yield ",".join(fields[:-5]), x, y, volts if ground else supply - volts
     if count == 0:
         fail(f"{path} holds no node")
 
 
-def region_stats(path, rail, regions):
+def region_stats(path, rail, regions, supply):
     say(f"reading {path}")
     drops = {name: [] for name, _ in regions}
     worst = {}
-    for inst, x, y, drop in read_nodes(path, rail):
+    for inst, x, y, drop in read_nodes(path, rail, supply):
         for name, inside in regions:
             if inside(x, y):
                 drops[name].append(drop)
@@ -191,21 +205,24 @@ def mv(volts):
     return f"{volts * 1e3:.2f}"
 
 
-def pct(volts):
-    return f"{volts / SUPPLY * 100:.2f}"
+def pct(volts, supply):
+    return f"{volts / supply * 100:.2f}"
 
 
 def build_rows(folder, regions, below):
+    supply = supply_of(folder)
+    budget_mv = PART_BUDGET_PCT / 100 * supply * 1e3
+    say(f"supply {supply:.3f} V, from the solve in {folder}")
     rows = []
     for rail in RAILS:
-        full = region_stats(os.path.join(folder, f"{rail}.voltage.csv"), rail, regions)
-        lower = region_stats(os.path.join(folder, f"{rail}.below.csv"), rail, regions) if below else None
+        full = region_stats(os.path.join(folder, f"{rail}.voltage.csv"), rail, regions, supply)
+        lower = region_stats(os.path.join(folder, f"{rail}.below.csv"), rail, regions, supply) if below else None
         for name, _ in regions:
             stats = full[name]
             drop, inst, x, y = stats["worst"]
             row = {"rail": rail, "region": name, "nodes": str(stats["nodes"]),
-                   "worst mV": mv(drop), "worst %": pct(drop), "median mV": mv(stats["median"]),
-                   "median %": pct(stats["median"])}
+                   "worst mV": mv(drop), "worst %": pct(drop, supply), "median mV": mv(stats["median"]),
+                   "median %": pct(stats["median"], supply)}
             if below:
                 under = lower[name]["worst"][0]
                 row.update({"below mesh mV": mv(under), "mesh mV": mv(drop - under),
@@ -213,12 +230,12 @@ def build_rows(folder, regions, below):
             row["worst node"] = f"{plain(inst)} ({x:.1f}, {y:.1f})"
             rows.append(row)
         worst = max(full.values(), key=lambda stats: stats["worst"][0])["worst"]
-        say(f"{rail} worst {mv(worst[0])} mV ({pct(worst[0])}%) at {plain(worst[1])} "
+        say(f"{rail} worst {mv(worst[0])} mV ({pct(worst[0], supply)}%) at {plain(worst[1])} "
             f"({worst[2]:.1f}, {worst[3]:.1f})")
         if below:
             under = max(stats["worst"][0] for stats in lower.values())
             say(f"{rail} below the mesh at most {mv(under)} mV, mesh {mv(worst[0] - under)} mV, "
-                f"against {PART_BUDGET_MV} mV for each part")
+                f"against {budget_mv:.2f} mV for each part")
     return rows
 
 

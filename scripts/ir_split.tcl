@@ -134,9 +134,17 @@ if {$total > 1e-9} {
   stop [format "timing adds %.4f mW to the set power" [expr {$total * 1e3}]]
 }
 
+# Take the supply of sign-off's corner from its solve
+set handle [open $signoff_dir/ir/VDD.log]
+set log_text [read $handle]
+close $handle
+if {![regexp -line {^Supply voltage\s*:\s*([-0-9.eE+]+)\s*V} $log_text -> supply]} {
+  stop "no supply voltage in $signoff_dir/ir/VDD.log"
+}
+puts [format "ir_split: supply %.3f V, from %s" $supply $signoff_dir/ir/VDD.log]
+
 # Write the sources, one a strap under each pad
 # Each point must lie on an M9 strap of its own rail, whose width sets the source size.
-set supply 0.7
 set voltage(VDD) $supply
 set voltage(VSS) 0.0
 set handle [open $sources_file]
@@ -260,13 +268,13 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Report the split against the plan
-set part_budget_mv 8.4
+# Report the split against the plan, 1.2% of the supply for each part
+set part_budget_mv [expr {0.012 * $supply * 1e3}]
 foreach net_name {VDD VSS} {
   set total_mv [expr {[lindex $full($net_name) 0] * 1e3}]
   set below_mv [expr {[lindex $below($net_name) 0] * 1e3}]
   set mesh_mv [expr {$total_mv - $below_mv}]
-  puts [format "ir_split: %s total %.2f mV, below the mesh %.2f mV, mesh %.2f mV (%.0f%% of the total), against %.1f mV for each part" \
+  puts [format "ir_split: %s total %.2f mV, below the mesh %.2f mV, mesh %.2f mV (%.0f%% of the total), against %.2f mV for each part" \
           $net_name $total_mv $below_mv $mesh_mv [expr {100.0 * $mesh_mv / $total_mv}] $part_budget_mv]
 }
 puts "ir_split: voltage files in $out_dir"
