@@ -10,6 +10,9 @@ THREADS   ?= 8
 # IR fixes of the grid and clock tree, IR_FIXES=0 for the layout from before them
 IR_FIXES  ?= 1
 
+# Free sites on each side of a clock buffer, 0 for none
+CLOCK_PADDING ?= 2
+
 include tools/tools.mk
 
 FLOW_HOME  ?= /opt/orfs/flow
@@ -43,6 +46,7 @@ export RTL_INCLUDES
 export SDC_READ_DIRS
 export SYNTH_EFFORT
 export IR_FIXES
+export CLOCK_PADDING
 
 .PHONY: flow synth floorplan place picture report check_floorplan clean FORCE
 .PHONY: cts global_route detail_route route eco gds route_report check_routed clock_report signoff ci-flow
@@ -109,7 +113,7 @@ $(BUILD)/1_synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	@grep -h "FLOW-040" $(LOGS)/synth.log || true
 
 # Floorplan, scan swap, global placement, scan stitch and legal placement
-SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS) ir_fixes=$(IR_FIXES)
+SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS) ir_fixes=$(IR_FIXES) clock_padding=$(CLOCK_PADDING)
 SETTINGS_scan_swap = $(SETTINGS_floorplan)
 SETTINGS_global_place = $(SETTINGS_floorplan)
 SETTINGS_scan_stitch = $(SETTINGS_floorplan)
@@ -208,12 +212,25 @@ clock_report: $(BUILD)/final.def
 	  > $(LOGS)/clock_report.log 2>&1 || { tail -5 $(LOGS)/clock_report.log; exit 1; }
 	@sed -n '/^clock report/,$$p' $(LOGS)/clock_report.log | tee $(BUILD)/reports/clock_report.txt
 
-# Whole sign-off from a clean build, with the project's own checks and the
-# hand-off views, outside CI
+# Commands and Python modules of the sign-off and the hand-off
+# They are looked up before the first stage, so that a missing one stops the
+# run in seconds and not after an hour.
+SIGNOFF_COMMANDS = make git tclsh bc gzip sha256sum patch verilator openroad klayout $(SIGNOFF) $(TEAM_TOOL_COMMANDS)
+SIGNOFF_MODULES = numpy matplotlib PIL
+CHECK_FOR ?= $(or $(MAKECMDGOALS),check_tools)
+.PHONY: check_tools
+check_tools:
+	@scripts/check_tools.sh --target "$(CHECK_FOR)" --python $(PYTHON) \
+	  --commands "$(SIGNOFF_COMMANDS)" --modules "$(SIGNOFF_MODULES)"
+
+# Whole sign-off from a clean build, with the project's own checks, the IR
+# hot spots at sign-off's corner and the hand-off views, outside CI
 signoff:
+	$(MAKE) check_tools CHECK_FOR=signoff
 	$(MAKE) clean
 	$(MAKE) eco check_routed check_floorplan clock_report netlist_checks idle_rules
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) ir_hotspots IR_SIGNOFF=build/signoff/$(DESIGN)
 	$(MAKE) handoff IR_AFTER_RUN=build/signoff/$(DESIGN)
 
 # CI's flow at full size through detailed routing, with the layout checks

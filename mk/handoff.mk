@@ -27,7 +27,7 @@ HANDOFF_RUN_INFO = $(PYTHON) scripts/check_handoff.py --run-info
 .PHONY: handoff handoff_views handoff_routed
 
 # Every view, with the IR maps from two sign-off power and IR runs
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS)
+handoff: check_tools $(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS)
 	$(call handoff_manifest,$(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS))
 	$(HANDOFF_CHECK) --ir-before $(IR_BEFORE_RUN) --ir-after $(IR_AFTER_RUN)
 
@@ -185,7 +185,7 @@ $(IR_BEFORE_RUN)/report.json: | handoff_routed
 endif
 
 # Map command, $(1) voltage table, $(2) rail, $(3) title, $(4) DEF, $(5) power sources and $(6) PNG
-# Both runs share one scale, whose top is 3% of the 0.7 V supply.
+# Both runs share one scale, whose top of 21 mV lies above 3% of the supply at every corner.
 HANDOFF_IR_SCALE_MV ?= 0 21
 HANDOFF_IR_PICTURE = $(PYTHON) scripts/ir_picture.py $(1) --rail $(2) --scale-mv $(HANDOFF_IR_SCALE_MV) \
   --title "$(3)" --def $(4) --sources $(5) --out $(6)
