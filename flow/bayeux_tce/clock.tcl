@@ -16,7 +16,7 @@ mark_tree_built
 # Spread the clock buffers
 # Leaf buffers drive the most current in the block and the builder puts them
 # side by side where sinks cluster, so each gets free sites on both sides.
-if {$flow(ir_fixes)} {
+if {$flow(ir_fixes) && $flow(clock_buffer_padding) > 0} {
   set clock_buffers [get_cells -quiet clkbuf_*]
   set_placement_padding -instances $clock_buffers -left $flow(clock_buffer_padding) -right $flow(clock_buffer_padding)
   detailed_placement

@@ -13,7 +13,7 @@ set flow(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # IR fixes of the grid and the clock tree, 0 to build the layout from before them
 set flow(ir_fixes) [expr {[info exists ::env(IR_FIXES)] ? $::env(IR_FIXES) : 1}]
 set flow(channel_feed_limit) 1.0
-set flow(clock_buffer_padding) 2
+set flow(clock_buffer_padding) [expr {[info exists ::env(CLOCK_PADDING)] ? $::env(CLOCK_PADDING) : 2}]
 
 # Point at the kit
 set flow(platform) $::env(FLOW_HOME)/platforms/asap7
