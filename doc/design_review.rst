@@ -248,7 +248,9 @@ Layout review at RTL freeze
 ---------------------------
 
 The routed layout of the freeze sign-off (commit c2259b9) was reviewed in the
-same way, from its pictures, reports and sign-off figures.
+same way, from its pictures, reports and sign-off figures. Rows LR-07 to LR-11
+come from the review of release 1.0 (commit a4e73c2), which also ran its
+``make signoff`` from a clean checkout on a second machine.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +316,49 @@ same way, from its pictures, reports and sign-off figures.
        clock buffers.
      - ``scripts/ir_hotspots.py`` on ``scripts/ir_split.tcl``, and sign-off's
        IR check
+   * - LR-07
+     - serious
+     - Power and static drop were taken at sign-off's typical corner (0.7 V,
+       25 C) while the specification states every target at SS, 0.63 V and
+       100 C, where the limit is 15.12 mV instead of 16.8 mV.
+     - The limits take power at SS. The release 1.0 layout drops 1.74% on
+       VDD and 1.49% on VSS there, so it stays as released, and the plan's
+       hot-spot rule is a share of the corner's supply (3.78 mV at SS).
+     - Run record Static drop at the slow corner, and sign-off's power and IR
+       checks of release 1.1
+   * - LR-08
+     - minor
+     - The plan and the grid description named the clock-buffer padding as
+       one of three changes that cleared the hot spots, while no square held
+       more than 8 clock buffers and the padding's share was not measured.
+     - A layout built with the straps and without the padding
+       (``CLOCK_PADDING=0``) dropped 0.08 mV more on VDD and 0.11 mV more on
+       VSS at SS, had no hot spot, and held the same clock-buffer count in
+       every formerly hot square. The padding is kept for that gain, and the
+       documents name only the straps and the M5 pitch as the cure.
+     - Run record Static drop at the slow corner (``build/ir_ss_nopad``)
+   * - LR-09
+     - minor
+     - ``doc/routed.png`` (2.6 MB) was referenced by no document.
+     - Removed. ``make routed_picture`` still draws it into the build folder.
+     - Release 1.1 tree
+   * - LR-10
+     - minor
+     - The hot-spot check ran by hand, so the release run did not check the
+       plan's rule.
+     - ``make signoff`` runs ``make ir_hotspots`` on the sign-off layout at
+       sign-off's corner, which fails on a hot spot. It failed on the layout
+       from before the fixes (17 hot spots).
+     - Run record Static drop at the slow corner, and release 1.1's
+       ``make signoff``
+   * - LR-11
+     - minor
+     - ``make signoff`` on a machine without matplotlib ran the whole
+       sign-off, about an hour, and then failed at the hand-off's first IR
+       map.
+     - ``make signoff`` and ``make handoff`` first look up every command and
+       Python module that they use (``scripts/check_tools.sh``) and stop in
+       seconds with the missing names. CI installs matplotlib with the other
+       Python packages.
+     - ``make check_tools`` with a Python that lacks matplotlib failed, naming
+       it

@@ -245,13 +245,21 @@ can cross the block.
      - VSS
      - VDD
 
-Under the virus workload the block draws 90.0 mW at TT, of which the 21 SRAMs
-count for 37.0 mW (estimate, from the stated SRAM power). Its static drop from
-the bumps is 11.3 mV (1.62%) on VDD and 9.8 mV (1.40%) on VSS at that power,
-so 2.0% and 1.75% at 1.25 times it, against the specification's 3%. In a
-hierarchy the drops add, so the block leaves 1.0% of the supply (7 mV) on VDD
-and 1.25% on VSS for the bumps, the package and the chip's grid above the
-block. The Bayeux-TCE power grid document gives the grid and its maps.
+Under the virus workload the block draws 82.2 mW at SS, the corner of every
+target, of which the 21 SRAMs count for 37.0 mW (estimate, from the stated
+SRAM power) and leakage for 1.2 mW. Its static drop from the bumps at that
+power is 11.0 mV (1.74% of 0.63 V) on VDD and 9.4 mV (1.49%) on VSS, so 13.7 mV
+(2.18%) and 11.7 mV (1.86%) at 1.25 times it, against the specification's 3%
+(18.9 mV). In a hierarchy the drops add, so the block leaves 0.82% of the
+supply (5.2 mV) on VDD and 1.14% (7.2 mV) on VSS for the bumps, the package
+and the chip's grid above the block (run record Static drop at the slow
+corner).
+
+At the typical corner (0.7 V, 25 C) the same workload draws 90.0 mW and drops
+11.3 mV (1.62%) on VDD and 9.8 mV (1.40%) on VSS, as measured by the release
+1.0 record run of commit 72dbfed. Use these figures where your chip's own
+analysis runs at the typical corner. The Bayeux-TCE power grid document gives
+the grid and its maps.
 
 Hand-off views
 --------------
@@ -304,7 +312,8 @@ run, and says which views it left out.
      - ``bayeux_tce_ir_before_VDD.png`` and the like, with
        ``*.voltage.csv.gz``
      - Static drop of each rail before and after the hot-spot fixes on one
-       scale of 0 to 21 mV (3% of 0.7 V), and sign-off's voltage at every
+       scale of 0 to 21 mV (above 3% of the supply at SS and TT), at sign-off's
+       corner (SS), and sign-off's voltage at every
        instance supply pin that each map is drawn from
    * - Manifest
      - ``MANIFEST.tsv``

@@ -956,8 +956,10 @@ IR budget
 
 The specification's limit is 3% static drop per rail at 1.25 times the virus
 power. Static drop is linear in current, so this is 3 / 1.25 = 2.4% at the
-virus power, which sign-off measures. At the typical corner's 0.7 V that is
-16.8 mV per rail.
+virus power, which sign-off measures. Like every target it holds at SS, so
+sign-off takes power and drop at the slow corner, where 2.4% of 0.63 V is
+15.12 mV per rail. Release 1.0 was judged at the typical corner (16.8 mV of
+0.7 V).
 
 The virus power was estimated at about 80 mW for the planned 80,000 instances,
 with 36.8 mW of it in the SRAMs (17 x 1.6 mW and 4 x 2.4 mW). The built design
@@ -976,16 +978,16 @@ The proposed split of the 2.4% is:
 
    * - path
      - share
-     - drop at 0.7 V
+     - drop at 0.63 V
    * - Pads and the M8 and M9 mesh, down to the vias onto M7
      - 1.2%
-     - 8.4 mV
+     - 7.56 mV
    * - M7 straps down to the M1 rails
      - 1.2%
-     - 8.4 mV
+     - 7.56 mV
    * - Total at the virus power
      - 2.4%
-     - 16.8 mV
+     - 15.12 mV
 
 The early static analysis on the placed database (``scripts/ir_estimate.tcl``,
 recorded in ``runs/ir_early.rst``), with the bumps as sources and 80 mW spread
@@ -1030,23 +1032,30 @@ grid a second time with an ideal M8, M9 and V8, with sign-off's power of every
 instance and the same bump sources.
 
 A hot spot is a square of 10 um of the die whose worst drop below the mesh
-exceeds 0.6% of the supply (4.2 mV), half of the 1.2% that the budget gives
-the layers under M8. The median square stood at 2.0 mV in the layout of the
-freeze sign-off, so a hot spot is more than twice the median.
-``scripts/ir_hotspots.py`` lists the hot spots of a solve with the clock
-buffers in each, and fails when there is one.
+exceeds 0.6% of the supply of sign-off's corner, half of the 1.2% that the
+budget gives the layers under M8. At SS that is 3.78 mV. The median square
+stood at 1.9 mV in the layout of the freeze sign-off, so a hot spot is about
+twice the median. ``scripts/ir_hotspots.py`` lists the hot spots of a solve
+with the clock buffers in each, and fails when there is one. ``make signoff``
+runs it (``make ir_hotspots``) on the sign-off layout with sign-off's power
+and supply.
 
-The virus run measured 90.1 mW (section Power workload). On the layout of the
-freeze sign-off it found 16 hot spots, the worst 8.25 mV on VSS at the top of
-channel 6-7 and 5.26 mV on VDD at the same place. Two causes were found. The
-rails of every SRAM channel were fed from one end or from their middle only,
-and the M5 pitch of 5.4 um gave the rows of the middle band and the array a
-run of up to 2.7 um of M1 and M2 to the nearest strap, where the lag cells and
-the repair buffers of the capture read paths draw the most current. The
-straps at the channel rail ends, M5 at half the pitch and the spread clock
-buffers cleared both. The layout after these fixes has no hot spot: the worst
-square is 2.79 mV on VDD and 2.41 mV on VSS, and the median 1.1 mV. The run
-record IR closure gives the maps, the region tables and the figures.
+The virus run measured 82.2 mW at SS (90.1 mW at the typical corner, section
+Power workload). On the layout of the freeze sign-off it found 17 hot spots at
+SS, the worst 7.49 mV on VSS at the top of channel 6-7 and 4.78 mV on VDD at
+the same place. Two causes were found. The rails of every SRAM channel were
+fed from one end or from their middle only, and the M5 pitch of 5.4 um gave
+the rows of the middle band and the array a run of up to 2.7 um of M1 and M2
+to the nearest strap, where the lag cells and the repair buffers of the
+capture read paths draw the most current. The straps at the channel rail ends
+and M5 at half the pitch cleared both. The layout after these fixes has no
+hot spot at SS: the worst square is 2.53 mV on VDD and 2.20 mV on VSS, and the
+median 1.0 mV. The flow also pads every clock buffer by two sites. A layout
+built without that padding had no hot spot either, the same clock-buffer count
+in every formerly hot square, and 0.1 mV more drop, so the padding is kept
+for that small gain but is not a cause of the cure. The run records IR closure
+and Static drop at the slow corner give the maps, the region tables and the
+figures.
 
 The platform gives M8 and M9 no resistance, so the flow sets them to 8.4 and
 8.9 ohm/um for its own estimates (``flow/bayeux_tce/setup.tcl``). Sign-off

@@ -1,7 +1,8 @@
 Bayeux-TCE power grid
 =====================
 
-The block has one supply, VDD and VSS at 0.7 V, fed from chip bumps that land
+The block has one supply, VDD and VSS (0.7 V nominal, signed off at SS,
+0.63 V and 100 C), fed from chip bumps that land
 on M9. The M9 and M8 mesh spreads the current over the die, straps on M7, M6
 and M5 carry it down, and follow-pin rails on M1 and M2 feed the rows. Signals
 use M1 to M7, so no chip wiring can cross the block on M8 or M9.
@@ -90,26 +91,30 @@ Hot-spot fixes
 --------------
 
 The grid of the freeze sign-off had M5 at a pitch of 5.4 um and no channel
-straps. Under the virus workload (90.1 mW) it dropped 13.4 mV on VDD and
-15.2 mV on VSS, and 16 squares of 10 um broke the hot-spot rule of the plan
-(more than 4.2 mV below the mesh). Three changes cleared them:
+straps. Under the virus workload it dropped 12.75 mV on VDD and 14.42 mV on
+VSS at SS, and 17 squares of 10 um broke the plan's hot-spot rule (more than
+0.6% of the supply, 3.78 mV at SS, below the mesh). Two changes cleared them:
 
 - Straps at the channel rail ends. The rows between mirrored SRAMs are 4.6 um
-  long and were fed from one end or their middle only, which put 8.25 mV below
+  long and were fed from one end or their middle only, which put 7.5 mV below
   the mesh at the top of the channel beside the array.
 - M5 at half the pitch over the core, which halves the M1 and M2 run to a
   strap in the array and the middle band.
-- Two free sites on each side of every clock buffer, so that leaf buffers no
-  longer abut.
 
-``IR_FIXES=0`` builds the grid without them, which rebuilds the freeze
-layout exactly. The run record IR closure has the maps before and after.
+The flow also leaves two free sites on each side of every clock buffer. Built
+without them (``CLOCK_PADDING=0``), the layout dropped 0.08 mV more on VDD and
+0.11 mV more on VSS, with no hot spot and the same clock-buffer count in every
+square that was hot before, so the padding is no cause of the cure.
+
+``IR_FIXES=0`` builds the grid without the fixes, which rebuilds the freeze
+layout exactly. The run records IR closure and Static drop at the slow corner
+have the maps before and after.
 
 Results
 -------
 
-Sign-off's static drop at the virus power, against 16.8 mV (2.4%), which is
-the specification's 3% at 1.25 times that power:
+Sign-off's static drop at the virus power and at SS, against 15.12 mV (2.4% of
+0.63 V), which is the specification's 3% at 1.25 times that power:
 
 .. list-table::
    :header-rows: 1
@@ -118,16 +123,21 @@ the specification's 3% at 1.25 times that power:
      - before the fixes
      - after the fixes
      - below the mesh, after
+     - at 1.25 times the virus power
    * - VDD
-     - 13.35 mV (1.91%)
-     - 11.34 mV (1.62%)
-     - 2.79 mV
+     - 12.75 mV (2.02%)
+     - 10.98 mV (1.74%)
+     - 2.53 mV
+     - 13.7 mV (2.18%)
    * - VSS
-     - 15.18 mV (2.17%)
-     - 9.77 mV (1.40%)
-     - 2.41 mV
+     - 14.42 mV (2.29%)
+     - 9.38 mV (1.49%)
+     - 2.20 mV
+     - 11.7 mV (1.86%)
 
-At 1.25 times the virus power the block drops 2.0% on VDD, which leaves 1.0%
-of the 3% for the package and the chip's grid. About three quarters of the
-remaining drop arises in the M8 and M9 mesh, at the points farthest from the
-rail's bumps, so a chip that adds bumps over the block lowers it most.
+At 1.25 times the virus power the block leaves 0.82% of the 3% (5.2 mV) on
+VDD and 1.14% (7.2 mV) on VSS for the bumps, the package and the chip's grid.
+About three quarters of the drop arises in the M8 and M9 mesh, at the points
+farthest from the rail's bumps, so a chip that adds bumps over the block lowers
+it most. At the typical corner the drop is 11.34 mV (1.62%) on VDD and
+9.77 mV (1.40%) on VSS (release 1.0 record of commit 72dbfed).
