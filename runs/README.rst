@@ -152,3 +152,38 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,364 (sign-off)
      - `ir_closure.rst`, `signoff.csv`
+   * - ``make signoff --release`` from a clean clone (release 1.0)
+     - a4e73c2
+     - GDS, ECO, hand-off, SIGNOFF PASS
+     - +22.2
+     -
+     - 0
+     - +8.7 (FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,364 (sign-off)
+     - `release_1.0.rst`
+   * - sign-off power and IR at SS of the release 1.0 layout, the layout
+       from before the fixes and one without clock-buffer padding
+     - 9681b73
+     - power and IR only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ir_slow_corner.rst`: 10.98 mV VDD, 9.38 mV VSS; without padding
+       11.06 and 9.49 mV; before the fixes 12.75 and 14.42 mV, 17 hot spots
+   * - ``make signoff --record`` from a clean clone, power and IR at SS
+     - 54366e7
+     - GDS, ECO, hot spots, hand-off, SIGNOFF PASS
+     - +22.2
+     -
+     - 0
+     - +8.7 (FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,364 (sign-off)
+     - `ir_slow_corner.rst`, `signoff.csv`: 82.18 mW, 1.74% VDD, 1.49% VSS

@@ -12,7 +12,7 @@ bayeux_tce,exceptions,13
 bayeux_tce,hold_slack_ns,0.008696
 bayeux_tce,max_delays_ns,0.714
 bayeux_tce,period_ns,0.714
-bayeux_tce,power_mw,90.0432
+bayeux_tce,power_mw,82.1844
 bayeux_tce,setup_slack_ns,0.022232
 bayeux_tce,synth_cells,53203
 bayeux_tce,timed_endpoints,82135

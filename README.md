@@ -18,36 +18,47 @@ channels, the correlation array in the middle, the profile and record SRAMs in
 the east part, pins west, east and south. `doc/units.png` shows every cell
 coloured by its unit.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit a4e73c2: one `make signoff SIGNOFF_ARGS=--release` from
 a clean checkout of it gave SIGNOFF PASS with every project script and the
-hand-off check passing (`runs/release_1.0.rst`). Its figures equal those below.
+hand-off check passing (`runs/release_1.0.rst`). It was judged with power and
+static drop at the typical corner.
+
+Release 1.1 changes no function and keeps release 1.0's layout (the same DEF,
+sha256 `5032d04eb5f3c409...`). Power and static drop are now signed off at
+SS, the corner of every target, the plan's hot-spot rule is a share of that
+corner's supply, and `make signoff` runs the hot-spot check and first looks up
+every tool and Python module it needs (`runs/ir_slow_corner.rst`).
 
 ## Targets and results
 
-The figures come from one `make signoff --record` run of commit 72dbfed from
-a clean clone, which rebuilt the block and gave SIGNOFF PASS
-(`runs/ir_closure.rst`), and the IR figures of the freeze layout from the run
-record Power workload. Static drop is measured under the virus workload of
-section Power workload of the plan (90.0 mW).
+The figures come from one `make signoff --record` run of commit 54366e7 from
+a clean clone, which rebuilt the block and gave SIGNOFF PASS, and the figures
+of the layout from before the IR fixes from its own sign-off power and IR run
+at SS (`runs/ir_slow_corner.rst`). Static drop is measured at SS under the
+virus workload of section Power workload of the plan (82.2 mW at SS).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, every mode | WNS >= 0 at 714 ps and 2.0 ns | +22.2 ps | sign-off, 72dbfed |
-| Hold at SS, TT and FF | >= 0 | +8.7 ps (FF) | sign-off, 72dbfed |
-| Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run, 72dbfed |
-| Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run, 72dbfed |
-| SLVT share | <= 25% of cells | 12.9% of the routed cells | `make check_routed`, 72dbfed |
-| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed, 62.8% routed | `make check_floorplan`, `make check_routed`, 72dbfed |
-| Static IR drop at the virus power | <= 2.4% (3% at 1.25 x) | 1.62% (VDD), 1.40% (VSS); before the fixes 1.91% and 2.17% | sign-off, 72dbfed; `build/ir_before` of c2259b9's layout |
-| IR hot spots (plan's rule, 4.2 mV below the mesh) | none | none, worst 2.79 mV; 16 before the fixes | `scripts/ir_hotspots.py`, 72dbfed |
-| SRAM power counted | >= 36.8 mW | 37.0 mW of 90.0 mW | sign-off goal `macro_power_mw`, 72dbfed |
-| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | sign-off, 72dbfed |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass | sign-off, 72dbfed |
-| Coverage | 90% lines and branches | 100% and 98.6% | sign-off, 72dbfed |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, 72dbfed |
-| Instances | about 80,000 planned | 53,203 synthesized, 59,621 placed | sign-off, 72dbfed |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at 714 ps and 2.0 ns | +22.2 ps | sign-off, 54366e7 |
+| Hold at SS, TT and FF | >= 0 | +8.7 ps (FF) | sign-off, 54366e7 |
+| Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run, 54366e7 |
+| Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run, 54366e7 |
+| SLVT share | <= 25% of cells | 12.9% of the routed cells | `make check_routed`, 54366e7 |
+| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed, 62.8% routed | `make check_floorplan`, `make check_routed`, 54366e7 |
+| Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | sign-off, 54366e7; `build/ir_ss_before` |
+| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.18% (VDD), 1.86% (VSS) | scaled from sign-off, 54366e7 |
+| IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.53 mV; 17 before the fixes | `make ir_hotspots` in `make signoff`, 54366e7 |
+| SRAM power counted | >= 36.8 mW | 37.0 mW of 82.2 mW | sign-off goal `macro_power_mw`, 54366e7 |
+| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | sign-off, 54366e7 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass | sign-off, 54366e7 |
+| Coverage | 90% lines and branches | 100% and 98.6% | sign-off, 54366e7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, 54366e7 |
+| Instances | about 80,000 planned | 53,203 synthesized, 59,621 placed | sign-off, 54366e7 |
+
+At the typical corner, where release 1.0 was judged, the same layout draws
+90.0 mW and drops 1.62% on VDD and 1.40% on VSS (record of 72dbfed).
 
 ## Status
 
@@ -56,7 +67,8 @@ with the outline fixed at a die of 244.62 x 122.31 um. No RTL has changed
 since. After freeze the virus workload was settled (`runs/power_workload.rst`),
 the grid's hot spots were cleared at their cause and timing was closed again
 (`runs/ir_closure.rst`), and the hand-off gained the routed database, the virus
-activity, the IR maps before and after and a manifest.
+activity, the IR maps before and after and a manifest. Release 1.1 judged the
+same layout at the slow corner (`runs/ir_slow_corner.rst`).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table with the layout review at freeze (`doc/design_review.rst`), the grid
@@ -67,10 +79,9 @@ three modes, the flow to a routed, ECO-repaired database and GDS, the hand-off
 (`make handoff`), and the project's own checks: scan shift simulation through
 all 16 chains, four-state reset simulation of the RTL and the routed netlist,
 equivalence of the routed netlist with the RTL, clock report, routed and
-floorplan checks, and the idle rules. The IR hot-spot check
-(`scripts/ir_hotspots.py` on `make ir_split`) was run by hand on the release
-layout and is not part of `make signoff`. `signoff/pending` is empty
-and absent.
+floorplan checks, and the idle rules. `make signoff` runs the
+IR hot-spot check at sign-off's corner after the sign-off command.
+`signoff/pending` is empty and absent.
 
 Open and listed:
 
@@ -87,8 +98,9 @@ Open and listed:
   chip level. SRAM timing and power rest on the kit's typical views, so power
   and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
   the slow and fast SPEF are the same extraction.
-- The clock-buffer padding's share of the IR gain was not measured alone, and
-  current density is not judged, since the kit states no limit.
+- Current density is not judged, since the kit states no limit. The
+  clock-buffer padding lowers the drop by about 0.1 mV only and is not a
+  cause of the hot-spot cure (`runs/ir_slow_corner.rst`).
 
 ## Use
 
@@ -102,15 +114,17 @@ netlist with the RTL, the scan shift and four-state reset simulations, and
 `make handoff_views` with its check. On this machine it takes about 20
 minutes.
 
-- `make signoff`: cleans the build, rebuilds to GDS, runs the project's own
-  checks and the whole sign-off, and then builds the hand-off with the IR
-  maps (about an hour on 8 threads).
+- `make signoff`: looks up every tool and module it needs, cleans the build,
+  rebuilds to GDS, runs the project's own checks, the whole sign-off and the
+  IR hot-spot check, and then builds the hand-off with the IR maps (about an
+  hour on 8 threads).
 - `make eco gds`: the routed, ECO-repaired layout and its GDS.
 - `make handoff`: the views for chip integration in `build/handoff/`
   (`doc/integration.rst`, section Hand-off views), after a whole sign-off or
   with its own sign-off power and IR runs.
-- `make ir_maps`, `make ir_split`: IR maps and region tables of a sign-off
-  run, and the drop below the mesh (`scripts/ir_hotspots.py` lists hot spots).
+- `make ir_maps`, `make ir_split`, `make ir_hotspots`: IR maps and region
+  tables of a sign-off run, the drop below the mesh, and the hot spots by the
+  plan's rule at the run's supply.
 - `make flow`: synthesis, floorplan, scan swap, global placement, scan stitch,
   legal placement, reports and the picture, under `build/flow/`.
 - `make bench`: every run of the testbench (`scripts/run_bench.sh`).
