@@ -187,3 +187,14 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,364 (sign-off)
      - `ir_slow_corner.rst`, `signoff.csv`: 82.18 mW, 1.74% VDD, 1.49% VSS
+   * - ``make signoff --release`` from a clean clone (release 1.1)
+     - 1bad367
+     - GDS, ECO, hot spots, hand-off, SIGNOFF PASS
+     - +22.2
+     -
+     - 0
+     - +8.7 (FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,364 (sign-off)
+     - `release_1.1.rst`

@@ -25,8 +25,11 @@ a clean checkout of it gave SIGNOFF PASS with every project script and the
 hand-off check passing (`runs/release_1.0.rst`). It was judged with power and
 static drop at the typical corner.
 
-Release 1.1 changes no function and keeps release 1.0's layout (the same DEF,
-sha256 `5032d04eb5f3c409...`). Power and static drop are now signed off at
+Release 1.1 is commit 1bad367: one `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout of it gave SIGNOFF PASS with the record check, every project
+script, the hot-spot check and the hand-off check passing, in 42 minutes
+(`runs/release_1.1.rst`). It changes no function and keeps release 1.0's
+layout (the same DEF, sha256 `5032d04eb5f3c409...`). Power and static drop are now signed off at
 SS, the corner of every target, the plan's hot-spot rule is a share of that
 corner's supply, and `make signoff` runs the hot-spot check and first looks up
 every tool and Python module it needs (`runs/ir_slow_corner.rst`).
