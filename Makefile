@@ -255,3 +255,4 @@ FORCE:
 include mk/test.mk
 include mk/handoff.mk
 include mk/ir.mk
+include mk/lock_irq.mk
