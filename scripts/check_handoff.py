@@ -5,6 +5,7 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -23,6 +24,9 @@ class CannotRun(Exception):
 
 
 results = {"passed": 0, "failed": 0}
+
+# DEF that a run reads as the start of its frozen table, and not as its layout
+START_DEF = os.environ.get("HANDOFF_START_DEF", "")
 
 
 def judge(ok, message):
@@ -336,7 +340,8 @@ def run_report(folder):
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         raise CannotRun(f"{path}: {error}")
-    defs = [(name, digest) for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+    defs = [(name, digest) for name, digest in report.get("inputs", {}).items() if name.endswith(".def")
+            and not (START_DEF and os.path.normpath(name) == os.path.normpath(START_DEF))]
     if len(defs) != 1:
         raise CannotRun(f"{path}: {len(defs)} DEF inputs, one expected")
     return report, defs[0]

@@ -5,19 +5,23 @@ set -u
 cd "$(dirname "$0")/.."
 
 flow_build=build/flow
+rtl=rtl
 work_root=${EQUIVALENCE_BUILD:-build/verif/equivalence}
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 lib_dir=$platform/lib/NLDM
 netlist=
+synth=
 stages=
 wall=3600
 while [ $# -gt 0 ]; do
   case $1 in
-    --synth) netlist=$flow_build/1_synth/bayeux_tce.v; shift ;;
+    --synth) synth=1; shift ;;
     --netlist) netlist=$2; shift 2 ;;
+    --rtl) rtl=$2; shift 2 ;;
+    --flow-build) flow_build=$2; shift 2 ;;
     --stages) stages=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
-    *) echo "usage: scripts/equivalence.sh [--synth | --netlist FILE.v|FILE.def] [--stages DIR] [--wall SECONDS]"
+    *) echo "usage: scripts/equivalence.sh [--synth | --netlist FILE.v|FILE.def] [--rtl DIR] [--flow-build DIR] [--stages DIR] [--wall SECONDS]"
        exit 2 ;;
   esac
 done
@@ -29,11 +33,14 @@ fail() {
 }
 
 # Take the last stage of the flow by default
+[ -n "$synth" ] && netlist=$flow_build/1_synth/bayeux_tce.v
 if [ -z "$netlist" ]; then
   netlist=$(ls "$flow_build"/[0-9]*_*.v "$flow_build"/[0-9]*_*.def 2>/dev/null | sort -t/ -k3 -V | tail -n 1)
   [ -n "$netlist" ] || fail "no netlist in $flow_build"
 fi
 [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$rtl/bayeux_tce.v" ] || fail "no RTL top $rtl/bayeux_tce.v"
+rtl_files=("$rtl"/*.v)
 name=$(basename "$netlist" | sed 's/\.[a-z]*$//')
 [ "$name" = bayeux_tce ] && name=synth
 work=$work_root/$name
@@ -89,7 +96,12 @@ if [ -z "$stages" ]; then
   else
     echo "equivalence: the flow kept no synthesis stages, so synthesis runs again for them"
     rerun=$work_root/synth_stages
-    tools/equivalence_tool.sh stages "$rerun" || fail "synthesis with stages failed"
+    if [ "$rtl" = rtl ]; then
+      tools/equivalence_tool.sh stages "$rerun" || fail "synthesis with stages failed"
+    else
+      RTL_FILES="${rtl_files[*]}" RTL_INCLUDES=$rtl tools/equivalence_tool.sh stages "$rerun" \
+        || fail "synthesis with stages failed"
+    fi
     stages=$rerun/1_synth/stages
     if [ -f "$flow_build/1_synth/bayeux_tce.v" ] \
        && cmp -s <(tail -n +2 "$rerun/1_synth/bayeux_tce.v") <(tail -n +2 "$flow_build/1_synth/bayeux_tce.v"); then
@@ -118,7 +130,7 @@ done
 # Run the proof
 start=$(date +%s)
 tools/equivalence_tool.sh run --work "$work/job" --netlist "$work/netlist.v" --stages "$stages" --wall "$wall" \
-  --threads 8 "${lib_options[@]}" -- rtl/*.v
+  --threads 8 "${lib_options[@]}" -- "${rtl_files[@]}"
 status=$?
 echo "equivalence: finished in $(( $(date +%s) - start )) s with status $status"
 if [ $status -ne 0 ]; then

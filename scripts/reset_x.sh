@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 rtl=rtl
+macros=tb/macros
 netlist=
 bench=tests/reset_x/reset_x_tb.sv
 seed=${SEED:-1}
@@ -13,8 +14,9 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
+    --macros) macros=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
-    *) echo "usage: scripts/reset_x.sh [--rtl DIR | --netlist FILE] [--bench FILE] [--seed N]"; exit 2 ;;
+    *) echo "usage: scripts/reset_x.sh [--rtl DIR | --netlist FILE] [--bench FILE] [--macros DIR] [--seed N]"; exit 2 ;;
   esac
 done
 
@@ -39,7 +41,7 @@ if [ -n "$netlist" ]; then
   echo "reset_x: netlist $netlist"
 else
   [ -f "$rtl/bayeux_tce.v" ] || fail "no RTL top $rtl/bayeux_tce.v"
-  { ls "$rtl"/*.v tb/macros/*.v; } > "$files"
+  { ls "$rtl"/*.v "$macros"/*.v; } > "$files"
   target=sim-rtl
   echo "reset_x: RTL in $rtl, $(wc -l < "$files") files"
 fi

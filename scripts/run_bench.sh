@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 root=$(pwd)
 
 build_dir=${BENCH_BUILD:-build/tb}
+bench=${BENCH_TB:-tb/bayeux_tce_tb.sv}
+design=${BENCH_DESIGN:-design.json}
 log_dir=$build_dir/logs
 period_ns=0.714
 mkdir -p "$log_dir"
@@ -13,12 +15,17 @@ rm -f "$log_dir"/*.log
 
 # Take the runs from the arguments (one plusargs string each), design.json or the list below
 runs=()
+if [ -n "${BENCH_DESIGN:-}" ] && [ ! -f "$design" ]; then
+  echo "run_bench: no design description $design"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 if [ $# -gt 0 ]; then
   runs=("$@")
-elif [ -f design.json ]; then
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+elif [ -f "$design" ]; then
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
   if [ ${#runs[@]} -eq 0 ]; then
-    echo "run_bench: design.json lists no bench plusargs"
+    echo "run_bench: $design lists no bench plusargs"
     exit 1
   fi
 else
@@ -35,7 +42,7 @@ echo "run_bench: building with Verilator"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --timescale 1ns/1ps --top-module bayeux_tce_tb -Mdir "$build_dir/obj" \
-      $rtl_files tb/bayeux_tce_tb.sv ${BENCH_EXTRA:-} > "$build_dir/build.log" 2>&1; then
+      $rtl_files "$bench" ${BENCH_EXTRA:-} > "$build_dir/build.log" 2>&1; then
   tail -n 30 "$build_dir/build.log"
   echo "run_bench: build failed, see $build_dir/build.log"
   echo "0 passed, ${#runs[@]} failed"

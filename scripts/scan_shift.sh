@@ -6,21 +6,24 @@ cd "$(dirname "$0")/.."
 
 netlist=
 report=
+bench=tests/scan_shift/scan_shift_tb.sv
 seed=${SEED:-1}
 models_only=0
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --report) report=$2; shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --models-only) models_only=1; shift ;;
-    *) echo "usage: scripts/scan_shift.sh [--netlist FILE.v|FILE.def] [--report FILE] [--seed N] | --models-only"
+    *) echo "usage: scripts/scan_shift.sh [--netlist FILE.v|FILE.def] [--report FILE] [--bench FILE] [--seed N] | --models-only"
        exit 2 ;;
   esac
 done
 
 work=${SCAN_SHIFT_BUILD:-build/verif/scan_shift}
-models=build/verif/models
+models=${SCAN_SHIFT_MODELS:-build/verif/models}
+macros=${SCAN_SHIFT_MACROS:-tb/macros}
 flow_build=build/flow
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 lib_dir=$platform/lib/NLDM
@@ -70,7 +73,7 @@ EOF
     echo "$models/cells_SLVT.v"
     echo "$models/clock_gates.v"
     echo "$models/physical.v"
-    ls tb/macros/fakeram*.v
+    ls "$macros"/fakeram*.v
   } > "$models/models.f"
 }
 
@@ -124,7 +127,8 @@ echo "scan_shift: $scan_flops scan registers"
 
 # Run the simulator
 files=$work/files.f
-{ cat "$models/models.f"; echo "$verilog"; echo tests/scan_shift/scan_shift_tb.sv; } > "$files"
+[ -f "$bench" ] || fail "no testbench $bench"
+{ cat "$models/models.f"; echo "$verilog"; echo "$bench"; } > "$files"
 log=$work/run.log
 rm -f "$log"
 echo "scan_shift: simulating with seed $seed, log $log"

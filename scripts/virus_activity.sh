@@ -18,12 +18,33 @@ while [ $# -gt 0 ]; do
 done
 
 work=${VIRUS_BUILD:-build/virus_activity}
+bench=${VIRUS_BENCH:-tb/bayeux_tce_tb.sv}
+macros=${VIRUS_MACROS:-tb/macros}
 out=${out:-$work/bayeux_tce_virus.saif}
 info=${out%.saif}.txt
 mkdir -p "$work" "$(dirname "$out")"
 rm -f "$work"/*.log "$out.new" "$info.new"
 
 trace_job=
+
+# Run the bench from the folder that holds its tests/cases, the root by default
+# The runs then take every path from the root, so the work folder and the SAIF
+# are named in full.
+case_root=${VIRUS_CASE_ROOT:-}
+tools=tools
+if [ -n "$case_root" ]; then
+  tools=$(pwd)/tools
+  work=$(realpath -m "$work")
+  out=$(realpath -m "$out")
+  info=${out%.saif}.txt
+fi
+in_cases() {
+  if [ -n "$case_root" ]; then
+    (cd "$case_root" && "$@")
+  else
+    "$@"
+  fi
+}
 
 fail() {
   [ -n "$trace_job" ] && { kill -- -"$trace_job" 2> /dev/null; wait "$trace_job" 2> /dev/null; }
@@ -33,12 +54,14 @@ fail() {
 }
 
 activity() {
-  make -s -f tools/activity.mk "$@" ACTIVITY_THREADS="$threads" ACTIVITY_TOP=bayeux_tce_tb \
+  make -s -f "$tools/activity.mk" "$@" ACTIVITY_THREADS="$threads" ACTIVITY_TOP=bayeux_tce_tb \
     ACTIVITY_SCOPE=bayeux_tce_tb.dut ACTIVITY_OBJ="$work/obj" ACTIVITY_PLUSARGS="+test=virus +period_ns=$period_ns"
 }
 
 # Collect the cell and SRAM models with the netlist
 [ -s "$netlist" ] || fail "no netlist $netlist"
+[ -f "$bench" ] || fail "no testbench $bench"
+[ -z "$case_root" ] || [ -d "$case_root/tests/cases/virus" ] || fail "no cases $case_root/tests/cases/virus"
 if [ -n "${VIRUS_MODELS:-}" ]; then
   models=$VIRUS_MODELS
 else
@@ -46,7 +69,7 @@ else
 fi
 [ -s "$models" ] || fail "no model list $models"
 files=$work/files.f
-{ grep -v '^tb/macros/' "$models"; ls tb/macros/fakeram*.v; echo "$netlist"; echo tb/bayeux_tce_tb.sv; } > "$files"
+{ grep -v -e '^tb/macros/' -e "^$macros/" "$models"; ls "$macros"/fakeram*.v; echo "$netlist"; echo "$bench"; } > "$files"
 echo "virus_activity: netlist $netlist, $(wc -l < "$files") files"
 
 # Start the traces of the window, which open and close on the bench's marks
@@ -56,7 +79,7 @@ activity activity-build-trace ACTIVITY_FILELIST="$files" ACTIVITY_LOG="$work/bui
   || { tail -n 20 "$work/build_trace.log"; fail "trace build failed, see $work/build_trace.log"; }
 echo "virus_activity: tracing virus_from_ns to virus_to_ns in the background, logs $work/window*.log"
 set -m
-activity activity-trace ACTIVITY_FROM_MARK=virus_from_ns ACTIVITY_TO_MARK=virus_to_ns ACTIVITY_SAIF="$out.new" \
+in_cases activity activity-trace ACTIVITY_FROM_MARK=virus_from_ns ACTIVITY_TO_MARK=virus_to_ns ACTIVITY_SAIF="$out.new" \
   ACTIVITY_LOG="$work/window.log" > "$work/trace.log" 2>&1 &
 trace_job=$!
 set +m
@@ -67,7 +90,7 @@ activity activity-build-bench ACTIVITY_FILELIST="$files" ACTIVITY_LOG="$work/bui
   || { tail -n 20 "$work/build.log"; fail "build failed, see $work/build.log"; }
 echo "virus_activity: built in $(( $(date +%s) - start )) s"
 log=$work/run.log
-activity activity-run ACTIVITY_LOG="$log"
+in_cases activity activity-run ACTIVITY_LOG="$log"
 status=$?
 grep '^FIGURE ' "$log" | sed 's/^/  /'
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS$' "$log" || grep -q 'BENCH FAIL' "$log"; then
@@ -125,7 +148,7 @@ tree=modified
   echo "transitions $toggles"
   echo "netlist $netlist"
   echo "netlist_sha256 $(sha256sum < "$netlist" | cut -c1-64)"
-  echo "run scripts/virus_activity.sh +test=virus +period_ns=$period_ns, cases tests/cases/virus"
+  echo "run scripts/virus_activity.sh +test=virus +period_ns=$period_ns, cases ${case_root:+$case_root/}tests/cases/virus"
   echo "simulator $(make -s -f tools/activity.mk activity-version | head -n 1)"
   echo "commit $commit"
   echo "tree $tree"
