@@ -11,7 +11,21 @@
    localparam real HCLK_PERIOD     = 2.0;
    localparam real START_TIME      = 1.0;
  
-@@ -168,9 +172,29 @@
+@@ -104,6 +108,13 @@
+   // Run settings
+   string   test_name = "";
+   string   case_dir = "";
++
++  // Folder of the cases, from the folder that the run starts in
++`ifdef CASE_ROOT
++  localparam string CASE_ROOT_DIR = `CASE_ROOT;
++`else
++  localparam string CASE_ROOT_DIR = "tests/cases/";
++`endif
+   real     period_ns = 0.714;
+   int      phase_ps = 0;
+   realtime sample_high = 0.357;
+@@ -168,9 +179,29 @@
    // Interrupt tracking
    bit       irq_previous = 1'b0;
    bit       irq_quiet = 1'b1;
@@ -42,7 +56,7 @@
  
    // Target tracking
    bit        tgt_valid_previous = 1'b0;
-@@ -335,6 +359,7 @@
+@@ -335,6 +366,7 @@
      if (code == "TGT")   return count == 2;
      if (code == "NOTGT") return count == 0;
      if (code == "IRQ")   return count == 1;
@@ -50,7 +64,7 @@
      if (code == "MARK")  return count == 1;
      if (code == "END")   return count == 0;
      return 1'b0;
-@@ -514,6 +539,109 @@
+@@ -514,6 +546,109 @@
      end
    endfunction
  
@@ -160,7 +174,7 @@
    // Sample clock and the stream
    task automatic run_sample_clock();
      logic [35:0] line;
-@@ -528,6 +656,7 @@
+@@ -528,6 +663,7 @@
        adc_sync = line[32];
        adc_data = line[31:0];
        track_stream(line, !rst_sample_n || sample_since_release < RESET_SETTLE || mbist_en || bist_low_edges < RESET_SETTLE);
@@ -168,7 +182,7 @@
        if (cycle > 0 && cycle % 8192 == 0)
          $display("bench: cycle %0d, %0d transfers, %0d ted lines compared, %0d failures",
                   cycle, bus_transfers, ted_compared, failures);
-@@ -716,8 +845,10 @@
+@@ -716,8 +852,10 @@
          if (irq && !irq_previous) begin
            if (irq_quiet) fail("irq rose after a reset with no event enabled since");
            irq_rise_time.push_back($realtime);
@@ -180,7 +194,7 @@
            fail("irq high while IRQ_ENABLE is 0");
        end
        irq_previous = irq;
-@@ -769,6 +900,7 @@
+@@ -769,6 +907,7 @@
  
      // Drive the data phase and wait for hready
      @(posedge hclk);
@@ -188,7 +202,7 @@
      #(drive_skew);
      hsel = 1'b0;
      htrans = 2'b00;
-@@ -787,6 +919,7 @@
+@@ -787,6 +926,7 @@
      error = hresp;
      read_data = hrdata;
      @(posedge hclk);
@@ -196,7 +210,7 @@
      #(drive_skew);
      hwdata = 32'd0;
      haddr = 16'd0;
-@@ -853,10 +986,17 @@
+@@ -853,10 +993,17 @@
  
      // Follow the configuration that the bench itself needs
      if (!error && write) begin
@@ -215,7 +229,7 @@
      if (!error && !write && address == REG_RECORDS) begin
        records_issue.push_back(issued);
        records_done.push_back($realtime);
-@@ -889,6 +1029,7 @@
+@@ -889,6 +1036,7 @@
      note_late(index);
      start = cycle;
      rst_sample_n = 1'b0;
@@ -223,7 +237,7 @@
      irq_quiet = 1'b1;
      seed_shadow = 16'hFFFF;
      taps_shadow = 16'h6000;
-@@ -910,7 +1051,7 @@
+@@ -910,7 +1058,7 @@
      #(drive_skew);
      hresetn = 1'b0;
      irq_quiet = 1'b1;
@@ -232,7 +246,7 @@
      irq_enable_settle = 8;
      fabric_fresh = 1'b1;
      $display("bench: cycle %0d, hresetn low for %0d hclk cycles", cycle, length);
-@@ -948,11 +1089,12 @@
+@@ -948,11 +1096,12 @@
      start = cycle;
      fall = $realtime;
      rst_sample_n = 1'b0;
@@ -246,7 +260,7 @@
      irq_enable_settle = 8;
      fabric_fresh = 1'b1;
      $display("bench: cycle %0d, rst_sample_n low for %0d cycles and hresetn for %0d hclk cycles from %0d ps",
-@@ -1039,6 +1181,7 @@
+@@ -1039,6 +1188,7 @@
          if (delay > 0) #(drive_skew);
          fall = $realtime;
          rst_sample_n = 1'b0;
@@ -254,7 +268,7 @@
          irq_quiet = 1'b1;
          seed_shadow = 16'hFFFF;
          taps_shadow = 16'h6000;
-@@ -1137,7 +1280,7 @@
+@@ -1137,7 +1287,7 @@
      #(drive_skew);
      hresetn = 1'b0;
      irq_quiet = 1'b1;
@@ -263,7 +277,7 @@
      irq_enable_settle = 8;
      fabric_fresh = 1'b1;
      bus_transfers++;
-@@ -1160,6 +1303,11 @@
+@@ -1160,6 +1310,11 @@
      end else if (code == "IRQ") begin
        if (irq !== op_arg0[index][0])
          fail($sformatf("irq %0d, %s", irq, op_where(index)));
@@ -275,7 +289,7 @@
      end else if (code == "TGT") begin
        if (tgt_pulses != 1)
          fail($sformatf("%0d tgt_valid pulses, expected 1, %s", tgt_pulses, op_where(index)));
-@@ -1204,6 +1352,10 @@
+@@ -1204,6 +1359,10 @@
            bus_op(index);
          end else if (code == "MBIST") begin
            mbist_en = op_arg0[index][0];
@@ -286,7 +300,7 @@
            $display("bench: cycle %0d, mbist_en %0d", cycle, mbist_en);
          end else if (code == "END") begin
            finish_run();
-@@ -1284,7 +1436,7 @@
+@@ -1284,7 +1443,7 @@
  
      // Use the interrupt rises when only record_done is enabled
      first = irq_rise_time.size() >= 4 ? 1 : 0;
@@ -295,7 +309,7 @@
        for (int i = first + 1; i < irq_rise_time.size(); i++)
          intervals.push_back((irq_rise_time[i] - irq_rise_time[i - 1]) / period_ns);
        mean = (irq_rise_time[irq_rise_time.size() - 1] - irq_rise_time[first]) / period_ns / intervals.size();
-@@ -1335,6 +1487,8 @@
+@@ -1335,6 +1494,8 @@
               test_name, cycle, current_op + 1, late_ops, bus_transfers, bus_errors, ted_compared, ted_skipped);
      if (cut_okay + cut_error > 0)
        $display("bench: %0d accesses cut by rst_sample_n, %0d OKAY and %0d ERROR", cut_okay + cut_error, cut_okay, cut_error);
@@ -304,3 +318,23 @@
      $display("FIGURE cycles %0d", cycle);
      run_over = 1'b1;
      if (failures == 0) $display("BENCH PASS");
+@@ -1367,7 +1528,7 @@
+       fail("run needs +test=NAME and a sample period of at least 0.1 ns");
+       finish_run();
+     end
+-    case_dir = {"tests/cases/", test_name, "/"};
++    case_dir = {CASE_ROOT_DIR, test_name, "/"};
+     $display("bench: test %s, clk_sample %0.3f ns, hclk %0.1f ns, hclk phase %0d ps",
+              test_name, period_ns, HCLK_PERIOD, phase_ps);
+ 
+--- a/tests/reset_x/reset_x_tb.sv
++++ b/tests/reset_x/reset_x_tb.sv
+@@ -13,7 +13,7 @@
+     localparam int SETTLE_CYCLES = 8;
+     localparam int IDLE_CYCLES = 400;
+     localparam int BUS_TIMEOUT = 64;
+-    localparam logic [31:0] ID_VALUE = 32'h5443_4501;
++    localparam logic [31:0] ID_VALUE = 32'h5443_4502;
+ 
+     logic        clk_sample = 1'b0;
+     logic        rst_sample_n = 1'b0;
