@@ -49,7 +49,7 @@ export IR_FIXES
 export CLOCK_PADDING
 
 .PHONY: flow synth floorplan place picture report check_floorplan clean FORCE
-.PHONY: cts global_route detail_route route eco gds route_report check_routed clock_report signoff ci-flow
+.PHONY: cts global_route detail_route route eco gds route_report check_routed clock_report signoff signoff_base ci-flow
 .DELETE_ON_ERROR:
 
 flow: place report check_floorplan picture
@@ -223,10 +223,19 @@ check_tools:
 	@scripts/check_tools.sh --target "$(CHECK_FOR)" --python $(PYTHON) \
 	  --commands "$(SIGNOFF_COMMANDS)" --modules "$(SIGNOFF_MODULES)"
 
-# Whole sign-off from a clean build, with the project's own checks, the IR
-# hot spots at sign-off's corner and the hand-off views, outside CI
+# Whole sign-off of the release from a clean build, outside CI
+# The base is rebuilt and the lock-loss ECO patches its routed database. The
+# ECO layout, which the hand-off ships, is then judged with its project checks,
+# the IR hot spots of its sign-off run and its hand-off (mk/lock_irq_signoff.mk).
 signoff:
 	$(MAKE) check_tools CHECK_FOR=signoff
+	$(MAKE) clean clean_lock_irq
+	$(MAKE) signoff_lock_irq
+
+# Whole sign-off of the base layout from a clean build, with the project's own
+# checks, the IR hot spots at sign-off's corner and the hand-off views
+signoff_base:
+	$(MAKE) check_tools CHECK_FOR=signoff_base
 	$(MAKE) clean
 	$(MAKE) eco check_routed check_floorplan clock_report netlist_checks idle_rules
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
@@ -256,3 +265,4 @@ include mk/test.mk
 include mk/handoff.mk
 include mk/ir.mk
 include mk/lock_irq.mk
+include mk/lock_irq_signoff.mk
