@@ -7,8 +7,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: test check_lags model_test cases_check bench signoff_bench early
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
-# Everything that CI runs
-test: check_lags model_test cases_check bench idle_rules signoff_bench coverage flow early ci-flow netlist_checks gds handoff_views
+# Everything that CI runs, the lock-loss ECO on the base last (mk/lock_irq_signoff.mk)
+test: check_lags model_test cases_check bench idle_rules signoff_bench coverage flow early ci-flow netlist_checks gds handoff_views \
+      ci-lock_irq
 
 # Parameter rule before synthesis
 check_lags:
