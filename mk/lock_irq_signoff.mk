@@ -19,7 +19,7 @@ ifneq ($(abspath $(BUILD)),$(abspath $(LOCK_BUILD)))
 .PHONY: signoff_lock_irq handoff_lock_irq lock_irq_checks netlist_checks_lock_irq clean_lock_irq
 .PHONY: bench_lock_irq idle_rules_lock_irq model_test_lock_irq signoff_bench_lock_irq frozen_lock_irq
 .PHONY: equivalence_lock_irq scan_shift_lock_irq reset_x_lock_irq reset_x_netlist_lock_irq
-.PHONY: check_routed_lock_irq clock_report_lock_irq ir_hotspots_lock_irq ci-lock_irq
+.PHONY: check_routed_lock_irq clock_report_lock_irq ir_hotspots_lock_irq ci-lock_irq eco_paths_lock_irq
 
 # Sources, bench and cases of the patched copy
 LOCK_RTL_FILES = $(LOCK_SRC)/rtl/*.v $(LOCK_SRC)/tb/macros/*.v
@@ -45,7 +45,7 @@ signoff_lock_irq:
 
 # Project checks of the patched copy and of the ECO layout
 lock_irq_checks: model_test_lock_irq bench_lock_irq idle_rules_lock_irq netlist_checks_lock_irq \
-                 check_routed_lock_irq clock_report_lock_irq
+                 check_routed_lock_irq clock_report_lock_irq eco_paths_lock_irq
 netlist_checks_lock_irq: equivalence_lock_irq scan_shift_lock_irq reset_x_lock_irq reset_x_netlist_lock_irq
 
 # Design description for sign-off, paths from the project's root
@@ -128,6 +128,15 @@ clock_report_lock_irq: $(LOCK_BUILD)/final.def
 	CLOCK_DEF=$(LOCK_BUILD)/final.def openroad -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
 	  > $(LOCK_LOGS)/clock_report.log 2>&1 || { tail -5 $(LOCK_LOGS)/clock_report.log; exit 1; }
 	@sed -n '/^clock report/,$$p' $(LOCK_LOGS)/clock_report.log | tee $(LOCK_BUILD)/reports/clock_report.txt
+
+# Worst paths through the ECO's new cells, with the routed check's parasitics
+LOCK_NEW_REGISTERS = u_regs.event_toggle\[4\]* u_regs.irq_status\[4\]* u_regs.irq_enable\[4\]* \
+                     u_regs.to_fabric_seen\[5\]* u_regs.u_sync_lock_lost.*
+eco_paths_lock_irq: $(LOCK_BUILD)/final.def
+	FLOW_SETUP=$(SETUP) ECO_DEF=$(LOCK_BUILD)/final.def ECO_SPEF=$(LOCK_BUILD)/final.spef ECO_SDC=$(call sdc_for,func) \
+	  ECO_REGISTERS='$(LOCK_NEW_REGISTERS)' openroad -no_init -no_splash -exit -threads $(THREADS) scripts/eco_paths.tcl \
+	  > $(LOCK_LOGS)/eco_paths.log 2>&1 || { tail -5 $(LOCK_LOGS)/eco_paths.log; exit 1; }
+	@grep '^eco_paths:' $(LOCK_LOGS)/eco_paths.log | tee $(LOCK_BUILD)/reports/eco_paths.txt
 
 # Power sources of the ECO layout, whose grid is the base's
 $(LOCK_BUILD)/power_sources.toml: $(BUILD)/power_sources.toml
