@@ -362,3 +362,73 @@ come from the review of release 1.0 (commit a4e73c2), which also ran its
        Python packages.
      - ``make check_tools`` with a Python that lacks matplotlib failed, naming
        it
+
+Review of the lock-loss interrupt
+---------------------------------
+
+The plan's section on the lock-loss interrupt (section Releases), a change of
+the architecture after release 1.0, was reviewed in the same way by one
+reviewer who had only the requirements and the plan, working cases by
+reading. No flow was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ECO-R1
+     - serious
+     - ``adc_valid`` low at s+2048, a sync at s+2049 and ``adc_valid`` low at
+       s+2050 were taken to lose, regain and lose the lock within three
+       cycles, so that two toggles 1.4 ns apart could cancel in the
+       synchronizer.
+     - Worked through the lock rule, the sequence loses the lock once: the
+       cycle with ``adc_valid`` low clears ``have_ref``, so the sync at s+2049
+       does not relock. Two losses are at least 2,049 cycles apart, so no hold
+       counter is added. The specification states the spacing.
+     - ``+test=lock`` (the sequence twice with the stream stopping after it,
+       and two losses exactly 2,049 cycles apart), and the idle rules'
+       assertion that the toggle never moves twice within 16 cycles
+   * - ECO-R2
+     - minor
+     - After an odd number of events a BIST entry could move a sample-side
+       toggle while neither domain is in reset, and a receiver disarmed only
+       by the resets would set a status bit.
+     - Every receiver is disarmed while ``STATUS.sample_ready`` is low, which
+       covers BIST, and the toggles are reset by the sample reset only, so
+       BIST never moves them. Release 1.0's receivers already worked so.
+     - ``+test=bist`` (a loss, a clear, BIST entry and exit, and entry with
+       the toggle at 1)
+   * - ECO-R3
+     - minor
+     - A toggle that moves shortly before ``rst_sample_n`` falls is caught by
+       the ``hclk`` side before the disarm, so the plan's "an event in flight
+       at a reset is lost" did not hold.
+     - The interface document states, for every event, the window before a
+       sample reset, around BIST entry and after a fabric reset in which an
+       event may be kept or lost.
+     - ``+test=resets`` at three ``hclk`` phases (a sample reset swept from 2
+       cycles before to 12 after a loss), ``+test=regs`` (``hresetn`` swept
+       before a loss) and ``+test=bist``
+   * - ECO-R4
+     - minor
+     - With the ECO's sign-off beside an unchanged ``make signoff``, the
+       release run would not judge the layout that the hand-off ships.
+     - ``make signoff`` judges the ECO layout from release 1.2 on, and ``make
+       signoff_base`` the base.
+     - Release 1.2's ``make signoff`` from a clean checkout
+   * - ECO-R5
+     - minor
+     - New flip-flops placed as plain cells and swapped to scan cells later
+       could overlap locked neighbours, and a synchronizer whose stages hang
+       on leaves of different arrival or on a gated leaf loses resolution
+       time.
+     - The ECO creates the new flip-flops as scan cells before placing them,
+       hangs both synchronizer stages and the last-seen register on one
+       ``hclk`` leaf, and the sample-side toggle on an ungated leaf.
+     - ``check_placement`` in the ECO script, and sign-off's placement,
+       clocks and crossings checks on the ECO layout

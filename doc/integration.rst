@@ -7,8 +7,9 @@ write-path targets on its east edge, and is reached by firmware over an
 AHB-Lite slave port on its south edge, where the test pins are too. The die
 is 244.62 x 122.31 um, fixed at RTL freeze. The ports and registers are given
 in the interface document, and this note covers what you need to place and
-connect the block in the chip. Figures are those of the release sign-off
-(``runs/release_1.0.rst``).
+connect the block in the chip. It describes release 1.2, whose layout is
+release 1.1's with the lock-loss interrupt added by an ECO (section Releases).
+Figures are those of the release sign-off.
 
 Pins
 ----
@@ -161,7 +162,10 @@ transfer in the first cycle after ``hresetn`` rises is accepted and completed
 after a few wait states.
 
 ``irq`` is a level output on ``hclk``. Connect it to a level-sensitive input
-of the interrupt controller.
+of the interrupt controller. From release 1.2 it also rises on a loss of the
+pattern lock (``IRQ_STATUS.lock_lost``, bit 4), whether or not a record is
+open, so calibration firmware no longer needs to poll ``PIPE_STATUS.locked``
+while it waits for ``record_done``.
 
 Write-path controller
 ---------------------
@@ -189,8 +193,9 @@ pins.
 
 There are 16 scan chains, shifted at 200 MHz on both clocks with ``scan_en``
 high. Chains 0 to 14 are on ``clk_sample`` and chain 15 on ``hclk``. The
-longest chain has 743 flops. Each ``scan_out`` is low while ``scan_en`` is
-low.
+longest chain has 743 flops. In release 1.2 chain 0 has 743 flops (742
+before) and chain 15 has 118 (113 before), so chain 15 now returns its data
+without inversion. Each ``scan_out`` is low while ``scan_en`` is low.
 Each chain holds one clock domain only, so no chain needs a lockup latch.
 ``scan_en`` is also the clock gates' test enable. Every scan flop inverts, so a
 chain of odd length returns its data inverted. The order and length of every
@@ -377,3 +382,30 @@ and idle rules) and the whole sign-off, and then builds and checks the
 hand-off, about an hour on 8 threads. ``make test`` is the shorter set that
 CI runs. ``make eco BUILD=build/flow_before IR_FIXES=0`` rebuilds the layout
 from before the hot-spot fixes, which the before maps come from.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what changed for integration
+   * - 1.0
+     - a4e73c2
+     - The first release, with power and static drop given at the typical
+       corner
+   * - 1.1
+     - 1bad367
+     - The same layout, with power and static drop signed off at SS (82.2 mW,
+       1.74% on VDD and 1.49% on VSS at the virus power)
+   * - 1.2
+     - (section Releases of the README)
+     - ``IRQ_STATUS.lock_lost`` and ``IRQ_ENABLE`` bit 4, ``ID`` 0x54434502,
+       chain 0 and chain 15 one and five flops longer, 113 cells added and 16
+       removed in the south-east of the block near the bus interface. Pins,
+       outline, grid, SRAMs and the clock tree are unchanged, so the LEF's
+       pins and the bump map are those of release 1.1. Take the new netlist,
+       SPEF, Liberty and GDS from the hand-off.
+

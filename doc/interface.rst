@@ -6,7 +6,8 @@ enter on the west edge, timing errors and write-path targets leave on the east
 edge, and firmware reaches the block over a 32-bit AHB-Lite slave port on the
 south edge. This document gives everything that can be seen at the ports and in
 the registers. The arithmetic behind the results is in the plan, section
-Function.
+Function. It describes release 1.2, which adds the lock-loss interrupt
+(section Releases gives what releases 1.0 and 1.1 did).
 
 Ports
 -----
@@ -238,7 +239,8 @@ take their reset values at a fabric reset.
      - ``ID``
      - fabric
      - RO
-     - Block identity and version, 0x54434501
+     - Block identity and version, 0x54434502 (0x54434501 in releases 1.0
+       and 1.1)
    * - 0x004
      - ``STATUS``
      - fabric
@@ -248,7 +250,7 @@ take their reset values at a fabric reset.
      - ``IRQ_STATUS``
      - fabric
      - RW1C
-     - ``record_done`` (0), ``record_dropped`` (1), ``fit_done`` (2), ``fit_error`` (3); reset 0
+     - ``record_done`` (0), ``record_dropped`` (1), ``fit_done`` (2), ``fit_error`` (3), ``lock_lost`` (4); reset 0
    * - 0x00C
      - ``IRQ_ENABLE``
      - fabric
@@ -376,12 +378,22 @@ take their reset values at a fabric reset.
 and advances ``SCAN_ID`` by one, modulo 256. ``fit_start`` starts a fit, or is
 ignored while a fit is running.
 
-``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. Each sample-side event sets its status bit once it has crossed
-to ``hclk``, so several events of one kind between two reads set the bit once.
-``record_done`` follows each entry write, ``record_dropped`` each count in
-``SYNC_ERRORS`` or ``NO_HALF_DROPS``, and ``fit_done`` or ``fit_error`` the end
-of each fit.
+``irq`` is high while any of bits 4 to 0 is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``, one ``hclk`` cycle after the bit is set. Each sample-side
+event sets its status bit once it has crossed to ``hclk``, so several events
+of one kind between two reads set the bit once. An event that arrives in the
+cycle of a write that clears its bit leaves the bit set. ``record_done``
+follows each entry write, ``record_dropped`` each count in ``SYNC_ERRORS`` or
+``NO_HALF_DROPS``, and ``fit_done`` or ``fit_error`` the end of each fit.
+
+``lock_lost`` follows each loss of lock: a ``clk_sample`` cycle that is not
+locked after a locked cycle, while the sample side is neither in reset nor in
+BIST. ``adc_valid`` low in a locked cycle, an early sync, and a sync that is
+late or missing each lose the lock. A record need not be open and
+``ENABLE.capture`` need not be set. A fall of the lock at a sample reset or
+at BIST entry is no loss. By the lock rule two losses are at least 2,049
+``clk_sample`` cycles apart, because the lock returns only at a sync 2,048
+valid cycles after the last one, so every loss crosses on its own.
 
 Record map
 ----------
@@ -450,8 +462,32 @@ reset.
 
 A reset of one domain alone returns that domain to idle and drops any half-done
 handshake on both sides, and the other domain keeps running. No event crosses
-because of a reset: every event receiver re-arms while either domain is in
-reset, and an event in flight when a reset starts is lost. While the sample
+because of a reset or of BIST: every event receiver is disarmed while either
+domain is in reset or the sample side is in BIST, and a toggle that moves
+while its receiver is disarmed sets nothing. An event near a reset or a BIST
+entry is kept or lost as follows, for every bit of ``IRQ_STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the event's cause, in ``clk_sample`` cycles or ns
+     - outcome
+   * - more than 6 ns before ``rst_sample_n`` falls
+     - raised
+   * - within 6 ns before ``rst_sample_n`` falls, up to the second
+       ``clk_sample`` edge after it
+     - raised or lost
+   * - more than one ``clk_sample`` cycle before ``mbist_en`` rises
+     - raised
+   * - from one cycle before ``mbist_en`` rises until BIST holds the function
+       (3 ``clk_sample`` cycles after it)
+     - raised or lost
+   * - while ``hresetn`` is low, and up to 2.5 ns after it rises
+     - lost
+   * - from 2.5 ns to 4 ns (2 ``hclk`` cycles) after ``hresetn`` rises
+     - raised or lost
+   * - more than 2 ``hclk`` cycles after ``hresetn`` rises
+     - raised While the sample
 domain is in reset, ``STATUS.sample_ready`` is low and sample-side accesses get
 an ERROR response. An access that is in flight when a sample reset starts
 completes with ERROR, or with OKAY if the sample side had already answered it;
@@ -525,3 +561,23 @@ Where requests meet
    * - Sample reset and an AHB access
      - handshake
      - See Resets.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - what changed
+   * - 1.0
+     - The first release, signed off with power and static drop at the typical
+       corner. ``ID`` reads 0x54434501 and ``IRQ_STATUS`` has bits 3 to 0.
+   * - 1.1
+     - No change of function. Power and static drop are signed off at SS, and
+       ``make signoff`` checks the IR hot spots.
+   * - 1.2
+     - ``IRQ_STATUS.lock_lost`` (bit 4) and ``IRQ_ENABLE`` bit 4, with ``irq``
+       over bits 4 to 0, and ``ID`` 0x54434502. The change is made as an ECO
+       on release 1.1's routed database. No port, clock, mode, SRAM or other
+       register changes.

@@ -1342,6 +1342,41 @@ than the RTL's author, and you select a run with ``+test=NAME``.
        ``virus_to_ns``, and asserts that capture and correlation both run
        throughout that window
 
+The lock-loss interrupt of release 1.2 is tested in the same twelve runs of
+the patched testbench (``eco/lock_irq/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - ``lock``
+     - A loss by each cause (``adc_valid`` low, early, late and missing sync),
+       with capture off and on and bit 4 enabled and masked, the sequence of
+       finding ECO-R1 with the stream stopping after it, two losses exactly
+       2,049 cycles apart with a clear between them, and a clear racing a loss
+   * - ``resets``
+     - ``rst_sample_n`` at its minimum length from 2 cycles before to 12
+       cycles after a loss, at three ``hclk`` phases, with capture alternating
+       so that ``record_dropped`` is swept as well
+   * - ``regs``
+     - ``ID`` 0x54434502, ``IRQ_ENABLE`` bit 4, and ``hresetn`` at its minimum
+       length placed every 2 sample cycles from 16 to 46 cycles before a loss
+   * - ``peak``
+     - Bit 4 in the enable sequence, two no-half drops 2,048 cycles apart with
+       a clear between them, and a write-1-to-clear of ``lock_lost`` at every
+       cycle from 8 before to 10 after the loss
+   * - ``bist``
+     - A loss, a clear, then BIST entry and exit (finding ECO-R2), BIST entry
+       with the lock-loss toggle at 1, and a loss 1 to 12 cycles before BIST
+       starts
+
+An ``IRQ`` read inside a window where the interface document allows either
+outcome is not judged by the model. The testbench then judges bit 4 from the
+real times of the loss, the reset edges and the clear. A new ``RISES n`` step
+checks that ``irq`` rose exactly n times since the last such step, which shows
+that an event arriving with a clear leaves the bit set.
+
 Power workload
 ~~~~~~~~~~~~~~
 
@@ -1415,3 +1450,68 @@ routed netlist against the RTL, the scan shift and reset simulations, the
 idle rules and the hand-off. ``make signoff`` rebuilds from a clean checkout
 to GDS and runs the command and the scripts above. Each miss
 stands in ``signoff/pending`` with its figure until it is fixed.
+
+Releases
+--------
+
+Release 1.0 was signed off with power and static drop at the typical corner.
+Release 1.1 changed no function: it judged power and drop at SS, restated the
+hot-spot rule as a share of that corner's supply and runs the hot-spot check
+in ``make signoff``. Its routed database is the base of release 1.2.
+
+Lock-loss interrupt (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Calibration firmware steps the head through the offsets and waits for
+``record_done`` at each. Before release 1.2 a lost lock showed only as
+``record_dropped``, only when a record was open, and up to 4,096 cycles later,
+so with capture enabled and no record open firmware had to poll
+``PIPE_STATUS.locked``. Release 1.2 raises ``IRQ_STATUS.lock_lost`` (bit 4) at
+every loss of lock, with ``IRQ_ENABLE`` bit 4 and ``irq`` over bits 4 to 0, and
+``ID`` reads 0x54434502.
+
+Ingress flags a loss in a cycle whose registered lock was set and whose new
+lock is clear, while its reset (the sample reset or BIST) is low, so a fall of
+the lock at a reset or BIST entry is no loss. The flag moves a fifth event
+toggle beside the four existing ones. It crosses to ``hclk`` through its own
+``tce_sync``, a last-seen bit and the receiver that every event shares, which
+is disarmed while either domain is in reset or the sample side is in BIST.
+The toggle is reset by the sample reset only, as the others are, so BIST
+entry and exit never move it.
+
+The plan's review feared that a lock could be lost, regained and lost again
+within three cycles, so that two toggles 1.4 ns apart would cancel in the
+synchronizer (finding ECO-R1), and proposed holding each toggle level for 16
+cycles with a pending flag. By the lock rule (section Lock) that cannot
+happen. A loss by ``adc_valid`` low or by a missing sync clears
+``have_ref``, and a loss by an early sync restarts ``count``, so the lock
+returns only at a sync 2,048 valid cycles later, and two losses are at least
+2,049 cycles apart. Each toggle level therefore holds for over 700 ``hclk``
+cycles, and the change adds no hold counter or pending flag, which would
+never act. An assertion of the idle rules checks that the toggle never moves
+twice within 16 cycles outside a sample reset.
+
+The change is an ECO on release 1.1's routed database. The RTL, model, case
+generator and testbench changes are patches in ``eco/lock_irq/`` that make
+applies to a copy under ``build/lock_irq/src/``, and ``rtl/``, ``tb/`` and
+``model/`` stay as released, so the base still rebuilds byte for byte. The
+patched copy is synthesized with the base's synthesis, and
+``scripts/eco_cones.py`` compares that netlist with the base's to find the new
+registers and the registers whose next state changed, with their fan-in
+cones. ``flow/bayeux_tce/eco_lock_irq.tcl`` copies those cones into the base's
+final database, sweeps the gates left without load, creates the new
+flip-flops as scan cells, places only new cells, stitches the new flip-flops
+into chains of their own clock, hangs them on clock-tree leaves, reroutes the
+touched nets and fills. The ECO has its own sign-off configuration,
+``signoff/bayeux_tce_lock_irq.toml``, with the same limits, a ``[frozen]``
+table against the base's database and goals on the cells and nets it may
+change. From release 1.2 on, ``make signoff`` judges the ECO layout, which the
+hand-off ships, and ``make signoff_base`` the base.
+
+The plan estimated twelve to fifteen flip-flops and 30 to 80 gates. Without
+the hold counter the change needs six flip-flops, and the ECO copied 106 cone
+cells, because it takes each changed register's whole fan-in cone from the
+patched netlist rather than reusing equal nets of the base. It removed 16
+gates, moved no cell and rerouted 231 nets, and setup, hold, SLVT, clock
+skew, power and static drop stayed at release 1.1's figures (run record ECO
+lock_irq).
