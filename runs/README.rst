@@ -198,3 +198,15 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,364 (sign-off)
      - `release_1.1.rst`
+   * - ECO ``lock_irq`` on release 1.1's database, ``make signoff --record``
+       from a clean clone
+     - 76cb2f0
+     - base GDS, ECO, hot spots, hand-off, SIGNOFF PASS (``bayeux_tce-lock_irq``)
+     - +22.2
+     -
+     - 0
+     - +8.7 (FF)
+     - 1 track, 0 edges short (base)
+     - 0
+     - 9,373 (sign-off)
+     - `eco_lock_irq.rst`, `signoff.csv`: 113 cells added, 0 moved, 231 nets rerouted

@@ -17,3 +17,21 @@ bayeux_tce,setup_slack_ns,0.022232
 bayeux_tce,synth_cells,53203
 bayeux_tce,timed_endpoints,82135
 bayeux_tce,wire_length_um,333556
+bayeux_tce-lock_irq,bench_cycles,31043
+bayeux_tce-lock_irq,bench_record_cycles,4096
+bayeux_tce-lock_irq,bench_ted_latency_cycles,6
+bayeux_tce-lock_irq,bench_virus_from_ns,10862.4
+bayeux_tce-lock_irq,bench_virus_to_ns,12324.6
+bayeux_tce-lock_irq,cell_area_um2,9373.07
+bayeux_tce-lock_irq,core_area_um2,29131.6
+bayeux_tce-lock_irq,die_area_um2,29919.5
+bayeux_tce-lock_irq,excepted_endpoints,442
+bayeux_tce-lock_irq,exceptions,13
+bayeux_tce-lock_irq,hold_slack_ns,0.00866
+bayeux_tce-lock_irq,max_delays_ns,0.714
+bayeux_tce-lock_irq,period_ns,0.714
+bayeux_tce-lock_irq,power_mw,82.1943
+bayeux_tce-lock_irq,setup_slack_ns,0.022232
+bayeux_tce-lock_irq,synth_cells,53128
+bayeux_tce-lock_irq,timed_endpoints,82179
+bayeux_tce-lock_irq,wire_length_um,334762

@@ -34,31 +34,44 @@ SS, the corner of every target, the plan's hot-spot rule is a share of that
 corner's supply, and `make signoff` runs the hot-spot check and first looks up
 every tool and Python module it needs (`runs/ir_slow_corner.rst`).
 
+Release 1.2 adds the lock-loss interrupt (`IRQ_STATUS.lock_lost`, bit 4, and
+`ID` 0x54434502) as a functional ECO on release 1.1's routed database
+(`runs/eco_lock_irq.rst`). `rtl/`, `tb/` and `model/` stay as released, the
+patches in `eco/lock_irq/` apply to a copy, and `make signoff` now judges the
+ECO layout, which the hand-off ships; `make signoff_base` judges the base,
+which still rebuilds byte for byte.
+
 ## Targets and results
 
-The figures come from one `make signoff --record` run of commit 54366e7 from
-a clean clone, which rebuilt the block and gave SIGNOFF PASS, and the figures
-of the layout from before the IR fixes from its own sign-off power and IR run
-at SS (`runs/ir_slow_corner.rst`). Static drop is measured at SS under the
-virus workload of section Power workload of the plan (82.2 mW at SS).
+The figures of release 1.2 come from one `make signoff --record` run of
+commit 76cb2f0 from a clean clone, which rebuilt the base, made the ECO and
+gave SIGNOFF PASS for `bayeux_tce-lock_irq` with every project script
+passing. The figures of the layout from before the IR fixes come from its own
+sign-off power and IR run at SS (`runs/ir_slow_corner.rst`). Static drop is
+measured at SS under the virus workload of section Power workload of the plan
+(82.2 mW at SS).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, every mode | WNS >= 0 at 714 ps and 2.0 ns | +22.2 ps | sign-off, 54366e7 |
-| Hold at SS, TT and FF | >= 0 | +8.7 ps (FF) | sign-off, 54366e7 |
-| Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run, 54366e7 |
-| Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run, 54366e7 |
-| SLVT share | <= 25% of cells | 12.9% of the routed cells | `make check_routed`, 54366e7 |
-| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed, 62.8% routed | `make check_floorplan`, `make check_routed`, 54366e7 |
-| Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | sign-off, 54366e7; `build/ir_ss_before` |
-| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.18% (VDD), 1.86% (VSS) | scaled from sign-off, 54366e7 |
-| IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.53 mV; 17 before the fixes | `make ir_hotspots` in `make signoff`, 54366e7 |
-| SRAM power counted | >= 36.8 mW | 37.0 mW of 82.2 mW | sign-off goal `macro_power_mw`, 54366e7 |
-| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | sign-off, 54366e7 |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass | sign-off, 54366e7 |
-| Coverage | 90% lines and branches | 100% and 98.6% | sign-off, 54366e7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, 54366e7 |
-| Instances | about 80,000 planned | 53,203 synthesized, 59,621 placed | sign-off, 54366e7 |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at 714 ps and 2.0 ns | +22.2 ps | sign-off, 76cb2f0 |
+| Hold at SS, TT and FF | >= 0 | +8.7 ps (FF) | sign-off, 76cb2f0 |
+| Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run, 76cb2f0 |
+| Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run, 76cb2f0 |
+| SLVT share | <= 25% of cells | 12.8% of the routed cells | `make check_routed_lock_irq`, 76cb2f0 |
+| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed (base), 62.8% routed | sign-off, `make check_routed_lock_irq`, 76cb2f0 |
+| Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | sign-off, 76cb2f0; `build/ir_ss_before` |
+| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.18% (VDD), 1.86% (VSS) | scaled from sign-off, 76cb2f0 |
+| IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.53 mV; 17 before the fixes | `make ir_hotspots_lock_irq` in `make signoff`, 76cb2f0 |
+| SRAM power counted | >= 36.8 mW | 37.0 mW of 82.2 mW | sign-off goal `macro_power_mw`, 76cb2f0 |
+| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | sign-off, 76cb2f0 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass | sign-off, 76cb2f0 |
+| Coverage | 90% lines and branches | 100% and 98.6% | sign-off, 76cb2f0 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, 76cb2f0 |
+| ECO frozen keeps and goals | ports, pins, outline, placement, clock tree unchanged | 113 cells added (112 to 122), 0 moved, 231 nets rerouted (177 to 354) | sign-off `frozen` and goals, 76cb2f0 |
+| Instances | about 80,000 planned | 53,128 synthesized (patched), 59,718 placed | sign-off, 76cb2f0 |
+
+Release 1.1's figures are the same but for SLVT (12.9%), the hold port
+skew and the instances (53,203 and 59,621), in `runs/release_1.1.rst`.
 
 At the typical corner, where release 1.0 was judged, the same layout draws
 90.0 mW and drops 1.62% on VDD and 1.40% on VSS (record of 72dbfed).
@@ -71,7 +84,9 @@ since. After freeze the virus workload was settled (`runs/power_workload.rst`),
 the grid's hot spots were cleared at their cause and timing was closed again
 (`runs/ir_closure.rst`), and the hand-off gained the routed database, the virus
 activity, the IR maps before and after and a manifest. Release 1.1 judged the
-same layout at the slow corner (`runs/ir_slow_corner.rst`).
+same layout at the slow corner (`runs/ir_slow_corner.rst`). Release 1.2 adds
+the lock-loss interrupt by a functional ECO, whose RTL, model and testbench
+changes are patches in `eco/lock_irq/` (`runs/eco_lock_irq.rst`).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table with the layout review at freeze (`doc/design_review.rst`), the grid
@@ -83,7 +98,11 @@ three modes, the flow to a routed, ECO-repaired database and GDS, the hand-off
 all 16 chains, four-state reset simulation of the RTL and the routed netlist,
 equivalence of the routed netlist with the RTL, clock report, routed and
 floorplan checks, and the idle rules. `make signoff` runs the
-IR hot-spot check at sign-off's corner after the sign-off command.
+IR hot-spot check at sign-off's corner after the sign-off command. For the
+ECO: its patches, the patched testbench's new cases (seen failing on the
+released RTL), the cone search, the ECO stage, its own sign-off configuration
+with the frozen table and goals, the same project checks on the ECO layout,
+its hand-off (`make handoff_lock_irq`) and the review rows ECO-R1 to ECO-R5.
 `signoff/pending` is empty and absent.
 
 Open and listed:
@@ -101,6 +120,19 @@ Open and listed:
   chip level. SRAM timing and power rest on the kit's typical views, so power
   and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
   the slow and fast SPEF are the same extraction.
+- The ECO copies the whole fan-in cone of each new or changed register (106
+  cells), without reusing equal nets of the base, and puts 13 sinks on one
+  `hclk` leaf, one more than any `hclk` leaf of the base. The clock report
+  and sign-off's clock checks pass.
+- The patched testbench sweeps only `record_dropped` and `lock_lost`
+  against resets cycle by cycle, since the model bounds the timing of the
+  other events only, and no simulation exercises synchronizer metastability.
+- By reading, `sample_up` can fall one `clk_sample` edge later than the reset
+  synchronizer's first stage when `rst_sample_n` falls just before an edge,
+  which leaves the toggles' reset move only one cycle behind the ready flag.
+  With the crossings' 714 ps bound, a sample reset could then in principle
+  set an `IRQ_STATUS` bit for any of the five events. This is release 1.0's
+  reset scheme, which the ECO does not change; no run shows it.
 - Current density is not judged, since the kit states no limit. The
   clock-buffer padding lowers the drop by about 0.1 mV only and is not a
   cause of the hot-spot cure (`runs/ir_slow_corner.rst`).
@@ -114,13 +146,21 @@ against the committed ones, the testbench and the idle rules on the RTL,
 at full size through detailed routing and the ECO, the routed and floorplan
 checks, `signoff run --early` on the placed design, equivalence of the routed
 netlist with the RTL, the scan shift and four-state reset simulations, and
-`make handoff_views` with its check. On this machine it takes about 20
-minutes.
+`make handoff_views` with its check, and then the ECO on the base that it
+built (`make ci-lock_irq`: the patched model, bench, idle rules and reset
+simulation, sign-off's bench checks on the copy, the ECO stage, its routed
+check, equivalence, scan shift, four-state simulation and frozen check). On
+this machine it took 28 minutes (CI of 76cb2f0).
 
 - `make signoff`: looks up every tool and module it needs, cleans the build,
-  rebuilds to GDS, runs the project's own checks, the whole sign-off and the
-  IR hot-spot check, and then builds the hand-off with the IR maps (about an
-  hour on 8 threads).
+  rebuilds the base to GDS, makes the ECO, runs the ECO layout's project
+  checks, its whole sign-off (`signoff/bayeux_tce_lock_irq.toml`) and IR
+  hot-spot check, and builds its hand-off in `build/handoff_lock_irq/` (about
+  an hour on 8 threads).
+- `make signoff_base`: the same for release 1.1's layout alone, with
+  `signoff/bayeux_tce.toml` and the hand-off in `build/handoff/`.
+- `make lock_irq`: the patched copy, its synthesis, the cones and the ECO on
+  the base's routed database, into `build/lock_irq/`.
 - `make eco gds`: the routed, ECO-repaired layout and its GDS.
 - `make handoff`: the views for chip integration in `build/handoff/`
   (`doc/integration.rst`, section Hand-off views), after a whole sign-off or
@@ -135,8 +175,8 @@ minutes.
 
 Needed: the sign-off command `signoff`, the team's synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, Yosys,
-OpenROAD, Verilator and KLayout, GNU make, bc, and Python 3 with numpy,
-pytest and matplotlib. `build/` is where every result lands.
+OpenROAD, Verilator and KLayout, z3, GNU make, bc, patch, and Python 3 with
+numpy, pytest and matplotlib. `build/` is where every result lands.
 
 ## Layout
 
@@ -150,6 +190,7 @@ pytest and matplotlib. `build/` is where every result lands.
 | `flow/` | the Tcl flow library, the block's setup, floorplan, clock and ECO files, and the stage scripts |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `eco/lock_irq/` | the RTL, model, case generator and testbench patches of release 1.2's ECO |
+| `signoff/` | the sign-off configurations of the base and of the ECO, and the locked limits |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
