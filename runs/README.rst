@@ -210,3 +210,14 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,373 (sign-off)
      - `eco_lock_irq.rst`, `signoff.csv`: 113 cells added, 0 moved, 231 nets rerouted
+   * - ``make signoff --release`` from a clean clone (release 1.2, ECO layout)
+     - f9d0d86
+     - base GDS, ECO, hot spots, hand-off, SIGNOFF PASS (``bayeux_tce-lock_irq``)
+     - +22.2
+     -
+     - 0
+     - +8.7 (FF)
+     - 1 track, 0 edges short (base)
+     - 0
+     - 9,373 (sign-off)
+     - `release_1.2.rst`

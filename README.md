@@ -34,7 +34,10 @@ SS, the corner of every target, the plan's hot-spot rule is a share of that
 corner's supply, and `make signoff` runs the hot-spot check and first looks up
 every tool and Python module it needs (`runs/ir_slow_corner.rst`).
 
-Release 1.2 adds the lock-loss interrupt (`IRQ_STATUS.lock_lost`, bit 4, and
+Release 1.2 is commit f9d0d86: one `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout of it gave SIGNOFF PASS for the ECO layout with the record
+check, every project script, the hot-spot check and the hand-off check
+passing, in 46 minutes (`runs/release_1.2.rst`). It adds the lock-loss interrupt (`IRQ_STATUS.lock_lost`, bit 4, and
 `ID` 0x54434502) as a functional ECO on release 1.1's routed database
 (`runs/eco_lock_irq.rst`). `rtl/`, `tb/` and `model/` stay as released, the
 patches in `eco/lock_irq/` apply to a copy, and `make signoff` now judges the
