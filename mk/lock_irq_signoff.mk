@@ -19,7 +19,7 @@ ifneq ($(abspath $(BUILD)),$(abspath $(LOCK_BUILD)))
 .PHONY: signoff_lock_irq handoff_lock_irq lock_irq_checks netlist_checks_lock_irq clean_lock_irq
 .PHONY: bench_lock_irq idle_rules_lock_irq model_test_lock_irq signoff_bench_lock_irq frozen_lock_irq
 .PHONY: equivalence_lock_irq scan_shift_lock_irq reset_x_lock_irq reset_x_netlist_lock_irq
-.PHONY: check_routed_lock_irq clock_report_lock_irq ir_hotspots_lock_irq ci-lock_irq eco_paths_lock_irq
+.PHONY: check_routed_lock_irq check_floorplan_lock_irq clock_report_lock_irq ir_hotspots_lock_irq ci-lock_irq eco_paths_lock_irq
 
 # Sources, bench and cases of the patched copy
 LOCK_RTL_FILES = $(LOCK_SRC)/rtl/*.v $(LOCK_SRC)/tb/macros/*.v
@@ -45,7 +45,7 @@ signoff_lock_irq:
 
 # Project checks of the patched copy and of the ECO layout
 lock_irq_checks: model_test_lock_irq bench_lock_irq idle_rules_lock_irq netlist_checks_lock_irq \
-                 check_routed_lock_irq clock_report_lock_irq eco_paths_lock_irq
+                 check_routed_lock_irq check_floorplan_lock_irq clock_report_lock_irq eco_paths_lock_irq
 netlist_checks_lock_irq: equivalence_lock_irq scan_shift_lock_irq reset_x_lock_irq reset_x_netlist_lock_irq
 
 # Design description for sign-off, paths from the project's root
@@ -121,6 +121,10 @@ check_routed_lock_irq: $(LOCK_BUILD)/final.def
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_routed.tcl 2>&1 \
 	  | tee $(LOCK_LOGS)/check_routed.log | grep -v "^\\[INFO\\|^\\[WARN"
 	@tail -1 $(LOCK_LOGS)/check_routed.log | grep -q "all passed"
+
+# Floorplan and scan targets on the ECO layout, which has no placed stage of its own
+check_floorplan_lock_irq: $(LOCK_BUILD)/final.def
+	CHECK_DEF=$(LOCK_BUILD)/final.def openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Clock skew and insertion of the ECO layout at every corner
 clock_report_lock_irq: $(LOCK_BUILD)/final.def
