@@ -401,7 +401,7 @@ Releases
      - The same layout, with power and static drop signed off at SS (82.2 mW,
        1.74% on VDD and 1.49% on VSS at the virus power)
    * - 1.2
-     - (section Releases of the README)
+     - f9d0d86
      - ``IRQ_STATUS.lock_lost`` and ``IRQ_ENABLE`` bit 4, ``ID`` 0x54434502,
        chain 0 and chain 15 one and five flops longer, 113 cells added and 16
        removed in the south-east of the block near the bus interface. Pins,

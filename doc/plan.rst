@@ -1512,6 +1512,6 @@ The plan estimated twelve to fifteen flip-flops and 30 to 80 gates. Without
 the hold counter the change needs six flip-flops, and the ECO copied 106 cone
 cells, because it takes each changed register's whole fan-in cone from the
 patched netlist rather than reusing equal nets of the base. It removed 16
-gates, moved no cell and rerouted 231 nets, and setup, hold, SLVT, clock
-skew, power and static drop stayed at release 1.1's figures (run record ECO
-lock_irq).
+gates, moved no cell and rerouted 231 nets. Setup, hold, clock skew and
+static drop kept release 1.1's figures, SLVT went from 12.9% to 12.8% and
+power from 82.18 to 82.19 mW (run record ECO lock_irq).

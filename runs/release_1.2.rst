@@ -105,6 +105,13 @@ release: its layout rebuilt byte for byte as above, and release 1.1's run
 passed on that layout (``runs/release_1.1.rst``). CI passed on a clean clone
 of f9d0d86 with an empty HOME in 1,746 s, the ECO's checks included.
 
+The floorplan and scan check of the ECO layout was not part of this run.
+It was added afterwards as ``make check_floorplan_lock_irq`` and run by hand
+on the same ECO layout (``dc89ce815eeb8d61...``): ``check_floorplan: all
+passed``, with 62.8% utilization on the routed layout, every pin on its edge
+in order, 16 chains traced (742 to 743 registers on ``clk_sample``, 118 on
+``hclk``) and no signal wire above M7.
+
 Not run
 -------
 

@@ -61,7 +61,7 @@ measured at SS under the virus workload of section Power workload of the plan
 | Timing-error latency | <= 6 cycles | 6 cycles | bench `virus` run, 76cb2f0 |
 | Record period | <= 4,096 cycles | 4,096 cycles | bench `virus` run, 76cb2f0 |
 | SLVT share | <= 25% of cells | 12.8% of the routed cells | `make check_routed_lock_irq`, 76cb2f0 |
-| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed (base), 62.8% routed | sign-off, `make check_routed_lock_irq`, 76cb2f0 |
+| Outline | 2:1 at 62% | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed (base), 62.8% routed | sign-off, `make check_routed_lock_irq`, 76cb2f0; `make check_floorplan_lock_irq` by hand |
 | Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | sign-off, 76cb2f0; `build/ir_ss_before` |
 | Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.18% (VDD), 1.86% (VSS) | scaled from sign-off, 76cb2f0 |
 | IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.53 mV; 17 before the fixes | `make ir_hotspots_lock_irq` in `make signoff`, 76cb2f0 |
@@ -73,8 +73,11 @@ measured at SS under the virus workload of section Power workload of the plan
 | ECO frozen keeps and goals | ports, pins, outline, placement, clock tree unchanged | 113 cells added (112 to 122), 0 moved, 231 nets rerouted (177 to 354) | sign-off `frozen` and goals, 76cb2f0 |
 | Instances | about 80,000 planned | 53,128 synthesized (patched), 59,718 placed | sign-off, 76cb2f0 |
 
-Release 1.1's figures are the same but for SLVT (12.9%), the hold port
-skew and the instances (53,203 and 59,621), in `runs/release_1.1.rst`.
+Release 1.1's figures are the same but for SLVT (12.9%) and the instances
+(53,203 and 59,621), in `runs/release_1.1.rst`. The floorplan and scan check
+(`make check_floorplan_lock_irq`) was added after the release run and was run
+by hand on the same ECO layout (`final.def` `dc89ce815eeb8d61...`): all passed,
+62.8% utilization, chains of 742 to 743 and 118 registers.
 
 At the typical corner, where release 1.0 was judged, the same layout draws
 90.0 mW and drops 1.62% on VDD and 1.40% on VSS (record of 72dbfed).
