@@ -4,6 +4,9 @@
 SYNTH_CMD     = gatesyn
 SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_EFFORT ?= medium
+# At 625 ps high effort rates 0.9% better than medium (FLOW-047) and still
+# misses the estimate by 8 ps on the east output ports, which layout recovers
+SYNTH_EFFORT_1600 = high
 
 # Placement and routing, which takes OpenROAD scripts
 PNR_CMD     = laypnr
