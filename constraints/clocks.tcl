@@ -1,12 +1,18 @@
 # Clocks
 
+# Take the functional sample period of the speed grade
+# A grade's own SDC sets sample_cycle before it reads a mode's, and 714 ps is the 1.4 GHz grade.
+if {![info exists sample_cycle]} {
+    set sample_cycle 714
+}
+
 # Select the periods of the mode
 # Times are in ps, the unit of the kit's Liberty, while the sign-off limits are in ns. Scan shift runs both clocks at 200 MHz.
 if {$sdc_mode eq "shift"} {
     set sample_period 5000
     set fabric_period 5000
 } else {
-    set sample_period 714
+    set sample_period $sample_cycle
     set fabric_period 2000
 }
 
