@@ -86,7 +86,11 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +-%.0f" \
                [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target_utilization}] \
                [expr {100 * $utilization_tolerance}]]
-if {abs($utilization - $target_utilization) <= $utilization_tolerance} { pass $message } else { fail $message }
+if {[info exists flow(utilization_limit)]} {
+  # A grade in the same die may fill it up to its own limit, reported against the target
+  set message [format "%s, grade limit %.0f%%" $message [expr {100 * $flow(utilization_limit)}]]
+  if {$utilization <= $flow(utilization_limit)} { pass $message } else { fail $message }
+} elseif {abs($utilization - $target_utilization) <= $utilization_tolerance} { pass $message } else { fail $message }
 set message "flow sizes the core for [expr {100 * $flow(utilization)}]%"
 if {$flow(utilization) == $target_utilization} { pass $message } else { fail $message }
 
@@ -285,8 +289,41 @@ set message [format "AHB pins centred at %.1f um, east of the array's middle at 
                [um $centre] [um $array_middle] $outside]
 if {$centre > $array_middle && $outside == 0} { pass $message } else { fail $message }
 
+# Find the corridor points, after the detector's region where the grade sets one
+set corridor_x [list [expr {$die_width / 3.0}] [expr {$die_width * 2 / 3.0}]]
+set corridor_name {1/3 and 2/3 of the width}
+set region [$block findRegion ted_region]
+if {[llength $flow(ted_region_size)] == 2} {
+  if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+    fail "no region ted_region of the detector's registers"
+  } else {
+    set region_box [lindex [$region getBoundaries] 0]
+    set region_x1 [um [$region_box xMax]]
+    set span [expr {[um [$core xMax]] - $region_x1}]
+    set corridor_x [list [expr {$region_x1 + $span / 3.0}] [expr {$region_x1 + $span * 2 / 3.0}]]
+    set corridor_name [format "thirds from the region's east edge at %.1f um" $region_x1]
+    set members 0
+    set outside 0
+    foreach pattern $flow(ted_region_registers) {
+      foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+          continue
+        }
+        incr members
+        set box [$inst getBBox]
+        if {[$box xMin] < [$region_box xMin] || [$box xMax] > [$region_box xMax] ||
+            [$box yMin] < [$region_box yMin] || [$box yMax] > [$region_box yMax]} {
+          incr outside
+        }
+      }
+    }
+    set message "$members detector registers, $outside outside their region"
+    if {$members > 0 && $outside == 0} { pass $message } else { fail $message }
+  }
+}
+
 # Check the corridor registers
-foreach {stage share} {ted_mid1 1 ted_mid2 2} {
+foreach stage {ted_mid1 ted_mid2} x $corridor_x {
   set count 0
   set misplaced 0
   foreach inst [$block getInsts] {
@@ -295,15 +332,15 @@ foreach {stage share} {ted_mid1 1 ted_mid2 2} {
     }
     incr count
     set box [$inst getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inst_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set inst_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED} ||
-        abs($x - $die_width * $share / 3.0) > 0.05 * $die_width ||
-        abs($y - $die_height / 2.0) > 0.1 * $die_height} {
+        abs($inst_x - $x) > 0.05 * $die_width ||
+        abs($inst_y - $die_height / 2.0) > 0.1 * $die_height} {
       incr misplaced
     }
   }
-  set message "$count $stage registers, $misplaced not fixed at [expr {$share}]/3 of the width and mid-height"
+  set message [format "%d %s registers, %d not fixed at %.1f um (%s) and mid-height" $count $stage $misplaced $x $corridor_name]
   if {$count > 0 && $misplaced == 0} { pass $message } else { fail $message }
 }
 

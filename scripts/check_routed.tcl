@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
 set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : ""}]
 set pending_file [expr {[info exists ::env(SIGNOFF_PENDING)] ? $::env(SIGNOFF_PENDING) : "signoff/pending"}]
-set modes {func constraints/func.sdc shift constraints/shift.sdc mbist constraints/mbist.sdc}
+set modes [concat [list func $flow(sdc_dir)/func.sdc] $flow(other_modes)]
 
 set failures 0
 proc fail {message} {

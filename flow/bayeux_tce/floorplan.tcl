@@ -186,11 +186,42 @@ set test_end [expr {$ahb_start - $pin_gap}]
 set test_start [expr {$test_end - ([llength $test_pins] - 1) * $pin_pitch}]
 place_edge_pins south $test_pins $test_start $test_end $flow(pin_layer_vertical)
 
-# Fix the timing-error corridor registers at a third and two thirds of the width
+# Bound the timing-error detector's registers to a region, where the grade sets one
+# The region lies in the middle band at the capture buffer's east end. The
+# input register and both detector stages carry the error logic, so they are
+# held close together, and the corridor stages then split the rest of the
+# width to the east edge.
+set mid_height [expr {$die_height / 2.0}]
+set corridor_x [list [expr {$die_width / 3.0}] [expr {$die_width * 2 / 3.0}]]
+if {[llength $flow(ted_region_size)] == 2} {
+  lassign $flow(ted_region_size) region_width region_height
+  set region_x1 [snap_down $west_part_end 0.054]
+  set region_x0 [snap_down [expr {$region_x1 - $region_width}] 0.054]
+  set region_y0 [snap_down [expr {$mid_height - $region_height / 2.0}] 0.54]
+  set region_y1 [expr {$region_y0 + [snap_up $region_height 0.54]}]
+  set region [odb::dbRegion_create $block ted_region]
+  odb::dbBox_create $region [um $region_x0] [um $region_y0] [um $region_x1] [um $region_y1]
+  set group [odb::dbGroup_create $region ted_group]
+  set members 0
+  foreach pattern $flow(ted_region_registers) {
+    foreach cell [get_cells -quiet $pattern] {
+      $group addInst [$block findInst [get_full_name $cell]]
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no register matches $flow(ted_region_registers)"
+  }
+  puts [format "floorplan: %d detector registers bounded to %.1f %.1f %.1f %.1f um" \
+          $members $region_x0 $region_y0 $region_x1 $region_y1]
+  set span [expr {$core_x1 - $region_x1}]
+  set corridor_x [list [expr {$region_x1 + $span / 3.0}] [expr {$region_x1 + $span * 2 / 3.0}]]
+}
+
+# Fix the timing-error corridor registers at their points
 # The corridor crosses the die within its latency, so its stages stay put and
 # space is left for their scan twins.
-set mid_height [expr {$die_height / 2.0}]
-foreach {stage share} {ted_mid1 1 ted_mid2 2} {
+foreach stage {ted_mid1 ted_mid2} x $corridor_x {
   set stage_regs [get_cells -quiet "${stage}_*"]
   if {[llength $stage_regs] == 0} {
     error "no $stage registers"
@@ -199,7 +230,6 @@ foreach {stage share} {ted_mid1 1 ted_mid2 2} {
   foreach cell $stage_regs {
     lappend insts [$block findInst [get_full_name $cell]]
   }
-  set x [expr {$die_width * $share / 3.0}]
   place_register_cluster $insts $x $mid_height 2 2.16
   puts [format "floorplan: %d %s registers fixed at %.1f %.1f um" [llength $insts] $stage $x $mid_height]
 }

@@ -10,6 +10,11 @@ set flow(mode) func
 set flow(hooks) [expr {[info exists ::env(PNR_HOOKS)] ? $::env(PNR_HOOKS) : {}}]
 set flow(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
+# Take the speed grade, empty for the 1.4 GHz grade
+# A grade's settings file, sourced last, changes the settings below that it names.
+set flow(grade) [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : ""}]
+set flow(sdc_dir) constraints
+
 # IR fixes of the grid and the clock tree, 0 to build the layout from before them
 set flow(ir_fixes) [expr {[info exists ::env(IR_FIXES)] ? $::env(IR_FIXES) : 1}]
 set flow(channel_feed_limit) 1.0
@@ -92,6 +97,12 @@ set flow(pin_layer_vertical) M5
 set flow(pin_track,M4) {0.012 0.048}
 set flow(pin_track,M5) {0.012 0.048}
 
+# Leave the timing-error detector free and the corridor stages at thirds of the width
+# A grade may bound the detector's registers to a region of this width and
+# height in um, which moves the corridor stages after it.
+set flow(ted_region_size) {}
+set flow(ted_region_registers) {u_ingress.data_q* u_ted.last_* u_ted.lane_error* u_ted.any_transition* u_ted.locked_2* u_ted.err*}
+
 # Allow for the area that repair adds before the clock tree
 # Repair added 2 to 3% to the scan netlist in the runs so far.
 set flow(repair_growth) 1.03
@@ -135,3 +146,8 @@ set flow(other_modes) {shift constraints/shift.sdc mbist constraints/mbist.sdc}
 set flow(setup_margin) 5
 set flow(hold_margin) 10
 set flow(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Apply the speed grade's settings
+if {$flow(grade) ne ""} {
+  source [file join $flow(design_dir) grade_$flow(grade).tcl]
+}

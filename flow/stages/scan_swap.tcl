@@ -42,6 +42,7 @@ foreach swap $swaps {
   set orient [$inst getOrient]
   lassign [$inst getLocation] x y
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -54,6 +55,9 @@ foreach swap $swaps {
   $scan_inst setOrient $orient
   $scan_inst setLocation $x $y
   $scan_inst setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   foreach {pin net} $pins {
     [$scan_inst findITerm $pin] connect $net
   }
