@@ -19,6 +19,14 @@ FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 SETUP      := flow/$(DESIGN)/setup.tcl
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl))
+
+# Speed grade, empty for the 1.4 GHz grade, whose settings and mode SDC
+# stand apart (mk/grade_1600.mk)
+SPEED_GRADE  ?=
+SDC_MODE_DIR ?= constraints
+ifneq ($(SPEED_GRADE),)
+FLOW_LIB += flow/$(DESIGN)/grade_$(SPEED_GRADE).tcl
+endif
 SRAMS      := fakeram7_256x32 fakeram_256x64
 SRAM_LIBS  := $(SRAMS:%=$(LIB_BUILD)/%.lib)
 
@@ -29,9 +37,9 @@ DESIGN_PARAMS ?= LAGS=96
 
 # Constraints by mode, of which the functional one drives synthesis and placement
 MODES    := func shift mbist
-sdc_for   = constraints/$(1).sdc
+sdc_for   = $(SDC_MODE_DIR)/$(1).sdc
 FLOW_SDC ?= $(call sdc_for,func)
-SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(SDC_MODE_DIR)/*.sdc))
 SDC_READ_DIRS ?= /opt/signoff
 
 export FLOW_HOME
@@ -47,6 +55,7 @@ export SDC_READ_DIRS
 export SYNTH_EFFORT
 export IR_FIXES
 export CLOCK_PADDING
+export SPEED_GRADE
 
 .PHONY: flow synth floorplan place picture report check_floorplan clean FORCE
 .PHONY: cts global_route detail_route route eco gds route_report check_routed clock_report signoff signoff_base ci-flow
@@ -104,8 +113,8 @@ $(LIB_BUILD)/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/strip_sram_lib.tcl
 	tclsh scripts/strip_sram_lib.tcl $(LIB_BUILD) $<
 
 # Synthesis
-INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETUP) $(SRAM_LIBS)
-SETTINGS_synth = $(SYNTH_CMD) $(DESIGN_PARAMS) $(SYNTH_EFFORT)
+INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETUP) $(SRAM_LIBS) $(filter flow/$(DESIGN)/grade_%,$(FLOW_LIB))
+SETTINGS_synth = $(SYNTH_CMD) $(DESIGN_PARAMS) $(SYNTH_EFFORT) $(FLOW_SDC) grade=$(SPEED_GRADE)
 $(STAMPS)/synth.sha: $(INPUTS_synth)
 $(BUILD)/1_synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
@@ -113,7 +122,7 @@ $(BUILD)/1_synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	@grep -h "FLOW-040" $(LOGS)/synth.log || true
 
 # Floorplan, scan swap, global placement, scan stitch and legal placement
-SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS) ir_fixes=$(IR_FIXES) clock_padding=$(CLOCK_PADDING)
+SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS) ir_fixes=$(IR_FIXES) clock_padding=$(CLOCK_PADDING) grade=$(SPEED_GRADE)
 SETTINGS_scan_swap = $(SETTINGS_floorplan)
 SETTINGS_global_place = $(SETTINGS_floorplan)
 SETTINGS_scan_stitch = $(SETTINGS_floorplan)
@@ -224,12 +233,16 @@ check_tools:
 	  --commands "$(SIGNOFF_COMMANDS)" --modules "$(SIGNOFF_MODULES)"
 
 # Whole sign-off of the release from a clean build, outside CI
-# The base is rebuilt and the lock-loss ECO patches its routed database. The
-# ECO layout, which the hand-off ships, is then judged with its project checks,
-# the IR hot spots of its sign-off run and its hand-off (mk/lock_irq_signoff.mk).
+# The base is rebuilt and the lock-loss ECO patches its routed database. Both
+# DEFs must equal release 1.2's, and the ECO layout, which the hand-off ships,
+# is then judged with its project checks, the IR hot spots of its sign-off run
+# and its hand-off (mk/lock_irq_signoff.mk). The 1.6 GHz grade has its own
+# target, signoff_1600 (mk/grade_1600_signoff.mk).
 signoff:
 	$(MAKE) check_tools CHECK_FOR=signoff
 	$(MAKE) clean clean_lock_irq
+	$(MAKE) lock_irq
+	$(MAKE) released_def
 	$(MAKE) signoff_lock_irq
 
 # Whole sign-off of the base layout from a clean build, with the project's own
@@ -266,3 +279,5 @@ include mk/handoff.mk
 include mk/ir.mk
 include mk/lock_irq.mk
 include mk/lock_irq_signoff.mk
+include mk/grade_1600.mk
+include mk/grade_1600_signoff.mk

@@ -15,7 +15,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .odb .def _virus.
 IR_BEFORE_RUN ?= build/ir_before
 IR_AFTER_RUN ?= build/ir_after
 IR_BEFORE_BUILD ?= build/flow_before
-HANDOFF_IR_RUNS := before after
+HANDOFF_IR_RUNS ?= before after
+HANDOFF_IR_CHECK ?= --ir-before $(IR_BEFORE_RUN) --ir-after $(IR_AFTER_RUN)
 HANDOFF_IR_RUN_before = $(IR_BEFORE_RUN)
 HANDOFF_IR_RUN_after = $(IR_AFTER_RUN)
 HANDOFF_IR_VIEWS := $(foreach run,$(HANDOFF_IR_RUNS),$(foreach rail,VDD VSS,\
@@ -29,7 +30,7 @@ HANDOFF_RUN_INFO = $(PYTHON) scripts/check_handoff.py --run-info
 # Every view, with the IR maps from two sign-off power and IR runs
 handoff: check_tools $(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS)
 	$(call handoff_manifest,$(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS))
-	$(HANDOFF_CHECK) --ir-before $(IR_BEFORE_RUN) --ir-after $(IR_AFTER_RUN)
+	$(HANDOFF_CHECK) $(HANDOFF_IR_CHECK)
 
 # The views that need no sign-off run, as CI builds them
 handoff_views: $(HANDOFF_VIEWS)
@@ -149,13 +150,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 # Switching activity of the final netlist over the virus window
 VIRUS_THREADS ?= 4
+VIRUS_PERIOD_NS ?= 0.714
 INPUTS_handoff_virus = $(BUILD)/final.v scripts/virus_activity.sh scripts/scan_shift.sh tb/bayeux_tce_tb.sv \
                        $(sort $(wildcard tb/macros/*.v tests/cases/virus/*)) $(sort $(wildcard tools/activity*)) tools/saif_window.py
 $(eval $(call handoff_stamp,handoff_virus))
-SETTINGS_handoff_virus = +test=virus
+SETTINGS_handoff_virus = +test=virus +period_ns=$(VIRUS_PERIOD_NS)
 
 $(HANDOFF)/$(DESIGN)_virus.saif: $(STAMPS)/handoff_virus.sha $(call handoff_unrecorded,$(DESIGN)_virus.saif)
-	VIRUS_BUILD=$(HANDOFF_WORK)/virus scripts/virus_activity.sh --netlist $(BUILD)/final.v --out $@ --threads $(VIRUS_THREADS)
+	VIRUS_BUILD=$(HANDOFF_WORK)/virus scripts/virus_activity.sh --netlist $(BUILD)/final.v --out $@ --threads $(VIRUS_THREADS) \
+	  --period-ns $(VIRUS_PERIOD_NS)
 	@$(call handoff_record,$@,scripts/virus_activity.sh on $(BUILD)/final.v)
 	@$(call handoff_record,$(@:.saif=.txt),scripts/virus_activity.sh on $(BUILD)/final.v)
 $(HANDOFF)/$(DESIGN)_virus.txt: $(HANDOFF)/$(DESIGN)_virus.saif

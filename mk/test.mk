@@ -4,12 +4,27 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: test check_lags model_test cases_check bench signoff_bench early
+.PHONY: test test_base check_lags model_test cases_check bench signoff_bench early
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
-# Everything that CI runs, the lock-loss ECO on the base last (mk/lock_irq_signoff.mk)
-test: check_lags model_test cases_check bench idle_rules signoff_bench coverage flow early ci-flow netlist_checks gds handoff_views \
-      ci-lock_irq
+# Everything that CI runs: the base with the lock-loss ECO, and beside it the
+# 1.6 GHz grade (mk/grade_1600_signoff.mk)
+# Both read the ECO's patched sources and the SRAM views, which are made
+# first so that the two makes never write them at once. The grade's log is
+# printed once both have ended.
+test:
+	$(MAKE) lock_irq_src $(SRAM_LIBS)
+	@mkdir -p build
+	@$(MAKE) ci-1600 > build/ci-1600.log 2>&1 & grade=$$!; \
+	  $(MAKE) test_base; base=$$?; \
+	  wait $$grade; status=$$?; \
+	  sed 's/^/ci-1600: /' build/ci-1600.log; \
+	  echo "test: base exit status $$base, 1.6 GHz grade exit status $$status"; \
+	  test $$base -eq 0 -a $$status -eq 0
+
+# The base and its lock-loss ECO (mk/lock_irq_signoff.mk), the ECO last
+test_base: check_lags model_test cases_check bench idle_rules signoff_bench coverage flow early ci-flow netlist_checks gds \
+           handoff_views ci-lock_irq
 
 # Parameter rule before synthesis
 check_lags:

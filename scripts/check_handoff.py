@@ -444,9 +444,9 @@ def check_activity(folder, design, nets):
 
 
 def check_ir(folder, design, build, runs):
-    """Voltage tables and maps of both runs against their sign-off folders."""
+    """Voltage tables and maps of each run against its sign-off folder."""
     digests = {}
-    for run in IR_RUNS:
+    for run in runs:
         report, (def_path, def_digest) = run_report(runs[run])
         digests[run] = def_digest
         print(f"{run} run {runs[run]}: {run_verdict(report)}, read {def_path}", flush=True)
@@ -469,8 +469,9 @@ def check_ir(folder, design, build, runs):
     current = sha256_of(build / "final.def")
     judge(digests["after"] == current, f"after run read the current {build / 'final.def'}" +
           ("" if digests["after"] == current else f" (it read {digests['after'][:12]}, the build holds {current[:12]}), stale"))
-    judge(digests["before"] != digests["after"], "before and after runs read different DEFs" +
-          ("" if digests["before"] != digests["after"] else f" (both {digests['after'][:12]})"))
+    if "before" in runs:
+        judge(digests["before"] != digests["after"], "before and after runs read different DEFs" +
+              ("" if digests["before"] != digests["after"] else f" (both {digests['after'][:12]})"))
 
 
 def check_manifest(folder, views, left_out):
@@ -521,6 +522,8 @@ def main():
     parser.add_argument("--ir-before", help="sign-off folder of the run before the hot-spot fixes")
     parser.add_argument("--ir-after", help="sign-off folder of the run after them")
     parser.add_argument("--without-ir", action="store_true", help="leave out the IR maps and voltage tables")
+    parser.add_argument("--ir-after-only", action="store_true",
+                        help="a layout with no hot-spot fixes of its own, whose maps come from its sign-off run alone")
     parser.add_argument("--run-info", nargs=2, metavar=("RUN", "FIELD"), help="print verdict, def or def_sha256 of a run")
     args = parser.parse_args()
     if args.run_info:
@@ -528,14 +531,18 @@ def main():
         return False
     if not args.folder or not args.design or not args.build:
         raise CannotRun("usage: check_handoff.py HANDOFF_DIR DESIGN --build DIR (--ir-before RUN --ir-after RUN | --without-ir)")
-    if not args.without_ir and not (args.ir_before and args.ir_after):
-        raise CannotRun("give --ir-before and --ir-after, or --without-ir")
+    if args.ir_after_only:
+        if args.ir_before or not args.ir_after or args.without_ir:
+            raise CannotRun("--ir-after-only takes --ir-after alone")
+    elif not args.without_ir and not (args.ir_before and args.ir_after):
+        raise CannotRun("give --ir-before and --ir-after, --ir-after with --ir-after-only, or --without-ir")
+    ir_runs = ("after",) if args.ir_after_only else IR_RUNS
     folder, design = args.folder, args.design
     views = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.odb", f"{design}.def",
              f"{design}_virus.saif", f"{design}_virus.txt"]
     views += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     views += [f"{design}_{mode}.sdc" for mode in MODES]
-    ir_views = [f"{design}_ir_{run}_{rail}.{kind}" for run in IR_RUNS for rail in RAILS for kind in ("png", "voltage.csv.gz")]
+    ir_views = [f"{design}_ir_{run}_{rail}.{kind}" for run in ir_runs for rail in RAILS for kind in ("png", "voltage.csv.gz")]
     if args.without_ir:
         print(f"check_handoff: left out {len(ir_views)} IR views (maps and voltage tables before and after the "
               f"hot-spot fixes), which need sign-off power and IR runs: {' '.join(ir_views)}", flush=True)
@@ -638,7 +645,7 @@ def main():
 
     # IR tables and maps
     if not args.without_ir:
-        check_ir(folder, design, args.build, {"before": args.ir_before, "after": args.ir_after})
+        check_ir(folder, design, args.build, {run: getattr(args, f"ir_{run}") for run in ir_runs})
 
     # Manifest checksums
     check_manifest(folder, views, ir_views if args.without_ir else [])

@@ -28,6 +28,10 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="design description to write")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
                         help="define of the bench build, which a bench file must read")
+    parser.add_argument("--period-ns", type=float, metavar="NS",
+                        help="period of the first clock, which sign-off passes to every bench run")
+    parser.add_argument("--sdc", action="append", default=[], metavar="FILE",
+                        help="constraints of the flow, in place of the copy's")
     arguments = parser.parse_args()
 
     source = arguments.copy / "design.json"
@@ -65,6 +69,25 @@ def main():
             return 1
         bench["defines"] = list(bench.get("defines") or []) + [define]
         progress(f"define {define}, read by {' '.join(readers)}")
+
+    # Set the sample clock of a speed grade
+    if arguments.period_ns is not None:
+        clocks = design.get("clocks") or []
+        if not clocks:
+            progress(f"{source} names no clock")
+            return 1
+        clocks[0]["period_ns"] = arguments.period_ns
+        clocks[0]["target_ns"] = arguments.period_ns
+        progress(f"clock {clocks[0].get('port')} at {arguments.period_ns} ns")
+
+    # Name the flow's constraints of a speed grade
+    if arguments.sdc:
+        missing = [path for path in arguments.sdc if not Path(path).is_file()]
+        if missing:
+            progress(f"no constraints {missing[0]}")
+            return 1
+        design.setdefault("flow", {})["sdc"] = arguments.sdc
+        progress(f"flow constraints {' '.join(arguments.sdc)}")
 
     design = {"generator": f"scripts/patched_design.py from {source}", **design}
     arguments.out.parent.mkdir(parents=True, exist_ok=True)

@@ -9,7 +9,7 @@ build_dir=${BENCH_BUILD:-build/tb}
 bench=${BENCH_TB:-tb/bayeux_tce_tb.sv}
 design=${BENCH_DESIGN:-design.json}
 log_dir=$build_dir/logs
-period_ns=0.714
+period_ns=${BENCH_PERIOD_NS:-0.714}
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.log
 

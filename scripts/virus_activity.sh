@@ -13,7 +13,8 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
-    *) echo "usage: scripts/virus_activity.sh [--netlist FILE.v] [--out FILE.saif] [--threads N]"; exit 2 ;;
+    --period-ns) period_ns=$2; shift 2 ;;
+    *) echo "usage: scripts/virus_activity.sh [--netlist FILE.v] [--out FILE.saif] [--threads N] [--period-ns NS]"; exit 2 ;;
   esac
 done
 
