@@ -284,7 +284,7 @@ if {$flow(ir_fixes)} {
   set channels [sram_channels $flow(sram_masters)]
   foreach channel $channels {
     foreach net_name {VDD VSS} {
-      incr added [feed_channel_rails $net_name $channel $flow(channel_feed_limit)]
+      incr added [feed_channel_rails $net_name $channel $flow(channel_feed_limit) $flow(channel_feed_middle)]
     }
   }
   puts "floorplan: $added M5 straps feed the rail ends of [llength $channels] channels"

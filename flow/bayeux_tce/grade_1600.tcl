@@ -11,3 +11,8 @@ set flow(ted_region_size) {20.0 16.0}
 
 # Fill the same die up to 65% by the floorplan check's measure
 set flow(utilization_limit) 0.65
+
+# Feed the channel rails at their middle as well as at both ends
+# At 625 ps the upsized SRAM pin drivers at the top of channel 6-7 drew 4.16 mV
+# on VSS below the mesh through 4.6 um rails fed from their ends.
+set flow(channel_feed_middle) 1

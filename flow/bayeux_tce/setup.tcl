@@ -18,6 +18,7 @@ set flow(sdc_dir) constraints
 # IR fixes of the grid and the clock tree, 0 to build the layout from before them
 set flow(ir_fixes) [expr {[info exists ::env(IR_FIXES)] ? $::env(IR_FIXES) : 1}]
 set flow(channel_feed_limit) 1.0
+set flow(channel_feed_middle) 0
 set flow(clock_buffer_padding) [expr {[info exists ::env(CLOCK_PADDING)] ? $::env(CLOCK_PADDING) : 2}]
 
 # Point at the kit

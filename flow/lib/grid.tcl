@@ -65,7 +65,7 @@ proc grid_shapes {net_name x1 y1 x2 y2} {
 # every end that lies more than end_limit um from a feed, with the core grid's
 # cut stack at each rail and a cut to each M6 strap it crosses. Returns the
 # number of straps added.
-proc feed_channel_rails {net_name channel end_limit} {
+proc feed_channel_rails {net_name channel end_limit {middle 0}} {
   set block [ord::get_db_block]
   lassign $channel x1 y1 x2 y2
   set shapes [grid_shapes $net_name $x1 $y1 $x2 $y2]
@@ -147,12 +147,21 @@ proc feed_channel_rails {net_name channel end_limit} {
   if {$east_gap > $end_limit} {
     lappend wanted [list $rail_x2 -1]
   }
+
+  # Add one near the rails' middle where asked, searching to both sides
+  if {$middle} {
+    lappend wanted [list [expr {($rail_x1 + $rail_x2) / 2.0 - 0.12}] 0]
+  }
   set added 0
   foreach end $wanted {
     lassign $end edge direction
     set found ""
     for {set step 0} {$step <= 20} {incr step} {
-      set centre [expr {$edge + $direction * (0.12 + 0.036 * $step)}]
+      if {$direction == 0} {
+        set centre [expr {$edge + 0.12 + ($step % 2 ? -1 : 1) * 0.036 * (($step + 1) / 2)}]
+      } else {
+        set centre [expr {$edge + $direction * (0.12 + 0.036 * $step)}]
+      }
       set left [expr {$centre - $width / 2}]
       set right [expr {$centre + $width / 2}]
       set clear 1
