@@ -16,6 +16,7 @@ say = unit_map.say
 fail = unit_map.fail
 
 LIMITS = "signoff/bayeux_tce.limits.toml"
+limits_file = LIMITS
 POWER_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 
 # Register groups by RTL name, matched before the register suffix
@@ -135,7 +136,7 @@ def power_by_unit(rows, units, report, limits):
             fail(f"the run's report has no figure {key}")
     added = sum(line[5] for line in totals.values())
     if abs(liberty_macro + added - figures["macro_power_mw"]) > 0.01:
-        fail(f"SRAM power from Liberty ({liberty_macro:.3f} mW) and {LIMITS} ({added:.3f} mW)"
+        fail(f"SRAM power from Liberty ({liberty_macro:.3f} mW) and {limits_file} ({added:.3f} mW)"
              f" does not make the run's macro_power_mw of {figures['macro_power_mw']:.3f} mW")
     whole = sum(line[4] + line[5] for line in totals.values())
     if abs(whole - figures["power_mw"]) > 1e-3 * figures["power_mw"]:
@@ -237,13 +238,16 @@ def main():
     parser.add_argument("signoff", help="output folder of a sign-off run, such as build/so_v0")
     parser.add_argument("--map", help="unit TSV of scripts/unit_map.py, built from the run's layout if left out")
     parser.add_argument("--out", default="build/units")
+    parser.add_argument("--limits", default=LIMITS, help="limits whose SRAM power the run took")
     args = parser.parse_args()
 
     folder = Path(args.signoff)
     if not folder.is_absolute():
         folder = unit_map.ROOT / folder
     report = json.loads(unit_map.need(folder / "report.json").read_text())
-    limits = tomllib.loads(unit_map.need(LIMITS).read_text())
+    global limits_file
+    limits_file = args.limits
+    limits = tomllib.loads(unit_map.need(limits_file).read_text())
     units, map_source = load_map(args, folder)
     say(f"unit map {map_source}: {len(units)} instances")
 
@@ -272,7 +276,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     source = f"made by scripts/unit_power.py from {args.signoff}"
     text = [f"Power by unit, {source}", f"run {report.get('name', '')} verdict {report.get('verdict', '')},"
-            f" SRAM power stated in {LIMITS} added per macro", ""]
+            f" SRAM power stated in {limits_file} added per macro", ""]
     text.append(f"{'unit':10} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>8}"
                 f" {'Liberty':>8} {'SRAM':>7} {'total':>8} {'share':>6}")
     text.append(f"{'':10} {'':>7} {'mW':>9} {'mW':>9} {'mW':>8} {'mW':>8} {'mW':>7} {'mW':>8} {'%':>6}")
