@@ -432,3 +432,82 @@ reading. No flow was run for the review.
        ``hclk`` leaf, and the sample-side toggle on an ungated leaf.
      - ``check_placement`` in the ECO script, and sign-off's placement,
        clocks and crossings checks on the ECO layout
+
+Review of the 1.6 GHz speed grade
+---------------------------------
+
+The plan's section on the 1.6 GHz speed grade (section Releases) was reviewed
+in the same way by one reviewer who had only the requirements, the plan and
+release 1.2's measured figures, working cases by reading. No flow was run for
+the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SG-R1
+     - serious
+     - The plan put the corridor stages on the line from the detector's
+       output register to the east output register. At release 1.2's
+       positions that leaves the first stretch, from the west pins through
+       the input register to the detector at x = 150 um, about 150 um that
+       carries the error logic, as it is, and cuts the later hops into three
+       of about 31 um. The detector has no position before placement, and a
+       stage point taken from one placement pulls the detector east in the
+       next, so the hop with logic grows.
+     - The grade's first step measures each hop at 625 ps. The floorplan
+       script bounds the detector's registers to a region and fixes both
+       stage points before placement, so that the hops with logic are the
+       shortest.
+     - The hop table of release 1.2 at 625 ps in run record Speed grade
+       1600, start, the grade's hop table after routing with each hop's
+       slack in run record Speed grade 1600, and the region and corridor
+       checks of ``make check_floorplan_1600``
+   * - SG-R2
+     - minor
+     - A rule that counts sample cycles to cover a time on ``hclk`` covers
+       an eighth less at 625 ps. Sixteen sample cycles are 5.7 ``hclk``
+       cycles at 1.4 GHz and 5.0 at 1.6 GHz, and the closest spacing of the
+       events had been checked at 714 ps only.
+     - Every such rule (the event spacing, the minimum reset lengths, the
+       windows at a reset and at BIST entry) is checked again at 625 ps and
+       stated for the grade where it changes.
+     - The testbench's reset and event runs at ``+period_ns=0.625`` (the
+       bench of sign-off for ``bayeux_tce_1600``, and ``make bench_1600``),
+       and the interface document's table of rules at both sample clocks
+       (section Resets)
+   * - SG-R3
+     - minor
+     - The plan kept every target for the grade and left utilization free,
+       while the same die must hold a larger netlist than release 1.2's,
+       which filled 62.8%.
+     - The grade keeps the die and pins and may fill the die to at most 65%
+       by the project's own measure, reported against 62%. The floorplan
+       check holds that limit.
+     - ``make check_floorplan_1600`` on the grade's placed design
+   * - SG-R4
+     - minor
+     - The grade's settings go into floorplan, grid, scan, clock and
+       constraint scripts that release 1.2 shares, and nothing compared a
+       rebuilt release 1.2 with what was released.
+     - Every grade setting is a variable whose default is release 1.2's
+       value, and ``make signoff`` compares the rebuilt base and ECO DEF with
+       their released checksums (``signoff/released_def.sha256``, ``make
+       released_def``).
+     - ``make signoff`` from a clean checkout at release 1.3
+
+The review also worked these through and found them to hold: about 460 ps of
+each 625 ps cycle for logic and wire, against which release 1.2's worst path
+is about 67 ps short, the output budget (``tgt_valid`` from +127 ps to about
++38 ps), the input budget, the latency and the record window in time (3.75 ns
+and 2.56 us), the SRAM read and input paths and BIST at speed, both directions
+of the crossings under a 625 ps bound, the SRAM power figures (42.1 mW in all),
+a virus power of about 94 mW with drops of about 1.98% on VDD and 1.70% on VSS
+and a worst square of about 2.9 mV below the mesh, the headroom of leakage and
+of the SLVT share, and a further patch applied after the lock_irq patch with
+the testbench and model locked.

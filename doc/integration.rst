@@ -383,6 +383,97 @@ hand-off, about an hour on 8 threads. ``make test`` is the shorter set that
 CI runs. ``make eco BUILD=build/flow_before IR_FIXES=0`` rebuilds the layout
 from before the hot-spot fixes, which the before maps come from.
 
+1.6 GHz grade
+-------------
+
+Release 1.3 adds a second speed grade, ``bayeux_tce_1600``, which runs
+``clk_sample`` at 625 ps (1.6 GHz). It is a layout of its own with release
+1.2's function, and you place and connect it as you do the 1.4 GHz grade. The
+pins, the LEF outline (244.62 x 122.31 um), the bump map, the registers, ``ID``
+(0x54434502) and the firmware are those of release 1.2, so the sections above
+hold for either grade except where this section says otherwise. The minimum
+reset lengths of section Resets count cycles of both clocks. The grade's
+testbench checks them again at 625 ps, together with the windows of events at
+a reset or BIST entry, and the interface document's section Resets gives any
+rule that differs for the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - ``clk_sample`` in function and BIST
+     - 714 ps
+     - 625 ps
+   * - Chip side of ``adc_*``, from the block's mean clock arrival
+     - data valid by 285 ps
+     - data valid by 285 ps
+   * - Chip side of ``ted_*`` and ``tgt_*``
+     - up to 355 ps, setup included
+     - up to 355 ps, setup included
+   * - Block side of ``adc_*``, pin to first register
+     - about 400 ps
+     - about 320 ps
+   * - Block side of ``ted_*`` and ``tgt_*``, clock to pin
+     - about 340 ps
+     - about 250 ps
+   * - Power of each ``fakeram7_256x32`` and ``fakeram_256x64`` in the virus
+       workload
+     - 1.6 and 2.4 mW, 36.8 mW in all
+     - 1.83 and 2.75 mW, 42.1 mW in all
+   * - Virus power at SS
+     - 82.2 mW
+     - about 94 mW (estimate)
+   * - Static drop at the virus power, VDD and VSS
+     - 1.74% and 1.49%
+     - about 2.0% and 1.7% (estimate)
+   * - Utilization of the placed scan netlist
+     - 62% within 2 points
+     - at most 65%
+
+The port delays stay the same in ps, so the chip's side of each port path is
+unchanged, and the block takes the whole 89 ps out of its own side. That is a
+larger share of the shorter cycle, and the grade's sign-off times the block
+against it.
+The grade has its own clock tree, so take its insertion delays and port arcs
+from its Liberty views, not from the tables of section Clocks.
+
+The power and drop of the grade are estimates from release 1.2's virus run,
+with switching scaled to 625 ps. At 1.25 times the virus power they come to
+about 2.5% on VDD and 2.1% on VSS, which leaves about 0.5% and 0.9% of the
+supply for the bumps, the package and the chip's grid above the block. The
+run record Speed grade 1600 and the grade's IR maps give the figures of its
+sign-off. Use those, not the estimates, for your chip's budget.
+
+The grade fills the same die to at most 65%, where release 1.2 filled 62.8%
+after routing. Its first full flow measured 62.2% after placement. The scan
+chains are stitched on the grade's own netlist, so take their order and length
+from its hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make flow_1600``
+     - Copies release 1.2's patched sources with the grade's patches, and
+       builds the grade's layout in ``build/1600/`` from synthesis to GDS
+   * - ``make signoff_1600``
+     - Rebuilds the grade from a clean build, runs its own checks with the
+       testbench at 625 ps, its sign-off against its own limits and the
+       hot-spot check, and builds its hand-off
+   * - ``make handoff_1600``
+     - Builds and checks the grade's views in ``build/handoff_1600/``
+
+The hand-off of the grade holds the same views as section Hand-off views: GDS,
+LEF, Liberty at SS and at FF timed at 625 ps, netlist, SPEF, the SDC of each
+mode, the virus activity at 625 ps, the IR maps and the manifest. The grade
+has no hot-spot fixes of its own, because its grid is that of the 1.4 GHz
+grade, so its IR maps come from its own sign-off run alone and there are no
+before maps. ``make signoff`` still rebuilds and judges release 1.2's layout,
+the 1.4 GHz grade.
+
 Releases
 --------
 
@@ -408,4 +499,7 @@ Releases
        outline, grid, SRAMs and the clock tree are unchanged, so the LEF's
        pins and the bump map are those of release 1.1. Take the new netlist,
        SPEF, Liberty and GDS from the hand-off.
-
+   * - 1.3
+     - release 1.3
+     - A second grade, ``bayeux_tce_1600``, at 625 ps in the same die and
+       pins; release 1.2's layout is unchanged

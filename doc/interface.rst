@@ -6,8 +6,10 @@ enter on the west edge, timing errors and write-path targets leave on the east
 edge, and firmware reaches the block over a 32-bit AHB-Lite slave port on the
 south edge. This document gives everything that can be seen at the ports and in
 the registers. The arithmetic behind the results is in the plan, section
-Function. It describes release 1.2, which adds the lock-loss interrupt
-(section Releases gives what releases 1.0 and 1.1 did).
+Function. It describes release 1.3, which adds a second speed grade,
+``bayeux_tce_1600``, with ``clk_sample`` at 625 ps and the function of release
+1.2, the release that added the lock-loss interrupt (section Releases gives what
+each release did). Where a figure differs between the grades, both are given.
 
 Ports
 -----
@@ -30,7 +32,8 @@ to a register or to a synchronizer.
      - 1
      -
      - west
-     - Sample clock, 1.4 GHz (714 ps)
+     - Sample clock, 1.4 GHz (714 ps), or 1.6 GHz (625 ps) in
+       ``bayeux_tce_1600``
    * - ``rst_sample_n``
      - in
      - 1
@@ -209,8 +212,9 @@ An ERROR response takes two cycles, as AHB-Lite requires: ``hresp`` high with
 ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. Fabric-side
 registers answer with one wait state. Sample-side registers and the map cross to
 the sample clock with a request and acknowledge handshake, so they take wait
-states. A sample-side access completes within 32 ``hclk`` cycles, which
-includes the wait behind a fit that holds the record store.
+states. A sample-side access completes within 32 ``hclk`` cycles at either
+sample clock, which includes the wait behind a fit that holds the record
+store.
 
 ``hrdata`` changes only on the ``hclk`` edge that ends an OKAY data phase,
 where a read returns its data, and a fabric reset clears it to 0. It holds its
@@ -392,8 +396,9 @@ BIST. ``adc_valid`` low in a locked cycle, an early sync, and a sync that is
 late or missing each lose the lock. A record need not be open and
 ``ENABLE.capture`` need not be set. A fall of the lock at a sample reset or
 at BIST entry is no loss. By the lock rule two losses are at least 2,049
-``clk_sample`` cycles apart, because the lock returns only at a sync 2,048
-valid cycles after the last one, so every loss crosses on its own.
+``clk_sample`` cycles apart (1.46 us at 714 ps, 1.28 us at 625 ps), because
+the lock returns only at a sync 2,048 valid cycles after the last one, so every
+loss crosses on its own.
 
 Record map
 ----------
@@ -477,22 +482,24 @@ entry is kept or lost as follows, for every bit of ``IRQ_STATUS``:
    * - within 6 ns before ``rst_sample_n`` falls, up to the second
        ``clk_sample`` edge after it
      - raised or lost
-   * - more than one ``clk_sample`` cycle before ``mbist_en`` rises
+   * - more than one ``clk_sample`` cycle before ``mbist_en`` rises, more
+       than two in ``bayeux_tce_1600``
      - raised
-   * - from one cycle before ``mbist_en`` rises until BIST holds the function
-       (3 ``clk_sample`` cycles after it)
+   * - from one cycle before ``mbist_en`` rises (two in ``bayeux_tce_1600``)
+       until BIST holds the function (3 ``clk_sample`` cycles after it)
      - raised or lost
    * - while ``hresetn`` is low, and up to 2.5 ns after it rises
      - lost
    * - from 2.5 ns to 4 ns (2 ``hclk`` cycles) after ``hresetn`` rises
      - raised or lost
    * - more than 2 ``hclk`` cycles after ``hresetn`` rises
-     - raised While the sample
-domain is in reset, ``STATUS.sample_ready`` is low and sample-side accesses get
-an ERROR response. An access that is in flight when a sample reset starts
-completes with ERROR, or with OKAY if the sample side had already answered it;
-a write that completed with ERROR may still have been applied before the reset
-cleared it.
+     - raised
+
+While the sample domain is in reset, ``STATUS.sample_ready`` is low and
+sample-side accesses get an ERROR response. An access that is in flight when a
+sample reset starts completes with ERROR, or with OKAY if the sample side had
+already answered it; a write that completed with ERROR may still have been
+applied before the reset cleared it.
 
 The bus interface takes an AHB transfer in the first cycle after ``hresetn``
 rises. Its address phase is registered by flip-flops that are reset by
@@ -500,13 +507,156 @@ rises. Its address phase is registered by flip-flops that are reset by
 inserts wait states until its internal reset ends, then executes the transfer.
 ``hreadyout`` is high during a fabric reset.
 
+Rules at both sample clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.6 GHz grade, ``bayeux_tce_1600``, runs ``clk_sample`` at 625 ps and keeps
+``hclk`` at 2.0 ns. A rule that counts ``clk_sample`` cycles to cover ``hclk``
+time therefore covers an eighth less time in that grade. Sixteen
+``clk_sample`` cycles are 5.7 ``hclk`` cycles at 714 ps and exactly 5.0 at
+625 ps. The table gives each rule of this document that spans the two clocks,
+with its figure at both sample clocks and the time it must cover. The figures
+were worked out from the RTL of release 1.2 at the worst phase of the two
+clocks, with one edge of doubt at each synchronizer. Every rule but one still
+holds at 625 ps, several with less margin. The window before BIST entry no
+longer holds, and the grade restates it in the table of event windows above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - at 714 ps
+     - at 625 ps
+     - what it must cover
+     - 625 ps grade
+   * - ``rst_sample_n`` low for 24 ``clk_sample`` and 8 ``hclk`` cycles
+     - 17.1 ns (24 cycles), the ``clk_sample`` term is the longer
+     - 16 ns (26 cycles), the ``hclk`` term is the longer because 24 cycles
+       are only 15.0 ns
+     - A request that the fabric launched before it saw the sample side in
+       reset must arrive while that side is still in reset, so that it is
+       dropped and not run after the reset. The fabric can launch one up to a
+       ``clk_sample`` cycle and three ``hclk`` cycles after the pin falls,
+       which is 6.7 ns at 714 ps and 6.6 ns at 625 ps.
+     - Holds. You must hold the pin low for at least 26 ``clk_sample`` cycles.
+   * - ``hresetn`` low for 8 ``hclk`` and 24 ``clk_sample`` cycles
+     - 17.1 ns, so 9 ``hclk`` cycles because the pin is released on an
+       ``hclk`` edge
+     - 16 ns, 8 ``hclk`` cycles
+     - One ``hclk`` edge for the bus interface, which is reset from the pin.
+       The fabric's ready flag stays low for at least 5 ``hclk`` cycles after
+       any fall, far longer than the sample side needs to see it and drop its
+       requests.
+     - Holds. 8 ``hclk`` cycles meet both terms.
+   * - ``record_done``, closest two events
+     - 4,096 cycles, 2,925 ns (1,462 ``hclk`` cycles)
+     - 4,096 cycles, 2,560 ns (1,280 ``hclk`` cycles)
+     - Each toggle level must meet an ``hclk`` edge. That takes more than one
+       ``hclk`` cycle, or 3 ``clk_sample`` cycles at 714 ps and 4 at 625 ps.
+       There is one entry write per record, and the array takes two passes
+       of 2,048 cycles for each record.
+     - Holds.
+   * - ``record_dropped``, closest two events
+     - 2,048 cycles, 1,462 ns (731 ``hclk`` cycles)
+     - 2,048 cycles, 1,280 ns (640 ``hclk`` cycles)
+     - As above. A dropped record and a record with no free half each need a
+       locked sync, and locked syncs come 2,048 cycles apart.
+     - Holds.
+   * - ``fit_done`` and ``fit_error``, closest two events of one bit
+     - 65 cycles, 46 ns (23 ``hclk`` cycles)
+     - 65 cycles, 41 ns (20 ``hclk`` cycles)
+     - As above. The shortest fit walks the 64 offsets and fails, and the
+       next fit can only start after it ends.
+     - Holds.
+   * - ``lock_lost``, closest two events
+     - 2,049 cycles, 1,463 ns (731 ``hclk`` cycles)
+     - 2,049 cycles, 1,281 ns (640 ``hclk`` cycles)
+     - As above. The lock returns only at a sync 2,048 valid cycles after the
+       last one (section Register map).
+     - Holds.
+   * - Event raised when its cause is more than 6 ns before ``rst_sample_n``
+       falls, raised or lost up to the second ``clk_sample`` edge after it
+     - Raised when more than 3.4 ns before the fall. The second edge comes at
+       most 1.43 ns after the fall.
+     - Raised when more than 3.3 ns before the fall. The second edge comes at
+       most 1.25 ns after the fall.
+     - The toggle moves two ``clk_sample`` edges after the cause, the ready
+       flag falls on the first ``clk_sample`` edge after the pin, and an
+       ``hclk`` edge must lie between the two. That is two ``clk_sample``
+       cycles and one ``hclk`` cycle.
+     - Holds.
+   * - Event raised when its cause is more than one ``clk_sample`` cycle
+       before ``mbist_en`` rises, raised or lost from then until BIST holds
+       the function
+     - 3 cycles (2.14 ns) or more from the toggle to the ready flag
+     - 3 cycles (1.875 ns), shorter than an ``hclk`` cycle
+     - The ready flag falls on the fourth ``clk_sample`` edge after
+       ``mbist_en`` rises. When the pin rises late in its cycle, the toggle
+       of a cause just over one cycle before it moves only 3 edges before
+       the flag falls, and those cycles must exceed one ``hclk`` cycle.
+     - Restated. An event is raised when its cause is more than two cycles
+       before ``mbist_en`` rises (4 cycles, 2.5 ns), and raised or lost from
+       two cycles before.
+   * - Event lost up to 2.5 ns after ``hresetn`` rises, raised more than
+       4 ns after it
+     - Boundary at 2.57 ns
+     - Boundary at 2.75 ns
+     - The receivers arm on the fourth ``hclk`` edge after the pin, so an
+       event is raised when its toggle reaches the synchronizer after the
+       second. The toggle moves two ``clk_sample`` edges after the cause, so
+       the boundary is 4 ns less two ``clk_sample`` cycles after the pin.
+     - Holds, with more margin on the lost side.
+   * - First request after ``hresetn``, one ``hclk`` cycle behind the
+       fabric's ready flag
+     - 2 ``clk_sample`` cycles, 1.43 ns
+     - 2 ``clk_sample`` cycles, 1.25 ns
+     - The sample side must see the flag rise, through its synchronizer with
+       one edge of doubt, no later than the first request, or it drops that
+       request. One ``hclk`` cycle (2 ns) must cover 2 ``clk_sample`` cycles.
+     - Holds, with more margin.
+   * - Sample-side access within 32 ``hclk`` cycles
+     - About 59 ns, 29.7 ``hclk`` cycles
+     - About 53 ns, 26.5 ``hclk`` cycles
+     - The longest access is a low-word map read that waits behind a fit
+       holding the record store: about 4 ``hclk`` cycles and 72
+       ``clk_sample`` cycles.
+     - Holds, with more margin.
+   * - ``mbist_done`` within 3,000 ``clk_sample`` cycles
+     - 2,564 cycles from the pin, 1.83 us (3,000 cycles are 2.14 us)
+     - 2,564 cycles from the pin, 1.60 us (3,000 cycles are 1.88 us)
+     - Nothing on ``hclk``. BIST runs and counts on ``clk_sample`` alone.
+     - Holds. If you wait for BIST by time, allow 1.88 us.
+
+The testbench of release 1.2 was run with ``clk_sample`` at 714 ps and at
+625 ps, its reset runs at ``hclk`` phases of 0, 667 and 1,333 ps. Release
+1.2's cases hold ``rst_sample_n`` low for 24 ``clk_sample`` cycles, which at
+625 ps is shorter than 8 ``hclk`` cycles. Every run at 625 ps on those cases
+therefore fails the testbench's own check of the reset length, and the three
+reset runs stop at the failure limit before their last 28 of 427 operations.
+No other check failed at either period. The grade's copy therefore takes its
+cases from a reference model whose bus bounds and reset lengths follow the
+period (26 ``clk_sample`` cycles for ``rst_sample_n`` and 8 ``hclk`` cycles for
+``hresetn`` at 625 ps), and every run of the unchanged testbench passes on them
+at 625 ps. In the reset runs an event 2.1 ns (714 ps) or 2.5 ns
+(625 ps) before ``rst_sample_n`` fell was lost at one of the three phases, and
+every event from 2.9 ns (714 ps) or 3.1 ns (625 ps) before it was raised. The
+2,564 BIST cycles were counted in the testbench's BIST run at both periods.
+
+The testbench raises ``mbist_en`` just after a ``clk_sample`` edge, so its
+BIST run never meets the case that the grade restates. A directed simulation
+of the same RTL raised ``mbist_en`` late in its cycle, 1.8 ``clk_sample``
+cycles after a lock loss, at 80 ``hclk`` phases 25 ps apart. At 714 ps every
+loss was raised. At 625 ps 5 of the 80 were lost, and with the pin 2.0 cycles
+after the loss none was.
+
 Memory BIST
 -----------
 
 BIST starts when the synchronized ``mbist_en`` rises while ``test_mode`` is low.
 It holds the whole sample-side function in its reset state, except the
 configuration registers, and runs a March C- test of all 21 SRAMs at the sample
-clock. ``mbist_done`` rises within 3,000 ``clk_sample`` cycles, with
+clock. ``mbist_done`` rises within 3,000 ``clk_sample`` cycles (2.14 us at
+714 ps, 1.88 us at 625 ps) of the rise of ``mbist_en``, with
 ``mbist_fail`` high if any read differed. Both hold until ``mbist_en`` falls,
 and are low while ``mbist_en`` is low. When the synchronized ``mbist_en`` falls,
 the function leaves reset with every valid flag cleared and the configuration
@@ -581,3 +731,10 @@ Releases
        over bits 4 to 0, and ``ID`` 0x54434502. The change is made as an ECO
        on release 1.1's routed database. No port, clock, mode, SRAM or other
        register changes.
+   * - 1.3
+     - A second speed grade, ``bayeux_tce_1600``, with ``clk_sample`` at
+       625 ps. Function, ports and registers are those of release 1.2, and
+       ``ID`` still reads 0x54434502. In the new grade an event before BIST
+       entry is surely raised only when its cause is more than two
+       ``clk_sample`` cycles before ``mbist_en`` rises, not one (section
+       Resets).

@@ -1064,6 +1064,9 @@ takes the kit's resistances whatever the flow sets.
 Timing budget
 -------------
 
+The budgets below are those of the 1.4 GHz grade, and section 1.6 GHz speed
+grade (release 1.3) derives them at 625 ps.
+
 Sample cycle
 ~~~~~~~~~~~~
 
@@ -1487,7 +1490,7 @@ happen. A loss by ``adc_valid`` low or by a missing sync clears
 ``have_ref``, and a loss by an early sync restarts ``count``, so the lock
 returns only at a sync 2,048 valid cycles later, and two losses are at least
 2,049 cycles apart. Each toggle level therefore holds for over 700 ``hclk``
-cycles, and the change adds no hold counter or pending flag, which would
+cycles (640 in the 1.6 GHz grade), and the change adds no hold counter or pending flag, which would
 never act. An assertion of the idle rules checks that the toggle never moves
 twice within 16 cycles outside a sample reset.
 
@@ -1515,3 +1518,341 @@ patched netlist rather than reusing equal nets of the base. It removed 16
 gates, moved no cell and rerouted 231 nets. Setup, hold, clock skew and
 static drop kept release 1.1's figures, SLVT went from 12.9% to 12.8% and
 power from 82.18 to 82.19 mW (run record ECO lock_irq).
+
+1.6 GHz speed grade (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a second speed grade, ``bayeux_tce_1600``, which runs
+``clk_sample`` at 625 ps (1.6 GHz). It has release 1.2's function, ports,
+registers, SRAMs, modes, die and pin placement, and it is implemented on its
+own from synthesis to GDS. Release 1.2's layout is not changed and remains the
+1.4 GHz grade. The grade's limits are in
+``signoff/bayeux_tce_1600.limits.toml``. Every target holds at SS, 0.63 V and
+100 C with 5% OCV, and hold at FF as well, in ``func``, ``shift`` and
+``mbist``. These targets change with the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - ``clk_sample`` in ``func`` and ``mbist`` (BIST runs at speed)
+     - 714 ps
+     - 625 ps
+   * - Bound on the crossings in both directions and on ``rst_sample_n``
+     - 714 ps
+     - 625 ps
+   * - Timing-error latency of 6 cycles
+     - 4.28 ns
+     - 3.75 ns
+   * - Record period of 4,096 cycles
+     - 2.92 us
+     - 2.56 us
+   * - Power of each ``fakeram7_256x32`` and ``fakeram_256x64`` in the
+       virus workload
+     - 1.6 and 2.4 mW, 36.8 mW in all
+     - 1.83 and 2.75 mW, 42.1 mW in all
+   * - Utilization of the placed scan netlist (section Floorplan)
+     - 62% within 2 points
+     - at most 65%, reported against 62%
+
+The SRAM figures are those of the 1.4 GHz grade times 8/7, rounded up, because
+an SRAM's power follows its access rate. Everything else is kept: the 21 ps
+setup and 8 ps hold uncertainty, ``hclk`` at 2 ns, shift at 5 ns, the port
+delays in ps, SLVT at most 25% of the cells, 2.4% static drop per rail and the
+hot-spot rule (0.6% of the corner's supply below the mesh, 3.78 mV at SS). Drop
+and hot spots are judged on the grade's own virus run at 625 ps.
+
+The grade is built in ``build/1600/``. ``make flow_1600`` copies release 1.2's
+patched sources from ``build/lock_irq/src/`` to ``build/1600/src/`` and applies
+every patch in ``speed_grade/1600/`` after the lock_irq patches. None changes
+the RTL or the testbench. The reference model, its self-tests and the
+four-state reset test take the grade's period (section Resets of the interface
+document gives the rules at both clocks), and the cases are generated again
+from that model. The
+copy then goes through the floorplan, grid, scan, clock, route, ECO repair,
+fill and GDS scripts of the 1.4 GHz grade. The grade's settings stand in
+``flow/bayeux_tce/grade_1600.tcl``, which the flow setup reads last, and in
+``constraints/1600/``, where each mode's file sets ``sample_cycle`` to 625 and
+reads the base file of that mode. Synthesis runs at high effort. Every grade
+setting is a variable whose default is release 1.2's value (``sample_cycle``
+714, no detector region, the mode files of ``constraints/``, the utilization
+rule of section Floorplan), so the base build does not change. ``make
+signoff`` checks this (finding SG-R4) by comparing the rebuilt base and ECO DEF with the
+released checksums (``signoff/released_def.sha256``, ``make released_def``).
+``make signoff_1600`` rebuilds the grade from clean, runs its own checks with
+the testbench at ``+period_ns=0.625`` (``make bench_1600``) and ``signoff run
+signoff/bayeux_tce_1600.toml`` with the grade's limits, and writes its views to
+``build/handoff_1600/`` (``make handoff_1600``).
+
+At 625 ps a path between two registers of ``clk_sample`` keeps every item of
+section Sample cycle except the period, so all of the 89 ps is lost from logic
+and wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 714 ps (ps)
+     - 625 ps (ps)
+   * - Clock-to-Q of an LVT scan flop (``SDFHx1``)
+     - about 90
+     - about 90
+   * - Setup
+     - about 33
+     - about 33
+   * - Setup uncertainty
+     - 21
+     - 21
+   * - 5% OCV on the clock paths that are not shared
+     - about 15
+     - about 15
+   * - Skew
+     - 15
+     - 15
+   * - Logic and wire, with 5% OCV on the data path
+     - about 540
+     - about 450
+
+The plan's review put the share at about 460 ps, which is within the rounding
+of the estimated items. A path that just met 714 ps must therefore lose about
+a sixth of its delay. Release 1.2's worst path had 22.2 ps of setup slack at
+its sign-off, so the 89 ps predict 66.8 ps short at 625 ps, which the
+re-timing below measured.
+
+The port delays keep their values in ps, so they take a larger share of the
+shorter cycle (46% instead of 40% on ``adc_*`` and 57% instead of 50% on
+``ted_*`` and ``tgt_*``), and the block's part of each port path loses the
+whole 89 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - period
+     - external delay
+     - uncertainty
+     - left inside the block at 625 ps
+     - at 714 ps
+   * - ``adc_*``, inputs
+     - 625
+     - 285
+     - 21
+     - about 320 ps from the pin to the first register, setup included
+     - about 400 ps
+   * - ``ted_*``, ``tgt_*``, outputs
+     - 625
+     - 355
+     - 21
+     - about 250 ps from the clock for clock-to-Q, buffer and wire
+     - about 340 ps
+   * - AHB-Lite and ``irq``
+     - 2,000
+     - 900
+     - 50
+     - about 1,050 ps either way
+     - the same
+
+Release 1.2's routed layout was timed again at 625 ps with the grade's
+constraints before any change (run record Speed grade 1600, start). In
+``func`` setup at SS 1,615 endpoints failed, the worst by 66.8 ps, with a TNS
+of -38.3 ns. ``mbist`` gave the same, ``shift`` had no failure and no hold
+check failed at FF. No failing endpoint was a port path, a crossing or an SRAM
+read, and the ``ted_error`` port kept 86.5 ps. The failing endpoints fall into
+these classes, each with the fix that the grade applies to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cause
+     - endpoints
+     - worst (ps)
+     - fix
+   * - ``u_lsq``
+     - logic depth
+     - 240
+     - -66.8
+     - Synthesis against 625 ps
+   * - ``u_lsq``
+     - fan-out
+     - 174
+     - -64.7
+     - Sizing, buffering and Vt swaps in repair
+   * - ``u_array``
+     - fan-out
+     - 230
+     - -61.1
+     - Sizing, buffering and Vt swaps in repair
+   * - ``u_array``
+     - logic depth
+     - 835
+     - -58.2
+     - Synthesis against 625 ps
+   * - ``u_ted``
+     - logic depth
+     - 53
+     - -48.5
+     - Synthesis, and the detector's placement
+   * - ``u_peak``
+     - logic depth
+     - 20
+     - -44.6
+     - Synthesis against 625 ps
+   * - ``u_regs``
+     - fan-out
+     - 23
+     - -36.4
+     - Sizing, buffering and Vt swaps in repair
+   * - ``u_peak``
+     - fan-out
+     - 39
+     - -25.2
+     - Sizing, buffering and Vt swaps in repair
+   * - ``u_array``
+     - wire
+     - 1
+     - -4.4
+     - Placement and repair
+
+The fixes are taken in order of their reach into the design. Synthesis of the
+patched copy against the grade's constraints at high effort takes the 1,148
+endpoints of logic depth. The grade's first synthesis at 625 ps gave 56,133
+cells at medium effort and 55,279 at high effort, which is kept. Repair after
+the clock tree sizes, buffers and swaps thresholds for the 466 endpoints of
+fan-out, and it returns SLVT cells to LVT down to 24% as in the 1.4 GHz grade,
+so the cap of 25% holds. The floorplan holds the input register and the
+detector in a region at the capture buffer's east end and fixes the corridor
+stages after it, as described below. An RTL change comes last and only
+with a path report that shows a path these steps cannot close. It goes in as a
+patch in ``speed_grade/1600/`` and names the report, as the freeze rule of
+section Floorplan requires.
+
+The timing error still crosses the die in six registers, now in 3.75 ns.
+Release 1.2's hops at 625 ps show where the time goes (run record Speed grade
+1600, start, positions in um of each register group's centre):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - release 1.2, x (um)
+     - length (um)
+     - slack at 625 ps (ps)
+     - in the grade
+   * - Input register ``data_q`` to transition errors ``lane_error``
+     - 121.8 to 142.1
+     - 22
+     - -33.2
+     - Inside the detector's region
+   * - ``lane_error`` to the cycle sum ``err``
+     - 142.1 to 148
+     - 10.7
+     - -43.1
+     - Inside the detector's region
+   * - ``err`` to ``ted_mid1_*``
+     - 147 to 80.8, westward
+     - 75.7
+     - +361
+     - 43 to 63 um eastward
+   * - ``ted_mid1_*`` to ``ted_mid2_*``
+     - 80.8 to 162.4
+     - 80.4
+     - +311
+     - 43 um
+   * - ``ted_mid2_*`` to the output register ``ted_error``
+     - 162.4 to 227.2
+     - 76.7
+     - +350
+     - at most about 43 um
+   * - Output register to the east pins
+     -
+     -
+     - +86.5
+     - as placed
+
+The two hops with logic failed over 11 and 22 um of wire, while the three
+wire-only hops kept over 300 ps across 76 to 80 um. The grade therefore keeps
+wire out of the hops with logic and gives the span to the others. The
+floorplan script bounds the detector's registers (``u_ingress.data_q*``,
+``u_ted.last_*``, ``u_ted.lane_error*``, ``u_ted.any_transition*``,
+``u_ted.locked_2*`` and ``u_ted.err*``) to a region of 20 x 16 um,
+``ted_region``, at the east end of the west part in the middle band (x = 94.4
+to 114.5 um, y = 52.9 to 69.1 um). Both hops with logic then stay inside it,
+about as short as in release 1.2, and what they still miss at 625 ps is logic,
+which the ``u_ted`` fixes above take. The script fixes the corridor stages before
+placement at the thirds of the span from the region's east edge to the core's
+east edge (243.54 um), at x = 157.5 and 200.5 um and y = 61.2 um. The hop from
+``err`` to ``ted_mid1_*`` is 43 um from the region's east edge and 63 um from
+its west edge, the middle hop is 43 um, and the last is the rest of the span
+to the output register. ``make hops_1600`` reports each hop's length and
+slack on the grade's routed layout. A buffered hop of 50 um is estimated at well under
+100 ps at SS, so every wire-only hop keeps a wide margin in a cycle of about
+450 ps. The input port path now carries the wire west of the region, from the
+pins at x = 0 to ``data_q`` at x = 94.4 to 114.5 um, less than the 121.8 um
+over which release 1.2's input paths met the 320 ps budget at 625 ps. The
+floorplan check (``make check_floorplan_1600``) holds the registers in the
+region, the stages at their points and utilization at 65% or less. With no
+region set, which is release 1.2's default, the stages stay at
+the thirds of the die width, x = 81.5 and 163.1 um.
+
+A stage point taken from the detector's position in one placement is not used.
+The detector has no position before placement, and the placer puts it between
+the input register and its load. Stages moved east to follow it pull it east
+in the next placement, which lengthens the hop from the input register, the
+one that carries the error logic. The region and the stage points are
+therefore both set from the floorplan's geometry, and every placement starts
+from the same points (finding SG-R1).
+
+The grade's virus power is estimated from release 1.2's figures at SS (run
+records ECO lock_irq and Static drop at the slow corner). Switching power scales with the clock, by 8/7 at
+625 ps, and leakage does not. Static drop is linear in current, so the drops of
+release 1.2 scale by the ratio of the powers, 93.6 / 82.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 at 714 ps
+     - 1.6 GHz grade at 625 ps (estimate)
+   * - SRAMs
+     - 37.0 mW (estimate)
+     - 42.1 mW
+   * - Logic and clock tree, the rest
+     - 44.0 mW
+     - about 50 mW
+   * - Leakage
+     - 1.2 mW
+     - 1.2 mW
+   * - Total
+     - 82.2 mW
+     - about 94 mW
+   * - Static drop on VDD
+     - 11.0 mV (1.74%)
+     - about 12.5 mV (2.0%)
+   * - Static drop on VSS
+     - 9.4 mV (1.49%)
+     - about 10.7 mV (1.7%)
+   * - Worst 10 um square below the mesh
+     - 2.53 mV
+     - about 2.9 mV
+
+Both drops stay under 2.4% (15.12 mV) and the worst square under the 3.78 mV
+of a hot spot. Leakage grows with the SLVT share, but even if all of it came
+from SLVT cells, raising the share from release 1.2's 12.8% to the cap of 25%
+would add about 1 mW. The grid is unchanged, so sign-off's drop and hot-spot
+checks on the grade's own layout and virus run decide.
+
+Rules that count sample cycles to cover a time on ``hclk`` lose an eighth of
+that time at 625 ps. Sixteen sample cycles, for example, are 5.7 ``hclk``
+cycles at 1.4 GHz and 5.0 at 1.6 GHz. The event spacing, the minimum reset
+lengths and the windows at a reset and at BIST entry are therefore checked
+again at 625 ps, and the interface document states them for the grade where
+they change (finding SG-R2).
+
+The grade's first full flow, with these settings, measured 62.2% utilization
+after placement and 17.4% SLVT cells. After routing and ECO repair the flow's
+own timing gave +11.6 ps of ``clk_sample`` setup at SS and +10.1 ps of hold at
+FF in all three modes. These are the flow's figures, not sign-off's, which the
+run record Speed grade 1600 gives.
