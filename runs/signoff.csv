@@ -35,3 +35,21 @@ bayeux_tce-lock_irq,setup_slack_ns,0.022232
 bayeux_tce-lock_irq,synth_cells,53128
 bayeux_tce-lock_irq,timed_endpoints,82179
 bayeux_tce-lock_irq,wire_length_um,334762
+bayeux_tce_1600,bench_cycles,31072
+bayeux_tce_1600,bench_record_cycles,4096
+bayeux_tce_1600,bench_ted_latency_cycles,6
+bayeux_tce_1600,bench_virus_from_ns,9522.25
+bayeux_tce_1600,bench_virus_to_ns,10802.2
+bayeux_tce_1600,cell_area_um2,9578.4
+bayeux_tce_1600,core_area_um2,29131.6
+bayeux_tce_1600,die_area_um2,29919.5
+bayeux_tce_1600,excepted_endpoints,438
+bayeux_tce_1600,exceptions,13
+bayeux_tce_1600,hold_slack_ns,0.00566
+bayeux_tce_1600,max_delays_ns,0.625
+bayeux_tce_1600,period_ns,0.625
+bayeux_tce_1600,power_mw,97.1239
+bayeux_tce_1600,setup_slack_ns,0.019432
+bayeux_tce_1600,synth_cells,55258
+bayeux_tce_1600,timed_endpoints,82177
+bayeux_tce_1600,wire_length_um,334661
