@@ -424,10 +424,10 @@ rule that differs for the grade.
      - 1.83 and 2.75 mW, 42.1 mW in all
    * - Virus power at SS
      - 82.2 mW
-     - about 94 mW (estimate)
+     - 97.1 mW
    * - Static drop at the virus power, VDD and VSS
      - 1.74% and 1.49%
-     - about 2.0% and 1.7% (estimate)
+     - 1.95% and 1.81%
    * - Utilization of the placed scan netlist
      - 62% within 2 points
      - at most 65%
@@ -439,15 +439,15 @@ against it.
 The grade has its own clock tree, so take its insertion delays and port arcs
 from its Liberty views, not from the tables of section Clocks.
 
-The power and drop of the grade are estimates from release 1.2's virus run,
-with switching scaled to 625 ps. At 1.25 times the virus power they come to
-about 2.5% on VDD and 2.1% on VSS, which leaves about 0.5% and 0.9% of the
-supply for the bumps, the package and the chip's grid above the block. The
-run record Speed grade 1600 and the grade's IR maps give the figures of its
-sign-off. Use those, not the estimates, for your chip's budget.
+The grade's power and drop are those of its own sign-off on its virus run at
+625 ps (run record Speed grade 1600). Like every figure that rests on the
+SRAMs' typical-only views, they are estimates. At 1.25 times the virus power
+the drop comes to 2.44% on VDD and 2.26% on VSS, which leaves about 0.56% and
+0.74% of the supply for the bumps, the package and the chip's grid above the
+block.
 
 The grade fills the same die to at most 65%, where release 1.2 filled 62.8%
-after routing. Its first full flow measured 62.2% after placement. The scan
+after routing. It measured 62.2% after placement and 63.5% after routing. The scan
 chains are stitched on the grade's own netlist, so take their order and length
 from its hand-off netlist.
 
@@ -500,6 +500,6 @@ Releases
        pins and the bump map are those of release 1.1. Take the new netlist,
        SPEF, Liberty and GDS from the hand-off.
    * - 1.3
-     - release 1.3
+     - 493b6e6
      - A second grade, ``bayeux_tce_1600``, at 625 ps in the same die and
        pins; release 1.2's layout is unchanged

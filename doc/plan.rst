@@ -1854,5 +1854,10 @@ they change (finding SG-R2).
 The grade's first full flow, with these settings, measured 62.2% utilization
 after placement and 17.4% SLVT cells. After routing and ECO repair the flow's
 own timing gave +11.6 ps of ``clk_sample`` setup at SS and +10.1 ps of hold at
-FF in all three modes. These are the flow's figures, not sign-off's, which the
-run record Speed grade 1600 gives.
+FF in all three modes. These are the flow's figures, not sign-off's. That
+layout showed one hot spot, at the top of channel 6-7, so the grade also feeds
+every channel rail near its middle (``flow(channel_feed_middle)``), and its
+global-route repair then took SLVT over the cap, so the flow brings the share
+back under 24% after that repair. The grade signed off with +19.4 ps of setup,
++5.7 ps of hold, 23.9% SLVT, 97.1 mW and drops of 1.95% and 1.81% (run record
+Speed grade 1600).

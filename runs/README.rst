@@ -221,3 +221,60 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,373 (sign-off)
      - `release_1.2.rst`
+   * - 1.6 GHz grade, release 1.2's layout re-timed at 625 ps
+     - 7e7fee4
+     - routed (release 1.2's)
+     - -66.8 (1,615 endpoints)
+     -
+     - -38,257
+     - no failure (FF)
+     -
+     -
+     -
+     - `speed_1600_start.rst`
+   * - 1.6 GHz grade, layout 1 (detector region, corridor from it)
+     - 40cef8a
+     - GDS, ECO; hot spot 4.16 mV on VSS
+     - +15.1
+     -
+     - 0
+     - +8.0 (FF)
+     - 2 tracks, 0 edges short
+     - 0
+     - 9,601 (sign-off)
+     - `speed_1600.rst`, 96.9 mW, 24.1% SLVT
+   * - 1.6 GHz grade, layout 2 (channel rails fed at the middle)
+     - cc7089a
+     - GDS, ECO; SLVT 25.3%
+     - +19.5
+     -
+     - 0
+     - +7.7 (FF)
+     - not kept
+     - 0
+     - not kept
+     - `speed_1600.rst`, 97.3 mW, worst square 3.42 mV
+   * - 1.6 GHz grade, layout 3, ``make signoff_1600 --record``
+     - 3f97250
+     - GDS, ECO, hot spots, hand-off, SIGNOFF PASS (``bayeux_tce_1600``)
+     - +19.4
+     -
+     - 0
+     - +5.7 (FF)
+     - 2 tracks, 0 edges short
+     - 0
+     - 9,578 (sign-off)
+     - `speed_1600.rst`, `signoff.csv`: 97.1 mW, 1.95% VDD, 1.81% VSS, 23.9% SLVT
+   * - ``make signoff --release`` and ``make signoff_1600 --release`` from a
+       clean clone (release 1.3)
+     - 493b6e6
+     - both grades to GDS, hot spots, hand-offs, SIGNOFF PASS
+       (``bayeux_tce-lock_irq``, ``bayeux_tce_1600``)
+     - +22.2 and +19.4
+     -
+     - 0
+     - +8.7 and +5.7 (FF)
+     - 1 track and 2 tracks, 0 edges short
+     - 0
+     - 9,373 and 9,578 (sign-off)
+     - `release_1.3.rst`

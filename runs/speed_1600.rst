@@ -130,8 +130,8 @@ with its check, all passing:
 
 The worst setup path is in the fit's multiplier again (``u_lsq.y_q[2]`` to
 ``u_lsq.partial[0][35]``, +19.4 ps at SS). The worst hold is +5.7 ps at FF
-from ``haddr[0]`` to ``u_regs.bus_addr[0]``, an AHB input whose budget the
-grade shares with release 1.2, where it is +8.7 ps. The outputs keep +70.9 ps
+from ``haddr[0]`` to ``u_regs.bus_addr[0]``, an AHB input whose 900 ps
+budget the grade shares with release 1.2 (whose worst hold is +8.7 ps). The outputs keep +70.9 ps
 of setup (``tgt_write_current``), the port registers lie within 5.4 ps of the
 mean clock arrival at SS, and the clock slew is 38.8 ps at TT. Static drop is
 1.95% on VDD (12.3 mV) and 1.81% on VSS (11.4 mV) at 97.1 mW, coverage 100% of
