@@ -647,7 +647,8 @@ BIST run never meets the case that the grade restates. A directed simulation
 of the same RTL raised ``mbist_en`` late in its cycle, 1.8 ``clk_sample``
 cycles after a lock loss, at 80 ``hclk`` phases 25 ps apart. At 714 ps every
 loss was raised. At 625 ps 5 of the 80 were lost, and with the pin 2.0 cycles
-after the loss none was.
+after the loss none was. That simulation's testbench is not part of this
+repository, so no make target repeats it.
 
 Memory BIST
 -----------

@@ -1726,8 +1726,8 @@ so the cap of 25% holds. The floorplan holds the input register and the
 detector in a region at the capture buffer's east end and fixes the corridor
 stages after it, as described below. An RTL change comes last and only
 with a path report that shows a path these steps cannot close. It goes in as a
-patch in ``speed_grade/1600/`` and names the report, as the freeze rule of
-section Floorplan requires.
+patch in ``speed_grade/1600/`` that names the report. The grade needed
+none.
 
 The timing error still crosses the die in six registers, now in 3.75 ns.
 Release 1.2's hops at 625 ps show where the time goes (run record Speed grade

@@ -8,7 +8,10 @@ one) was timed again with the grade's constraints: the three modes' SDC with
 parasitics, setup at SS and hold at FF. ``make retime_1600`` makes the run
 (``scripts/grade_timing.tcl`` for each mode, then ``scripts/grade_classes.py``
 into ``build/1600_start/``). The figures below are from that run, made with
-the constraints and scripts of commit 7e7fee4.
+the constraints and scripts of commit 7e7fee4 before the make target itself
+was committed in 40cef8a. ``make retime_1600`` at 2d895ee, whose scripts are
+release 1.3's, rebuilt release 1.2's layouts (the same DEF checksums) and gave
+the same figures.
 
 Classes
 -------

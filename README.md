@@ -175,7 +175,7 @@ Open and listed:
   (interface document, section Resets). The testbench raises `mbist_en` just
   after a clock edge and never meets that case; only a directed simulation
   of the RTL showed it (5 of 80 `hclk` phases lost at 625 ps, none at
-  714 ps).
+  714 ps), and that simulation's testbench is not in the repository.
 - The grade's reference model derives its bus bounds and reset lengths from
   the period, and its restated self-tests read the same constants, so a wrong
   constant would move model and tests together. With the period at 714 ps
