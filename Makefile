@@ -281,3 +281,4 @@ include mk/lock_irq.mk
 include mk/lock_irq_signoff.mk
 include mk/grade_1600.mk
 include mk/grade_1600_signoff.mk
+include mk/bist_entry.mk

@@ -642,13 +642,23 @@ at 625 ps. In the reset runs an event 2.1 ns (714 ps) or 2.5 ns
 every event from 2.9 ns (714 ps) or 3.1 ns (625 ps) before it was raised. The
 2,564 BIST cycles were counted in the testbench's BIST run at both periods.
 
-The testbench raises ``mbist_en`` just after a ``clk_sample`` edge, so its
-BIST run never meets the case that the grade restates. A directed simulation
-of the same RTL raised ``mbist_en`` late in its cycle, 1.8 ``clk_sample``
-cycles after a lock loss, at 80 ``hclk`` phases 25 ps apart. At 714 ps every
-loss was raised. At 625 ps 5 of the 80 were lost, and with the pin 2.0 cycles
-after the loss none was. That simulation's testbench is not part of this
-repository, so no make target repeats it.
+The testbench raises ``mbist_en`` just after a ``clk_sample`` edge, so its BIST
+run never meets the case that the grade restates. A test of its own covers
+that case outside CI: ``make bist_entry``, with its bench in
+``tests/bist_entry/``. It runs the RTL of release 1.2 at 714 ps and the grade's
+copy of the same RTL at 625 ps. Each trial locks the sample port, loses the
+lock with ``adc_valid`` low for one cycle, raises ``mbist_en`` a tenth of a
+cycle before a ``clk_sample`` edge, 1.8 or 2.0 cycles after the cause, and
+reads ``IRQ_STATUS`` and ``irq`` over AHB once BIST holds the function. The
+trials place an ``hclk`` rising edge 0 to 1,975 ps after the edge that first
+samples the pin, in 80 steps of 25 ps. At 714 ps every loss was raised at both
+offsets. At 625 ps, with the pin 1.8 cycles after the cause, 5 of the 80 losses
+were lost, at the phases of 0 and 1,900 to 1,975 ps, where no ``hclk`` edge
+falls in the 1.875 ns between the toggle and the fall of the ready flag. With
+the pin 2.0 cycles after the cause none was lost. The test fails when a loss
+falls outside the window that you give it, one cycle at 714 ps and two at
+625 ps by default. Claiming the 714 ps window at 625 ps, with
+``BIST_ENTRY_ARGS="--window 625=1"``, therefore fails it.
 
 Memory BIST
 -----------

@@ -173,17 +173,24 @@ Open and listed:
 - In the 1.6 GHz grade an event whose cause comes one to two sample cycles
   before `mbist_en` rises can be lost, so the grade restates that window
   (interface document, section Resets). The testbench raises `mbist_en` just
-  after a clock edge and never meets that case; only a directed simulation
-  of the RTL showed it (5 of 80 `hclk` phases lost at 625 ps, none at
-  714 ps), and that simulation's testbench is not in the repository.
+  after a clock edge and never meets that case. `make bist_entry`
+  (`tests/bist_entry/`) raises it late in its cycle at 80 `hclk` phases
+  25 ps apart and passes only when every loss falls inside each grade's
+  window. With the pin 1.8 cycles after a lock loss it lost 5 of 80 at
+  625 ps and none at 714 ps, and with the pin 2.0 cycles after the loss none
+  at either period. CI does not run it.
 - The grade's reference model derives its bus bounds and reset lengths from
-  the period, and its restated self-tests read the same constants, so a wrong
-  constant would move model and tests together. With the period at 714 ps
-  they give release 1.2's figures, and a phase-0 sample reset now lasts its
-  count, which moves five operations of the `resets` case one cycle earlier.
-  At 625 ps the reset sweeps of the three reset runs reach about half as many
-  `hclk` phases as at 714 ps, since 16 sample cycles are exactly 5 `hclk`
-  cycles.
+  the period. Its self-tests type these figures at 714 ps and at 625 ps and
+  run the reset tests on a copy of the model at each period, so a wrong
+  constant now fails them (`make model_test_1600`). The reset lengths are the
+  interface document's (24 `clk_sample` and 9 `hclk` cycles at 714 ps, 26
+  and 8 at 625 ps). That document bounds a sample-side access at 32 `hclk`
+  cycles but gives no bus bound in pin cycles, so the tests take those from
+  release 1.2's model at 714 ps and from the same `hclk` counts at 625 ps.
+  A phase-0 sample reset now lasts its count, which moves five operations of
+  the `resets` case one cycle earlier. At 625 ps the reset sweeps of the
+  three reset runs reach about half as many `hclk` phases as at 714 ps,
+  since 16 sample cycles are exactly 5 `hclk` cycles.
 - The grade's hold margin is thin: +5.7 ps at FF on `haddr[0]`, and its SLVT
   share is 23.9% against the 25% limit, since the flow holds it to 24% after
   the global-route repair. The detector's region keeps other cells out of
@@ -240,6 +247,10 @@ CI of commit 493b6e6 passed in 33 minutes, beside a release run.
 - `make flow`: synthesis, floorplan, scan swap, global placement, scan stitch,
   legal placement, reports and the picture, under `build/flow/`.
 - `make bench`: every run of the testbench (`scripts/run_bench.sh`).
+- `make bist_entry`: the BIST-entry window at both sample clocks
+  (`tests/bist_entry/`, `scripts/bist_entry.sh`), on the ECO's copy and the
+  grade's copy, outside CI. `BIST_ENTRY_ARGS` passes a window or offsets to
+  the script.
 - `python3 model/gen_cases.py`: writes the cases in `tests/cases/`.
 
 Needed: the sign-off command `signoff`, the team's synthesis, layout,
