@@ -30,6 +30,11 @@ foreach folder $::env(RTL_INCLUDES) {
 }
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 
+# Keep the instances that the settings name, cells and wires as written
+if {[info exists flow(synth_keep)] && [llength $flow(synth_keep)] > 0} {
+  set_dont_touch $flow(synth_keep)
+}
+
 # Read the constraints
 set sdc_options {}
 foreach folder $::env(SDC_READ_DIRS) {
