@@ -27,6 +27,13 @@ SDC_MODE_DIR ?= constraints
 ifneq ($(SPEED_GRADE),)
 FLOW_LIB += flow/$(DESIGN)/grade_$(SPEED_GRADE).tcl
 endif
+
+# Layout revision, empty for the released layouts, whose settings stand apart
+# (mk/rev_b.mk)
+REVISION ?=
+ifneq ($(REVISION),)
+FLOW_LIB += flow/$(DESIGN)/rev_$(REVISION).tcl
+endif
 SRAMS      := fakeram7_256x32 fakeram_256x64
 SRAM_LIBS  := $(SRAMS:%=$(LIB_BUILD)/%.lib)
 
@@ -56,6 +63,7 @@ export SYNTH_EFFORT
 export IR_FIXES
 export CLOCK_PADDING
 export SPEED_GRADE
+export REVISION
 
 .PHONY: flow synth floorplan place picture report check_floorplan clean FORCE
 .PHONY: cts global_route detail_route route eco gds route_report check_routed clock_report signoff signoff_base ci-flow
@@ -113,8 +121,8 @@ $(LIB_BUILD)/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/strip_sram_lib.tcl
 	tclsh scripts/strip_sram_lib.tcl $(LIB_BUILD) $<
 
 # Synthesis
-INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETUP) $(SRAM_LIBS) $(filter flow/$(DESIGN)/grade_%,$(FLOW_LIB))
-SETTINGS_synth = $(SYNTH_CMD) $(DESIGN_PARAMS) $(SYNTH_EFFORT) $(FLOW_SDC) grade=$(SPEED_GRADE)
+INPUTS_synth = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SETUP) $(SRAM_LIBS) $(filter flow/$(DESIGN)/grade_% flow/$(DESIGN)/rev_%,$(FLOW_LIB))
+SETTINGS_synth = $(SYNTH_CMD) $(DESIGN_PARAMS) $(SYNTH_EFFORT) $(FLOW_SDC) grade=$(SPEED_GRADE)$(if $(REVISION), revision=$(REVISION))
 $(STAMPS)/synth.sha: $(INPUTS_synth)
 $(BUILD)/1_synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
@@ -122,7 +130,7 @@ $(BUILD)/1_synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	@grep -h "FLOW-040" $(LOGS)/synth.log || true
 
 # Floorplan, scan swap, global placement, scan stitch and legal placement
-SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS) ir_fixes=$(IR_FIXES) clock_padding=$(CLOCK_PADDING) grade=$(SPEED_GRADE)
+SETTINGS_floorplan = $(PNR_CMD) $(PNR_OPTIONS) ir_fixes=$(IR_FIXES) clock_padding=$(CLOCK_PADDING) grade=$(SPEED_GRADE)$(if $(REVISION), revision=$(REVISION))
 SETTINGS_scan_swap = $(SETTINGS_floorplan)
 SETTINGS_global_place = $(SETTINGS_floorplan)
 SETTINGS_scan_stitch = $(SETTINGS_floorplan)
@@ -281,4 +289,5 @@ include mk/lock_irq.mk
 include mk/lock_irq_signoff.mk
 include mk/grade_1600.mk
 include mk/grade_1600_signoff.mk
+include mk/rev_b.mk
 include mk/bist_entry.mk

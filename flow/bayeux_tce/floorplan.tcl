@@ -193,8 +193,36 @@ place_edge_pins south $test_pins $test_start $test_end $flow(pin_layer_vertical)
 # width to the east edge.
 set mid_height [expr {$die_height / 2.0}]
 set corridor_x [list [expr {$die_width / 3.0}] [expr {$die_width * 2 / 3.0}]]
-if {[llength $flow(ted_region_size)] == 2} {
-  lassign $flow(ted_region_size) region_width region_height
+if {[llength $flow(ted_region_size)] > 0} {
+  set members {}
+  foreach pattern $flow(ted_region_registers) {
+    foreach cell [get_cells -quiet $pattern] {
+      lappend members [$block findInst [get_full_name $cell]]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no register matches $flow(ted_region_registers)"
+  }
+
+  # Size the region to its registers' scan twins where the settings ask
+  # Twice their area leaves room for the rows' taps and the placer's spread.
+  if {$flow(ted_region_size) eq "auto"} {
+    set member_area 0.0
+    foreach inst $members {
+      set master [$inst getMaster]
+      if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(.*)$} [$master getName] -> base tag]} {
+        set master [$db findMaster [dict get $scan_twins $base]_ASAP7_75t_$tag]
+      }
+      set member_area [expr {$member_area + [dbu_um [$master getWidth]] * [dbu_um [$master getHeight]]}]
+    }
+    set region_area [expr {$member_area / $flow(ted_region_density)}]
+    set region_height [snap_up [expr {sqrt($region_area / 1.25)}] 0.54]
+    set region_width [expr {$region_area / $region_height}]
+    puts [format "floorplan: detector registers take %.1f um2, region of %.1f um2 at %.0f%%" \
+            $member_area $region_area [expr {100 * $flow(ted_region_density)}]]
+  } else {
+    lassign $flow(ted_region_size) region_width region_height
+  }
   set region_x1 [snap_down $west_part_end 0.054]
   set region_x0 [snap_down [expr {$region_x1 - $region_width}] 0.054]
   set region_y0 [snap_down [expr {$mid_height - $region_height / 2.0}] 0.54]
@@ -202,18 +230,11 @@ if {[llength $flow(ted_region_size)] == 2} {
   set region [odb::dbRegion_create $block ted_region]
   odb::dbBox_create $region [um $region_x0] [um $region_y0] [um $region_x1] [um $region_y1]
   set group [odb::dbGroup_create $region ted_group]
-  set members 0
-  foreach pattern $flow(ted_region_registers) {
-    foreach cell [get_cells -quiet $pattern] {
-      $group addInst [$block findInst [get_full_name $cell]]
-      incr members
-    }
-  }
-  if {$members == 0} {
-    error "no register matches $flow(ted_region_registers)"
+  foreach inst $members {
+    $group addInst $inst
   }
   puts [format "floorplan: %d detector registers bounded to %.1f %.1f %.1f %.1f um" \
-          $members $region_x0 $region_y0 $region_x1 $region_y1]
+          [llength $members] $region_x0 $region_y0 $region_x1 $region_y1]
   set span [expr {$core_x1 - $region_x1}]
   set corridor_x [list [expr {$region_x1 + $span / 3.0}] [expr {$region_x1 + $span * 2 / 3.0}]]
 }
@@ -237,6 +258,103 @@ foreach stage {ted_mid1 ted_mid2} x $corridor_x {
 # Insert taps, keeping rows a halo away from the macros
 tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_cell) -endcap_master $flow(tap_cell) \
   -halo_width_x $halo -halo_width_y $halo
+
+# Place the spare clusters and the version field's tie pairs, where the revision has them
+# Seeds put a cluster by the ingress and detector, each corridor stage, the
+# east output registers and the bus interface, and zones there take a smaller
+# radius than the rest of the logic area. Clusters in the bus interface clock
+# one flip-flop on hclk.
+if {[llength $flow(spare_cells)] > 0} {
+  set taken [spare_occupancy]
+  set detector_x [expr {[info exists region_x0] ? ($region_x0 + $region_x1) / 2.0 : $west_part_end - 6.0}]
+  set ahb_span [expr {$ahb_end - $ahb_start}]
+  set seeds [list \
+    [list [expr {$core_x0 + 4.0}] $mid_height] \
+    [list $detector_x [expr {$mid_height + 8.0}]] \
+    [list [lindex $corridor_x 0] [expr {$mid_height + 4.0}]] \
+    [list [lindex $corridor_x 1] [expr {$mid_height + 4.0}]] \
+    [list [expr {$core_x1 - 4.0}] $mid_height] \
+    [list [expr {$ahb_start + $ahb_span / 4.0}] [expr {$core_y0 + 6.0}]] \
+    [list [expr {$ahb_start + $ahb_span * 3 / 4.0}] [expr {$core_y0 + 6.0}]]]
+  set near $flow(spare_radius_near)
+  set bus_zone [list [expr {$ahb_start - 10.0}] $core_y0 $south_end [expr {$core_y0 + 24.0}] $near]
+  set zones [list $bus_zone \
+    [list $core_x0 [expr {$mid_height - 12.0}] [expr {$west_part_end + 8.0}] [expr {$mid_height + 12.0}] $near] \
+    [list $west_part_end [expr {$mid_height - 6.0}] $core_x1 [expr {$mid_height + 6.0}] $near]]
+  set points [spare_points $seeds $flow(spare_radius) $zones $halo 2.0]
+
+  set sample_net [[$block findBTerm clk_sample] getNet]
+  set fabric_net [[$block findBTerm hclk] getNet]
+  set scan_enable_net [[$block findBTerm $flow(scan_enable)] getNet]
+  set index 0
+  set spares {}
+  foreach point $points {
+    lassign $point x y
+    lassign $bus_zone x0 y0 x1 y1
+    set clocks [list $sample_net]
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set clocks [list $fabric_net $sample_net]
+    }
+    lappend spares {*}[place_spare_cluster taken $index $x $y $flow(spare_cells) $clocks $scan_enable_net]
+    incr index
+  }
+
+  # Keep the spare gates and ties, and leave the flip-flops free for the clock tree builder
+  set kept 0
+  foreach inst $spares {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts [format "floorplan: %d spare clusters, %d cells, %d kept as they are" $index [llength $spares] $kept]
+
+  # Write the plan that the floorplan and routed checks hold the layout to
+  set handle [open $flow(build)/spare_plan.tsv w]
+  puts $handle "mix\t[join $flow(spare_cells) { }]"
+  puts $handle "limit\t$flow(spare_limit)\t[expr {$flow(spare_radius_near) + $flow(spare_limit) - $flow(spare_radius)}]"
+  foreach zone [lrange $zones 0 end] {
+    puts $handle "zone\t[join [lrange $zone 0 3] \t]"
+  }
+  set index 0
+  foreach point $points {
+    puts $handle [format "cluster\t%d\t%.3f\t%.3f" $index {*}$point]
+    incr index
+  }
+  close $handle
+
+  # Pair each version bit's ties and put them by the bus interface
+  set pairs {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set pair {}
+    foreach pattern $flow(version_cells) {
+      set name [string map [list %d $bit] $pattern]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no version cell $name"
+      }
+      lappend pair $inst
+    }
+    lappend pairs $pair
+  }
+  set version_ties [place_version_pairs taken $pairs [expr {$ahb_start + $ahb_span / 2.0}] [expr {$core_y0 + 4.0}]]
+  foreach pair $pairs {
+    foreach inst $pair {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+  puts "floorplan: $version_ties version ties fixed in [llength $pairs] pairs"
+}
 
 # Connect the supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -15,6 +15,10 @@ set flow(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set flow(grade) [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : ""}]
 set flow(sdc_dir) constraints
 
+# Take the layout revision, empty for the released layouts
+# A revision's settings file, sourced after the grade's, names its changes.
+set flow(revision) [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ""}]
+
 # IR fixes of the grid and the clock tree, 0 to build the layout from before them
 set flow(ir_fixes) [expr {[info exists ::env(IR_FIXES)] ? $::env(IR_FIXES) : 1}]
 set flow(channel_feed_limit) 1.0
@@ -102,6 +106,7 @@ set flow(pin_track,M5) {0.012 0.048}
 # A grade may bound the detector's registers to a region of this width and
 # height in um, which moves the corridor stages after it.
 set flow(ted_region_size) {}
+set flow(ted_region_density) 0.5
 set flow(ted_region_registers) {u_ingress.data_q* u_ted.last_* u_ted.lane_error* u_ted.any_transition* u_ted.locked_2* u_ted.err*}
 
 # Allow for the area that repair adds before the clock tree
@@ -126,6 +131,13 @@ set flow(sync_pattern) {*u_sync*}
 # Place
 set flow(place_density) 0.64
 
+# Place no spare cells and keep no version cells
+# A revision with spares lists the cluster's cells as master and count, and
+# the version field's tie cells by pattern.
+set flow(spare_cells) {}
+set flow(version_cells) {}
+set flow(synth_keep) {}
+
 # Cap SLVT a point under the specification's limit, for the repairs to come
 # A cell goes back to LVT only with this much setup slack, in ps.
 set flow(slvt_limit) 0.24
@@ -148,7 +160,10 @@ set flow(setup_margin) 5
 set flow(hold_margin) 10
 set flow(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Apply the speed grade's settings
+# Apply the speed grade's settings, then the revision's
 if {$flow(grade) ne ""} {
   source [file join $flow(design_dir) grade_$flow(grade).tcl]
+}
+if {$flow(revision) ne ""} {
+  source [file join $flow(design_dir) rev_$flow(revision).tcl]
 }

@@ -4,6 +4,7 @@ source $::env(FLOW_SETUP)
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/grid.tcl
+source flow/lib/spares.tcl
 
 # Read the synthesized netlist
 read_libraries

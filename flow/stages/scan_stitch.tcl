@@ -170,9 +170,9 @@ foreach index [lsort -integer [dict keys $chain_of]] {
   puts [format "scan stitch: chain %2d of %-10s %5d registers" $index $root [llength $order]]
 }
 
-# Remove tie cells that drive nothing now
+# Remove tie cells that drive nothing now, but those kept as they are
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set used 0
