@@ -80,8 +80,23 @@ foreach inst [$block getInsts] {
 set message "$unplaced instances unplaced"
 if {$unplaced == 0} { pass $message } else { fail $message }
 
+# Check the spares and version ties against the floorplan's plan, where the revision has them
+set spare_area 0.0
+if {[llength $flow(spare_cells)] > 0} {
+  source [file join [file dirname [info script]] spare_report.tcl]
+  set spare_area [spare_report [file join [file dirname $::env(CHECK_DEF)] spare_plan.tsv]]
+}
+
 # Check utilization, taps and macros included
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$spare_area > 0} {
+  # Spares are held to the target apart from their own share, within a point
+  set plain [expr {($cell_area - $spare_area + $macro_area) / $core_area}]
+  set message [format "utilization %.1f%% without spares, %.1f%% with them (spares %.0f um2, %.2f%% of the core), target %.0f%% +-1" \
+                 [expr {100 * $plain}] [expr {100 * ($cell_area + $macro_area) / $core_area}] $spare_area \
+                 [expr {100 * $spare_area / $core_area}] [expr {100 * $target_utilization}]]
+  if {abs($plain - $target_utilization) <= 0.01} { pass $message } else { fail $message }
+}
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +-%.0f" \
                [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target_utilization}] \
@@ -293,7 +308,7 @@ if {$centre > $array_middle && $outside == 0} { pass $message } else { fail $mes
 set corridor_x [list [expr {$die_width / 3.0}] [expr {$die_width * 2 / 3.0}]]
 set corridor_name {1/3 and 2/3 of the width}
 set region [$block findRegion ted_region]
-if {[llength $flow(ted_region_size)] == 2} {
+if {[llength $flow(ted_region_size)] > 0} {
   if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
     fail "no region ted_region of the detector's registers"
   } else {

@@ -290,6 +290,14 @@ puts [format "     utilization after routing %.1f%%: cells %.0f um2, macros %.0f
         [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / $dbu2}] \
         [expr {$macro_area / $dbu2}] [expr {$core_area / $dbu2}]]
 
+# Check the spares and version ties against the floorplan's plan, and write the spare list
+if {[llength $flow(spare_cells)] > 0} {
+  source [file join [file dirname [info script]] spare_report.tcl]
+  set spare_area [spare_report [file join [file dirname $def] spare_plan.tsv] [file join [file dirname $def] spare_list.tsv]]
+  puts [format "     utilization after routing without spares %.1f%%" \
+          [expr {100 * ($cell_area / $dbu2 - $spare_area + $macro_area / $dbu2) / ($core_area / $dbu2)}]]
+}
+
 # Hold the SLVT share of the final netlist to the specification's 25%
 set slvt_share [expr {$logic_cells > 0 ? double($slvt_cells) / $logic_cells : 1.0}]
 judge [expr {$slvt_share <= 0.25}] [format "SLVT %d of %d cells, %.1f%%, limit 25%%" $slvt_cells $logic_cells [expr {100 * $slvt_share}]]

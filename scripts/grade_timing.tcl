@@ -23,6 +23,11 @@ foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
 
+# Keep the timer's warning on the clocks' common period out of the JSON files
+# At 714 ps against 2 ns the timer finds no common period of the two
+# asynchronous clocks and says so on the report's own output.
+suppress_message STA 1010
+
 # Write every failing endpoint's worst path, setup at the slow corner and hold at the fast one
 foreach {check delay corner} {setup max ss hold min ff} {
   set file $out/$check.$mode.json
