@@ -241,17 +241,20 @@ check_tools:
 	  --commands "$(SIGNOFF_COMMANDS)" --modules "$(SIGNOFF_MODULES)"
 
 # Whole sign-off of the release from a clean build, outside CI
-# The base is rebuilt and the lock-loss ECO patches its routed database. Both
-# DEFs must equal release 1.2's, and the ECO layout, which the hand-off ships,
-# is then judged with its project checks, the IR hot spots of its sign-off run
-# and its hand-off (mk/lock_irq_signoff.mk). The 1.6 GHz grade has its own
-# target, signoff_1600 (mk/grade_1600_signoff.mk).
+# Release 1.2's base and lock-loss ECO, the 1.6 GHz grade of release 1.3 and
+# layout revision B are rebuilt, and every DEF must equal its released one.
+# Revision B, which the hand-off ships, is then judged with its project
+# checks, the IR hot spots of its sign-off run and its hand-off
+# (mk/rev_b_signoff.mk). Release 1.2's ECO layout and the 1.6 GHz grade keep
+# their own targets, signoff_lock_irq and signoff_1600.
 signoff:
 	$(MAKE) check_tools CHECK_FOR=signoff
-	$(MAKE) clean clean_lock_irq
+	$(MAKE) clean clean_lock_irq clean_1600 clean_rev_b
 	$(MAKE) lock_irq
+	$(MAKE) flow_1600
+	$(MAKE) flow_rev_b
 	$(MAKE) released_def
-	$(MAKE) signoff_lock_irq
+	$(MAKE) judge_rev_b
 
 # Whole sign-off of the base layout from a clean build, with the project's own
 # checks, the IR hot spots at sign-off's corner and the hand-off views
@@ -290,4 +293,5 @@ include mk/lock_irq_signoff.mk
 include mk/grade_1600.mk
 include mk/grade_1600_signoff.mk
 include mk/rev_b.mk
+include mk/rev_b_signoff.mk
 include mk/bist_entry.mk

@@ -137,8 +137,9 @@ handoff_1600: $(GRADE_DESIGN)
 	  IR_AFTER_RUN=$(GRADE_SIGNOFF_RUN) HANDOFF_IR_RUNS=after HANDOFF_IR_CHECK="--ir-after $(GRADE_SIGNOFF_RUN) --ir-after-only" \
 	  VIRUS_PERIOD_NS=$(GRADE_PERIOD_NS) INPUTS_handoff_virus='$(GRADE_VIRUS_INPUTS)' handoff
 
-# Release 1.2's layouts against their released checksums
-# A grade setting that leaks into the shared scripts moves these DEFs.
+# Released layouts against their checksums: release 1.2's base and ECO, the
+# 1.6 GHz grade of release 1.3 and revision B of release 1.4
+# A grade or revision setting that leaks into the shared scripts moves these DEFs.
 released_def:
 	sha256sum -c signoff/released_def.sha256
 

@@ -11,6 +11,12 @@ HANDOFF_CORNER_fast := ff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .odb .def _virus.saif _virus.txt \
                    $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
 
+# Spare-cell list of a layout with spares, which its routed check writes
+HANDOFF_SPARES ?=
+ifneq ($(HANDOFF_SPARES),)
+HANDOFF_VIEWS += $(HANDOFF)/$(DESIGN)_spares.tsv
+endif
+
 # IR maps and voltage tables of both rails, before and after the hot-spot fixes
 IR_BEFORE_RUN ?= build/ir_before
 IR_AFTER_RUN ?= build/ir_after
@@ -22,7 +28,7 @@ HANDOFF_IR_RUN_after = $(IR_AFTER_RUN)
 HANDOFF_IR_VIEWS := $(foreach run,$(HANDOFF_IR_RUNS),$(foreach rail,VDD VSS,\
                       $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).png $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).voltage.csv.gz))
 
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) $(DESIGN) --build $(BUILD)
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) $(DESIGN) --build $(BUILD) $(if $(HANDOFF_SPARES),--spares)
 HANDOFF_RUN_INFO = $(PYTHON) scripts/check_handoff.py --run-info
 
 .PHONY: handoff handoff_views handoff_routed
@@ -100,6 +106,12 @@ $(HANDOFF)/$(DESIGN).v: $(STAMPS)/handoff_netlist.sha $(call handoff_unrecorded,
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
 	@$(call handoff_record,$@,copy of $(BUILD)/final.v)
+
+# Spare-cell list
+$(HANDOFF)/$(DESIGN)_spares.tsv: $(BUILD)/spare_list.tsv $(call handoff_unrecorded,$(DESIGN)_spares.tsv)
+	@mkdir -p $(@D)
+	cp $< $@
+	@$(call handoff_record,$@,copy of $< from the routed check)
 
 # Abstract
 INPUTS_handoff_lef = $(BUILD)/final.odb flow/stages/handoff_lef.tcl $(SETUP) $(FLOW_LIB) $(PNR_HOOKS) $(SRAM_LIBS)

@@ -506,6 +506,31 @@ def check_manifest(folder, views, left_out):
           flush=True)
 
 
+def check_spares(path, def_path):
+    lines = read_text(path).splitlines()
+    header = ["instance", "master", "x_um", "y_um", "orient", "clock_net", "tie_net"]
+    if not lines or lines[0].split("\t") != header:
+        raise CannotRun(f"{path}: header is not {' '.join(header)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise CannotRun(f"{path}:{number}: unparsed line: {line[:80]}")
+        rows.append(fields)
+    placed = {}
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+FIXED\s")
+    for line in read_text(def_path).splitlines():
+        match = component.match(line)
+        if match:
+            placed[match.group(1)] = match.group(2)
+    wrong = [row[0] for row in rows if placed.get(row[0]) != row[1]]
+    flops = [row for row in rows if row[1].startswith("SDFH")]
+    judge(rows and not wrong, f"spare list of {len(rows)} cells, each fixed in the DEF with its master" +
+          (f" (not {' '.join(wrong[:5])})" if wrong else ""))
+    judge(all(row[5] for row in flops) and all(row[6] for row in rows if not row[1].startswith("TIE")),
+          f"every spare flip-flop has a clock net and every spare input a tie net ({len(flops)} flip-flops)")
+
+
 def run_info(folder, field):
     report, (def_path, def_digest) = run_report(folder)
     values = {"verdict": run_verdict(report), "def": def_path, "def_sha256": def_digest}
@@ -524,6 +549,7 @@ def main():
     parser.add_argument("--without-ir", action="store_true", help="leave out the IR maps and voltage tables")
     parser.add_argument("--ir-after-only", action="store_true",
                         help="a layout with no hot-spot fixes of its own, whose maps come from its sign-off run alone")
+    parser.add_argument("--spares", action="store_true", help="expect the spare-cell list of a layout with spares")
     parser.add_argument("--run-info", nargs=2, metavar=("RUN", "FIELD"), help="print verdict, def or def_sha256 of a run")
     args = parser.parse_args()
     if args.run_info:
@@ -542,6 +568,8 @@ def main():
              f"{design}_virus.saif", f"{design}_virus.txt"]
     views += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     views += [f"{design}_{mode}.sdc" for mode in MODES]
+    if args.spares:
+        views.append(f"{design}_spares.tsv")
     ir_views = [f"{design}_ir_{run}_{rail}.{kind}" for run in ir_runs for rail in RAILS for kind in ("png", "voltage.csv.gz")]
     if args.without_ir:
         print(f"check_handoff: left out {len(ir_views)} IR views (maps and voltage tables before and after the "
@@ -557,6 +585,10 @@ def main():
           (f", missing or empty: {' '.join(missing)}" if missing else ""))
     if missing:
         return args.without_ir
+
+    # Spare list: every listed cell in the DEF with its master
+    if args.spares:
+        check_spares(folder / f"{design}_spares.tsv", folder / f"{design}.def")
 
     # Netlist ports, scan and physical cells
     ports, body = netlist_ports(folder / f"{design}.v", design)
