@@ -206,6 +206,7 @@ def netlist_instances(body):
 
 def netlist_nets(body, ports):
     wires = set(re.findall(r"^\s*wire\s+([A-Za-z_][\w$]*)\s*;", body, re.M))
+    wires.update(re.findall(r"^\s*wire\s+\\(\S+)\s*;", body, re.M))
     buses = re.findall(r"^\s*wire\s*\[(\d+):(\d+)\]\s*([A-Za-z_][\w$]*)\s*;", body, re.M)
     for msb, lsb, name in buses:
         wires.update(bits(name, int(msb), int(lsb)))

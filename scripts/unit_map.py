@@ -13,7 +13,7 @@ SETUP = "flow/bayeux_tce/setup.tcl"
 DESIGN = "bayeux_tce"
 
 UNITS = ("ingress", "ted", "capture", "array", "profile", "peak", "lsq", "records",
-         "regs", "mbist", "reset", "clock", "ports", "physical")
+         "regs", "mbist", "reset", "clock", "ports", "spare", "physical")
 
 SCOPES = {
     "u_ingress": "ingress",
@@ -33,6 +33,7 @@ SCOPES = {
 # Timing-error registers of the top
 TED_TOP = re.compile(r"^(ted_mid1_\w+|ted_mid2_\w+|ted_valid|ted_error)(\[\d+\])?\$")
 CLOCK_NAMES = re.compile(r"^clkbuf_")
+SPARE_NAMES = re.compile(r"^spare_\d+_")
 PHYSICAL_CLASSES = ("SPACER", "WELLTAP", "TIEHIGH", "TIELOW", "ANTENNACELL", "ENDCAP")
 ENDPOINT_KINDS = ("register", "latch", "gate", "macro")
 
@@ -271,6 +272,8 @@ def unit_by_name(design, name):
     lef_class = design.lef.get(cell, {}).get("class", "")
     if any(word in lef_class.split() for word in PHYSICAL_CLASSES):
         return "physical", "cell"
+    if SPARE_NAMES.match(name):
+        return "spare", "name"
     scope = name.split(".", 1)[0] if "." in name else ""
     if scope:
         if scope not in SCOPES:

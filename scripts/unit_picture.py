@@ -37,7 +37,7 @@ SHOWN = [
     ("mbist", "BIST", "#00a6a6"),
     ("clock", "clock tree", "#000000"),
 ]
-OTHER = ("other (ports, reset)", "#a0a0a0")
+OTHER = ("other (ports, reset, spares)", "#a0a0a0")
 COLOURS = {unit: colour for unit, _, colour in SHOWN}
 
 # Pin interfaces, by name
@@ -300,10 +300,34 @@ def draw_layout(layout, lef, units, path, source):
     axes.add_patch(Rectangle((x0, y0), width, height, fill=False, edgecolor="#000000", linewidth=1.2))
     pin_ticks(axes, layout, die, 0.8)
 
+    # Mark the spare clusters and the version ties of a layout that has them
+    clusters = {}
+    versions = []
+    for name in layout["components"]:
+        cell = layout["components"][name][0]
+        bx0, by0, bx1, by1 = unit_map.cell_box(layout, lef, name)
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            clusters.setdefault(match.group(1), []).append(((bx0 + bx1) / 2, (by0 + by1) / 2))
+        elif "u_version" in name and cell.startswith("TIE"):
+            versions.append(((bx0 + bx1) / 2, (by0 + by1) / 2))
+    for points in clusters.values():
+        axes.plot(np.mean([x for x, _ in points]), np.mean([y for _, y in points]), marker="o", markersize=6,
+                  markerfacecolor="#f0e442", markeredgecolor="#000000", markeredgewidth=0.8, linestyle="none")
+    if versions:
+        axes.plot(np.mean([x for x, _ in versions]), np.mean([y for _, y in versions]), marker="D", markersize=6,
+                  markerfacecolor="#d55e00", markeredgecolor="#000000", markeredgewidth=0.8, linestyle="none")
+
     figure.text(0.455, 0.975, f"bayeux_tce routed layout, die {width:.2f} x {height:.2f} um", ha="center",
                 va="top", fontsize=13)
     handles = [Patch(facecolor="#4a6fa5", edgecolor="#1c2f4f", label="SRAM"),
                Patch(facecolor="white", edgecolor="#b03030", hatch="////", label="SRAM channel")]
+    if clusters:
+        handles.append(Line2D([], [], marker="o", markersize=6, markerfacecolor="#f0e442", markeredgecolor="#000000",
+                              linestyle="none", label=f"spare cluster ({len(clusters)})"))
+    if versions:
+        handles.append(Line2D([], [], marker="D", markersize=6, markerfacecolor="#d55e00", markeredgecolor="#000000",
+                              linestyle="none", label="version ties"))
     handles += [Line2D([], [], color=colour, linewidth=3, label=label) for label, _, colour in INTERFACES]
     figure.legend(handles=handles, loc="lower left", bbox_to_anchor=(0.03, 0.02), ncol=4, fontsize=10,
                   frameon=False)
