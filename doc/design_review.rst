@@ -511,3 +511,102 @@ a virus power of about 94 mW with drops of about 1.98% on VDD and 1.70% on VSS
 and a worst square of about 2.9 mV below the mesh, the headroom of leakage and
 of the SLVT share, and a further patch applied after the lock_irq patch with
 the testbench and model locked.
+
+Review of layout revision B and the metal-only timing-error mute
+----------------------------------------------------------------
+
+The plan's sections on layout revision B with spare cells (release 1.4) and
+on the timing-error mute as a metal-only change on it (release 1.5) were
+reviewed together by one reviewer who had the requirements and the whole
+plan, working cases by reading for about ten minutes. Four serious and two
+minor faults were found, and the plan was fixed for each. Rows SP-R2, SP-R3
+and SP-R5 bear on the metal-only change, whose tests and runs come with
+release 1.5 and have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SP-R1
+     - serious
+     - Every spare was to be ``dont_touch``, the flip-flops included, and
+       the flip-flops were to hang on the clock tree. A ``dont_touch``
+       flip-flop stops the tree builder, so with about 72 such sinks the
+       flow stops at the clock tree and never routes.
+     - Only spare gates and tie cells are ``dont_touch``. Spare flip-flops
+       stay free, fixed in place, and are kept by their scan connection.
+       The metal-only change clears and sets ``dont_touch`` on each spare
+       that it rewires.
+     - Revision B's flow through the clock tree and routing, and the spare
+       report of ``make check_floorplan_rev_b`` and of the routed check
+       (every planned spare present after routing)
+   * - SP-R2
+     - serious
+     - The metal-only change reroutes the 13 east-stream nets beside the
+       east output registers. The router also moves neighbouring wires and
+       clock trunks, so the port registers' clock leaf can change, which a
+       frozen clock tree (cells, places, sinks) does not see and no allowed
+       repair can mend.
+     - Untouched nets, the clock nets first, are held as special wiring in
+       a scratch session from the DEF, only the changed nets are routed and
+       spliced back, ``nets_rerouted`` has a goal equal to the change's net
+       list, every clock net's wiring is compared with revision B's, and the
+       clock report's port-register rule runs on the changed layout.
+     - Release 1.5's sign-off with the ``nets_rerouted`` goal, its
+       clock-wiring comparison seen failing once on a layout with one clock
+       net rerouted, and its clock report (not run yet)
+   * - SP-R3
+     - serious
+     - Nothing pinned revision B's base layers to the taped-out layout. An
+       edit to a shared floorplan or scan script moves one cell, the change
+       is made and judged against the moved rebuild, the base layers pass,
+       and the metal masks do not fit the wafers.
+     - Release 1.4 records revision B's final DEF checksum beside those of
+       releases 1.2 and 1.3, and make compares the rebuild with it before
+       any change on revision B starts.
+     - ``make released_def`` in ``make signoff`` at release 1.4, and again
+       before the change at release 1.5
+   * - SP-R4
+     - serious
+     - The version field is 0x02, so in seven bit cells the tie-high cell,
+       and in one the tie-low cell, drives nothing, and synthesis sweeps it,
+       and tie repair rebuilds the other next to its load. Release 1.5 then
+       finds no tie-high beside bit 0 and must add a cell, which breaks the
+       base layers.
+     - ``tce_version`` is kept through synthesis, its tie cells are
+       ``dont_touch``, fixed and left out of tie repair, and the floorplan
+       and routed checks count sixteen tie cells in eight abutting pairs.
+     - ``make check_floorplan_rev_b`` and the routed check, and ``make
+       spare_bad_rev_b``, which sees the floorplan check fail with one tie
+       cell removed
+   * - SP-R5
+     - minor
+     - A write of ``mute`` reaches ``clk_sample`` through the register
+       handshake, whose synchronizer runs on a clock asynchronous to
+       ``hclk``, so the count of sample cycles from the data phase to the
+       first muted east-pin cycle varies by one with the phase, and a check
+       of one exact cycle fails at some phases.
+     - The specification gives the exact cycle counted from the sample-side
+       commit, and the earliest and latest cycle counted from the data
+       phase, and the testbench accepts that window.
+     - The patched testbench's mute runs over a sweep of ``hclk`` phases at
+       release 1.5 (not run yet)
+   * - SP-R6
+     - minor
+     - About 36 spare clusters take about 70 um2, a quarter of a point of the
+       core, so a 64% cap would let revision B miss 62% by more than a point
+       for reasons that have nothing to do with spares.
+     - Utilization is reported with and without spares: without them within
+       a point of 62%, with them only the spares' measured share above that.
+     - ``make check_floorplan_rev_b`` on revision B's placed design
+
+The review also worked these through and found them to hold: one gate for
+each east-stream bit is enough for the mute, since the last corridor hop
+carries no logic and already inverts, the mute flip-flop's paths fit 714 ps
+with spare buffers, and writes during a reset or BIST get an ERROR response
+while BIST keeps the configuration.

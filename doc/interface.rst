@@ -244,7 +244,10 @@ take their reset values at a fabric reset.
      - fabric
      - RO
      - Block identity and version, 0x54434502 (0x54434501 in releases 1.0
-       and 1.1)
+       and 1.1). Bits 31 to 8 are fixed. From release 1.4 bits 7 to 0, the
+       version, are set in metal: each bit is wired to one of a tie-high and
+       a tie-low cell placed side by side, and a new version moves the bit's
+       net to the other cell.
    * - 0x004
      - ``STATUS``
      - fabric
@@ -749,3 +752,8 @@ Releases
        entry is surely raised only when its cause is more than two
        ``clk_sample`` cycles before ``mbist_en`` rises, not one (section
        Resets).
+   * - 1.4
+     - Layout revision B of the 1.4 GHz grade, with spare cells and the
+       version field of ``ID`` in tie cells that a metal change can rewire.
+       Function, ports and registers are those of release 1.2, and ``ID``
+       still reads 0x54434502.

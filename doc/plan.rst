@@ -1861,3 +1861,150 @@ global-route repair then took SLVT over the cap, so the flow brings the share
 back under 24% after that repair. The grade signed off with +19.4 ps of setup,
 +5.7 ps of hold, 23.9% SLVT, 97.1 mW and drops of 1.95% and 1.81% (run record
 Speed grade 1600).
+
+Layout revision B (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 implements release 1.2's function again at 714 ps as layout
+revision B, with spare cells placed from the start and a version field that a
+change of metal alone can set. It keeps the die, pins, macro placement and
+grid of release 1.2, and every target of the specification with the limits
+of ``signoff/bayeux_tce.limits.toml``. Revision B is the 1.4 GHz layout that
+``make signoff`` judges and the hand-off ships. Release 1.2's ECO layout keeps
+its own targets (``make signoff_lock_irq``), and release 1.2's layouts and the
+1.6 GHz grade still rebuild byte for byte (``make released_def``, finding
+SP-R3 for revision B's own checksum).
+
+A fault found after tapeout is then mended by metal masks alone: the change
+rewires spare cells that already stand in the base layers, and it sets a new
+version by rewiring the version's tie cells. Release 1.2's layout holds no
+spare cell, so any such fix there would need new base masks.
+
+The revision is built in ``build/rev_b/`` by ``make flow_rev_b``. The copy of
+the sources is release 1.2's (``build/lock_irq/src/``) with the patches of
+``rev_b/`` applied after the lock_irq patches. ``rev_b/rtl.patch`` puts bits 7
+to 0 of ``ID`` behind the wrapper ``tce_version``, which holds eight bit
+cells (``tce_version_bit``), each a ``TIEHIx1`` and a ``TIELOx1`` with the
+bit's net on one of them. ``ID`` still reads 0x54434502. No other RTL
+changes. ``rev_b/tb.patch`` adds simulation models of the two tie cells. The
+model, cases and testbench are release 1.2's. The revision's settings stand
+in ``flow/bayeux_tce/rev_b.tcl``, which the flow reads last when ``REVISION``
+is ``b``, and each of them defaults to the released layouts' value.
+
+Version field
+^^^^^^^^^^^^^
+
+Synthesis keeps the instance ``u_regs.u_version`` as written
+(``flow(synth_keep)``), so the tie cell that drives nothing in each bit
+stays, and no constant is folded into the read logic. The floorplan script
+fixes the sixteen tie cells in eight pairs, tie-high west of tie-low and
+abutting, in four rows 4 um above the core's south edge at the middle of the
+AHB pins, next to the bus interface's read multiplexer. Cells and nets are
+``dont_touch``, and the scan stitch's removal of idle ties passes over them.
+The flow runs no tie-fanout repair of its own, and the repair that merges
+ties leaves ``dont_touch`` cells alone. The floorplan and routed checks count
+the pairs (finding SP-R4).
+
+To set version v in metal, each bit whose value changes has its net moved
+from the cell that drives it to the other cell of its pair. Both cells keep
+their place, so only wires and vias change.
+
+Spare cells
+^^^^^^^^^^^
+
+Spares stand in clusters of one mix, fixed by the floorplan script before
+global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1``
+     - 2
+     - Register, the scan flop of the design's own registers
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - Decode and gating
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - Multiplexers and hold paths
+   * - ``XOR2x1``
+     - 2
+     - Compares and inversions on a bit
+   * - ``INVx1``
+     - 4
+     - Polarity
+   * - ``BUFx2``
+     - 2
+     - Repair of a long or slow new net
+   * - ``TIELOx1``
+     - 1
+     - Holds every spare input of the cluster
+
+A cluster is 23 cells, 10.1 um of row and 2.73 um2, laid in four rows about
+2.6 um wide, so that it fits between the taps of a 4.6 um channel row. Its
+gates and tie cell are ``dont_touch``, so that no repair removes or resizes
+them. Its flip-flops are not, because a ``dont_touch`` flip-flop stops the
+clock tree builder (finding SP-R1). They are fixed like the rest, D on the
+tie, SE on ``scan_en``, and CLK on the ``clk_sample`` net ahead of every
+clock gate, so the tree gives them an ungated leaf. In a cluster of the bus
+interface's zone the first flip-flop takes ``hclk`` instead. The scan stitch
+then takes every spare flip-flop into the chains of its clock by location,
+so a flip-flop that a change takes is already clocked and scannable. Spare
+outputs stay open.
+
+The clusters must lie so that every logic cell is within 25 um of one, and
+closer where a change is most likely. The floorplan script finds the points
+by query. It samples the logic area, the core outside the SRAMs and their
+2 um halos, every 2 um, the channels between SRAM pairs included. Each sample
+must come within 23 um of a point (25 um less 2 um for a cluster's own size
+and for its shift from the point to free sites), and within 14 um in three
+zones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - extent
+   * - Bus interface and registers
+     - From 10 um west of the AHB pins to the array's east end, up to 24 um
+       above the core's south edge
+   * - Ingress and detector
+     - From the west edge to 8 um east of the capture buffer, 12 um above
+       and below mid-height
+   * - Corridor and east output registers
+     - From the capture buffer's east end to the east edge, 6 um above and
+       below mid-height
+
+Seven seeds come first: by the west pins, by the detector's region, 4 um
+north of each corridor stage, by the east pins, and at a quarter and three
+quarters of the AHB pins. Then a point is added where a sample lies farthest
+beyond its radius, moved to the middle of the samples near it that are still
+out of reach, until none is. On the revision's floorplan this gives 43
+clusters: 13 in the ingress and detector zone, 7 in the corridor zone, 5 in
+the bus interface zone and 18 elsewhere, 11 of them in the ten channels
+between SRAM pairs. The review's estimate of about 36 covered an open core.
+Each channel is 42 um long and 4.6 um wide, and a cluster at its mouth would
+leave its far end about 40 um away, so every channel takes one of its own,
+and the north record channel two. The 43 clusters hold 989 cells and 117 um2, 0.40% of the core.
+The floorplan writes the points to ``build/rev_b/spare_plan.tsv``, and the
+floorplan and routed checks hold the layout to it.
+
+Utilization by section Floorplan's measure is reported with and without the
+spares (finding SP-R6). Without them it must stay within a point of 62%.
+
+Timing-error path
+^^^^^^^^^^^^^^^^^
+
+Revision B takes the 1.6 GHz grade's fix of the timing-error path (finding
+SG-R1) at 714 ps. The floorplan script bounds the detector's 96 registers to
+a region at the capture buffer's east end, and fixes the two corridor stages
+at thirds of the span from the region's east edge to the core's east edge,
+before placement, so that release 1.2's 72 um westward first hop goes. The
+grade's region of 20 x 16 um kept other cells out and stayed mostly empty.
+Revision B sizes the region to its registers: their scan twins take
+35.0 um2, and at 50% the region is 70 um2, 9.3 x 7.56 um, from x = 105.2 to
+114.5 um and y = 57.2 to 64.8 um. The detector's logic places around it. The
+corridor stages stand at x = 157.5 and 200.5 um.
