@@ -7,9 +7,10 @@ write-path targets on its east edge, and is reached by firmware over an
 AHB-Lite slave port on its south edge, where the test pins are too. The die
 is 244.62 x 122.31 um, fixed at RTL freeze. The ports and registers are given
 in the interface document, and this note covers what you need to place and
-connect the block in the chip. It describes release 1.2, whose layout is
-release 1.1's with the lock-loss interrupt added by an ECO (section Releases).
-Figures are those of the release sign-off.
+connect the block in the chip. It describes release 1.4, whose 1.4 GHz layout
+is revision B: release 1.2's function built again from synthesis with spare
+cells and a version field set in metal (sections Spare cells and Releases).
+Figures are those of revision B's sign-off.
 
 Pins
 ----
@@ -193,9 +194,9 @@ pins.
 
 There are 16 scan chains, shifted at 200 MHz on both clocks with ``scan_en``
 high. Chains 0 to 14 are on ``clk_sample`` and chain 15 on ``hclk``. The
-longest chain has 743 flops. In release 1.2 chain 0 has 743 flops (742
-before) and chain 15 has 118 (113 before), so chain 15 now returns its data
-without inversion. Each ``scan_out`` is low while ``scan_en`` is low.
+longest chain has 749 flops. In revision B chains 0 to 14 have 748 or 749
+flops and chain 15 has 123, the spare flip-flops included, so chain 15
+returns its data inverted again (release 1.2 had 742 or 743 and 118). Each ``scan_out`` is low while ``scan_en`` is low.
 Each chain holds one clock domain only, so no chain needs a lockup latch.
 ``scan_en`` is also the clock gates' test enable. Every scan flop inverts, so a
 chain of odd length returns its data inverted. The order and length of every
@@ -250,26 +251,50 @@ can cross the block.
      - VSS
      - VDD
 
-Under the virus workload the block draws 82.2 mW at SS, the corner of every
+Under the virus workload revision B draws 83.1 mW at SS, the corner of every
 target, of which the 21 SRAMs count for 37.0 mW (estimate, from the stated
-SRAM power) and leakage for 1.2 mW. Its static drop from the bumps at that
-power is 11.0 mV (1.74% of 0.63 V) on VDD and 9.4 mV (1.49%) on VSS, so 13.7 mV
-(2.18%) and 11.7 mV (1.86%) at 1.25 times it, against the specification's 3%
-(18.9 mV). In a hierarchy the drops add, so the block leaves 0.82% of the
-supply (5.2 mV) on VDD and 1.14% (7.2 mV) on VSS for the bumps, the package
-and the chip's grid above the block (run record Static drop at the slow
+SRAM power). Its static drop from the bumps at that power is 10.8 mV (1.72% of
+0.63 V) on VDD and 9.4 mV (1.49%) on VSS, so 13.6 mV (2.15%) and 11.7 mV
+(1.86%) at 1.25 times it, against the specification's 3% (18.9 mV). In a
+hierarchy the drops add, so the block leaves 0.85% of the supply (5.4 mV) on
+VDD and 1.14% (7.2 mV) on VSS for the bumps, the package and the chip's grid
+above the block (run record Layout revision B). Release 1.2's layout drew
+82.2 mW and dropped 11.0 mV and 9.4 mV (run record Static drop at the slow
 corner).
 
-At the typical corner (0.7 V, 25 C) the same workload draws 90.0 mW and drops
+At the typical corner (0.7 V, 25 C) release 1.0's layout draws 90.0 mW and drops
 11.3 mV (1.62%) on VDD and 9.8 mV (1.40%) on VSS, as measured by the release
 1.0 record run of commit 72dbfed. Use these figures where your chip's own
 analysis runs at the typical corner. The Bayeux-TCE power grid document gives
 the grid and its maps.
 
+Spare cells
+-----------
+
+Revision B holds 43 clusters of spare cells, so that a fault found after
+tapeout can be mended by metal masks alone. Each cluster has two ``SDFHx1``
+flip-flops, four ``NAND2x1``, four ``NOR2x1``, two ``AOI22x1``, two
+``OAI22x1``, two ``XOR2x1``, four ``INVx1``, two ``BUFx2`` and one
+``TIELOx1`` that holds every spare input. Every logic cell lies within 25 um
+of a cluster. The spare flip-flops are clocked by the trees, one of them on
+``hclk`` in the five clusters by the bus interface, and lie on the scan
+chains, so the chain lengths above include them. ``bayeux_tce_spares.tsv``
+in the hand-off lists every spare cell with its master, place, orientation,
+clock net and tie net.
+
+Bits 7 to 0 of ``ID`` come from eight pairs of a tie-high and a tie-low cell
+that abut near the AHB pins. A later version moves a bit's net to the other
+cell of its pair in metal. Keep the spares and the version ties when you
+flatten or re-time the block: they drive nothing or a constant, and a chip
+flow that sweeps such cells would take away what a metal change needs.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the routed block into ``build/handoff/``
+``make handoff_rev_b`` builds revision B's views into
+``build/handoff_rev_b/`` in the way described here, with the spare list and
+with IR maps from its own sign-off run alone, since revision B needed no
+hot-spot fix of its own. ``make handoff`` builds the views of the routed block into ``build/handoff/``
 and then checks that they agree. It reads the routed database, netlist and GDS
 (``build/flow/final.*``), the constraints and two sign-off power and IR runs,
 and never reruns the flow, so route the block first with ``make eco``. A view
@@ -375,11 +400,12 @@ Rebuilding and checking the block
 ---------------------------------
 
 The block rebuilds from its repository with the installed tools (the README
-names them). ``make signoff`` cleans the build, runs synthesis, the layout
-flow and the ECO to GDS, the project's own checks (routed and floorplan
-checks, clock report, equivalence, scan shift, four-state reset simulation
-and idle rules) and the whole sign-off, and then builds and checks the
-hand-off, about an hour on 8 threads. ``make test`` is the shorter set that
+names them). ``make signoff`` cleans the build, rebuilds release 1.2's base
+and ECO, the 1.6 GHz grade and revision B to GDS, checks that their DEFs equal
+the released ones, runs revision B's own checks (routed and floorplan checks
+with the spare report, clock report, equivalence, scan shift, four-state
+reset simulation and idle rules) and its whole sign-off, and then builds and
+checks its hand-off. ``make test`` is the shorter set that
 CI runs. ``make eco BUILD=build/flow_before IR_FIXES=0`` rebuilds the layout
 from before the hot-spot fixes, which the before maps come from.
 
@@ -471,8 +497,8 @@ LEF, Liberty at SS and at FF timed at 625 ps, netlist, SPEF, the SDC of each
 mode, the virus activity at 625 ps, the IR maps and the manifest. The grade
 has no hot-spot fixes of its own, because its grid is that of the 1.4 GHz
 grade, so its IR maps come from its own sign-off run alone and there are no
-before maps. ``make signoff`` still rebuilds and judges release 1.2's layout,
-the 1.4 GHz grade.
+before maps. ``make signoff`` rebuilds the grade and compares its DEF with the
+released one, and judges revision B, the 1.4 GHz layout.
 
 Releases
 --------
@@ -503,3 +529,10 @@ Releases
      - 493b6e6
      - A second grade, ``bayeux_tce_1600``, at 625 ps in the same die and
        pins; release 1.2's layout is unchanged
+   * - 1.4
+     - this release
+     - Layout revision B of the 1.4 GHz grade in the same die, pins, bump
+       map and SRAM places, with spare cells and the version ties. Function
+       and ``ID`` (0x54434502) are release 1.2's. Every cell has moved, so
+       take the whole hand-off again: netlist, SPEF, Liberty, LEF (its pins
+       are unchanged) and GDS, and the new chain lengths

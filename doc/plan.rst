@@ -2008,3 +2008,8 @@ Revision B sizes the region to its registers: their scan twins take
 35.0 um2, and at 50% the region is 70 um2, 9.3 x 7.56 um, from x = 105.2 to
 114.5 um and y = 57.2 to 64.8 um. The detector's logic places around it. The
 corridor stages stand at x = 157.5 and 200.5 um.
+
+Revision B's first full flow routed with no router violation and met every
+target: +34.6 ps of setup at SS and +7.3 ps of hold at FF, 13.1% SLVT, 83.1 mW
+with drops of 1.72% on VDD and 1.49% on VSS and no hot spot (run record
+Layout revision B, where the hop table before and after stands).

@@ -278,3 +278,37 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,373 and 9,578 (sign-off)
      - `release_1.3.rst`
+   * - revision B, first floorplans (radius 22, 23 and 24 um)
+     - 34b8e9e
+     - floorplan; 51 and 43 clusters, then no room for a cluster of three
+       rows in a channel
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `rev_b.rst`
+   * - revision B, first full flow
+     - 34b8e9e
+     - GDS, ECO, routed and floorplan checks
+     - +24.3 (flow), +34.6 (routed check)
+     - +531.9 (flow)
+     - 0
+     - +10.1 (flow), +7.3 (routed check, FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,706 (routed check)
+     - `rev_b.rst`: 43 spare clusters, 13.1% SLVT
+   * - revision B, ``make judge_rev_b --record``
+     - 7f4a70b
+     - project checks, hot spots, hand-off, SIGNOFF PASS (``bayeux_tce-rev_b``)
+     - +34.6
+     -
+     - 0
+     - +7.3 (FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,557 (sign-off)
+     - `rev_b.rst`, `signoff.csv`: 83.1 mW, 1.72% VDD, 1.49% VSS

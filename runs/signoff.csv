@@ -35,6 +35,24 @@ bayeux_tce-lock_irq,setup_slack_ns,0.022232
 bayeux_tce-lock_irq,synth_cells,53128
 bayeux_tce-lock_irq,timed_endpoints,82179
 bayeux_tce-lock_irq,wire_length_um,334762
+bayeux_tce-rev_b,bench_cycles,31043
+bayeux_tce-rev_b,bench_record_cycles,4096
+bayeux_tce-rev_b,bench_ted_latency_cycles,6
+bayeux_tce-rev_b,bench_virus_from_ns,10862.4
+bayeux_tce-rev_b,bench_virus_to_ns,12324.6
+bayeux_tce-rev_b,cell_area_um2,9556.5
+bayeux_tce-rev_b,core_area_um2,29131.6
+bayeux_tce-rev_b,die_area_um2,29919.5
+bayeux_tce-rev_b,excepted_endpoints,438
+bayeux_tce-rev_b,exceptions,13
+bayeux_tce-rev_b,hold_slack_ns,0.00726
+bayeux_tce-rev_b,max_delays_ns,0.714
+bayeux_tce-rev_b,period_ns,0.714
+bayeux_tce-rev_b,power_mw,83.1244
+bayeux_tce-rev_b,setup_slack_ns,0.03458
+bayeux_tce-rev_b,synth_cells,53207
+bayeux_tce-rev_b,timed_endpoints,82521
+bayeux_tce-rev_b,wire_length_um,335654
 bayeux_tce_1600,bench_cycles,31072
 bayeux_tce_1600,bench_record_cycles,4096
 bayeux_tce_1600,bench_ted_latency_cycles,6

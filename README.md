@@ -7,17 +7,20 @@ drive SoC's read-to-write path. During calibration it correlates each
 jitter sums from a live timing-error detector, stores one entry per offset and
 zone, and fits position against offset to set the 12-bit laser-power and
 write-current targets. It is one flat ASAP7 block, `bayeux_tce`, at a 1.4 GHz
-sample clock, with 21 SRAMs and about 55,000 instances. A second speed grade,
-`bayeux_tce_1600`, has the same function, pins and die at 1.6 GHz. Firmware
-reaches it over 32-bit AHB-Lite.
+sample clock, with 21 SRAMs and about 62,000 instances. Its 1.4 GHz layout is
+revision B, which carries 43 clusters of spare cells and a version field that
+a change of metal alone can set. A second speed grade, `bayeux_tce_1600`, has
+the same function, pins and die at 1.6 GHz. Firmware reaches it over 32-bit
+AHB-Lite.
 
 <img src="doc/layout.png" width="600" alt="Layout of bayeux_tce: SRAMs, array, channels and pins">
 
-The routed layout of the release (drawn by `scripts/unit_picture.py`): capture
-SRAMs A0 to A7 and B0 to B7 north and south in the west part with their pin
-channels, the correlation array in the middle, the profile and record SRAMs in
-the east part, pins west, east and south. `doc/units.png` shows every cell
-coloured by its unit.
+The routed layout of revision B (drawn by `scripts/unit_picture.py` from
+`build/rev_b/final.def`): capture SRAMs A0 to A7 and B0 to B7 north and south
+in the west part with their pin channels, the correlation array in the
+middle, the profile and record SRAMs in the east part, pins west, east and
+south. Yellow dots mark the 43 spare clusters and the diamond the version
+ties. `doc/units.png` shows every cell coloured by its unit.
 
 ## Releases
 
@@ -60,37 +63,51 @@ every project script, both hot-spot checks and both hand-off checks passing
 (`runs/release_1.3.rst`). The clone stood outside the folder of the locked
 files, so sign-off's lock check read N/A there; it passed in the working tree.
 
+Release 1.4 adds layout revision B of the 1.4 GHz grade (`runs/rev_b.rst`,
+plan section Layout revision B): release 1.2's function built again from
+synthesis at 714 ps in `build/rev_b/`, in the same die, pins, macro placement
+and grid, with 43 fixed spare clusters, the version field of `ID` in eight
+tie pairs, and the detector's region that removes release 1.2's westward
+first corridor hop. `make signoff` now rebuilds release 1.2's base and ECO,
+the 1.6 GHz grade and revision B, compares all four DEFs with
+`signoff/released_def.sha256`, and judges revision B, which the hand-off
+ships. Release 1.2's ECO layout keeps `make signoff_lock_irq`.
+
 ## Targets and results
 
-The figures of the 1.4 GHz grade are release 1.2's, from one `make signoff
---record` run of commit 76cb2f0 from a clean clone; a `--record` run of
-release 1.2's rebuilt layout at commit 493b6e6 wrote the same figures. The
-figures of the 1.6 GHz grade come from one `make signoff_1600 --record` run of
-commit 3f97250 (`runs/speed_1600.rst`), which gave SIGNOFF PASS for
-`bayeux_tce_1600` with every project script, the hot-spot check and the
-hand-off check passing. The grade keeps every target of the specification in
-ps, at 625 ps, with the SRAMs counted at 1.83 and 2.75 mW and utilization up
-to 65%. Static drop is measured at SS under each grade's own virus workload
-(section Power workload of the plan).
+Each column is one layout. Revision B, `bayeux_tce-rev_b`, is the 1.4 GHz
+layout that ships from release 1.4 on; its figures come from one `make
+judge_rev_b --record` run of commit 7f4a70b on the layout that `make
+flow_rev_b` builds (`runs/rev_b.rst`), which gave SIGNOFF PASS with every
+project script, the hot-spot check and the hand-off check passing. Release
+1.2's ECO layout, `bayeux_tce-lock_irq`, shipped before it; its figures come
+from one `make signoff --record` run of commit 76cb2f0 from a clean clone,
+and a `--record` run of its rebuilt layout at commit 493b6e6 wrote the same
+figures. The figures of the 1.6 GHz grade come from one `make signoff_1600
+--record` run of commit 3f97250 (`runs/speed_1600.rst`). The grade keeps
+every target of the specification in ps, at 625 ps, with the SRAMs counted at
+1.83 and 2.75 mW and utilization up to 65%. Static drop is measured at SS
+under each layout's own virus workload (section Power workload of the plan).
 
-| target | specification | 1.4 GHz, `bayeux_tce-lock_irq` | 1.6 GHz, `bayeux_tce_1600` | run |
-| --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +22.2 ps | +19.4 ps | sign-off, 76cb2f0 and 3f97250 |
-| Hold at SS, TT and FF | >= 0 | +8.7 ps (FF) | +5.7 ps (FF) | sign-off |
-| Timing-error latency | <= 6 cycles | 6 cycles | 6 cycles | bench `virus` run |
-| Record period | <= 4,096 cycles | 4,096 cycles | 4,096 cycles | bench `virus` run |
-| SLVT share | <= 25% of cells | 12.8% of the routed cells | 23.9% of the routed cells | `make check_routed_lock_irq`, `make check_routed` of the grade |
-| Outline | 2:1 at 62% (grade: same die, at most 65%) | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed (base), 62.8% routed | same die and core; 62.2% placed, 63.5% routed | sign-off, `make check_floorplan_1600`, routed checks |
-| Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | 1.95% (VDD, 12.3 mV), 1.81% (VSS, 11.4 mV) | sign-off; `build/ir_ss_before` |
-| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.18% (VDD), 1.86% (VSS) | 2.44% (VDD), 2.26% (VSS) | scaled from sign-off |
-| IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.53 mV; 17 before the fixes | none, worst 3.37 mV; one (4.16 mV) before the grade's channel straps | `make ir_hotspots_lock_irq`, `make ir_hotspots_1600` |
-| SRAM power counted | >= 36.8 mW (grade: >= 42.1 mW) | 37.0 mW of 82.2 mW | 42.3 mW of 97.1 mW | sign-off goal `macro_power_mw` |
-| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | skew 14.3 ps, port registers within 3.9 ps, slew 38.8 ps | sign-off, clock report |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass | 0, pass, pass | sign-off |
-| Coverage | 90% lines and branches | 100% and 98.6% | 100% and 98.6% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
-| ECO frozen keeps and goals | ports, pins, outline, placement, clock tree unchanged | 113 cells added (112 to 122), 0 moved, 231 nets rerouted (177 to 354) | not an ECO | sign-off `frozen` and goals |
-| Instances | about 80,000 planned | 53,128 synthesized (patched), 59,718 placed | 55,258 synthesized, 57,117 placed, 62,191 routed | sign-off, floorplan and routed checks |
+| target | specification | 1.4 GHz revision B, `bayeux_tce-rev_b` (ships) | 1.4 GHz release 1.2, `bayeux_tce-lock_irq` | 1.6 GHz, `bayeux_tce_1600` | run |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +34.6 ps | +22.2 ps | +19.4 ps | sign-off, 7f4a70b, 76cb2f0 and 3f97250 |
+| Hold at SS, TT and FF | >= 0 | +7.3 ps (FF) | +8.7 ps (FF) | +5.7 ps (FF) | sign-off |
+| Timing-error latency | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench `virus` run |
+| Record period | <= 4,096 cycles | 4,096 cycles | 4,096 cycles | 4,096 cycles | bench `virus` run |
+| SLVT share | <= 25% of cells | 13.1% of the routed cells | 12.8% of the routed cells | 23.9% of the routed cells | routed checks |
+| Outline | 2:1 at 62% (grade: same die, at most 65%; revision B: within a point without spares) | same die and core; 61.7% placed without spares, 62.1% with them, 63.4% routed | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed (base), 62.8% routed | same die and core; 62.2% placed, 63.5% routed | sign-off, floorplan and routed checks |
+| Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.72% (VDD, 10.8 mV), 1.49% (VSS, 9.4 mV) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | 1.95% (VDD, 12.3 mV), 1.81% (VSS, 11.4 mV) | sign-off; `build/ir_ss_before` |
+| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.15% (VDD), 1.86% (VSS) | 2.18% (VDD), 1.86% (VSS) | 2.44% (VDD), 2.26% (VSS) | scaled from sign-off |
+| IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.68 mV | none, worst 2.53 mV; 17 before the fixes | none, worst 3.37 mV; one (4.16 mV) before the grade's channel straps | `make ir_hotspots_rev_b`, `_lock_irq`, `_1600` |
+| SRAM power counted | >= 36.8 mW (grade: >= 42.1 mW) | 37.0 mW of 83.1 mW | 37.0 mW of 82.2 mW | 42.3 mW of 97.1 mW | sign-off goal `macro_power_mw` |
+| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 14.7 ps, port registers within 8.5 ps, slew 31.4 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | skew 14.3 ps, port registers within 3.9 ps, slew 38.8 ps | sign-off, clock report |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| Coverage | 90% lines and branches | 100% and 98.6% | 100% and 98.6% | 100% and 98.6% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
+| Spares | every logic cell within 25 um of a cluster | 43 clusters, 989 cells, 117 um2; 22.6 um at most, 14.7 um in the zones of likely changes; 8 version pairs | none | none | routed check |
+| ECO frozen keeps and goals | ports, pins, outline, placement, clock tree unchanged | not an ECO | 113 cells added (112 to 122), 0 moved, 231 nets rerouted (177 to 354) | not an ECO | sign-off `frozen` and goals |
+| Instances | about 80,000 planned | 53,207 synthesized, 56,103 placed, 62,070 routed | 53,128 synthesized (patched), 59,718 placed | 55,258 synthesized, 57,117 placed, 62,191 routed | sign-off, floorplan and routed checks |
 
 Release 1.1's figures are the same as the 1.4 GHz grade's but for SLVT
 (12.9%) and the instances (53,203 and 59,621), in `runs/release_1.1.rst`. The
@@ -115,7 +132,9 @@ the lock-loss interrupt by a functional ECO, whose RTL, model and testbench
 changes are patches in `eco/lock_irq/` (`runs/eco_lock_irq.rst`). Release
 1.3 adds the 1.6 GHz grade, whose RTL is release 1.2's; its patches in
 `speed_grade/1600/` restate only the reference model, cases and tests for
-625 ps (`runs/speed_1600.rst`).
+625 ps (`runs/speed_1600.rst`). Release 1.4 builds layout revision B of the
+1.4 GHz grade, whose only RTL change is the version wrapper in `rev_b/`
+(`runs/rev_b.rst`).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table with the layout review at freeze (`doc/design_review.rst`), the grid
@@ -140,7 +159,19 @@ time, the model, cases, self-tests and four-state test restated for 625 ps
 (interface document, section Resets), its flow, project checks, sign-off,
 hot-spot check and hand-off (`make signoff_1600`), the comparison of release
 1.2's rebuilt DEFs with their checksums in `make signoff`, and the review rows
-SG-R1 to SG-R4. `signoff/pending` and `tb/pending` are empty and absent.
+SG-R1 to SG-R4. For revision B: its patches, settings and flow (`make
+flow_rev_b`), the version ties kept through synthesis and fixed in abutting
+pairs, the 43 spare clusters placed by query, fixed, kept, clocked and
+stitched into the chains, the spare report of the floorplan and routed
+checks with utilization with and without spares, seen failing on layouts
+without a cluster and without a version tie (`make spare_bad_rev_b`), the
+detector's region sized to its registers, the hop table before and after at
+714 ps, its project checks, sign-off, hot-spot check and hand-off with the
+spare list (`make judge_rev_b`), revision B's DEF checksum beside the
+released ones, and the review rows SP-R1, SP-R4 and SP-R6. Of the review's
+other rows, SP-R3 is met by the checksum in `make signoff`, and SP-R2 and
+SP-R5 belong to the metal-only change of release 1.5, which is not begun.
+The BIST-entry window has a test of its own (`make bist_entry`). `signoff/pending` and `tb/pending` are empty and absent.
 
 Open and listed:
 
@@ -150,9 +181,18 @@ Open and listed:
 - `hresetn`'s asynchronous assertion reaches the bus address-phase registers
   untimed for one cycle while the master is also in reset (review finding
   RR-03 in `doc/design_review.rst`).
-- Ingress and the detector stand in the array, where their nets put them
-  (section Parts of the plan), and the fixed first corridor stage then makes
-  the timing error's first hop run 72 um west. Every hop meets timing.
+- In release 1.2's layout ingress and the detector stand in the array, where
+  their nets put them (section Parts of the plan), and the fixed first
+  corridor stage then makes the timing error's first hop run 72 um west.
+  Every hop meets timing. Revision B bounds the detector's registers at the
+  capture buffer's east end, and every hop after it runs east, but the rest
+  of ingress still places in the array.
+- No spare of revision B has been wired to logic yet, so no path through a
+  spare was timed and the spare list has not been tried by a change. The
+  spare flip-flops are fixed but not `dont_touch`, so a repair of a later
+  flow could resize them. They hold D low, so they cannot fail timing as
+  they stand. The plan's estimate of about 36 clusters became 43, because
+  each of the ten SRAM channels takes a cluster of its own.
 - The hand-off views are checked against each other but were not timed at a
   chip level. SRAM timing and power rest on the kit's typical views, so power
   and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
@@ -193,8 +233,9 @@ Open and listed:
   since 16 sample cycles are exactly 5 `hclk` cycles.
 - The grade's hold margin is thin: +5.7 ps at FF on `haddr[0]`, and its SLVT
   share is 23.9% against the 25% limit, since the flow holds it to 24% after
-  the global-route repair. The detector's region keeps other cells out of
-  its 20 x 16 um, most of which stays empty.
+  the global-route repair. The grade's detector region keeps other cells out
+  of its 20 x 16 um, most of which stays empty; revision B sizes its region
+  to the registers (70 um2) instead, and the grade keeps its layout.
 - Current density is not judged, since the kit states no limit. The
   clock-buffer padding lowers the drop by about 0.1 mV only and is not a
   cause of the hot-spot cure (`runs/ir_slow_corner.rst`).
@@ -204,29 +245,42 @@ Open and listed:
 `make test` is the test command, and `.ci/run` calls it. It runs the LAGS rule
 check, the reference model's self-checks, a fresh generation of the cases
 against the committed ones, the testbench and the idle rules on the RTL,
-`signoff run --only lock,design,bench,mutants` and `--only coverage`, the flow
-at full size through detailed routing and the ECO, the routed and floorplan
-checks, `signoff run --early` on the placed design, equivalence of the routed
-netlist with the RTL, the scan shift and four-state reset simulations, and
-`make handoff_views` with its check, and then the ECO on the base that it
-built (`make ci-lock_irq`: the patched model, bench, idle rules and reset
-simulation, sign-off's bench checks on the copy, the ECO stage, its routed
-check, equivalence, scan shift, four-state simulation and frozen check). On
-this machine it took 28 minutes (CI of 76cb2f0). Beside the base, in a make of
-its own, it runs the 1.6 GHz grade (`make ci-1600`): the grade's model
-self-tests, bench, idle rules and four-state simulation at 625 ps, sign-off's
-lock, design and bench checks of the grade, its flow at full size through
-detailed routing and ECO repair, `signoff run --early` on its placement, its
-routed, floorplan and clock checks, hops, equivalence, scan shift and
-four-state netlist simulation. CI leaves out the grade's mutants, coverage,
-whole sign-off and hand-off, which `make signoff_1600` runs.
-CI of commit 493b6e6 passed in 33 minutes, beside a release run.
+`signoff run --only lock,design,bench,mutants` and `--only coverage`, and
+then revision B, the layout that ships (`make ci-rev_b`): the copy's model
+self-tests, bench, idle rules and four-state simulation, sign-off's lock,
+design and bench checks of the copy, its flow at full size through detailed
+routing and ECO repair, `signoff run --early` on its placement, its routed,
+floorplan and clock checks with the spare report, hops, equivalence with the
+spares present, scan shift through every chain and the four-state netlist
+simulation, and `make handoff_views_rev_b` with the spare list. Beside it, in
+a make of its own, it runs the 1.6 GHz grade (`make ci-1600`): the grade's
+model self-tests, bench, idle rules and four-state simulation at 625 ps,
+sign-off's lock, design and bench checks of the grade, its flow at full size
+through detailed routing and ECO repair, `signoff run --early` on its
+placement, its routed, floorplan and clock checks, hops, equivalence, scan
+shift and four-state netlist simulation. CI of commit 7f4a70b passed in 34
+minutes (`make test` 2,031 s), beside a sign-off run.
+
+CI leaves out: the mutants and coverage of revision B and of the grade, their
+whole sign-offs and full hand-offs, the BIST-entry test, and release 1.2's
+base and ECO layouts, whose flows, checks and ECO now run in `make
+test_released`. `make signoff` still rebuilds those layouts for the checksum
+comparison.
 
 - `make signoff`: looks up every tool and module it needs, cleans the build,
-  rebuilds the base to GDS, makes the ECO, runs the ECO layout's project
-  checks, its whole sign-off (`signoff/bayeux_tce_lock_irq.toml`) and IR
-  hot-spot check, and builds its hand-off in `build/handoff_lock_irq/` (about
-  an hour on 8 threads).
+  rebuilds release 1.2's base and ECO, the 1.6 GHz grade and revision B to
+  GDS, compares their DEFs with `signoff/released_def.sha256`, and then runs
+  revision B's project checks, its whole sign-off
+  (`signoff/bayeux_tce_rev_b.toml`), the IR hot-spot check and its hand-off
+  in `build/handoff_rev_b/` (`make judge_rev_b`).
+- `make signoff_rev_b`: the same for revision B alone, from a clean build of
+  it. `make flow_rev_b` builds it, `make handoff_rev_b` its views, `make
+  spare_bad_rev_b` shows the floorplan check failing on layouts without a
+  spare cluster or a version tie, and `make hops_rev_b` and `make
+  hops_lock_irq` time the timing-error hops of revision B and release 1.2.
+- `make signoff_lock_irq`: release 1.2's ECO layout with its project checks,
+  sign-off (`signoff/bayeux_tce_lock_irq.toml`), hot spots and hand-off in
+  `build/handoff_lock_irq/`.
 - `make signoff_1600`: cleans the grade's build, builds the 1.6 GHz grade,
   runs its project checks, its whole sign-off
   (`signoff/bayeux_tce_1600.toml`), the hot-spot check and its hand-off in
@@ -272,6 +326,7 @@ numpy, pytest and matplotlib. `build/` is where every result lands.
 | `scripts/` | the project's own checks |
 | `eco/lock_irq/` | the RTL, model, case generator and testbench patches of release 1.2's ECO |
 | `speed_grade/1600/` | the 1.6 GHz grade's patches of its copy: reference model, cases, model self-tests and four-state test at 625 ps |
-| `signoff/` | the sign-off configurations of the base, the ECO and the 1.6 GHz grade, the locked limits and release 1.2's DEF checksums |
+| `rev_b/` | revision B's patches of its copy: the version wrapper and the tie cells' simulation models |
+| `signoff/` | the sign-off configurations of the base, the ECO, the 1.6 GHz grade and revision B, the locked limits and the released layouts' DEF checksums |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
