@@ -295,3 +295,4 @@ include mk/grade_1600_signoff.mk
 include mk/rev_b.mk
 include mk/rev_b_signoff.mk
 include mk/bist_entry.mk
+include mk/ted_mute.mk

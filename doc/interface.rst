@@ -10,6 +10,9 @@ Function. It describes release 1.3, which adds a second speed grade,
 ``bayeux_tce_1600``, with ``clk_sample`` at 625 ps and the function of release
 1.2, the release that added the lock-loss interrupt (section Releases gives what
 each release did). Where a figure differs between the grades, both are given.
+It also gives ``TED_CTRL.mute`` and ``ID`` 0x54434503 of release 1.5, which is
+planned for revision B of the 1.4 GHz grade and whose layout change is not
+made yet.
 
 Ports
 -----
@@ -182,6 +185,50 @@ high and ``ted_error`` holds the saturated sum of the cycle's transition errors
 later sample is driven on ``adc_data`` in cycle 0 appears on ``ted_error`` in
 cycle 6. In every other cycle ``ted_valid`` is low and ``ted_error`` is 0.
 
+From release 1.5, while ``TED_CTRL.mute`` reads 1, ``ted_valid`` is low and
+``ted_error`` is 0 in every cycle. The detector, its jitter sums, the records
+and the targets run on as before, so a record captured while the pins are
+muted holds the same jitter sums. A sample reset clears ``mute``, and BIST
+keeps it, as it keeps the other configuration registers.
+
+``mute`` gates only the inputs of the east output registers, so the first
+east-pin cycle that a write of ``mute`` changes is the cycle after the one in
+which the write commits on the sample side, that is, after the ``clk_sample``
+edge on which ``TED_CTRL`` takes the new value. The write reaches that edge
+through the register handshake. The slave launches its request on the
+``hclk`` edge that ends the first cycle of the data phase, 2.8 ``clk_sample``
+cycles after the data phase begins. The request's synchronizer takes it on
+the first ``clk_sample`` edge after that, and the write commits on the third
+edge after the one that took it. Counted from the ``clk_sample`` cycle in
+which the write's data phase begins, the synchronizer takes the request 3 or
+4 edges later, so the first changed east-pin cycle varies by one with the
+phase of the two clocks (design review, finding SP-R5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - counted from
+     - first east-pin cycle that a write of ``mute`` changes
+   * - the commit on the sample side
+     - 1 cycle later, exactly
+   * - the ``clk_sample`` cycle in which the data phase begins
+     - 7 cycles later at the earliest and 8 at the latest, at 714 ps
+
+Every east-pin cycle before the earliest shows the state from before the
+write, and every cycle from the latest on shows the new state. The first
+changed cycle is the 7th when the data phase begins less than 142 ps after a
+``clk_sample`` edge, and the 8th when it begins later. Near 142 ps the
+request meets a ``clk_sample`` edge, and either cycle may come. In the
+testbench's ``regs`` and ``bist`` runs of the change's RTL, 52 writes changed
+``mute``, 42 of them with their data phases swept over a whole ``hclk`` cycle
+in 48 ps steps. Where the 7th cycle held an error to mute or show, 8 writes
+changed the 7th cycle, all with the data phase 118 ps or less into its
+``clk_sample`` cycle, and 34 changed the 8th, all at 150 ps or more. In the
+other 10 the first changed cycle could not be seen. The idle rules compare
+the east pins with the last corridor stage and the mute of the cycle before
+in every cycle. They saw the 52 commits and no difference, and in 44 of them
+the cycle after the commit held an error to mute or show.
+
 Target port
 -----------
 
@@ -244,10 +291,11 @@ take their reset values at a fabric reset.
      - fabric
      - RO
      - Block identity and version, 0x54434502 (0x54434501 in releases 1.0
-       and 1.1). Bits 31 to 8 are fixed. From release 1.4 bits 7 to 0, the
-       version, are set in metal: each bit is wired to one of a tie-high and
-       a tie-low cell placed side by side, and a new version moves the bit's
-       net to the other cell.
+       and 1.1, 0x54434503 from release 1.5). Bits 31 to 8 are fixed. From
+       release 1.4 bits 7 to 0, the version, are set in metal: each bit is
+       wired to one of a tie-high and a tie-low cell placed side by side, and
+       a new version moves the bit's net to the other cell. Release 1.5 moves
+       bit 0's net to its tie-high cell.
    * - 0x004
      - ``STATUS``
      - fabric
@@ -297,7 +345,9 @@ take their reset values at a fabric reset.
      - ``TED_CTRL``
      - sample
      - RW
-     - ``shift`` (1:0), left shift of the cycle error before saturation; reset 0
+     - ``shift`` (1:0), left shift of the cycle error before saturation;
+       ``mute`` (2), from release 1.5, holds ``ted_valid`` low and
+       ``ted_error`` at 0 (section Timing-error port); reset 0
    * - 0x05C
      - ``FIT_CTRL``
      - sample
@@ -757,3 +807,12 @@ Releases
        version field of ``ID`` in tie cells that a metal change can rewire.
        Function, ports and registers are those of release 1.2, and ``ID``
        still reads 0x54434502.
+   * - 1.5 (planned)
+     - ``TED_CTRL.mute`` (bit 2), which mutes the east timing-error pins, and
+       ``ID`` 0x54434503, to be made by a change of metal alone on revision
+       B's routed database with its spare cells. The function, reference
+       model, cases and tests stand as patches on a copy of revision B's
+       sources, where the model's self-tests, every testbench run, the idle
+       rules, the four-state reset simulation and sign-off's lock, design,
+       bench and mutant checks pass. The layout change is not made yet, and
+       no layout of release 1.5 has been built or signed off.
