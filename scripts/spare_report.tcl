@@ -76,6 +76,21 @@ proc spare_report {plan_file {list_file ""}} {
   }
   puts [format "     spare plan: %d clusters of %s" [llength $planned] $mix]
 
+  # Read the spares that a change has taken, if any
+  # Their inputs may leave the tie. The clock, scan enable and chain of a
+  # taken flip-flop stay as they were.
+  set used [dict create]
+  set used_file [file join [file dirname $plan_file] spare_used.tsv]
+  if {[file exists $used_file]} {
+    set handle [open $used_file r]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+      dict set used [lindex [split $line \t] 0] 0
+    }
+    close $handle
+    puts "     [dict size $used] spares taken by a change, from $used_file"
+  }
+
   # Sort the spares by cluster
   set members [dict create]
   set spare_area 0.0
@@ -164,11 +179,28 @@ proc spare_report {plan_file {list_file ""}} {
             incr loose
           }
         } elseif {[$net getName] ne [$tie_net getName]} {
-          puts "     [$inst getName]/$pin is off its tie"
-          incr loose
+          if {[dict exists $used [$inst getName]]} {
+            dict incr used [$inst getName]
+          } else {
+            puts "     [$inst getName]/$pin is off its tie"
+            incr loose
+          }
         }
       }
     }
+  }
+
+  # Check that every taken spare exists and has an input off its tie
+  if {[dict size $used] > 0} {
+    set unwired 0
+    dict for {name wired} $used {
+      if {$wired == 0} {
+        puts "     $name is listed as taken but has no input off its tie"
+        incr unwired
+      }
+    }
+    set message "[dict size $used] spares taken by a change, $unwired of them with every input still on its tie"
+    if {$unwired == 0} { pass $message } else { fail $message }
   }
   set summary {}
   foreach {master_name count} $mix {
@@ -255,6 +287,9 @@ proc spare_report {plan_file {list_file ""}} {
     puts $handle "instance\tmaster\tx_um\ty_um\torient\tclock_net\ttie_net"
     foreach cluster [lsort -integer [dict keys $members]] {
       foreach inst [lsort -dictionary [lmap item [dict get $members $cluster] {$item getName}]] {
+        if {[dict exists $used $inst]} {
+          continue
+        }
         set inst [$block findInst $inst]
         set clock ""
         set tie ""
@@ -275,7 +310,7 @@ proc spare_report {plan_file {list_file ""}} {
       }
     }
     close $handle
-    puts "     spare list in $list_file"
+    puts "     spare list in $list_file, [dict size $used] taken spares left out"
   }
   return $spare_area
 }
