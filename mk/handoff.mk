@@ -17,6 +17,12 @@ ifneq ($(HANDOFF_SPARES),)
 HANDOFF_VIEWS += $(HANDOFF)/$(DESIGN)_spares.tsv
 endif
 
+# GDS layers that a metal change altered, the masks to cut again
+HANDOFF_MASKS ?=
+ifneq ($(HANDOFF_MASKS),)
+HANDOFF_VIEWS += $(HANDOFF)/$(DESIGN)_masks.tsv
+endif
+
 # IR maps and voltage tables of both rails, before and after the hot-spot fixes
 IR_BEFORE_RUN ?= build/ir_before
 IR_AFTER_RUN ?= build/ir_after
@@ -28,7 +34,7 @@ HANDOFF_IR_RUN_after = $(IR_AFTER_RUN)
 HANDOFF_IR_VIEWS := $(foreach run,$(HANDOFF_IR_RUNS),$(foreach rail,VDD VSS,\
                       $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).png $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).voltage.csv.gz))
 
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) $(DESIGN) --build $(BUILD) $(if $(HANDOFF_SPARES),--spares)
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) $(DESIGN) --build $(BUILD) $(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_MASKS),--masks)
 HANDOFF_RUN_INFO = $(PYTHON) scripts/check_handoff.py --run-info
 
 .PHONY: handoff handoff_views handoff_routed
@@ -112,6 +118,12 @@ $(HANDOFF)/$(DESIGN)_spares.tsv: $(BUILD)/spare_list.tsv $(call handoff_unrecord
 	@mkdir -p $(@D)
 	cp $< $@
 	@$(call handoff_record,$@,copy of $< from the routed check)
+
+# Masks to cut again
+$(HANDOFF)/$(DESIGN)_masks.tsv: $(BUILD)/reports/masks.tsv $(call handoff_unrecorded,$(DESIGN)_masks.tsv)
+	@mkdir -p $(@D)
+	cp $< $@
+	@$(call handoff_record,$@,copy of $< from the mask comparison)
 
 # Abstract
 INPUTS_handoff_lef = $(BUILD)/final.odb flow/stages/handoff_lef.tcl $(SETUP) $(FLOW_LIB) $(PNR_HOOKS) $(SRAM_LIBS)

@@ -211,7 +211,169 @@ endef
 $(foreach mode,$(MODES),$(eval $(call ted_mute_report,$(mode))))
 ted_mute_reports: $(MODES:%=$(TED_MUTE_REPORTS)/final.%.timing.rpt)
 
+# Sign-off, project checks and hand-off of the change's layout
+TED_MUTE_SIGNOFF_RUN ?= build/signoff/$(DESIGN)-ted_mute
+TED_MUTE_HANDOFF     ?= build/handoff_ted_mute
+TED_MUTE_VERIF       := $(TED_MUTE_BUILD)/verif
+TED_MUTE_MODELS_ENV   = SCAN_SHIFT_MODELS=$(TED_MUTE_VERIF)/models SCAN_SHIFT_MACROS=$(TED_MUTE_SRC)/tb/macros
+TED_MUTE_METAL_LAYERS = M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+TED_MUTE_LAYER_MAP    = $(PLATFORM)/KLayout/asap7.lyt
+
+.PHONY: signoff_ted_mute judge_ted_mute checks_ted_mute netlist_checks_ted_mute layout_checks_ted_mute
+.PHONY: equivalence_ted_mute scan_shift_ted_mute reset_x_netlist_ted_mute frozen_ted_mute
+.PHONY: check_routed_ted_mute check_floorplan_ted_mute clock_report_ted_mute clock_wiring_ted_mute
+.PHONY: clock_wiring_bad_ted_mute masks_ted_mute masks_bad_ted_mute eco_paths_ted_mute
+.PHONY: ir_hotspots_ted_mute handoff_ted_mute handoff_views_ted_mute ci-ted_mute
+
+# Whole sign-off of the change from revision B's rebuilt database
+signoff_ted_mute:
+	$(MAKE) check_tools CHECK_FOR=signoff_ted_mute
+	$(MAKE) clean_ted_mute
+	$(MAKE) flow_rev_b
+	$(MAKE) ted_mute
+	$(MAKE) judge_ted_mute
+
+# Project checks, sign-off, IR hot spots and hand-off of the built change
+judge_ted_mute:
+	$(MAKE) checks_ted_mute
+	$(SIGNOFF) run $(TED_MUTE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) ir_hotspots_ted_mute
+	$(MAKE) handoff_ted_mute
+
+checks_ted_mute: model_test_ted_mute bench_ted_mute idle_rules_ted_mute bench_before_ted_mute reset_x_ted_mute \
+                 netlist_checks_ted_mute layout_checks_ted_mute clock_wiring_bad_ted_mute masks_bad_ted_mute $(TED_MUTE_DESIGN)
+netlist_checks_ted_mute: equivalence_ted_mute scan_shift_ted_mute reset_x_netlist_ted_mute
+layout_checks_ted_mute: check_routed_ted_mute check_floorplan_ted_mute clock_report_ted_mute clock_wiring_ted_mute \
+                        masks_ted_mute eco_paths_ted_mute
+
+# Sign-off's frozen table and goals on the change's layout
+frozen_ted_mute: $(TED_MUTE_DESIGN) $(TED_MUTE_BUILD)/final.def
+	$(SIGNOFF) run $(TED_MUTE_SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen_ted_mute
+
+# Equivalence of the change's routed netlist with its RTL, scan held off
+equivalence_ted_mute: $(TED_MUTE_BUILD)/final.def
+	REVISION=b EQUIVALENCE_BUILD=$(TED_MUTE_VERIF)/equivalence scripts/equivalence.sh \
+	  --netlist $(TED_MUTE_BUILD)/final.v --rtl $(TED_MUTE_SRC)/rtl --flow-build $(TED_MUTE_BUILD)
+
+# Scan shift through every chain, whose lengths and order are revision B's
+scan_shift_ted_mute: $(TED_MUTE_BUILD)/final.def
+	SCAN_SHIFT_BUILD=$(TED_MUTE_VERIF)/scan_shift $(TED_MUTE_MODELS_ENV) scripts/scan_shift.sh \
+	  --netlist $(TED_MUTE_BUILD)/final.v --bench $(TED_MUTE_SRC)/tests/scan_shift/scan_shift_tb.sv \
+	  --report $(REV_B_BUILD)/logs/scan_stitch.log
+
+# Four-state reset simulation of the change's routed netlist
+reset_x_netlist_ted_mute: $(TED_MUTE_BUILD)/final.def
+	RESET_X_BUILD=$(TED_MUTE_VERIF)/reset_x_netlist SCAN_SHIFT_BUILD=$(TED_MUTE_VERIF)/scan_shift $(TED_MUTE_MODELS_ENV) \
+	  scripts/reset_x.sh --netlist $(TED_MUTE_BUILD)/final.v --bench $(TED_MUTE_SRC)/tests/reset_x/reset_x_tb.sv
+
+# Routed checks with the spare report, which reads the spares that the change took
+check_routed_ted_mute: $(TED_MUTE_BUILD)/final.def
+	@mkdir -p $(TED_MUTE_LOGS)
+	REVISION=b CHECK_DEF=$(TED_MUTE_BUILD)/final.def CHECK_DRC=$(TED_MUTE_REPORTS)/eco_route.drc.rpt SIGNOFF_PENDING=signoff/pending \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_routed.tcl 2>&1 \
+	  | tee $(TED_MUTE_LOGS)/check_routed.log | grep -v "^\\[INFO\\|^\\[WARN"
+	@tail -1 $(TED_MUTE_LOGS)/check_routed.log | grep -q "all passed"
+
+# Floorplan and scan targets on the change's layout, which has no placed stage of its own
+check_floorplan_ted_mute: $(TED_MUTE_BUILD)/final.def
+	REVISION=b CHECK_DEF=$(TED_MUTE_BUILD)/final.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/check_floorplan.tcl
+
+# Clock skew, insertion and the port-register rule of the change's layout
+clock_report_ted_mute: $(TED_MUTE_BUILD)/final.def
+	@mkdir -p $(TED_MUTE_LOGS) $(TED_MUTE_REPORTS)
+	REVISION=b CLOCK_DEF=$(TED_MUTE_BUILD)/final.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/clock_report.tcl > $(TED_MUTE_LOGS)/clock_report.log 2>&1 || { tail -5 $(TED_MUTE_LOGS)/clock_report.log; exit 1; }
+	@sed -n '/^clock report/,$$p' $(TED_MUTE_LOGS)/clock_report.log | tee $(TED_MUTE_REPORTS)/clock_report.txt
+
+# Every clock net's wiring as in revision B, and no net changed but the change's own
+clock_wiring_ted_mute: $(TED_MUTE_BUILD)/final.def
+	$(PYTHON) scripts/compare_wiring.py --before $(REV_B_BUILD)/final.def --after $(TED_MUTE_BUILD)/final.def --clock \
+	  | tee $(TED_MUTE_REPORTS)/clock_wiring.txt
+	$(PYTHON) scripts/compare_wiring.py --before $(REV_B_BUILD)/final.def --after $(TED_MUTE_BUILD)/final.def \
+	  --count-changed --nets $(TED_MUTE_BUILD)/eco_rewired.txt --list $(TED_MUTE_REPORTS)/changed_nets.txt \
+	  | tee $(TED_MUTE_REPORTS)/changed_nets.summary
+
+# The clock comparison seen failing on a layout with one clock leaf of
+# clk_sample routed again by the same held routing
+TED_MUTE_BAD = $(TED_MUTE_BUILD)/bad_layouts
+clock_wiring_bad_ted_mute: $(TED_MUTE_BUILD)/final.def
+	@mkdir -p $(TED_MUTE_BAD)/clock
+	grep -m1 -o 'clknet_leaf_[0-9]*_clk_sample' $(TED_MUTE_BUILD)/final.def > $(TED_MUTE_BAD)/clock/nets.txt
+	$(TED_MUTE_PNR_ENV) FLOW_BUILD=$(TED_MUTE_BAD)/clock ECO_HELD_DEF=$(TED_MUTE_BUILD)/final.def \
+	  ECO_NETS=$(TED_MUTE_BAD)/clock/nets.txt ECO_ROUTED_DEF=$(TED_MUTE_BAD)/clock/scratch.def \
+	  ECO_REPORT=$(TED_MUTE_BAD)/clock/route.rpt $(call run_pnr,flow/stages/eco_route_held.tcl,$(TED_MUTE_BAD)/clock/route.log) \
+	  || { tail -3 $(TED_MUTE_BAD)/clock/route.rpt; exit 1; }
+	$(PYTHON) scripts/splice_def.py --base $(TED_MUTE_BUILD)/final.def --routed $(TED_MUTE_BAD)/clock/scratch.def \
+	  --nets $(TED_MUTE_BAD)/clock/nets.txt --out $(TED_MUTE_BAD)/clock/final.def > $(TED_MUTE_BAD)/clock/splice.log
+	@if $(PYTHON) scripts/compare_wiring.py --before $(REV_B_BUILD)/final.def --after $(TED_MUTE_BAD)/clock/final.def \
+	     --clock > $(TED_MUTE_BAD)/clock/compare.log 2>&1; then \
+	  echo "clock_wiring_bad_ted_mute: FAIL, the comparison passed a layout with $$(cat $(TED_MUTE_BAD)/clock/nets.txt) rerouted"; \
+	  exit 1; \
+	fi
+	@grep -v '^compare_wiring: read' $(TED_MUTE_BAD)/clock/compare.log | sed 's/^/clock_wiring_bad_ted_mute: /'
+
+# GDS layers that differ from revision B's, which must all be metal and via layers of M1 to M7
+masks_ted_mute: $(TED_MUTE_BUILD)/final.gds
+	$(PYTHON) scripts/gds_layers_changed.py --before $(REV_B_BUILD)/final.gds --after $(TED_MUTE_BUILD)/final.gds \
+	  --tech $(TED_MUTE_LAYER_MAP) --allowed "$(TED_MUTE_METAL_LAYERS)" --out $(TED_MUTE_REPORTS)/masks.tsv \
+	  | grep -v ' same, '
+
+# The mask comparison seen failing on the change's GDS with one cell moved by one site
+masks_bad_ted_mute: $(TED_MUTE_BUILD)/final.gds scripts/move_one_cell.py
+	@mkdir -p $(TED_MUTE_BAD)/masks
+	$(PYTHON) scripts/move_one_cell.py --in $(TED_MUTE_BUILD)/final.gds --out $(TED_MUTE_BAD)/masks/final.gds
+	@if $(PYTHON) scripts/gds_layers_changed.py --before $(REV_B_BUILD)/final.gds --after $(TED_MUTE_BAD)/masks/final.gds \
+	     --tech $(TED_MUTE_LAYER_MAP) --allowed "$(TED_MUTE_METAL_LAYERS)" --out $(TED_MUTE_BAD)/masks/masks.tsv \
+	     > $(TED_MUTE_BAD)/masks/compare.log 2>&1; then \
+	  echo "masks_bad_ted_mute: FAIL, the comparison passed a GDS with a cell moved"; exit 1; \
+	fi
+	@grep -e ' layers changed:' -e FAIL $(TED_MUTE_BAD)/masks/compare.log | sed 's/^/masks_bad_ted_mute: /'
+
+# Worst paths through the spares that the change took and the registers that it rewired
+TED_MUTE_REWIRED_REGISTERS = ted_valid* ted_error* u_regs.sample_value\[2\]*
+eco_paths_ted_mute: check_routed_ted_mute
+	FLOW_SETUP=$(SETUP) ECO_DEF=$(TED_MUTE_BUILD)/final.def ECO_SPEF=$(TED_MUTE_BUILD)/final.spef ECO_SDC=$(call sdc_for,func) \
+	  ECO_CELLS="$$(tail -n +2 $(TED_MUTE_BUILD)/spare_used.tsv | cut -f1 | tr '\n' ' ')" \
+	  ECO_REGISTERS='$(TED_MUTE_REWIRED_REGISTERS)' openroad -no_init -no_splash -exit -threads $(THREADS) scripts/eco_paths.tcl \
+	  > $(TED_MUTE_LOGS)/eco_paths.log 2>&1 || { tail -5 $(TED_MUTE_LOGS)/eco_paths.log; exit 1; }
+	@grep '^eco_paths:' $(TED_MUTE_LOGS)/eco_paths.log | tee $(TED_MUTE_REPORTS)/eco_paths.txt
+
+# Power sources of the change's layout, whose grid is revision B's
+$(TED_MUTE_BUILD)/power_sources.toml: $(REV_B_BUILD)/power_sources.toml
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Hot spots of the change's layout from its sign-off run, by the plan's rule
+ir_hotspots_ted_mute: $(TED_MUTE_BUILD)/power_sources.toml
+	$(MAKE) ir_hotspots IR_DEF=$(TED_MUTE_BUILD)/final.def IR_SIGNOFF=$(TED_MUTE_SIGNOFF_RUN) \
+	  IR_SOURCES=$(TED_MUTE_BUILD)/power_sources.toml HOTSPOT_OUT=$(TED_MUTE_BUILD)/ir_hotspots
+
+# Hand-off views of the change's layout, with its free spares and the masks to cut again
+TED_MUTE_VIRUS_INPUTS = $(TED_MUTE_BUILD)/final.v scripts/virus_activity.sh scripts/scan_shift.sh $(TED_MUTE_SRC)/tb/bayeux_tce_tb.sv \
+                        $(sort $(wildcard $(TED_MUTE_SRC)/tb/macros/*.v $(TED_MUTE_SRC)/tests/cases/virus/*)) \
+                        $(sort $(wildcard tools/activity*)) tools/saif_window.py
+TED_MUTE_HANDOFF_ENV = VIRUS_BENCH=$(TED_MUTE_SRC)/tb/bayeux_tce_tb.sv VIRUS_MACROS=$(TED_MUTE_SRC)/tb/macros \
+                       VIRUS_CASE_ROOT=$(TED_MUTE_SRC) $(TED_MUTE_MODELS_ENV) SCAN_SHIFT_BUILD=$(TED_MUTE_VERIF)/scan_shift \
+                       HANDOFF_START_DEF=$(REV_B_BUILD)/final.def
+TED_MUTE_HANDOFF_MAKE = $(TED_MUTE_HANDOFF_ENV) $(MAKE) --no-print-directory BUILD=$(TED_MUTE_BUILD) REVISION=b THREADS=$(THREADS) \
+                        HANDOFF=$(TED_MUTE_HANDOFF) SIGNOFF_CONFIG=$(TED_MUTE_SIGNOFF_CONFIG) HANDOFF_SPARES=1 HANDOFF_MASKS=1 \
+                        INPUTS_handoff_virus='$(TED_MUTE_VIRUS_INPUTS)'
+handoff_ted_mute: $(TED_MUTE_DESIGN) $(TED_MUTE_BUILD)/power_sources.toml
+	$(TED_MUTE_HANDOFF_MAKE) IR_AFTER_RUN=$(TED_MUTE_SIGNOFF_RUN) HANDOFF_IR_RUNS=after \
+	  HANDOFF_IR_CHECK="--ir-after $(TED_MUTE_SIGNOFF_RUN) --ir-after-only" handoff
+
+handoff_views_ted_mute: $(TED_MUTE_DESIGN)
+	$(TED_MUTE_HANDOFF_MAKE) handoff_views
+
+# The change's checks that CI runs on the revision B that it builds
+ci-ted_mute: model_test_ted_mute bench_ted_mute idle_rules_ted_mute reset_x_ted_mute
+	$(MAKE) signoff_bench_ted_mute TED_MUTE_BENCH_CHECKS=lock,design,bench
+	$(MAKE) ted_mute
+	$(MAKE) check_routed_ted_mute clock_wiring_ted_mute masks_ted_mute equivalence_ted_mute scan_shift_ted_mute \
+	  reset_x_netlist_ted_mute frozen_ted_mute
+
 clean_ted_mute:
-	rm -rf $(TED_MUTE_BUILD) build/signoff_bench_ted_mute
+	rm -rf $(TED_MUTE_BUILD) $(TED_MUTE_HANDOFF) $(TED_MUTE_SIGNOFF_RUN) build/signoff_bench_ted_mute build/signoff_frozen_ted_mute
 
 endif

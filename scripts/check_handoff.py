@@ -532,6 +532,24 @@ def check_spares(path, def_path):
           f"every spare flip-flop has a clock net and every spare input a tie net ({len(flops)} flip-flops)")
 
 
+def check_masks(path):
+    lines = read_text(path).splitlines()
+    header = ["layer", "gds", "differing_polygons", "differing_um2", "differing_labels", "changed"]
+    if not lines or lines[0].split("\t") != header:
+        raise CannotRun(f"{path}: header is not {' '.join(header)}")
+    changed = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header) or fields[5] not in ("yes", "no"):
+            raise CannotRun(f"{path}:{number}: unparsed line: {line[:80]}")
+        if fields[5] == "yes":
+            changed.append(fields[0])
+    metal = {f"M{index}" for index in range(1, 8)} | {f"V{index}" for index in range(1, 7)}
+    outside = [name for name in changed if name not in metal]
+    judge(changed and not outside, f"masks to cut again: {' '.join(changed) or 'none'}, all of M1 to M7 and V1 to V6" +
+          (f" (not {' '.join(outside)})" if outside else ""))
+
+
 def run_info(folder, field):
     report, (def_path, def_digest) = run_report(folder)
     values = {"verdict": run_verdict(report), "def": def_path, "def_sha256": def_digest}
@@ -551,6 +569,7 @@ def main():
     parser.add_argument("--ir-after-only", action="store_true",
                         help="a layout with no hot-spot fixes of its own, whose maps come from its sign-off run alone")
     parser.add_argument("--spares", action="store_true", help="expect the spare-cell list of a layout with spares")
+    parser.add_argument("--masks", action="store_true", help="expect the table of GDS layers that a metal change altered")
     parser.add_argument("--run-info", nargs=2, metavar=("RUN", "FIELD"), help="print verdict, def or def_sha256 of a run")
     args = parser.parse_args()
     if args.run_info:
@@ -571,6 +590,8 @@ def main():
     views += [f"{design}_{mode}.sdc" for mode in MODES]
     if args.spares:
         views.append(f"{design}_spares.tsv")
+    if args.masks:
+        views.append(f"{design}_masks.tsv")
     ir_views = [f"{design}_ir_{run}_{rail}.{kind}" for run in ir_runs for rail in RAILS for kind in ("png", "voltage.csv.gz")]
     if args.without_ir:
         print(f"check_handoff: left out {len(ir_views)} IR views (maps and voltage tables before and after the "
@@ -590,6 +611,8 @@ def main():
     # Spare list: every listed cell in the DEF with its master
     if args.spares:
         check_spares(folder / f"{design}_spares.tsv", folder / f"{design}.def")
+    if args.masks:
+        check_masks(folder / f"{design}_masks.tsv")
 
     # Netlist ports, scan and physical cells
     ports, body = netlist_ports(folder / f"{design}.v", design)

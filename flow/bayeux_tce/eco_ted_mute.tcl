@@ -418,6 +418,9 @@ foreach name $changed {
 set handle [open $flow(build)/eco_nets.txt w]
 puts $handle [join $changed \n]
 close $handle
+set handle [open $flow(build)/eco_rewired.txt w]
+puts $handle [join [lsort [concat $changed $unrouted]] \n]
+close $handle
 note "eco: [llength $changed] nets to route"
 foreach name $changed {
   set net [$block findNet $name]
