@@ -253,7 +253,8 @@ frozen_ted_mute: $(TED_MUTE_DESIGN) $(TED_MUTE_BUILD)/final.def
 # Equivalence of the change's routed netlist with its RTL, scan held off
 equivalence_ted_mute: $(TED_MUTE_BUILD)/final.def
 	REVISION=b EQUIVALENCE_BUILD=$(TED_MUTE_VERIF)/equivalence scripts/equivalence.sh \
-	  --netlist $(TED_MUTE_BUILD)/final.v --rtl $(TED_MUTE_SRC)/rtl --flow-build $(TED_MUTE_BUILD)
+	  --netlist $(TED_MUTE_BUILD)/final.v --rtl $(TED_MUTE_SRC)/rtl --flow-build $(TED_MUTE_BUILD) \
+	  --names $(TED_MUTE_BUILD)/register_names.tsv
 
 # Scan shift through every chain, whose lengths and order are revision B's
 scan_shift_ted_mute: $(TED_MUTE_BUILD)/final.def
@@ -274,9 +275,11 @@ check_routed_ted_mute: $(TED_MUTE_BUILD)/final.def
 	  | tee $(TED_MUTE_LOGS)/check_routed.log | grep -v "^\\[INFO\\|^\\[WARN"
 	@tail -1 $(TED_MUTE_LOGS)/check_routed.log | grep -q "all passed"
 
-# Floorplan and scan targets on the change's layout, which has no placed stage of its own
+# Floorplan and scan targets on the change's layout, which has no placed
+# stage of its own, with utilization on revision B's placed design, whose cells
+# the change keeps
 check_floorplan_ted_mute: $(TED_MUTE_BUILD)/final.def
-	REVISION=b CHECK_DEF=$(TED_MUTE_BUILD)/final.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+	REVISION=b CHECK_DEF=$(TED_MUTE_BUILD)/final.def CHECK_PLACED_DEF=$(REV_B_BUILD)/6_legal_place.def openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  scripts/check_floorplan.tcl
 
 # Clock skew, insertion and the port-register rule of the change's layout
@@ -289,10 +292,10 @@ clock_report_ted_mute: $(TED_MUTE_BUILD)/final.def
 # Every clock net's wiring as in revision B, and no net changed but the change's own
 clock_wiring_ted_mute: $(TED_MUTE_BUILD)/final.def
 	$(PYTHON) scripts/compare_wiring.py --before $(REV_B_BUILD)/final.def --after $(TED_MUTE_BUILD)/final.def --clock \
-	  | tee $(TED_MUTE_REPORTS)/clock_wiring.txt
+	  > $(TED_MUTE_REPORTS)/clock_wiring.txt; status=$$?; cat $(TED_MUTE_REPORTS)/clock_wiring.txt; exit $$status
 	$(PYTHON) scripts/compare_wiring.py --before $(REV_B_BUILD)/final.def --after $(TED_MUTE_BUILD)/final.def \
 	  --count-changed --nets $(TED_MUTE_BUILD)/eco_rewired.txt --list $(TED_MUTE_REPORTS)/changed_nets.txt \
-	  | tee $(TED_MUTE_REPORTS)/changed_nets.summary
+	  > $(TED_MUTE_REPORTS)/changed_nets.summary; status=$$?; cat $(TED_MUTE_REPORTS)/changed_nets.summary; exit $$status
 
 # The clock comparison seen failing on a layout with one clock leaf of
 # clk_sample routed again by the same held routing
@@ -339,6 +342,13 @@ eco_paths_ted_mute: check_routed_ted_mute
 	  > $(TED_MUTE_LOGS)/eco_paths.log 2>&1 || { tail -5 $(TED_MUTE_LOGS)/eco_paths.log; exit 1; }
 	@grep '^eco_paths:' $(TED_MUTE_LOGS)/eco_paths.log | tee $(TED_MUTE_REPORTS)/eco_paths.txt
 
+# Picture of the change's wires and the spares that it took
+.PHONY: eco_picture_ted_mute
+eco_picture_ted_mute: $(TED_MUTE_BUILD)/final.def scripts/eco_wiring_picture.py
+	$(PYTHON) scripts/eco_wiring_picture.py $(TED_MUTE_BUILD)/final.def --nets $(TED_MUTE_BUILD)/eco_nets.txt \
+	  --spares $(TED_MUTE_BUILD)/spare_used.tsv --title "Release 1.5: wires of the metal-only mute on revision B" \
+	  --out $(TED_MUTE_REPORTS)/eco_wiring.png --lengths $(TED_MUTE_REPORTS)/eco_wire_lengths.tsv
+
 # Power sources of the change's layout, whose grid is revision B's
 $(TED_MUTE_BUILD)/power_sources.toml: $(REV_B_BUILD)/power_sources.toml
 	@mkdir -p $(@D)
@@ -366,9 +376,13 @@ handoff_ted_mute: $(TED_MUTE_DESIGN) $(TED_MUTE_BUILD)/power_sources.toml
 handoff_views_ted_mute: $(TED_MUTE_DESIGN)
 	$(TED_MUTE_HANDOFF_MAKE) handoff_views
 
-# The change's checks that CI runs on the revision B that it builds
-ci-ted_mute: model_test_ted_mute bench_ted_mute idle_rules_ted_mute reset_x_ted_mute
+# The change's checks that CI runs: its function on the patched copy, and
+# its layout on the revision B that CI builds
+.PHONY: ci-ted_mute_function ci-ted_mute_layout
+ci-ted_mute: ci-ted_mute_function ci-ted_mute_layout
+ci-ted_mute_function: model_test_ted_mute bench_ted_mute idle_rules_ted_mute reset_x_ted_mute
 	$(MAKE) signoff_bench_ted_mute TED_MUTE_BENCH_CHECKS=lock,design,bench
+ci-ted_mute_layout:
 	$(MAKE) ted_mute
 	$(MAKE) check_routed_ted_mute clock_wiring_ted_mute masks_ted_mute equivalence_ted_mute scan_shift_ted_mute \
 	  reset_x_netlist_ted_mute frozen_ted_mute

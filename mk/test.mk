@@ -7,25 +7,23 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: test test_rev_b test_released check_lags model_test cases_check bench signoff_bench early
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
-# Everything that CI runs: revision B, the 1.4 GHz layout that ships, and
-# beside it the 1.6 GHz grade (mk/grade_1600_signoff.mk)
-# Both read the ECO's patched sources and the SRAM views, which are made
-# first so that the two makes never write them at once. The grade's log is
+# Everything that CI runs: revision B, the 1.4 GHz layout, then the mute of
+# release 1.5 as a metal change on it, which ships, and beside them the
+# 1.6 GHz grade (mk/grade_1600_signoff.mk) and the mute's function checks
+# Both makes read the patched sources and the SRAM views, which are made
+# first so that the two makes never write them at once. The background log is
 # printed once both have ended. Release 1.2's base and ECO layouts are left
 # to test_released and to make signoff, which rebuilds them for the checksum
 # comparison.
 test:
-	$(MAKE) lock_irq_src $(SRAM_LIBS)
+	$(MAKE) lock_irq_src ted_mute_src $(SRAM_LIBS)
 	@mkdir -p build
-	@$(MAKE) ci-1600 > build/ci-1600.log 2>&1 & grade=$$!; \
-	  $(MAKE) test_rev_b; revision=$$?; \
+	@{ $(MAKE) ci-1600 && $(MAKE) ci-ted_mute_function; } > build/ci-1600.log 2>&1 & grade=$$!; \
+	  $(MAKE) test_rev_b && $(MAKE) ci-ted_mute_layout; revision=$$?; \
 	  wait $$grade; status=$$?; \
 	  sed 's/^/ci-1600: /' build/ci-1600.log; \
-	  echo "test: revision B exit status $$revision, 1.6 GHz grade exit status $$status"; \
+	  echo "test: revision B and release 1.5 exit status $$revision, 1.6 GHz grade and mute function exit status $$status"; \
 	  test $$revision -eq 0 -a $$status -eq 0
-
-# The RTL's own checks, then revision B's flow and checks (mk/rev_b_signoff.mk)
-test_rev_b: check_lags model_test cases_check bench idle_rules signoff_bench coverage ci-rev_b handoff_views_rev_b
 
 # Release 1.2's base and lock-loss ECO layouts with their checks, outside CI
 test_released: flow early ci-flow netlist_checks gds handoff_views ci-lock_irq

@@ -77,6 +77,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Measure utilization on the base's placed design, for a metal-only change
+# The plan measures utilization on the placed scan netlist. A change that
+# keeps every cell of its base has no placed stage of its own, so the base's
+# placed DEF gives the figure.
+if {[info exists ::env(CHECK_PLACED_DEF)]} {
+  set placed_def $::env(CHECK_PLACED_DEF)
+  if {![file exists $placed_def]} {
+    fail "no placed layout $placed_def"
+    exit 1
+  }
+  set cell_area 0.0
+  set macro_area 0.0
+  set inside 0
+  set handle [open $placed_def r]
+  while {[gets $handle line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      break
+    }
+    if {!$inside || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      fail "unknown master $master_name in $placed_def"
+      exit 1
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^(FILLER|DECAP)} $master_name]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  close $handle
+  puts "     utilization measured on the placed scan netlist $placed_def"
+}
+
 set message "$unplaced instances unplaced"
 if {$unplaced == 0} { pass $message } else { fail $message }
 

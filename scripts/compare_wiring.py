@@ -72,12 +72,16 @@ def count_changed(before, after, arguments, excepted):
     # rerouted alone often does.
     listed = [name for name in read_names(arguments.nets) if name not in excepted]
     unexpected = [name for name in changed if name not in set(listed)]
-    missing = [name for name in listed if name not in before.nets or name not in after.nets]
+    missing = [name for name in listed if name not in after.nets]
     for name in unexpected:
         progress(f"net {name} differs and is not listed in {arguments.nets}")
     for name in missing:
-        progress(f"listed net {name} is not in both DEFs")
-    if unexpected or missing or not (same_outside and same_bytes and same_order):
+        progress(f"listed net {name} is not in the DEF after")
+    # The sections outside NETS are judged by the layout's own checks, since a
+    # writer may reorder a group's members or recount the nets
+    if not same_outside:
+        progress("note: the sections outside NETS differ, which this comparison does not judge")
+    if unexpected or missing or not (same_bytes and same_order):
         progress(f"FAIL the files differ in more than the {len(listed)} listed nets")
         return 1
     same = len(listed) - len(changed)

@@ -12,6 +12,7 @@ lib_dir=$platform/lib/NLDM
 netlist=
 synth=
 stages=
+names=
 wall=3600
 while [ $# -gt 0 ]; do
   case $1 in
@@ -20,8 +21,9 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=$2; shift 2 ;;
     --flow-build) flow_build=$2; shift 2 ;;
     --stages) stages=$2; shift 2 ;;
+    --names) names=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
-    *) echo "usage: scripts/equivalence.sh [--synth | --netlist FILE.v|FILE.def] [--rtl DIR] [--flow-build DIR] [--stages DIR] [--wall SECONDS]"
+    *) echo "usage: scripts/equivalence.sh [--synth | --netlist FILE.v|FILE.def] [--rtl DIR] [--flow-build DIR] [--stages DIR] [--names FILE] [--wall SECONDS]"
        exit 2 ;;
   esac
 done
@@ -69,8 +71,12 @@ EOF
 esac
 
 # Copy the netlist with scan_out turned into an internal wire
-# The reference has no scan outputs either, so the chains are not compared.
-python3 - "$verilog" "$work/netlist.v" <<'EOF' || fail "scan_out could not be taken off the netlist"
+# The reference has no scan outputs either, so the chains are not compared. A
+# register that a metal change made of a spare flip-flop takes the name of
+# the RTL register that it implements, from the change's name table, so that
+# the proof pairs the two.
+[ -z "$names" ] || [ -s "$names" ] || fail "no name table $names"
+python3 - "$verilog" "$work/netlist.v" "$names" <<'EOF' || fail "scan_out could not be taken off the netlist"
 import re
 import sys
 
@@ -86,6 +92,13 @@ text = text[:header.start(1)] + ',\n    '.join(ports) + text[header.end(1):]
 text, count = re.subn(r'\boutput\s+\[15:0\]\s+scan_out\s*;', 'wire [15:0] scan_out;', text, count=1)
 if count != 1:
     sys.exit('no declaration of scan_out')
+if sys.argv[3]:
+    rows = [line.split('\t') for line in open(sys.argv[3]).read().splitlines()[1:] if line.strip()]
+    for instance, register in rows:
+        text, count = re.subn(r'(\s)' + re.escape(instance) + r'(\s*\()', lambda match: match.group(1) + '\\' + register + ' ' + match.group(2), text)
+        if count != 1:
+            sys.exit(f'{instance} of the name table is not in the netlist once')
+        print(f'equivalence: {instance} taken as {register}')
 open(sys.argv[2], 'w').write(text)
 EOF
 

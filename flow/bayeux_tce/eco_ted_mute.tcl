@@ -368,7 +368,7 @@ dict for {name pins} $touched {
     lappend removed $name
   }
 }
-note "eco: [llength $removed] nets left without a load removed: [join $removed {, }]"
+note "eco: [llength $removed] nets left without a load removed [join $removed {, }]"
 
 # Check that every cell keeps its master and place
 set places_after [cell_places]
@@ -438,6 +438,12 @@ foreach name $changed {
   note [format "  %-34s %3d pins, half perimeter %.1f um" $name [llength [net_pins $net]] \
           [expr {max(0.0, $x1 - $x0) + max(0.0, $y1 - $y0)}]]
 }
+
+# Name the RTL register that the spare flip-flop implements, for the equivalence check
+set handle [open $flow(build)/register_names.tsv w]
+puts $handle "instance\tregister"
+puts $handle "[$mute getName]\tu_regs.cfg_ted_mute\$_DFFE_PP_"
+close $handle
 
 # List the spares taken
 set handle [open $flow(build)/spare_used.tsv w]
