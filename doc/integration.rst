@@ -530,7 +530,7 @@ Releases
      - A second grade, ``bayeux_tce_1600``, at 625 ps in the same die and
        pins; release 1.2's layout is unchanged
    * - 1.4
-     - this release
+     - 0062537
      - Layout revision B of the 1.4 GHz grade in the same die, pins, bump
        map and SRAM places, with spare cells and the version ties. Function
        and ``ID`` (0x54434502) are release 1.2's. Every cell has moved, so

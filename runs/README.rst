@@ -312,3 +312,15 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,557 (sign-off)
      - `rev_b.rst`, `signoff.csv`: 83.1 mW, 1.72% VDD, 1.49% VSS
+   * - ``make signoff --release`` from a clean clone (release 1.4)
+     - 0062537
+     - four layouts to GDS, DEFs equal to the released ones, project checks,
+       hot spots, hand-off, SIGNOFF PASS (``bayeux_tce-rev_b``)
+     - +34.6
+     -
+     - 0
+     - +7.3 (FF)
+     - 1 track, 0 edges short
+     - 0
+     - 9,557 (sign-off)
+     - `release_1.4.rst`

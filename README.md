@@ -73,6 +73,13 @@ the 1.6 GHz grade and revision B, compares all four DEFs with
 `signoff/released_def.sha256`, and judges revision B, which the hand-off
 ships. Release 1.2's ECO layout keeps `make signoff_lock_irq`.
 
+Release 1.4 is commit 0062537: one clean checkout of it, made beside the
+working tree so that sign-off's lock check compares, ran `make signoff
+SIGNOFF_ARGS=--release` in 99 minutes. All four rebuilt DEFs equalled their
+released checksums, and revision B gave SIGNOFF PASS with the lock and record
+checks, every project script, the hot-spot check and the hand-off check
+passing (`runs/release_1.4.rst`).
+
 ## Targets and results
 
 Each column is one layout. Revision B, `bayeux_tce-rev_b`, is the 1.4 GHz
