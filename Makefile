@@ -243,18 +243,21 @@ check_tools:
 # Whole sign-off of the release from a clean build, outside CI
 # Release 1.2's base and lock-loss ECO, the 1.6 GHz grade of release 1.3 and
 # layout revision B are rebuilt, and every DEF must equal its released one.
-# Revision B, which the hand-off ships, is then judged with its project
-# checks, the IR hot spots of its sign-off run and its hand-off
-# (mk/rev_b_signoff.mk). Release 1.2's ECO layout and the 1.6 GHz grade keep
-# their own targets, signoff_lock_irq and signoff_1600.
+# The mute of release 1.5 is then made in metal on revision B, its DEF must
+# equal the released one too, and it is judged with its project checks, the
+# IR hot spots of its sign-off run and its hand-off (mk/ted_mute.mk), since it
+# is what the hand-off ships. Revision B, release 1.2's ECO layout and the
+# 1.6 GHz grade keep their own targets, signoff_rev_b, signoff_lock_irq and
+# signoff_1600.
 signoff:
 	$(MAKE) check_tools CHECK_FOR=signoff
-	$(MAKE) clean clean_lock_irq clean_1600 clean_rev_b
+	$(MAKE) clean clean_lock_irq clean_1600 clean_rev_b clean_ted_mute
 	$(MAKE) lock_irq
 	$(MAKE) flow_1600
 	$(MAKE) flow_rev_b
+	$(MAKE) ted_mute
 	$(MAKE) released_def
-	$(MAKE) judge_rev_b
+	$(MAKE) judge_ted_mute
 
 # Whole sign-off of the base layout from a clean build, with the project's own
 # checks, the IR hot spots at sign-off's corner and the hand-off views

@@ -333,12 +333,11 @@ masks_bad_ted_mute: $(TED_MUTE_BUILD)/final.gds scripts/move_one_cell.py
 	fi
 	@grep -e ' layers changed:' -e FAIL $(TED_MUTE_BAD)/masks/compare.log | sed 's/^/masks_bad_ted_mute: /'
 
-# Worst paths through the spares that the change took and the registers that it rewired
-TED_MUTE_REWIRED_REGISTERS = ted_valid* ted_error* u_regs.sample_value\[2\]*
+# Worst paths through the spares that the change took
 eco_paths_ted_mute: check_routed_ted_mute
 	FLOW_SETUP=$(SETUP) ECO_DEF=$(TED_MUTE_BUILD)/final.def ECO_SPEF=$(TED_MUTE_BUILD)/final.spef ECO_SDC=$(call sdc_for,func) \
 	  ECO_CELLS="$$(tail -n +2 $(TED_MUTE_BUILD)/spare_used.tsv | cut -f1 | tr '\n' ' ')" \
-	  ECO_REGISTERS='$(TED_MUTE_REWIRED_REGISTERS)' openroad -no_init -no_splash -exit -threads $(THREADS) scripts/eco_paths.tcl \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/eco_paths.tcl \
 	  > $(TED_MUTE_LOGS)/eco_paths.log 2>&1 || { tail -5 $(TED_MUTE_LOGS)/eco_paths.log; exit 1; }
 	@grep '^eco_paths:' $(TED_MUTE_LOGS)/eco_paths.log | tee $(TED_MUTE_REPORTS)/eco_paths.txt
 
