@@ -25,6 +25,9 @@ test:
 	  echo "test: revision B and release 1.5 exit status $$revision, 1.6 GHz grade and mute function exit status $$status"; \
 	  test $$revision -eq 0 -a $$status -eq 0
 
+# The RTL's own checks, then revision B's flow and checks (mk/rev_b_signoff.mk)
+test_rev_b: check_lags model_test cases_check bench idle_rules signoff_bench coverage ci-rev_b handoff_views_rev_b
+
 # Release 1.2's base and lock-loss ECO layouts with their checks, outside CI
 test_released: flow early ci-flow netlist_checks gds handoff_views ci-lock_irq
 
