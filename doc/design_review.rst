@@ -521,7 +521,7 @@ reviewed together by one reviewer who had the requirements and the whole
 plan, working cases by reading for about ten minutes. Four serious and two
 minor faults were found, and the plan was fixed for each. Rows SP-R2, SP-R3
 and SP-R5 bear on the metal-only change, whose tests and runs come with
-release 1.5 and have not been run yet.
+release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -557,9 +557,10 @@ release 1.5 and have not been run yet.
        spliced back, ``nets_rerouted`` has a goal equal to the change's net
        list, every clock net's wiring is compared with revision B's, and the
        clock report's port-register rule runs on the changed layout.
-     - Release 1.5's sign-off with the ``nets_rerouted`` goal, its
-       clock-wiring comparison seen failing once on a layout with one clock
-       net rerouted, and its clock report (not run yet)
+     - Release 1.5's sign-off with the ``nets_rerouted`` goal of 22 nets,
+       ``make clock_wiring_ted_mute`` (539 clock nets, none changed),
+       ``make clock_wiring_bad_ted_mute``, which sees the comparison fail
+       with one clock leaf rerouted, and ``make clock_report_ted_mute``
    * - SP-R3
      - serious
      - Nothing pinned revision B's base layers to the taped-out layout. An
@@ -569,8 +570,9 @@ release 1.5 and have not been run yet.
      - Release 1.4 records revision B's final DEF checksum beside those of
        releases 1.2 and 1.3, and make compares the rebuild with it before
        any change on revision B starts.
-     - ``make released_def`` in ``make signoff`` at release 1.4, and again
-       before the change at release 1.5
+     - ``make released_def`` in ``make signoff`` at release 1.4, and
+       ``make ted_mute_base``, which every build of the change runs first,
+       at release 1.5
    * - SP-R4
      - serious
      - The version field is 0x02, so in seven bit cells the tie-high cell,
@@ -594,8 +596,10 @@ release 1.5 and have not been run yet.
      - The specification gives the exact cycle counted from the sample-side
        commit, and the earliest and latest cycle counted from the data
        phase, and the testbench accepts that window.
-     - The patched testbench's mute runs over a sweep of ``hclk`` phases at
-       release 1.5 (not run yet)
+     - The patched testbench's ``regs`` and ``bist`` runs, which write
+       ``mute`` with the data phase swept over a whole ``hclk`` cycle in
+       48 ps steps, and the idle rule that compares the east pins with the
+       last corridor stage and the mute of the cycle before
    * - SP-R6
      - minor
      - About 36 spare clusters take about 70 um2, a quarter of a point of the
@@ -609,4 +613,9 @@ The review also worked these through and found them to hold: one gate for
 each east-stream bit is enough for the mute, since the last corridor hop
 carries no logic and already inverts, the mute flip-flop's paths fit 714 ps
 with spare buffers, and writes during a reset or BIST get an ERROR response
-while BIST keeps the configuration.
+while BIST keeps the configuration. In revision B's netlist the last hop does
+carry logic: synthesis folded the functional reset of the east output
+registers into one ``NOR2`` in front of each. The change therefore widens that
+reset term to reset or mute with a single spare ``NAND2``, in place of
+thirteen new gates, and needed no spare buffer (plan, section Timing-error
+mute).

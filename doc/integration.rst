@@ -7,10 +7,11 @@ write-path targets on its east edge, and is reached by firmware over an
 AHB-Lite slave port on its south edge, where the test pins are too. The die
 is 244.62 x 122.31 um, fixed at RTL freeze. The ports and registers are given
 in the interface document, and this note covers what you need to place and
-connect the block in the chip. It describes release 1.4, whose 1.4 GHz layout
-is revision B: release 1.2's function built again from synthesis with spare
-cells and a version field set in metal (sections Spare cells and Releases).
-Figures are those of revision B's sign-off.
+connect the block in the chip. It describes release 1.5, whose 1.4 GHz layout
+is revision B, release 1.2's function built again from synthesis with spare
+cells and a version field set in metal, with ``TED_CTRL.mute`` added by a
+change of metal alone (sections Spare cells and Releases). Figures are those
+of the changed layout's sign-off where they differ from revision B's.
 
 Pins
 ----
@@ -279,8 +280,13 @@ flip-flops, four ``NAND2x1``, four ``NOR2x1``, two ``AOI22x1``, two
 of a cluster. The spare flip-flops are clocked by the trees, one of them on
 ``hclk`` in the five clusters by the bus interface, and lie on the scan
 chains, so the chain lengths above include them. ``bayeux_tce_spares.tsv``
-in the hand-off lists every spare cell with its master, place, orientation,
-clock net and tie net.
+in the hand-off lists every free spare cell with its master, place,
+orientation, clock net and tie net. Release 1.5 took 8 of the 989 spares (a
+flip-flop of cluster 41, gates of clusters 23, 39 and 41), which the list
+leaves out, and moved bit 0 of ``ID`` to its tie-high cell.
+``bayeux_tce_masks.tsv`` lists the GDS layers that release 1.5 changed from
+revision B: M2 to M7 and V1 to V6. M1 and every base layer are unchanged, so
+only those twelve masks are cut again.
 
 Bits 7 to 0 of ``ID`` come from eight pairs of a tie-high and a tie-low cell
 that abut near the AHB pins. A later version moves a bit's net to the other
@@ -291,10 +297,11 @@ flow that sweeps such cells would take away what a metal change needs.
 Hand-off views
 --------------
 
-``make handoff_rev_b`` builds revision B's views into
-``build/handoff_rev_b/`` in the way described here, with the spare list and
-with IR maps from its own sign-off run alone, since revision B needed no
-hot-spot fix of its own. ``make handoff`` builds the views of the routed block into ``build/handoff/``
+``make handoff_ted_mute`` builds the views of release 1.5's layout into
+``build/handoff_ted_mute/`` in the way described here, with the list of free
+spares, the masks to cut again and IR maps from its own sign-off run alone,
+since revision B needed no hot-spot fix of its own. ``make handoff_rev_b``
+does the same for revision B in ``build/handoff_rev_b/``. ``make handoff`` builds the views of the routed block into ``build/handoff/``
 and then checks that they agree. It reads the routed database, netlist and GDS
 (``build/flow/final.*``), the constraints and two sign-off power and IR runs,
 and never reruns the flow, so route the block first with ``make eco``. A view
@@ -401,11 +408,12 @@ Rebuilding and checking the block
 
 The block rebuilds from its repository with the installed tools (the README
 names them). ``make signoff`` cleans the build, rebuilds release 1.2's base
-and ECO, the 1.6 GHz grade and revision B to GDS, checks that their DEFs equal
-the released ones, runs revision B's own checks (routed and floorplan checks
-with the spare report, clock report, equivalence, scan shift, four-state
-reset simulation and idle rules) and its whole sign-off, and then builds and
-checks its hand-off. ``make test`` is the shorter set that
+and ECO, the 1.6 GHz grade and revision B to GDS, makes release 1.5's metal
+change on revision B, checks that all five DEFs equal the released ones, runs
+the change's own checks (routed and floorplan checks with the spare report,
+clock report, clock-wiring and mask comparisons, equivalence, scan shift,
+four-state reset simulation and idle rules) and its whole sign-off, and then
+builds and checks its hand-off. ``make test`` is the shorter set that
 CI runs. ``make eco BUILD=build/flow_before IR_FIXES=0`` rebuilds the layout
 from before the hot-spot fixes, which the before maps come from.
 
@@ -536,3 +544,9 @@ Releases
        and ``ID`` (0x54434502) are release 1.2's. Every cell has moved, so
        take the whole hand-off again: netlist, SPEF, Liberty, LEF (its pins
        are unchanged) and GDS, and the new chain lengths
+   * - 1.5
+     - this release
+     - ``TED_CTRL.mute`` (bit 2) and ``ID`` 0x54434503 by a change of metal
+       alone on revision B: no cell, pin, chain or clock net changes. Take
+       the new netlist, SPEF, Liberty and GDS; the LEF and the bump map are
+       revision B's. Masks M2 to M7 and V1 to V6 change

@@ -10,9 +10,8 @@ Function. It describes release 1.3, which adds a second speed grade,
 ``bayeux_tce_1600``, with ``clk_sample`` at 625 ps and the function of release
 1.2, the release that added the lock-loss interrupt (section Releases gives what
 each release did). Where a figure differs between the grades, both are given.
-It also gives ``TED_CTRL.mute`` and ``ID`` 0x54434503 of release 1.5, which is
-planned for revision B of the 1.4 GHz grade and whose layout change is not
-made yet.
+It also gives ``TED_CTRL.mute`` and ``ID`` 0x54434503 of release 1.5, a
+change of metal alone on revision B of the 1.4 GHz grade.
 
 Ports
 -----
@@ -218,16 +217,7 @@ Every east-pin cycle before the earliest shows the state from before the
 write, and every cycle from the latest on shows the new state. The first
 changed cycle is the 7th when the data phase begins less than 142 ps after a
 ``clk_sample`` edge, and the 8th when it begins later. Near 142 ps the
-request meets a ``clk_sample`` edge, and either cycle may come. In the
-testbench's ``regs`` and ``bist`` runs of the change's RTL, 52 writes changed
-``mute``, 42 of them with their data phases swept over a whole ``hclk`` cycle
-in 48 ps steps. Where the 7th cycle held an error to mute or show, 8 writes
-changed the 7th cycle, all with the data phase 118 ps or less into its
-``clk_sample`` cycle, and 34 changed the 8th, all at 150 ps or more. In the
-other 10 the first changed cycle could not be seen. The idle rules compare
-the east pins with the last corridor stage and the mute of the cycle before
-in every cycle. They saw the 52 commits and no difference, and in 44 of them
-the cycle after the commit held an error to mute or show.
+request meets a ``clk_sample`` edge, and either cycle may come.
 
 Target port
 -----------
@@ -807,12 +797,7 @@ Releases
        version field of ``ID`` in tie cells that a metal change can rewire.
        Function, ports and registers are those of release 1.2, and ``ID``
        still reads 0x54434502.
-   * - 1.5 (planned)
+   * - 1.5
      - ``TED_CTRL.mute`` (bit 2), which mutes the east timing-error pins, and
-       ``ID`` 0x54434503, to be made by a change of metal alone on revision
-       B's routed database with its spare cells. The function, reference
-       model, cases and tests stand as patches on a copy of revision B's
-       sources, where the model's self-tests, every testbench run, the idle
-       rules, the four-state reset simulation and sign-off's lock, design,
-       bench and mutant checks pass. The layout change is not made yet, and
-       no layout of release 1.5 has been built or signed off.
+       ``ID`` 0x54434503, made by a change of metal alone on revision B's
+       routed database with its spare cells. No other function changes.

@@ -2013,3 +2013,88 @@ Revision B's first full flow routed with no router violation and met every
 target: +34.6 ps of setup at SS and +7.3 ps of hold at FF, 13.1% SLVT, 83.1 mW
 with drops of 1.72% on VDD and 1.49% on VSS and no hot spot (run record
 Layout revision B, where the hop table before and after stands).
+
+Timing-error mute (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-path controller integrates the timing errors to steer its write
+clock. When firmware changes a laser-power or write-current target during a
+calibration, the errors of the next records are integrated too, and before
+release 1.5 only a sample reset stopped the stream, which drops the lock and
+the open record. Release 1.5 adds ``TED_CTRL.mute`` (bit 2, read and write,
+sample side, reset 0). While it reads 1, ``ted_valid`` is low and ``ted_error``
+is 0 at the east pins, and the detector, its jitter sums, the records and the
+targets run on as before. ``ID`` reads 0x54434503. The specification (section
+Timing-error port) gives the first east-pin cycle that a write changes.
+
+The RTL, model, case and testbench changes are patches in ``eco/ted_mute/``,
+which make applies to a copy of revision B's sources in
+``build/ted_mute/src/``. In the RTL the mute gates only the D inputs of the
+east output registers, so the latency and every other path stay as they are.
+
+Metal-only change
+^^^^^^^^^^^^^^^^^
+
+The change is made on revision B's routed database and alters only wires and
+vias of M1 to M7. Every cell keeps its master and place, fill included, so
+only metal masks are cut again. Before the script runs, make compares
+revision B's rebuilt DEF with its released checksum (finding SP-R3).
+
+The script ``flow/bayeux_tce/eco_ted_mute.tcl`` finds the signals that the
+change reads in revision B's netlist, checks each cell's kind, and takes the
+nearest free spare of each kind from the spare list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - spare kind
+     - function
+   * - ``mute``
+     - ``SDFHx1``
+     - The register, on an ungated ``clk_sample`` leaf and already in its
+       chain
+   * - ``mute_value``
+     - ``INVx1``
+     - ``mute`` from the register's QN
+   * - ``write_keep``, ``write_next``
+     - ``AOI22x1``, ``NOR2x1``
+     - Next state: the command's bit 2 when ``TED_CTRL`` is written, else
+       the held value, and 0 in a sample reset. The write and hold terms are
+       those of ``cfg_ted_shift``.
+   * - ``east_gate``
+     - ``NAND2x1``
+     - Functional reset or mute, for the reset pins of the east gates
+   * - ``read_select``, ``read_base``, ``read_value``
+     - ``NOR2x1``, ``INVx1``, ``AOI22x1``
+     - Bit 2 of a register read of ``TED_CTRL`` into the read multiplexer
+
+In revision B each east output register's D comes from a ``NOR2`` of the last
+corridor stage's QN and the functional reset (sample reset or BIST), because
+synthesis folded the reset of those registers into the one gate in front of
+each. The plan had counted one new gate for each of the 13 east bits, on the
+assumption that this hop carried no logic. One ``NAND2`` of the functional run
+term and the mute register's QN gives reset or mute, and the 13 gates' reset
+pins move onto it, so the east stream needs one spare gate, not thirteen.
+Version bit 0 moves from its tie-low to its tie-high cell, and the tie-high's
+idle net goes to the tie-low in exchange.
+
+Every net whose pins change is routed again and no other. The stage
+``flow/stages/eco_route_held.tcl`` reads the patched DEF in a scratch session,
+holds every other net's wiring as special wiring, the clock nets first, routes
+the listed nets, and ``scripts/splice_def.py`` copies their wiring into the
+patched DEF (finding SP-R2). The changed layout's clock wiring is compared net
+by net with revision B's, and its GDS layer by layer, so that the masks to cut
+again are known. Run record Timing-error mute gives the nets, spares and wire
+lengths.
+
+The change's sign-off configuration, ``signoff/bayeux_tce_ted_mute.toml``,
+keeps base layers, ports, pins, pin order, outline and clock tree frozen from
+revision B's DEF, holds added, removed, moved and resized cells at 0, and
+holds the rerouted nets at the change's own list.
+
+The change routed its 22 nets with no router violation in 22 s, left every
+cell and every clock net's wiring as in revision B, changed the masks of M2
+to M7 and V1 to V6 only, and met every target with revision B's margins:
++34.6 ps of setup at SS, +7.3 ps of hold at FF, 83.1 mW with drops of 1.72%
+on VDD and 1.49% on VSS (run record Timing-error mute).

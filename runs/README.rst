@@ -324,3 +324,27 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,557 (sign-off)
      - `release_1.4.rst`
+   * - mute, first metal change on revision B
+     - 70ee650
+     - change, held routing of 22 nets, GDS; floorplan check failed on the
+       routed layout's utilization, equivalence undecided without the
+       register's name
+     - +24.3 (flow), +34.6 (routed check)
+     - +531.9 (flow)
+     - 0
+     - +9.9 (flow), +7.3 (routed check, FF)
+     - none (22 nets alone)
+     - 0
+     - 9,706 (routed check)
+     - `eco_ted_mute.rst`
+   * - mute, ``make judge_ted_mute --record``
+     - 8fdb97e
+     - project checks, hot spots, hand-off, SIGNOFF PASS (``bayeux_tce-ted_mute``)
+     - +34.6
+     -
+     - 0
+     - +7.3 (FF)
+     - none (22 nets alone)
+     - 0
+     - 9,557 (sign-off)
+     - `eco_ted_mute.rst`, `signoff.csv`: 83.1 mW, 1.72% VDD, 1.49% VSS

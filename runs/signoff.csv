@@ -53,6 +53,24 @@ bayeux_tce-rev_b,setup_slack_ns,0.03458
 bayeux_tce-rev_b,synth_cells,53207
 bayeux_tce-rev_b,timed_endpoints,82521
 bayeux_tce-rev_b,wire_length_um,335654
+bayeux_tce-ted_mute,bench_cycles,31043
+bayeux_tce-ted_mute,bench_record_cycles,4096
+bayeux_tce-ted_mute,bench_ted_latency_cycles,6
+bayeux_tce-ted_mute,bench_virus_from_ns,10862.4
+bayeux_tce-ted_mute,bench_virus_to_ns,12324.6
+bayeux_tce-ted_mute,cell_area_um2,9556.5
+bayeux_tce-ted_mute,core_area_um2,29131.6
+bayeux_tce-ted_mute,die_area_um2,29919.5
+bayeux_tce-ted_mute,excepted_endpoints,438
+bayeux_tce-ted_mute,exceptions,13
+bayeux_tce-ted_mute,hold_slack_ns,0.007259
+bayeux_tce-ted_mute,max_delays_ns,0.714
+bayeux_tce-ted_mute,period_ns,0.714
+bayeux_tce-ted_mute,power_mw,83.1262
+bayeux_tce-ted_mute,setup_slack_ns,0.03458
+bayeux_tce-ted_mute,synth_cells,53208
+bayeux_tce-ted_mute,timed_endpoints,82524
+bayeux_tce-ted_mute,wire_length_um,335936
 bayeux_tce_1600,bench_cycles,31072
 bayeux_tce_1600,bench_record_cycles,4096
 bayeux_tce_1600,bench_ted_latency_cycles,6

@@ -9,7 +9,8 @@ zone, and fits position against offset to set the 12-bit laser-power and
 write-current targets. It is one flat ASAP7 block, `bayeux_tce`, at a 1.4 GHz
 sample clock, with 21 SRAMs and about 62,000 instances. Its 1.4 GHz layout is
 revision B, which carries 43 clusters of spare cells and a version field that
-a change of metal alone can set. A second speed grade, `bayeux_tce_1600`, has
+a change of metal alone can set. From release 1.5 the layout that ships is
+revision B with a timing-error mute added by a change of metal alone. A second speed grade, `bayeux_tce_1600`, has
 the same function, pins and die at 1.6 GHz. Firmware reaches it over 32-bit
 AHB-Lite.
 
@@ -82,9 +83,14 @@ passing (`runs/release_1.4.rst`).
 
 ## Targets and results
 
-Each column is one layout. Revision B, `bayeux_tce-rev_b`, is the 1.4 GHz
-layout that ships from release 1.4 on; its figures come from one `make
-judge_rev_b --record` run of commit 7f4a70b on the layout that `make
+Each column is one layout. Release 1.5's layout, `bayeux_tce-ted_mute`,
+revision B with the timing-error mute made in metal alone, is the 1.4 GHz
+layout that ships from release 1.5 on; its figures come from one `make
+judge_ted_mute --record` run of commit 8fdb97e on the change that `make
+ted_mute` makes on revision B's rebuilt database (`runs/eco_ted_mute.rst`),
+which gave SIGNOFF PASS with every project script, the hot-spot check and the
+hand-off check passing. Revision B, `bayeux_tce-rev_b`, shipped in release
+1.4; its figures come from one `make judge_rev_b --record` run of commit 7f4a70b on the layout that `make
 flow_rev_b` builds (`runs/rev_b.rst`), which gave SIGNOFF PASS with every
 project script, the hot-spot check and the hand-off check passing. Release
 1.2's ECO layout, `bayeux_tce-lock_irq`, shipped before it; its figures come
@@ -96,25 +102,25 @@ every target of the specification in ps, at 625 ps, with the SRAMs counted at
 1.83 and 2.75 mW and utilization up to 65%. Static drop is measured at SS
 under each layout's own virus workload (section Power workload of the plan).
 
-| target | specification | 1.4 GHz revision B, `bayeux_tce-rev_b` (ships) | 1.4 GHz release 1.2, `bayeux_tce-lock_irq` | 1.6 GHz, `bayeux_tce_1600` | run |
-| --- | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +34.6 ps | +22.2 ps | +19.4 ps | sign-off, 7f4a70b, 76cb2f0 and 3f97250 |
-| Hold at SS, TT and FF | >= 0 | +7.3 ps (FF) | +8.7 ps (FF) | +5.7 ps (FF) | sign-off |
-| Timing-error latency | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench `virus` run |
-| Record period | <= 4,096 cycles | 4,096 cycles | 4,096 cycles | 4,096 cycles | bench `virus` run |
-| SLVT share | <= 25% of cells | 13.1% of the routed cells | 12.8% of the routed cells | 23.9% of the routed cells | routed checks |
-| Outline | 2:1 at 62% (grade: same die, at most 65%; revision B: within a point without spares) | same die and core; 61.7% placed without spares, 62.1% with them, 63.4% routed | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed (base), 62.8% routed | same die and core; 62.2% placed, 63.5% routed | sign-off, floorplan and routed checks |
-| Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.72% (VDD, 10.8 mV), 1.49% (VSS, 9.4 mV) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | 1.95% (VDD, 12.3 mV), 1.81% (VSS, 11.4 mV) | sign-off; `build/ir_ss_before` |
-| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.15% (VDD), 1.86% (VSS) | 2.18% (VDD), 1.86% (VSS) | 2.44% (VDD), 2.26% (VSS) | scaled from sign-off |
-| IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.68 mV | none, worst 2.53 mV; 17 before the fixes | none, worst 3.37 mV; one (4.16 mV) before the grade's channel straps | `make ir_hotspots_rev_b`, `_lock_irq`, `_1600` |
-| SRAM power counted | >= 36.8 mW (grade: >= 42.1 mW) | 37.0 mW of 83.1 mW | 37.0 mW of 82.2 mW | 42.3 mW of 97.1 mW | sign-off goal `macro_power_mw` |
-| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | skew 14.7 ps, port registers within 8.5 ps, slew 31.4 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | skew 14.3 ps, port registers within 3.9 ps, slew 38.8 ps | sign-off, clock report |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| Coverage | 90% lines and branches | 100% and 98.6% | 100% and 98.6% | 100% and 98.6% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
-| Spares | every logic cell within 25 um of a cluster | 43 clusters, 989 cells, 117 um2; 22.6 um at most, 14.7 um in the zones of likely changes; 8 version pairs | none | none | routed check |
-| ECO frozen keeps and goals | ports, pins, outline, placement, clock tree unchanged | not an ECO | 113 cells added (112 to 122), 0 moved, 231 nets rerouted (177 to 354) | not an ECO | sign-off `frozen` and goals |
-| Instances | about 80,000 planned | 53,207 synthesized, 56,103 placed, 62,070 routed | 53,128 synthesized (patched), 59,718 placed | 55,258 synthesized, 57,117 placed, 62,191 routed | sign-off, floorplan and routed checks |
+| target | specification | 1.4 GHz release 1.5, `bayeux_tce-ted_mute` (ships) | 1.4 GHz revision B, `bayeux_tce-rev_b` | 1.4 GHz release 1.2, `bayeux_tce-lock_irq` | 1.6 GHz, `bayeux_tce_1600` | run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +34.6 ps | +34.6 ps | +22.2 ps | +19.4 ps | sign-off, 8fdb97e, 7f4a70b, 76cb2f0 and 3f97250 |
+| Hold at SS, TT and FF | >= 0 | +7.3 ps (FF) | +7.3 ps (FF) | +8.7 ps (FF) | +5.7 ps (FF) | sign-off |
+| Timing-error latency | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench `virus` run |
+| Record period | <= 4,096 cycles | 4,096 cycles | 4,096 cycles | 4,096 cycles | 4,096 cycles | bench `virus` run |
+| SLVT share | <= 25% of cells | 13.1% (no cell changed) | 13.1% of the routed cells | 12.8% of the routed cells | 23.9% of the routed cells | routed checks |
+| Outline | 2:1 at 62% (grade: same die, at most 65%; revision B: within a point without spares) | revision B's cells and places; 61.7% and 62.1% on its placed design | same die and core; 61.7% placed without spares, 62.1% with them, 63.4% routed | die 244.62 x 122.31 um, core 242.46 x 120.15 um; 61.7% placed (base), 62.8% routed | same die and core; 62.2% placed, 63.5% routed | sign-off, floorplan and routed checks |
+| Static IR drop at the virus power, SS | <= 2.4% (3% at 1.25 x) | 1.72% (VDD, 10.8 mV), 1.49% (VSS, 9.4 mV) | 1.72% (VDD, 10.8 mV), 1.49% (VSS, 9.4 mV) | 1.74% (VDD, 10.98 mV), 1.49% (VSS, 9.38 mV); before the fixes 2.02% and 2.29% | 1.95% (VDD, 12.3 mV), 1.81% (VSS, 11.4 mV) | sign-off; `build/ir_ss_before` |
+| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.15% (VDD), 1.86% (VSS) | 2.15% (VDD), 1.86% (VSS) | 2.18% (VDD), 1.86% (VSS) | 2.44% (VDD), 2.26% (VSS) | scaled from sign-off |
+| IR hot spots at SS (plan's rule, 0.6% of 0.63 V below the mesh) | none | none, worst 2.68 mV | none, worst 2.68 mV | none, worst 2.53 mV; 17 before the fixes | none, worst 3.37 mV; one (4.16 mV) before the grade's channel straps | `make ir_hotspots_rev_b`, `_lock_irq`, `_1600` |
+| SRAM power counted | >= 36.8 mW (grade: >= 42.1 mW) | 37.0 mW of 83.1 mW | 37.0 mW of 83.1 mW | 37.0 mW of 82.2 mW | 42.3 mW of 97.1 mW | sign-off goal `macro_power_mw` |
+| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | clock wiring as revision B; port registers within 8.1 ps, slew 31.4 ps | skew 14.7 ps, port registers within 8.5 ps, slew 31.4 ps | skew 11.5 ps, port registers within 6.0 ps, slew 39.0 ps | skew 14.3 ps, port registers within 3.9 ps, slew 38.8 ps | sign-off, clock report |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| Coverage | 90% lines and branches | 100% and 98.6% | 100% and 98.6% | 100% and 98.6% | 100% and 98.6% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
+| Spares | every logic cell within 25 um of a cluster | 8 taken, 981 free; every logic cell within 22.6 um of a cluster | 43 clusters, 989 cells, 117 um2; 22.6 um at most, 14.7 um in the zones of likely changes; 8 version pairs | none | none | routed check |
+| ECO frozen keeps and goals | ports, pins, outline, placement, clock tree unchanged | 0 cells added, removed, moved or resized, 22 nets rerouted (22), base layers, clock tree unchanged; masks M2 to M7 and V1 to V6 | not an ECO | 113 cells added (112 to 122), 0 moved, 231 nets rerouted (177 to 354) | not an ECO | sign-off `frozen` and goals |
+| Instances | about 80,000 planned | 53,208 synthesized (patched), 62,070 routed | 53,207 synthesized, 56,103 placed, 62,070 routed | 53,128 synthesized (patched), 59,718 placed | 55,258 synthesized, 57,117 placed, 62,191 routed | sign-off, floorplan and routed checks |
 
 Release 1.1's figures are the same as the 1.4 GHz grade's but for SLVT
 (12.9%) and the instances (53,203 and 59,621), in `runs/release_1.1.rst`. The
@@ -141,7 +147,9 @@ changes are patches in `eco/lock_irq/` (`runs/eco_lock_irq.rst`). Release
 `speed_grade/1600/` restate only the reference model, cases and tests for
 625 ps (`runs/speed_1600.rst`). Release 1.4 builds layout revision B of the
 1.4 GHz grade, whose only RTL change is the version wrapper in `rev_b/`
-(`runs/rev_b.rst`).
+(`runs/rev_b.rst`). Release 1.5 adds `TED_CTRL.mute` by a change of metal
+alone on revision B, whose RTL, model and testbench changes are patches in
+`eco/ted_mute/` (`runs/eco_ted_mute.rst`).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table with the layout review at freeze (`doc/design_review.rst`), the grid
@@ -175,9 +183,16 @@ without a cluster and without a version tie (`make spare_bad_rev_b`), the
 detector's region sized to its registers, the hop table before and after at
 714 ps, its project checks, sign-off, hot-spot check and hand-off with the
 spare list (`make judge_rev_b`), revision B's DEF checksum beside the
-released ones, and the review rows SP-R1, SP-R4 and SP-R6. Of the review's
-other rows, SP-R3 is met by the checksum in `make signoff`, and SP-R2 and
-SP-R5 belong to the metal-only change of release 1.5, which is not begun.
+released ones, and the review rows SP-R1, SP-R4 and SP-R6. For release
+1.5's mute: its patches in `eco/ted_mute/` with the model, cases, testbench
+runs and idle rule (seen failing on revision B's RTL, `make
+bench_before_ted_mute`), the metal-only change on revision B's routed
+database after the checksum comparison (`make ted_mute`), the held routing
+of its 22 nets and the splice, the clock-wiring and mask comparisons, each
+seen failing once (`make clock_wiring_bad_ted_mute`, `make
+masks_bad_ted_mute`), its project checks, sign-off with the frozen table and
+goals, hot-spot check and hand-off with the free spares and the masks to cut
+again (`make judge_ted_mute`), and the review rows SP-R2, SP-R3 and SP-R5.
 The BIST-entry window has a test of its own (`make bist_entry`). `signoff/pending` and `tb/pending` are empty and absent.
 
 Open and listed:
@@ -194,12 +209,21 @@ Open and listed:
   Every hop meets timing. Revision B bounds the detector's registers at the
   capture buffer's east end, and every hop after it runs east, but the rest
   of ingress still places in the array.
-- No spare of revision B has been wired to logic yet, so no path through a
-  spare was timed and the spare list has not been tried by a change. The
-  spare flip-flops are fixed but not `dont_touch`, so a repair of a later
-  flow could resize them. They hold D low, so they cannot fail timing as
-  they stand. The plan's estimate of about 36 clusters became 43, because
-  each of the ten SRAM channels takes a cluster of its own.
+- Release 1.5's change took 8 of revision B's 989 spares. The spare
+  flip-flops are fixed but not `dont_touch`, so a repair of a later flow
+  could resize them; the change itself runs no repair. The plan's estimate
+  of about 36 clusters became 43, because each of the ten SRAM channels takes
+  a cluster of its own.
+- The plan counted 13 spare gates on the east stream for the mute, one for
+  each bit. Revision B's netlist already has a NOR with the functional reset
+  in front of each east output register, so the change widens that reset
+  term with one NAND2 instead (`runs/eco_ted_mute.rst`). The floorplan check
+  of the change measures utilization on revision B's placed design, since
+  the change has no placed stage of its own; release 1.2's ECO check
+  measured its routed layout. The equivalence check pairs the spare
+  flip-flop with `cfg_ted_mute` by a name table that the change writes; it
+  ended undecided without it. No simulation exercises a write of `mute`
+  against a synchronizer's metastability.
 - The hand-off views are checked against each other but were not timed at a
   chip level. SRAM timing and power rest on the kit's typical views, so power
   and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
@@ -259,16 +283,22 @@ design and bench checks of the copy, its flow at full size through detailed
 routing and ECO repair, `signoff run --early` on its placement, its routed,
 floorplan and clock checks with the spare report, hops, equivalence with the
 spares present, scan shift through every chain and the four-state netlist
-simulation, and `make handoff_views_rev_b` with the spare list. Beside it, in
+simulation, and `make handoff_views_rev_b` with the spare list. After it,
+on the revision B that it built, it makes release 1.5's change (`make
+ci-ted_mute_layout`): the checksum comparison, the change and its held
+routing, the routed check, the clock-wiring and mask comparisons,
+equivalence, scan shift, the four-state netlist simulation and sign-off's
+frozen table. Beside it, in
 a make of its own, it runs the 1.6 GHz grade (`make ci-1600`): the grade's
 model self-tests, bench, idle rules and four-state simulation at 625 ps,
 sign-off's lock, design and bench checks of the grade, its flow at full size
 through detailed routing and ECO repair, `signoff run --early` on its
 placement, its routed, floorplan and clock checks, hops, equivalence, scan
-shift and four-state netlist simulation. CI of commit 7f4a70b passed in 34
-minutes (`make test` 2,031 s), beside a sign-off run.
+shift and four-state netlist simulation, and then the mute's function on
+its copy (`make ci-ted_mute_function`): model self-tests, bench, idle rules,
+four-state simulation and sign-off's lock, design and bench checks.
 
-CI leaves out: the mutants and coverage of revision B and of the grade, their
+CI leaves out: the mutants and coverage of revision B, the mute and the grade, their
 whole sign-offs and full hand-offs, the BIST-entry test, and release 1.2's
 base and ECO layouts, whose flows, checks and ECO now run in `make
 test_released`. `make signoff` still rebuilds those layouts for the checksum
@@ -276,12 +306,16 @@ comparison.
 
 - `make signoff`: looks up every tool and module it needs, cleans the build,
   rebuilds release 1.2's base and ECO, the 1.6 GHz grade and revision B to
-  GDS, compares their DEFs with `signoff/released_def.sha256`, and then runs
-  revision B's project checks, its whole sign-off
-  (`signoff/bayeux_tce_rev_b.toml`), the IR hot-spot check and its hand-off
-  in `build/handoff_rev_b/` (`make judge_rev_b`).
-- `make signoff_rev_b`: the same for revision B alone, from a clean build of
-  it. `make flow_rev_b` builds it, `make handoff_rev_b` its views, `make
+  GDS, makes release 1.5's metal change on revision B, compares the five
+  DEFs with `signoff/released_def.sha256`, and then runs the change's project
+  checks, its whole sign-off (`signoff/bayeux_tce_ted_mute.toml`), the IR
+  hot-spot check and its hand-off in `build/handoff_ted_mute/` (`make
+  judge_ted_mute`).
+- `make signoff_ted_mute`: the same for the change alone, on a revision B
+  that it builds. `make ted_mute` makes the change, `make handoff_ted_mute`
+  its views, and `make eco_picture_ted_mute` draws its wires.
+- `make signoff_rev_b`: revision B alone, from a clean build of it, with
+  `signoff/bayeux_tce_rev_b.toml` and the hand-off in `build/handoff_rev_b/`. `make flow_rev_b` builds it, `make handoff_rev_b` its views, `make
   spare_bad_rev_b` shows the floorplan check failing on layouts without a
   spare cluster or a version tie, and `make hops_rev_b` and `make
   hops_lock_irq` time the timing-error hops of revision B and release 1.2.
@@ -334,6 +368,7 @@ numpy, pytest and matplotlib. `build/` is where every result lands.
 | `eco/lock_irq/` | the RTL, model, case generator and testbench patches of release 1.2's ECO |
 | `speed_grade/1600/` | the 1.6 GHz grade's patches of its copy: reference model, cases, model self-tests and four-state test at 625 ps |
 | `rev_b/` | revision B's patches of its copy: the version wrapper and the tie cells' simulation models |
-| `signoff/` | the sign-off configurations of the base, the ECO, the 1.6 GHz grade and revision B, the locked limits and the released layouts' DEF checksums |
+| `eco/ted_mute/` | the RTL, model, case generator, testbench and idle-rule patches of release 1.5's mute |
+| `signoff/` | the sign-off configurations of the base, the ECO, the 1.6 GHz grade, revision B and the mute, the locked limits and the released layouts' DEF checksums |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
