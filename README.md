@@ -81,6 +81,15 @@ released checksums, and revision B gave SIGNOFF PASS with the lock and record
 checks, every project script, the hot-spot check and the hand-off check
 passing (`runs/release_1.4.rst`).
 
+Release 1.5 adds `TED_CTRL.mute` (bit 2), which holds the east timing-error
+pins at zero, and `ID` 0x54434503 by a change of metal alone on revision B's
+routed database (`runs/eco_ted_mute.rst`, plan section Timing-error mute).
+Eight spare cells are rewired and version bit 0 moves to its tie-high cell;
+every cell keeps its master and place, every clock net its wiring, and only
+masks M2 to M7 and V1 to V6 change. `make signoff` now makes the change after
+rebuilding revision B, compares its DEF too, and judges it, since it is what
+the hand-off ships; revision B keeps `make signoff_rev_b`.
+
 ## Targets and results
 
 Each column is one layout. Release 1.5's layout, `bayeux_tce-ted_mute`,
