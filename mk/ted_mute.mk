@@ -118,7 +118,9 @@ TED_MUTE_PNR_ENV  = FLOW_BUILD=$(TED_MUTE_BUILD) REVISION=b
 
 .PHONY: ted_mute ted_mute_synth ted_mute_reports ted_mute_base
 
-ted_mute: $(TED_MUTE_BUILD)/final.gds ted_mute_reports
+# The change's synthesis is sign-off's reference for equivalence, so it is
+# built with the layout.
+ted_mute: $(TED_MUTE_BUILD)/final.gds ted_mute_reports $(TED_MUTE_NETLIST)
 
 # Stamps by content, as the base's stamps are
 $(TED_MUTE_STAMPS)/%.sha: FORCE
