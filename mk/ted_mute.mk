@@ -155,6 +155,10 @@ ted_mute_base: $(REV_B_BUILD)/final.def
 	  || { echo "ted_mute: $(REV_B_BUILD)/final.def differs from revision B's released checksum"; exit 1; }
 	@echo "ted_mute: $(REV_B_BUILD)/final.def matches revision B's released checksum"
 
+# Revision B's spare list, which its routed check writes
+$(REV_B_BUILD)/spare_list.tsv: $(REV_B_BUILD)/final.def
+	$(REV_B_MAKE) check_routed
+
 # Rewire the spares and the version tie on a copy of revision B's database
 TED_MUTE_INPUTS_eco = $(REV_B_BUILD)/final.odb $(REV_B_BUILD)/final.def $(REV_B_BUILD)/spare_list.tsv $(TED_MUTE_SCRIPT) \
                       $(SETUP) $(FLOW_LIB) flow/$(DESIGN)/rev_b.tcl $(PNR_HOOKS)
