@@ -232,7 +232,10 @@ Open and listed:
   measured its routed layout. The equivalence check pairs the spare
   flip-flop with `cfg_ted_mute` by a name table that the change writes; it
   ended undecided without it. No simulation exercises a write of `mute`
-  against a synchronizer's metastability.
+  against a synchronizer's metastability. The change's one `NAND2x1` drives
+  the 13 east gates' reset pins over 51 um, which makes the layout's worst
+  data slew 294 ps at SS against 320 ps (revision B's worst was 205 ps); a
+  spare `BUFx2` behind it was not added.
 - The hand-off views are checked against each other but were not timed at a
   chip level. SRAM timing and power rest on the kit's typical views, so power
   and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
