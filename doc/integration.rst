@@ -545,7 +545,7 @@ Releases
        take the whole hand-off again: netlist, SPEF, Liberty, LEF (its pins
        are unchanged) and GDS, and the new chain lengths
    * - 1.5
-     - this release
+     - f0b44a2
      - ``TED_CTRL.mute`` (bit 2) and ``ID`` 0x54434503 by a change of metal
        alone on revision B: no cell, pin, chain or clock net changes. Take
        the new netlist, SPEF, Liberty and GDS; the LEF and the bump map are

@@ -348,3 +348,15 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,557 (sign-off)
      - `eco_ted_mute.rst`, `signoff.csv`: 83.1 mW, 1.72% VDD, 1.49% VSS
+   * - ``make signoff --release`` from a clean clone (release 1.5)
+     - f0b44a2
+     - five layouts to GDS, DEFs equal to the released ones, the change's
+       project checks, hot spots, hand-off, SIGNOFF PASS (``bayeux_tce-ted_mute``)
+     - +34.6
+     -
+     - 0
+     - +7.3 (FF)
+     - none (22 nets alone)
+     - 0
+     - 9,557 (sign-off)
+     - `release_1.5.rst`

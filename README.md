@@ -90,6 +90,13 @@ masks M2 to M7 and V1 to V6 change. `make signoff` now makes the change after
 rebuilding revision B, compares its DEF too, and judges it, since it is what
 the hand-off ships; revision B keeps `make signoff_rev_b`.
 
+Release 1.5 is commit f0b44a2: one clean checkout of it, beside the working
+tree, ran `make signoff SIGNOFF_ARGS=--release` in 112 minutes. All five
+rebuilt DEFs, the change's included, equalled their released checksums, and
+the change gave SIGNOFF PASS for `bayeux_tce-ted_mute` with the lock, frozen,
+goal and record checks, every project script, the hot-spot check and the
+hand-off check passing (`runs/release_1.5.rst`).
+
 ## Targets and results
 
 Each column is one layout. Release 1.5's layout, `bayeux_tce-ted_mute`,
@@ -308,7 +315,11 @@ through detailed routing and ECO repair, `signoff run --early` on its
 placement, its routed, floorplan and clock checks, hops, equivalence, scan
 shift and four-state netlist simulation, and then the mute's function on
 its copy (`make ci-ted_mute_function`): model self-tests, bench, idle rules,
-four-state simulation and sign-off's lock, design and bench checks.
+four-state simulation and sign-off's lock, design and bench checks. CI of
+commit 7831adb (`.ci/run` from a clean clone with an empty home) passed,
+`make test` taking 4,998 s (83 minutes) while release 1.5's sign-off ran
+beside it on the same machine; CI of commit 7f4a70b on a quieter machine
+took 34 minutes before the change was added to it.
 
 CI leaves out: the mutants and coverage of revision B, the mute and the grade, their
 whole sign-offs and full hand-offs, the BIST-entry test, and release 1.2's
