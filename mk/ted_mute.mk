@@ -347,6 +347,13 @@ eco_paths_ted_mute: check_routed_ted_mute
 	  > $(TED_MUTE_LOGS)/eco_paths.log 2>&1 || { tail -5 $(TED_MUTE_LOGS)/eco_paths.log; exit 1; }
 	@grep '^eco_paths:' $(TED_MUTE_LOGS)/eco_paths.log | tee $(TED_MUTE_REPORTS)/eco_paths.txt
 
+# Held routing, splice and both wiring comparisons on revision B's own
+# layout: 20 nets rerouted alone, then one clock leaf, and bad inputs
+.PHONY: eco_route_selftest
+eco_route_selftest: $(REV_B_BUILD)/final.def
+	PNR_CMD=$(PNR_CMD) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) REVISION=b \
+	  scripts/eco_route_selftest.sh $(REV_B_BUILD)/final.def $(TED_MUTE_BUILD)/selftest
+
 # Picture of the change's wires and the spares that it took
 .PHONY: eco_picture_ted_mute
 eco_picture_ted_mute: $(TED_MUTE_BUILD)/final.def scripts/eco_wiring_picture.py

@@ -171,7 +171,7 @@ clock_wiring_bad_ted_mute``): the same held routing rerouted one clock leaf,
  The mask comparison was seen failing
 on a copy of the change's GDS with one ``NAND2`` moved by one site (``make
 masks_bad_ted_mute``), which changed the base layers too. M1 is unchanged:
-every new wire starts on M2 over the cells' M1 pins. The masks to cut again
+the change's wires lie on M2 to M7 alone (table above). The masks to cut again
 are M2 to M7 and V1 to V6, twelve in all, which the hand-off lists.
 
 The routed check passed with the spare report: every planned spare present,
@@ -272,6 +272,24 @@ and the hand-off ran after sign-off::
 
 The hand-off in ``build/handoff_ted_mute/`` holds the list of the 981 free
 spares and the table of masks to cut again beside revision B's views.
+
+``make eco_route_selftest`` runs the held routing on revision B's own DEF,
+after this record's runs, on commit 7831adb's scripts: 20 nets picked from
+0.2 to 140 um rerouted alone in 19 s with no violation, no other net or line
+of the file changed and all 539 clock nets equal; then one clock leaf
+(``clknet_leaf_14_clk_sample``) rerouted, which the clock comparison named
+and, with that net excepted, passed on the other 538; and the splice and the
+stage refused a net that is not in the layout (``12 passed, 0 failed``).
+
+Weaknesses
+----------
+
+The held wires are special wiring in the router's session, so the router
+keeps the layer rules' spacing to them, not the wider spacing of the
+non-default rule on the 25 clock trunk nets. Sign-off's routing check also
+reads those nets at the LEF's spacing (its note says so), so no check has
+judged a new wire against a trunk's own rule. The worst data slew now lies
+on the east gates' reset pins, as above.
 
 Not run
 -------

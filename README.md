@@ -242,7 +242,10 @@ Open and listed:
   against a synchronizer's metastability. The change's one `NAND2x1` drives
   the 13 east gates' reset pins over 51 um, which makes the layout's worst
   data slew 294 ps at SS against 320 ps (revision B's worst was 205 ps); a
-  spare `BUFx2` behind it was not added.
+  spare `BUFx2` behind it was not added. The held routing keeps the layer
+  rules' spacing to the clock trunks, not their wider non-default rule, and
+  sign-off reads those trunks at the LEF's spacing too, so no check has
+  judged a new wire against a trunk's own rule.
 - The hand-off views are checked against each other but were not timed at a
   chip level. SRAM timing and power rest on the kit's typical views, so power
   and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
@@ -336,7 +339,9 @@ comparison.
   judge_ted_mute`).
 - `make signoff_ted_mute`: the same for the change alone, on a revision B
   that it builds. `make ted_mute` makes the change, `make handoff_ted_mute`
-  its views, and `make eco_picture_ted_mute` draws its wires.
+  its views, `make eco_picture_ted_mute` draws its wires, and `make
+  eco_route_selftest` tries the held routing, the splice and both wiring
+  comparisons on revision B's layout.
 - `make signoff_rev_b`: revision B alone, from a clean build of it, with
   `signoff/bayeux_tce_rev_b.toml` and the hand-off in `build/handoff_rev_b/`. `make flow_rev_b` builds it, `make handoff_rev_b` its views, `make
   spare_bad_rev_b` shows the floorplan check failing on layouts without a
