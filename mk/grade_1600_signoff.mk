@@ -10,7 +10,7 @@ GRADE_BENCH_CHECKS   ?= lock,design,bench,mutants
 
 ifneq ($(abspath $(BUILD)),$(abspath $(GRADE_BUILD)))
 
-.PHONY: signoff_1600 handoff_1600 checks_1600 netlist_checks_1600 ci-1600
+.PHONY: signoff_1600 handoff_1600 checks_1600 netlist_checks_1600 ci-1600_function test_1600
 .PHONY: model_test_1600 bench_1600 idle_rules_1600 signoff_bench_1600 early_1600
 .PHONY: equivalence_1600 scan_shift_1600 reset_x_1600 reset_x_netlist_1600
 .PHONY: layout_checks_1600 check_floorplan_1600 hops_1600 ir_hotspots_1600 released_def retime_1600
@@ -143,10 +143,14 @@ handoff_1600: $(GRADE_DESIGN)
 released_def:
 	sha256sum -c signoff/released_def.sha256
 
-# Grade checks that CI runs beside the base's
+# Grade checks of the RTL that CI runs beside revision B's
+ci-1600_function: model_test_1600 bench_1600 idle_rules_1600 reset_x_1600
+
+# The grade's whole test, outside CI: its function checks, sign-off's lock,
+# design and bench checks, and its flow with the layout checks
 # Sign-off's mutants of the grade take about 3 minutes and are left to its
-# sign-off, so that CI stays near 30 minutes.
-ci-1600: model_test_1600 bench_1600 idle_rules_1600 reset_x_1600
+# sign-off.
+test_1600: ci-1600_function
 	$(MAKE) signoff_bench_1600 GRADE_BENCH_CHECKS=lock,design,bench
 	$(MAKE) flow_1600
 	$(MAKE) early_1600 layout_checks_1600 hops_1600 equivalence_1600 scan_shift_1600 reset_x_netlist_1600

@@ -9,20 +9,21 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # Everything that CI runs: revision B, the 1.4 GHz layout, then the mute of
 # release 1.5 as a metal change on it, which ships, and beside them the
-# 1.6 GHz grade (mk/grade_1600_signoff.mk) and the mute's function checks
-# Both makes read the patched sources and the SRAM views, which are made
-# first so that the two makes never write them at once. The background log is
-# printed once both have ended. Release 1.2's base and ECO layouts are left
-# to test_released and to make signoff, which rebuilds them for the checksum
-# comparison.
+# mute's function checks and the 1.6 GHz grade's RTL checks
+# Every make reads the patched sources and the SRAM views, which are made
+# first so that two makes never write them at once. The background log is
+# printed once both have ended. The grade's layout (make test_1600) and
+# release 1.2's base and ECO layouts (make test_released) are left out, since
+# a third full flow beside revision B's took CI to about an hour; make signoff
+# rebuilds all three for the checksum comparison.
 test:
-	$(MAKE) lock_irq_src ted_mute_src $(SRAM_LIBS)
+	$(MAKE) lock_irq_src ted_mute_src grade_src_1600 $(SRAM_LIBS)
 	@mkdir -p build
-	@{ $(MAKE) ci-1600 && $(MAKE) ci-ted_mute_function; } > build/ci-1600.log 2>&1 & grade=$$!; \
+	@{ $(MAKE) ci-ted_mute_function && $(MAKE) ci-1600_function; } > build/ci-function.log 2>&1 & function=$$!; \
 	  $(MAKE) test_rev_b && $(MAKE) ci-ted_mute_layout; revision=$$?; \
-	  wait $$grade; status=$$?; \
-	  sed 's/^/ci-1600: /' build/ci-1600.log; \
-	  echo "test: revision B and release 1.5 exit status $$revision, 1.6 GHz grade and mute function exit status $$status"; \
+	  wait $$function; status=$$?; \
+	  sed 's/^/ci-function: /' build/ci-function.log; \
+	  echo "test: revision B and release 1.5 exit status $$revision, mute and grade function exit status $$status"; \
 	  test $$revision -eq 0 -a $$status -eq 0
 
 # The RTL's own checks, then revision B's flow and checks (mk/rev_b_signoff.mk)
