@@ -8,8 +8,13 @@ HANDOFF_FROM := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/
 HANDOFF_CORNERS := slow fast
 HANDOFF_CORNER_slow := ss
 HANDOFF_CORNER_fast := ff
+
+# Timing model of each mode and corner, the functional ones under their released names
+handoff_model = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+HANDOFF_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(mode),$(corner))))
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .odb .def _virus.saif _virus.txt \
-                   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
+                   $(HANDOFF_MODELS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
 
 # Spare-cell list of a layout with spares, which its routed check writes
 HANDOFF_SPARES ?=
@@ -34,10 +39,11 @@ HANDOFF_IR_RUN_after = $(IR_AFTER_RUN)
 HANDOFF_IR_VIEWS := $(foreach run,$(HANDOFF_IR_RUNS),$(foreach rail,VDD VSS,\
                       $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).png $(HANDOFF)/$(DESIGN)_ir_$(run)_$(rail).voltage.csv.gz))
 
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) $(DESIGN) --build $(BUILD) $(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_MASKS),--masks)
+HANDOFF_CHECK_OPTIONS = $(DESIGN) --build $(BUILD) $(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_MASKS),--masks)
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(HANDOFF) $(HANDOFF_CHECK_OPTIONS)
 HANDOFF_RUN_INFO = $(PYTHON) scripts/check_handoff.py --run-info
 
-.PHONY: handoff handoff_views handoff_routed
+.PHONY: handoff handoff_views handoff_routed handoff_check_bad
 
 # Every view, with the IR maps from two sign-off power and IR runs
 handoff: check_tools $(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS)
@@ -48,6 +54,34 @@ handoff: check_tools $(HANDOFF_VIEWS) $(HANDOFF_IR_VIEWS)
 handoff_views: $(HANDOFF_VIEWS)
 	$(call handoff_manifest,$(HANDOFF_VIEWS))
 	$(HANDOFF_CHECK) --without-ir
+
+# The check seen failing on the views with a shift model at SS that lacks the
+# setup arc of scan_in[0]
+# The copy links every other view and lists the changed model's own checksum
+# in its manifest, so that the arc check alone must fail.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad_models
+HANDOFF_BAD_MODEL := $(DESIGN)_shift_slow.lib
+handoff_check_bad: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	ln -s $(abspath $(filter-out %/$(HANDOFF_BAD_MODEL),$(HANDOFF_VIEWS))) $(HANDOFF_BAD)/
+	awk 'inside && group == "" && /^ *timing\(\) \{/ { group = $$0; level = 1; next } \
+	  group != "" { group = group "\n" $$0; level += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	    if (level == 0) { if (!dropped && group ~ /timing_type : setup_rising;/) dropped = 1; else print group; group = "" } next } \
+	  inside { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) inside = 0 } \
+	  /pin\("scan_in\[0\]"\) \{/ { inside = 1; depth = 1 } \
+	  { print } \
+	  END { exit !dropped }' $(HANDOFF)/$(HANDOFF_BAD_MODEL) > $(HANDOFF_BAD)/$(HANDOFF_BAD_MODEL)
+	awk -F'\t' -v OFS='\t' -v sum=$$(sha256sum < $(HANDOFF_BAD)/$(HANDOFF_BAD_MODEL) | cut -c1-64) \
+	  '$$1 == "$(HANDOFF_BAD_MODEL)" { $$2 = sum } { print }' $(HANDOFF)/MANIFEST.tsv > $(HANDOFF_BAD)/MANIFEST.tsv
+	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD) $(HANDOFF_CHECK_OPTIONS) --without-ir > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  echo "handoff_check_bad: FAIL, the check passed a shift model without the setup arc of scan_in[0]"; exit 1; \
+	fi
+	@grep -e '^FAIL' -e 'cannot run' $(HANDOFF_BAD)/check.log | sed 's/^/handoff_check_bad: /'
+	@test "$$(grep -c -e '^FAIL' -e 'cannot run' $(HANDOFF_BAD)/check.log)" = 1 \
+	  && grep -q '^FAIL shift slow model: setup and hold on every scan_in .* (not scan_in\[0\])$$' $(HANDOFF_BAD)/check.log \
+	  || { echo "handoff_check_bad: FAIL, the scan_in check was not the one failure, see $(HANDOFF_BAD)/check.log"; exit 1; }
+	@echo "handoff_check_bad: the check fails a shift model without the setup arc of scan_in[0]"
 
 # Stop early when the block has not been routed
 handoff_routed:
@@ -145,32 +179,38 @@ $(HANDOFF)/$(DESIGN)_$(1).sdc: $(STAMPS)/handoff_sdc_$(1).sha $(call handoff_unr
 endef
 $(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode))))
 
-# Functional constraints of the timing models, without input drivers
+# Constraints of each mode's timing models, without input drivers
 # A driving cell would be counted into the model's arcs, where the chip's own
 # driver belongs.
-$(HANDOFF_WORK)/$(DESIGN)_func_model.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
+$(MODES:%=$(HANDOFF_WORK)/$(DESIGN)_%_model.sdc): $(HANDOFF_WORK)/$(DESIGN)_%_model.sdc: $(HANDOFF)/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Parasitics and timing model of each corner
+# Parasitics of each corner
 define handoff_corner
 INPUTS_handoff_spef_$(1) = $(BUILD)/final.odb flow/stages/handoff_spef.tcl $(PLATFORM)/rcx_patterns.rules \
                            $(SETUP) $(FLOW_LIB) $(PNR_HOOKS) $(SRAM_LIBS)
-INPUTS_handoff_lib_$(1) = $(BUILD)/final.odb flow/stages/handoff_lib.tcl $(HANDOFF)/$(DESIGN)_$(1).spef \
-                          $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc $(SETUP) $(FLOW_LIB) $(PNR_HOOKS) $(SRAM_LIBS)
 $$(eval $$(call handoff_stamp,handoff_spef_$(1)))
-$$(eval $$(call handoff_stamp,handoff_lib_$(1)))
 $(HANDOFF)/$(DESIGN)_$(1).spef: $(STAMPS)/handoff_spef_$(1).sha $(call handoff_unrecorded,$(DESIGN)_$(1).spef)
 	@mkdir -p $$(@D)
 	$$(call stage,handoff_spef_$(1),HANDOFF_CORNER=$(HANDOFF_CORNER_$(1)) HANDOFF_OUT=$$@ $$(call run_pnr,flow/stages/handoff_spef.tcl,$(LOGS)/handoff_spef_$(1).log))
 	@$$(call handoff_record,$$@,flow/stages/handoff_spef.tcl at $(HANDOFF_CORNER_$(1)) on $(BUILD)/final.odb)
-handoff_lib_env_$(1) = HANDOFF_CORNER=$(HANDOFF_CORNER_$(1)) HANDOFF_VIEW=$(1) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef \
-                       HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
-$(HANDOFF)/$(DESIGN)_$(1).lib: $(STAMPS)/handoff_lib_$(1).sha $(call handoff_unrecorded,$(DESIGN)_$(1).lib)
-	$$(call stage,handoff_lib_$(1),$$(handoff_lib_env_$(1)) HANDOFF_OUT=$$@ $$(call run_pnr,flow/stages/handoff_lib.tcl,$(LOGS)/handoff_lib_$(1).log))
-	@$$(call handoff_record,$$@,flow/stages/handoff_lib.tcl at $(HANDOFF_CORNER_$(1)) on $(BUILD)/final.odb)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# Timing model of a mode at a corner, $(1) mode, $(2) corner and $(3) view
+define handoff_lib
+INPUTS_handoff_lib_$(3) = $(BUILD)/final.odb flow/stages/handoff_lib.tcl $(HANDOFF)/$(DESIGN)_$(2).spef \
+                          $(HANDOFF_WORK)/$(DESIGN)_$(1)_model.sdc $(SETUP) $(FLOW_LIB) $(PNR_HOOKS) $(SRAM_LIBS)
+$$(eval $$(call handoff_stamp,handoff_lib_$(3)))
+handoff_lib_env_$(3) = HANDOFF_CORNER=$(HANDOFF_CORNER_$(2)) HANDOFF_VIEW=$(3) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef \
+                       HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_$(1)_model.sdc
+$(HANDOFF)/$(DESIGN)_$(3).lib: $(STAMPS)/handoff_lib_$(3).sha $(call handoff_unrecorded,$(DESIGN)_$(3).lib)
+	$$(call stage,handoff_lib_$(3),$$(handoff_lib_env_$(3)) HANDOFF_OUT=$$@ $$(call run_pnr,flow/stages/handoff_lib.tcl,$(LOGS)/handoff_lib_$(3).log))
+	@$$(call handoff_record,$$@,flow/stages/handoff_lib.tcl on the $(1) constraints at $(HANDOFF_CORNER_$(2)) on $(BUILD)/final.odb)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_lib,$(mode),$(corner),$(call handoff_model,$(mode),$(corner))))))
 
 # Switching activity of the final netlist over the virus window
 VIRUS_THREADS ?= 4

@@ -12,6 +12,8 @@ from pathlib import Path
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift", "mbist")
+SHIFT_PERIOD_PS = 5000.0
+NUMBER = r"-?[\d.]+(?:e-?\d+)?"
 PHYSICAL_CELLS = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s", re.M)
 PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 IR_RUNS = ("before", "after")
@@ -151,11 +153,133 @@ def clock_to_output(pins):
                 continue
             side = "early" if "sdf_cond" in timing[2] else "late"
             for table in (child for child in timing[3] if child[0] in ("cell_rise", "cell_fall")):
-                values = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", table[2].get("values", ""))]
+                values = [float(value) for value in re.findall(NUMBER, table[2].get("values", ""))]
                 if not values:
                     raise CannotRun(f"empty {table[0]} table on {name}")
                 arcs[(name, timing[2].get("related_pin"), side, table[0])] = min(values)
     return arcs
+
+
+def model_view(mode, corner):
+    """View name of a timing model, the functional ones under their released names."""
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
+def pin_arcs(pins):
+    """(timing type, related pin) of every arc, by pin."""
+    return {name: {(timing[2].get("timing_type", "combinational"), timing[2].get("related_pin", ""))
+                   for timing in children if timing[0] == "timing"}
+            for name, (_, _, _, children) in pins.items()}
+
+
+def minimum_periods(pins, clocks):
+    """Largest minimum_period value of each clock pin that has one."""
+    periods = {}
+    for clock in clocks:
+        if clock not in pins:
+            raise CannotRun(f"no pin for clock {clock}")
+        for timing in pins[clock][3]:
+            if timing[0] == "timing" and timing[2].get("timing_type") == "minimum_period":
+                values = [float(value) for table in timing[3] for value in re.findall(NUMBER, table[2].get("values", ""))]
+                if not values:
+                    raise CannotRun(f"empty minimum_period on {clock}")
+                periods[clock] = max(values + [periods.get(clock, 0.0)])
+    return periods
+
+
+def sdc_summary(path):
+    """Clock periods, clocks of each port's delays and the ports held by case analysis of a written SDC."""
+    text = read_text(path)
+    periods = {name: float(period) for name, period in
+               re.findall(r"^create_clock -name (\S+) -period ([\d.]+)", text, re.M)}
+    delays = {"input": {}, "output": {}}
+    delay = re.compile(r"^set_(input|output)_delay\s.*-clock \[get_clocks (?:\{([^}]*)\}|(\S+?))\]"
+                       r".*\[get_ports (?:\{([^}]*)\}|(\S+?))\]\s*$", re.M)
+    for kind, braced_clock, clock, braced, bare in delay.findall(text):
+        for name in (braced or bare).split():
+            delays[kind].setdefault(name, set()).add(braced_clock or clock)
+    held = {}
+    case = re.compile(r"^set_case_analysis (\S+) \[get_ports (?:\{([^}]*)\}|(\S+?))\]\s*$", re.M)
+    for value, braced, bare in case.findall(text):
+        for name in (braced or bare).split():
+            held[name] = value
+    if not periods or not delays["input"] or not delays["output"]:
+        raise CannotRun(f"{path}: no clocks or no port delays")
+    return periods, delays, held
+
+
+def wrong_clocks(arcs, names, clocks_of, kinds):
+    """Ports whose arcs of each kind lack one of their SDC clocks or come from another."""
+    wrong = []
+    for name in names:
+        clocks = clocks_of.get(name, set())
+        related = [{pin for kind_found, pin in arcs.get(name, set()) if kind_found == kind} for kind in kinds]
+        if not clocks or any(pins != clocks for pins in related):
+            wrong.append(name)
+    return wrong
+
+
+def clock_counts(names, clocks_of):
+    counts = {}
+    for name in names:
+        for clock in clocks_of.get(name, ()):
+            counts[clock] = counts.get(clock, 0) + 1
+    return ", ".join(f"{count} on {clock}" for clock, count in sorted(counts.items()))
+
+
+def check_mode_arcs(mode, corner, pins, ports, sdc):
+    """Arcs of a mode's model against the SDC that it was written from."""
+    periods, delays, held = sdc
+    arcs = pin_arcs(pins)
+    label = f"{mode} {corner} model"
+
+    # Held ports carry no arcs
+    timed = sorted(name for name in held if arcs.get(name))
+    judge(not timed, f"{label}: the ports that the {mode} SDC holds ({' '.join(sorted(held)) or 'none'}) carry no arcs" +
+          (f" (not {' '.join(timed)})" if timed else ""))
+
+    # Minimum period within the mode's clocks
+    limits = minimum_periods(pins, periods)
+    over = [clock for clock in periods if clock not in limits or limits[clock] > periods[clock]]
+    judge(not over, f"{label}: minimum period " + ", ".join(
+        f"{clock} {limits[clock]:.1f} ps" if clock in limits else f"{clock} missing" for clock in sorted(periods)) +
+        " within the SDC's " + ", ".join(f"{periods[clock]:g} ps" for clock in sorted(periods)))
+
+    # Scan chains, scan enable and scan outputs
+    if mode == "shift":
+        scan_in = sorted((name for name in ports if name.startswith("scan_in[")), key=lambda name: int(name[8:-1]))
+        scan_out = sorted((name for name in ports if name.startswith("scan_out[")), key=lambda name: int(name[9:-1]))
+        wrong = wrong_clocks(arcs, scan_in, delays["input"], ("setup_rising", "hold_rising"))
+        judge(scan_in and not wrong, f"{label}: setup and hold on every scan_in from its chain's clock "
+              f"({clock_counts(scan_in, delays['input'])})" + (f" (not {' '.join(wrong)})" if wrong else ""))
+        wrong = wrong_clocks(arcs, ["scan_en"], delays["input"], ("setup_rising", "hold_rising"))
+        judge(not wrong, f"{label}: setup and hold on scan_en from {' and '.join(sorted(delays['input'].get('scan_en', ())))}"
+              + (" (missing or from another clock)" if wrong else ""))
+        wrong = wrong_clocks(arcs, scan_out, delays["output"], ("rising_edge",))
+        gated = [name for name in scan_out if ("combinational", "scan_en") not in arcs.get(name, set())]
+        judge(scan_out and not wrong and not gated, f"{label}: clock-to-output on every scan_out from its chain's clock "
+              f"({clock_counts(scan_out, delays['output'])}) and an arc from scan_en" +
+              (f" (not {' '.join(sorted(set(wrong + gated)))})" if wrong or gated else ""))
+
+    # Memory BIST pins
+    if mode == "mbist":
+        wrong = wrong_clocks(arcs, ["mbist_done", "mbist_fail"], delays["output"], ("rising_edge",))
+        judge(not wrong, f"{label}: clock-to-output on mbist_done and mbist_fail from "
+              f"{' and '.join(sorted(delays['output'].get('mbist_done', ())))}" + (f" (not {' '.join(wrong)})" if wrong else ""))
+        if "mbist_en" in held:
+            print(f"{label}: mbist_en is held at {held['mbist_en']} by the {mode} SDC and has no arc", flush=True)
+        else:
+            wrong = wrong_clocks(arcs, ["mbist_en"], delays["input"], ("setup_rising", "hold_rising"))
+            judge(not wrong, f"{label}: setup and hold on mbist_en from {' and '.join(sorted(delays['input'].get('mbist_en', ())))}"
+                  + (" (missing or from another clock)" if wrong else ""))
+
+
+def check_model_sdc(path, mode_sdc):
+    """The models' SDC of a mode, which must be the hand-off SDC without its input drivers."""
+    lines = read_text(mode_sdc).splitlines(keepends=True)
+    drivers = sum(1 for line in lines if line.startswith("set_driving_cell"))
+    same = read_text(path) == "".join(line for line in lines if not line.startswith("set_driving_cell"))
+    judge(same, f"{path} is {mode_sdc.name} without its {drivers} set_driving_cell lines" + ("" if same else ", stale"))
 
 
 def spef_summary(path):
@@ -586,7 +710,8 @@ def main():
     folder, design = args.folder, args.design
     views = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.odb", f"{design}.def",
              f"{design}_virus.saif", f"{design}_virus.txt"]
-    views += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    views += [f"{design}_{model_view(mode, corner)}.lib" for mode in MODES for corner in CORNERS]
+    views += [f"{design}_{corner}.spef" for corner in CORNERS]
     views += [f"{design}_{mode}.sdc" for mode in MODES]
     if args.spares:
         views.append(f"{design}_spares.tsv")
@@ -634,28 +759,39 @@ def main():
         judge(found is not None and found[1] == use and found[2] == {"M8", "M9"},
               f"LEF pin {supply} is {use} on M8 and M9" + (f" (layers {sorted(found[2])})" if found else " (missing)"))
 
-    # Liberty cells against the ports
-    arcs = {}
-    for corner in CORNERS:
-        library, cell_pins = liberty_cell(folder / f"{design}_{corner}.lib", design)
-        judge(library == f"{design}_{corner}", f"{corner} Liberty is library {library}")
-        judge(set(cell_pins) == set(ports), f"{corner} Liberty cell {design} has a pin for every port "
-              f"({len(cell_pins)} pins, {len(ports)} ports)")
-        wrong = [name for name in set(cell_pins) & set(ports) if cell_pins[name][2].get("direction") != ports[name]]
-        judge(not wrong, f"{corner} Liberty pin directions equal the netlist's ({len(wrong)} differ)")
-        arcs[corner] = clock_to_output(cell_pins)
-        print(f"{corner}: {len(arcs[corner])} clock-to-output tables", flush=True)
+    # Liberty cells of every mode against the ports and the mode's SDC
+    for mode in MODES:
+        sdc = sdc_summary(folder / f"{design}_{mode}.sdc")
+        check_model_sdc(args.build / "handoff" / f"{design}_{mode}_model.sdc", folder / f"{design}_{mode}.sdc")
+        if mode == "shift":
+            other = {clock: period for clock, period in sdc[0].items() if period != SHIFT_PERIOD_PS}
+            judge(sdc[0] and not other, f"shift SDC clocks {' and '.join(sorted(sdc[0]))} at {SHIFT_PERIOD_PS:g} ps" +
+                  (f" (not {' '.join(f'{clock} {period:g}' for clock, period in sorted(other.items()))})" if other else ""))
+        arcs = {}
+        for corner in CORNERS:
+            view = model_view(mode, corner)
+            library, cell_pins = liberty_cell(folder / f"{design}_{view}.lib", design)
+            judge(library == f"{design}_{view}", f"{mode} {corner} Liberty is library {library}")
+            judge(set(cell_pins) == set(ports), f"{mode} {corner} Liberty cell {design} has a pin for every port "
+                  f"({len(cell_pins)} pins, {len(ports)} ports)")
+            wrong = [name for name in set(cell_pins) & set(ports) if cell_pins[name][2].get("direction") != ports[name]]
+            judge(not wrong, f"{mode} {corner} Liberty pin directions equal the netlist's ({len(wrong)} differ)")
+            check_mode_arcs(mode, corner, cell_pins, ports, sdc)
+            arcs[corner] = clock_to_output(cell_pins)
+            print(f"{mode} {corner}: {len(arcs[corner])} clock-to-output tables", flush=True)
 
-    # Slow clock-to-output above fast
-    shared = sorted(set(arcs["slow"]) & set(arcs["fast"]))
-    judge(shared and set(arcs["slow"]) == set(arcs["fast"]), f"both corners have the same {len(shared)} clock-to-output tables")
-    slower = [key for key in shared if arcs["slow"][key] > arcs["fast"][key]]
-    judge(shared and len(slower) == len(shared), f"slow clock-to-output exceeds fast in {len(slower)} of {len(shared)} tables")
-    if shared:
-        late = [key for key in shared if key[2] == "late"]
-        worst = max(late, key=lambda key: arcs["slow"][key])
-        print(f"largest late clock-to-output: {worst[0]} from {worst[1]}, "
-              f"{arcs['slow'][worst]:.1f} ps slow, {arcs['fast'][worst]:.1f} ps fast", flush=True)
+        # Slow clock-to-output above fast
+        shared = sorted(set(arcs["slow"]) & set(arcs["fast"]))
+        judge(shared and set(arcs["slow"]) == set(arcs["fast"]),
+              f"{mode}: both corners have the same {len(shared)} clock-to-output tables")
+        slower = [key for key in shared if arcs["slow"][key] > arcs["fast"][key]]
+        judge(shared and len(slower) == len(shared),
+              f"{mode}: slow clock-to-output exceeds fast in {len(slower)} of {len(shared)} tables")
+        if shared:
+            late = [key for key in shared if key[2] == "late"]
+            worst = max(late, key=lambda key: arcs["slow"][key])
+            print(f"{mode}: largest late clock-to-output: {worst[0]} from {worst[1]}, "
+                  f"{arcs['slow'][worst]:.1f} ps slow, {arcs['fast'][worst]:.1f} ps fast", flush=True)
 
     # Parasitics of every net
     for corner in CORNERS:

@@ -9,7 +9,7 @@ set corner $::env(HANDOFF_CORNER)
 set flow(corners) [list $corner]
 load_stage final 0
 
-# Time the functional mode on the corner's parasitics
+# Time the mode on the corner's parasitics
 # The constraints come first, because a load set after read_spef is timed
 # wrongly until the file is read again.
 read_sdc $::env(HANDOFF_SDC)
