@@ -98,10 +98,12 @@ route_report: $(foreach stage,$(ROUTE_STAGES),$(MODES:%=$(BUILD)/reports/$(stage
 
 # Stage stamps hold the hashes of a stage's inputs and settings, and change
 # only when that content does, so a stage is redone for content, not dates.
+# Each make writes its own temporary file, because makes that run side by
+# side compute the same stamps.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*) | cut -c1-64; echo '$(SETTINGS_$*) $(TOOL_VERSIONS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(INPUTS_$*) | cut -c1-64; echo '$(SETTINGS_$*) $(TOOL_VERSIONS)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$*: inputs changed"; fi
 
 # Run a stage with its time, $(1) name and $(2) command
 define stage

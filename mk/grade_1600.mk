@@ -26,8 +26,8 @@ GRADE_PATCH_FILES = $(sort $(wildcard $(GRADE_PATCHES)/*.patch))
 GRADE_INPUTS_src = $(LOCK_BUILD)/src.sha256 $(GRADE_PATCH_FILES) mk/grade_1600.mk
 $(GRADE_STAMPS)/src.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(GRADE_INPUTS_src) | cut -c1-64; echo '$(GRADE_PATCH_FILES)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "1600 src: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(GRADE_INPUTS_src) | cut -c1-64; echo '$(GRADE_PATCH_FILES)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "1600 src: inputs changed"; fi
 $(GRADE_STAMPS)/src.sha: $(GRADE_INPUTS_src)
 
 $(GRADE_BUILD)/src.sha256: $(GRADE_STAMPS)/src.sha

@@ -29,8 +29,8 @@ LOCK_LIBERTY = $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_
 # Stamps by content, as the base's stamps are
 $(LOCK_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(LOCK_INPUTS_$*) | cut -c1-64; echo '$(LOCK_SETTINGS_$*) $(TOOL_VERSIONS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "lock_irq $*: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(LOCK_INPUTS_$*) | cut -c1-64; echo '$(LOCK_SETTINGS_$*) $(TOOL_VERSIONS)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "lock_irq $*: inputs changed"; fi
 
 # Run a stage with its time, $(1) name and $(2) command
 define lock_stage

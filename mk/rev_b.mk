@@ -24,8 +24,8 @@ REV_B_PATCH_FILES = $(sort $(wildcard $(REV_B_PATCHES)/*.patch))
 REV_B_INPUTS_src = $(LOCK_BUILD)/src.sha256 $(REV_B_PATCH_FILES) mk/rev_b.mk
 $(REV_B_STAMPS)/src.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(REV_B_INPUTS_src) | cut -c1-64; echo '$(REV_B_PATCH_FILES)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "rev_b src: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(REV_B_INPUTS_src) | cut -c1-64; echo '$(REV_B_PATCH_FILES)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "rev_b src: inputs changed"; fi
 $(REV_B_STAMPS)/src.sha: $(REV_B_INPUTS_src)
 
 $(REV_B_BUILD)/src.sha256: $(REV_B_STAMPS)/src.sha

@@ -161,11 +161,15 @@ handoff_views_rev_b: $(REV_B_DESIGN)
 	$(REV_B_HANDOFF_ENV) $(REV_B_MAKE) HANDOFF=$(REV_B_HANDOFF) SIGNOFF_CONFIG=$(REV_B_SIGNOFF_CONFIG) \
 	  HANDOFF_SPARES=1 INPUTS_handoff_virus='$(REV_B_VIRUS_INPUTS)' handoff_views
 
-# Revision B's checks that CI runs, ahead of the older layouts
+# Revision B's RTL checks
+.PHONY: ci-rev_b_function
+ci-rev_b_function: model_test_rev_b bench_rev_b idle_rules_rev_b reset_x_rev_b
+	$(MAKE) signoff_bench_rev_b REV_B_BENCH_CHECKS=lock,design,bench
+
+# Revision B's checks, one after another
 # Sign-off's mutants take about 3 minutes and are left to the sign-off, so
 # that CI stays near 30 minutes.
-ci-rev_b: model_test_rev_b bench_rev_b idle_rules_rev_b reset_x_rev_b
-	$(MAKE) signoff_bench_rev_b REV_B_BENCH_CHECKS=lock,design,bench
+ci-rev_b: ci-rev_b_function
 	$(MAKE) flow_rev_b
 	$(MAKE) early_rev_b layout_checks_rev_b hops_rev_b equivalence_rev_b scan_shift_rev_b reset_x_netlist_rev_b
 

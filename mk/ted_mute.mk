@@ -28,8 +28,8 @@ TED_MUTE_PATCH_FILES = $(wildcard $(TED_MUTE_PATCH_ORDER:%=$(TED_MUTE_PATCHES)/%
 TED_MUTE_INPUTS_src = $(REV_B_BUILD)/src.sha256 $(TED_MUTE_PATCH_FILES) mk/ted_mute.mk
 $(TED_MUTE_STAMPS)/src.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(TED_MUTE_INPUTS_src) | cut -c1-64; echo '$(TED_MUTE_PATCH_FILES)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "ted_mute src: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(TED_MUTE_INPUTS_src) | cut -c1-64; echo '$(TED_MUTE_PATCH_FILES)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "ted_mute src: inputs changed"; fi
 $(TED_MUTE_STAMPS)/src.sha: $(TED_MUTE_INPUTS_src)
 
 $(TED_MUTE_BUILD)/src.sha256: $(TED_MUTE_STAMPS)/src.sha
@@ -125,8 +125,8 @@ ted_mute: $(TED_MUTE_BUILD)/final.gds ted_mute_reports $(TED_MUTE_NETLIST)
 # Stamps by content, as the base's stamps are
 $(TED_MUTE_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(TED_MUTE_INPUTS_$*) | cut -c1-64; echo '$(TED_MUTE_SETTINGS_$*) $(TOOL_VERSIONS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "ted_mute $*: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(TED_MUTE_INPUTS_$*) | cut -c1-64; echo '$(TED_MUTE_SETTINGS_$*) $(TOOL_VERSIONS)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "ted_mute $*: inputs changed"; fi
 
 # Run a stage with its time, $(1) name and $(2) command
 define ted_mute_stage
@@ -155,12 +155,28 @@ ted_mute_base: $(REV_B_BUILD)/final.def
 	  || { echo "ted_mute: $(REV_B_BUILD)/final.def differs from revision B's released checksum"; exit 1; }
 	@echo "ted_mute: $(REV_B_BUILD)/final.def matches revision B's released checksum"
 
-# Revision B's spare list, which its routed check writes
-$(REV_B_BUILD)/spare_list.tsv: $(REV_B_BUILD)/final.def
-	$(REV_B_MAKE) check_routed
+# Free spares of a routed layout, $(1) DEF, which the next change reads
+# The routed check writes the same list among its results in minutes. This
+# one takes seconds and has no other writer, so the routed check can run
+# beside the change.
+define eco_spares
+	@mkdir -p $(dir $(1))logs
+	FLOW_SETUP=$(SETUP) FLOW_BUILD=$(dir $(1)) REVISION=b SPARE_DEF=$(1) SPARE_LIST=$@ \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/spare_list.tcl > $(dir $(1))logs/eco_spares.log 2>&1 \
+	  || { tail -5 $(dir $(1))logs/eco_spares.log; exit 1; }
+	@grep -e '^ok ' -e '^FAIL' -e '^spare_list:' $(dir $(1))logs/eco_spares.log | tail -3
+endef
+
+# Revision B's free spares
+$(REV_B_BUILD)/eco_spares.tsv: $(REV_B_BUILD)/final.def scripts/spare_list.tcl scripts/spare_report.tcl
+	$(call eco_spares,$(REV_B_BUILD)/final.def)
+
+# The change's free spares, for a change after it
+$(TED_MUTE_BUILD)/eco_spares.tsv: $(TED_MUTE_BUILD)/final.def scripts/spare_list.tcl scripts/spare_report.tcl
+	$(call eco_spares,$(TED_MUTE_BUILD)/final.def)
 
 # Rewire the spares and the version tie on a copy of revision B's database
-TED_MUTE_INPUTS_eco = $(REV_B_BUILD)/final.odb $(REV_B_BUILD)/final.def $(REV_B_BUILD)/spare_list.tsv $(TED_MUTE_SCRIPT) \
+TED_MUTE_INPUTS_eco = $(REV_B_BUILD)/final.odb $(REV_B_BUILD)/final.def $(REV_B_BUILD)/eco_spares.tsv $(TED_MUTE_SCRIPT) \
                       $(SETUP) $(FLOW_LIB) flow/$(DESIGN)/rev_b.tcl $(PNR_HOOKS)
 TED_MUTE_SETTINGS_eco = $(PNR_CMD) $(PNR_OPTIONS)
 $(TED_MUTE_STAMPS)/eco.sha: $(TED_MUTE_INPUTS_eco)
@@ -168,7 +184,7 @@ $(TED_MUTE_BUILD)/eco_patched.def: $(TED_MUTE_STAMPS)/eco.sha | ted_mute_base
 	@mkdir -p $(TED_MUTE_REPORTS)
 	cp $(REV_B_BUILD)/final.odb $(TED_MUTE_BUILD)/base.odb
 	cp $(REV_B_BUILD)/spare_plan.tsv $(TED_MUTE_BUILD)/spare_plan.tsv
-	$(call ted_mute_stage,eco,$(TED_MUTE_PNR_ENV) ECO_SPARES=$(REV_B_BUILD)/spare_list.tsv \
+	$(call ted_mute_stage,eco,$(TED_MUTE_PNR_ENV) ECO_SPARES=$(REV_B_BUILD)/eco_spares.tsv \
 	  $(call run_pnr,$(TED_MUTE_SCRIPT),$(TED_MUTE_LOGS)/eco.log))
 	@sed -n '/^eco: spares chosen/,/^eco: version/p' $(TED_MUTE_REPORTS)/eco_ted_mute.rpt
 $(TED_MUTE_BUILD)/eco_nets.txt $(TED_MUTE_BUILD)/spare_used.tsv: $(TED_MUTE_BUILD)/eco_patched.def
@@ -338,6 +354,33 @@ masks_bad_ted_mute: $(TED_MUTE_BUILD)/final.gds scripts/move_one_cell.py
 	  echo "masks_bad_ted_mute: FAIL, the comparison passed a GDS with a cell moved"; exit 1; \
 	fi
 	@grep -e ' layers changed:' -e FAIL $(TED_MUTE_BAD)/masks/compare.log | sed 's/^/masks_bad_ted_mute: /'
+
+# Spacing of the change's wires to the clock trunks by the trunks' non-default rule
+# The held routing saw the trunks as special wiring and spaced the new wires by
+# the layer rules alone. Both targets read the layout as it stands, so they name
+# final.def in the recipe only and never start its rebuild.
+TED_MUTE_TECH_LEF = $(PLATFORM)/lef/$(notdir $(shell sed -n 's/^set flow(tech_lef) //p' $(SETUP)))
+TED_MUTE_SPACING  = $(PYTHON) scripts/check_trunk_spacing.py --lef $(TED_MUTE_TECH_LEF) \
+                    --nets $(TED_MUTE_BUILD)/eco_nets.txt --nets $(TED_MUTE_BUILD)/eco_rewired.txt
+.PHONY: trunk_spacing_ted_mute trunk_spacing_bad_ted_mute
+trunk_spacing_ted_mute: scripts/check_trunk_spacing.py
+	@mkdir -p $(TED_MUTE_REPORTS)
+	$(TED_MUTE_SPACING) --def $(TED_MUTE_BUILD)/final.def > $(TED_MUTE_REPORTS)/trunk_spacing.txt 2>&1; \
+	  status=$$?; cat $(TED_MUTE_REPORTS)/trunk_spacing.txt; exit $$status
+
+# The spacing check seen failing on a copy with one segment of a change net
+# moved beside a trunk wire at the layer's own spacing
+trunk_spacing_bad_ted_mute: scripts/check_trunk_spacing.py scripts/move_wire_to_trunk.py
+	@mkdir -p $(TED_MUTE_BAD)/trunk
+	$(PYTHON) scripts/move_wire_to_trunk.py --def $(TED_MUTE_BUILD)/final.def --lef $(TED_MUTE_TECH_LEF) \
+	  --nets $(TED_MUTE_BUILD)/eco_nets.txt --out $(TED_MUTE_BAD)/trunk/final.def --expect $(TED_MUTE_BAD)/trunk/expected.txt
+	@if $(TED_MUTE_SPACING) --def $(TED_MUTE_BAD)/trunk/final.def > $(TED_MUTE_BAD)/trunk/check.log 2>&1; then \
+	  echo "trunk_spacing_bad_ted_mute: FAIL, the check passed a layout with a wire moved beside a trunk"; exit 1; \
+	fi
+	@grep -q -F -f $(TED_MUTE_BAD)/trunk/expected.txt $(TED_MUTE_BAD)/trunk/check.log \
+	  || { echo "trunk_spacing_bad_ted_mute: FAIL, the check did not name the moved pair"; tail -3 $(TED_MUTE_BAD)/trunk/check.log; exit 1; }
+	@grep -e ' FAIL ' -F -f $(TED_MUTE_BAD)/trunk/expected.txt $(TED_MUTE_BAD)/trunk/check.log | sed 's/^/trunk_spacing_bad_ted_mute: /'
+	@echo "trunk_spacing_bad_ted_mute: the check fails on the copy and names the moved pair"
 
 # Worst paths through the spares that the change took
 eco_paths_ted_mute: check_routed_ted_mute

@@ -7,26 +7,69 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: test test_rev_b test_released check_lags model_test cases_check bench signoff_bench early
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
-# Everything that CI runs: revision B, the 1.4 GHz layout, then the mute of
-# release 1.5 as a metal change on it, which ships, and beside them the
-# mute's function checks and the 1.6 GHz grade's RTL checks
-# Every make reads the patched sources and the SRAM views, which are made
-# first so that two makes never write them at once. The background log is
-# printed once both have ended. The grade's layout (make test_1600) and
-# release 1.2's base and ECO layouts (make test_released) are left out, since
-# a third full flow beside revision B's took CI to about an hour; make signoff
-# rebuilds all three for the checksum comparison.
+# Everything that CI runs: the RTL checks of every copy, and revision B, the
+# 1.4 GHz layout, with the mute of release 1.5 made in metal on it, which
+# ships
+# The patched sources, their design descriptions and the SRAM views are made
+# first, so that no two makes write them at once. The checks then run as make
+# jobs side by side, each after the layout that it reads. The grade's layout
+# (make test_1600) and release 1.2's base and ECO layouts (make
+# test_released) are left out, and make signoff rebuilds all three for the
+# checksum comparison.
+CI_JOBS ?= 6
 test:
-	$(MAKE) lock_irq_src ted_mute_src grade_src_1600 $(SRAM_LIBS)
-	@mkdir -p build
-	@{ $(MAKE) ci-ted_mute_function && $(MAKE) ci-1600_function; } > build/ci-function.log 2>&1 & function=$$!; \
-	  $(MAKE) test_rev_b && $(MAKE) ci-ted_mute_layout; revision=$$?; \
-	  wait $$function; status=$$?; \
-	  sed 's/^/ci-function: /' build/ci-function.log; \
-	  echo "test: revision B and release 1.5 exit status $$revision, mute and grade function exit status $$status"; \
-	  test $$revision -eq 0 -a $$status -eq 0
+	$(MAKE) lock_irq_src ted_mute_src grade_src_1600 $(SRAM_LIBS) $(REV_B_DESIGN) $(TED_MUTE_DESIGN) $(GRADE_DESIGN)
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-function ci-layout
+	@echo "test: all passed"
 
-# The RTL's own checks, then revision B's flow and checks (mk/rev_b_signoff.mk)
+# The RTL's own checks, then those of revision B's, the mute's and the
+# grade's copies, one after another
+.PHONY: ci-function ci-layout
+ci-function:
+	$(MAKE) -j1 check_lags model_test cases_check bench idle_rules signoff_bench coverage
+	$(MAKE) -j1 ci-rev_b_function
+	$(MAKE) -j1 ci-ted_mute_function
+	$(MAKE) -j1 ci-1600_function
+
+# Revision B's flow, then its checks and the mute's layout, each a job after
+# what it reads
+# The routed check writes the parasitics that the hops read and the spare
+# list of the hand-off, and the scan shift writes the cell models that the
+# reset simulation and the virus run read.
+CI_LAYOUT_JOBS = ci-rev_b_early ci-rev_b_hops ci-rev_b_views ci-rev_b_equivalence \
+                 ci-ted_mute_routed ci-ted_mute_wiring ci-ted_mute_equivalence ci-ted_mute_netlist ci-ted_mute_frozen
+.PHONY: ci-rev_b_flow ci-rev_b_routed ci-rev_b_netlist ci-ted_mute_build $(CI_LAYOUT_JOBS)
+ci-layout: $(CI_LAYOUT_JOBS)
+ci-rev_b_flow:
+	$(MAKE) flow_rev_b
+ci-rev_b_early: ci-rev_b_flow
+	$(MAKE) early_rev_b
+ci-rev_b_routed: ci-rev_b_flow
+	$(MAKE) layout_checks_rev_b
+ci-rev_b_hops: ci-rev_b_routed
+	$(MAKE) hops_rev_b
+ci-rev_b_netlist: ci-rev_b_flow
+	$(MAKE) scan_shift_rev_b
+	$(MAKE) reset_x_netlist_rev_b
+ci-rev_b_views: ci-rev_b_routed ci-rev_b_netlist
+	$(MAKE) handoff_views_rev_b
+ci-rev_b_equivalence: ci-rev_b_flow
+	$(MAKE) equivalence_rev_b
+ci-ted_mute_build: ci-rev_b_flow
+	$(MAKE) ted_mute
+ci-ted_mute_routed: ci-ted_mute_build
+	$(MAKE) check_routed_ted_mute
+ci-ted_mute_wiring: ci-ted_mute_build
+	$(MAKE) clock_wiring_ted_mute masks_ted_mute trunk_spacing_bad_ted_mute
+ci-ted_mute_equivalence: ci-ted_mute_build
+	$(MAKE) equivalence_ted_mute
+ci-ted_mute_netlist: ci-ted_mute_build
+	$(MAKE) scan_shift_ted_mute
+	$(MAKE) reset_x_netlist_ted_mute
+ci-ted_mute_frozen: ci-ted_mute_build
+	$(MAKE) frozen_ted_mute
+
+# The RTL's own checks, then revision B's flow and checks, one after another
 test_rev_b: check_lags model_test cases_check bench idle_rules signoff_bench coverage ci-rev_b handoff_views_rev_b
 
 # Release 1.2's base and lock-loss ECO layouts with their checks, outside CI
