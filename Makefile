@@ -301,3 +301,4 @@ include mk/rev_b.mk
 include mk/rev_b_signoff.mk
 include mk/bist_entry.mk
 include mk/ted_mute.mk
+include mk/model_check.mk
