@@ -326,8 +326,9 @@ run, and says which views it left out.
      - Outline, signal pins on M4 and M5 at the edges, VDD and VSS pins on
        the M8 and M9 straps, and every layer obstructed over the outline
    * - Liberty
-     - ``bayeux_tce_slow.lib``, ``bayeux_tce_fast.lib``
-     - Timing model of the functional mode at SS and at FF
+     - ``bayeux_tce_slow.lib``, ``bayeux_tce_fast.lib`` and the shift and
+       BIST models below
+     - Timing models of each mode at SS and at FF
    * - Netlist
      - ``bayeux_tce.v``
      - The final netlist with the scan chains, without fill, decap and tap
@@ -357,10 +358,64 @@ run, and says which views it left out.
      - Each view's sha256, the commit and work-tree state it was built from,
        and the run that made it
 
+Each mode has a timing model at SS and one at FF. Every file holds the cell
+``bayeux_tce`` in a library named after the file (``bayeux_tce_shift_slow``
+and so on), so you load one mode's model for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - corner
+     - what it holds
+   * - ``bayeux_tce_slow.lib``
+     - function
+     - SS
+     - The arcs of the sample, east and bus ports, of ``scan_in``, and of
+       ``mbist_done`` and ``mbist_fail``. ``test_mode``, ``scan_en`` and
+       ``mbist_en`` are held low, so they and ``scan_out`` have no arcs
+   * - ``bayeux_tce_fast.lib``
+     - function
+     - FF
+     - The same arcs at FF
+   * - ``bayeux_tce_shift_slow.lib``
+     - scan shift
+     - SS
+     - Setup and hold of every ``scan_in`` and of ``scan_en`` on both
+       clocks, clock-to-output of every ``scan_out`` from its chain's clock
+       and an arc from ``scan_en`` to it, and setup and hold of
+       ``mbist_en`` and ``rst_sample_n``. ``test_mode`` is held high and
+       has no arc
+   * - ``bayeux_tce_shift_fast.lib``
+     - scan shift
+     - FF
+     - The same arcs at FF
+   * - ``bayeux_tce_mbist_slow.lib``
+     - memory BIST
+     - SS
+     - Clock-to-output of ``mbist_done`` and ``mbist_fail`` from
+       ``clk_sample`` and the functional arcs. ``mbist_en`` is held high and
+       has no arc
+   * - ``bayeux_tce_mbist_fast.lib``
+     - memory BIST
+     - FF
+     - The same arcs at FF
+
+The BIST models equal the functional ones but for the library name, because
+the two modes differ only in the value at which they hold ``mbist_en`` and
+every BIST path ends inside the block. Only the shift models time
+``mbist_en``, into its synchronizer on ``clk_sample``. A Liberty model holds no
+clock period, and its ``minimum_period`` is the block's own limit (689.7 ps on
+``clk_sample`` and 849.0 ps on ``hclk`` at SS) in every mode. Take the 5 ns
+shift clocks from ``bayeux_tce_shift.sdc``. ``hburst``, ``hprot``,
+``htrans[0]`` and ``hwdata[31:16]`` have no arc in any model, because the
+block times no path from them.
+
 Each timing model is written in a session that loads only its own corner's
 libraries and SPEF, because with both corners loaded the fast model would take
 the slow clock-to-output and hide hold misses at the top. The models come from
-the functional SDC without its ``set_driving_cell`` lines, so no arc includes
+their mode's SDC without its ``set_driving_cell`` lines, so no arc includes
 the assumed ``BUFx4_ASAP7_75t_L``, and you time the chip's own driver of each
 input. The setup and hold checks of the inputs include the block's derates.
 The clock-to-output arcs do not, so derate the cell ``bayeux_tce`` with
@@ -390,7 +445,16 @@ sign-off run of the current DEF and the before maps from another DEF, and:
 - the LEF's signal pins and the pins of each Liberty cell ``bayeux_tce`` equal
   the netlist's ports, with the same directions,
 - the VDD and VSS pins of the LEF lie on M8 and M9 only,
-- every clock-to-output table of the slow model exceeds the fast one's,
+- every clock-to-output table of each mode's slow model exceeds the fast
+  one's,
+- each mode's models come from its SDC without the ``set_driving_cell`` lines,
+  no port that the SDC holds has an arc, and each clock's minimum period fits
+  the mode's period,
+- the shift SDC clocks both clocks at 5 ns, and the shift models have setup
+  and hold on every ``scan_in`` and on ``scan_en`` and clock-to-output on every
+  ``scan_out``, each from the clock of its chain or delay,
+- the BIST models have clock-to-output on ``mbist_done`` and ``mbist_fail``
+  from ``clk_sample``,
 - each SPEF names the design and its ports and holds ``*D_NET`` entries,
 - each SDC creates both clocks, names only ports of the netlist, and holds no
   Tcl of the project and no library name,
@@ -402,6 +466,160 @@ block is registered, each scan output behind one AND gate with ``scan_en``,
 so no Liberty arc passes through an SRAM, but the
 internal timing that stands behind the views rests on that model and is an
 estimate.
+
+Timing models against the flat layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model_check_ted_mute`` times every port bit of release 1.5's block in a
+small chip-level context, in each mode at SS and at FF, once with the block
+as its Liberty model and once flat, with the hand-off netlist and its SPEF
+read into the instance. It compares the worst setup and hold slack of the
+paths through each port and fails when a model slack lies outside its
+tolerance of the flat one, or when only one of the two runs has a path. Of
+the build it reads only the views in ``build/handoff_ted_mute/`` and the SRAM
+views in ``build/lib/``, and it writes
+``build/model_check/model_check.tsv`` with every port's slacks and
+``model_check.txt`` with a summary by interface. The fourteen sessions take
+under a minute on one thread.
+
+The context holds one instance of ``bayeux_tce`` and a
+``DFFHQNx1_ASAP7_75t_L`` at every port bit on the port's clock, a launch
+register for each input and a capture register for each output. ``scan_en``
+and ``test_mode``, which have budgets on both clocks, are launched on
+``clk_sample``, so their paths to ``hclk`` registers cross clocks. Both clocks
+enter at top ports with an ideal edge and with the periods, uncertainties and
+case analysis of the mode's hand-off SDC, and ``rst_sample_n`` is timed in
+scan shift only. Each outside path takes exactly its port budget. The launch
+register's clock-to-output is the budget at its latest and 0 at its earliest,
+and the capture register's setup and hold checks are the budget and 0. The
+outside registers are clocked with an ideal latency at the block's mean clock
+arrival, which a first session of each corner measures on the flat block at
+the reference registers of the hand-off SDC, midway between the early and the
+late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+     - SS
+     - FF
+   * - ``clk_sample``
+     - ``u_lsq.y_q[5]$_DFFE_PP_/CLK``
+     - 270.8 ps
+     - 161.2 ps
+   * - ``hclk``
+     - ``u_regs.irq_status[4]$_DFF_P_/CLK``
+     - 279.5 ps
+     - 162.4 ps
+
+Both runs derate as the block's SDC does, 5% on cells and nets and 10% on the
+SRAMs. In the model run this derates the cell ``bayeux_tce`` with
+``-cell_delay``, as section Hand-off views asks, and leaves its checks as
+written. The outside registers are not derated, and every session fails
+unless each outside path arrives or is required exactly at its budget.
+
+The top's wires are ideal, but a SPEF of zero capacitance joins each outside
+pin to the block's pin. Without it the router's timer cannot join the block's
+port nets to the outside pins and lumps those nets, which drops about 0.5 ps
+of wire between the clock pins and the first clock buffers. Each launch
+register takes its data from a port of its own, because the router's timer
+takes inputs of a gate that carry one signal as switching together. With one
+source for all of them, the flat run read up to 7 ps worse setup and 14 ps
+worse hold on ``hready``, ``hsel`` and ``htrans[1]``, which meet in one gate.
+
+The tolerance follows from what the model leaves out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setup
+     - hold
+     - reason
+   * - Common clock path pessimism between the outside and inside registers
+     - 0
+     - 0
+     - Their clock paths part at the top port, where the early and the late
+       arrival are equal, so neither run credits any pessimism
+   * - Derates on the clock-to-output arcs and on the block's clock tree
+     - 0
+     - 0
+     - The checks hold the block's derates, and the clock-to-output arcs take
+       the cell's 5% as every cell and net of the flat block does
+   * - Clock port driver and slew
+     - 0
+     - 0
+     - The ideal edge is the tables' first point and the edge that the
+       models were written with
+   * - Output load
+     - 0.66 ps
+     - 0.60 ps
+     - The clock-to-output tables hold the pin's own capacitance and 1.44 fF,
+       and the port drivers' tables (``HB1xp67``, ``HB2xp67``, ``BUFx2``,
+       ``BUFx3``) bend at 0.72 fF between them. At input slews up to 160 ps
+       (the drivers see 120 ps at most) the kit's curve lies at most 0.63 ps
+       from the model's line at SS and 0.31 ps at FF, at the late and the
+       early derate
+   * - Interpolation of the input checks
+     - 0.33 ps
+     - 0.33 ps
+     - Linear between the tables' slew points below 40 ps, bounded by the
+       tables' second differences
+   * - Input load
+     - 4.1 ps per fF
+     - 4.1 ps per fF
+     - The model holds each input's port net as its pin capacitance, so the
+       outside driver's slew may move by its slope (12.45 ps/fF for
+       ``DFFHQNx1`` at SS) times the net's wire capacitance from the SPEF,
+       which the checks read at 0.33 ps/ps at most
+   * - Rounding of the tables to 0.01 ps
+     - 0.01 ps
+     - 0.01 ps
+     -
+
+Rounded up, the tolerance is 0.7 ps for setup and 0.65 ps for hold on every
+output, and 0.35 ps plus 4.1 ps per fF of the port net's wire on every input.
+That gives 0.4 to 1.5 ps on most inputs, 4.0 ps on ``hsel``, 9.8 ps on
+``rst_sample_n`` and 29.3 ps on ``mbist_en``, whose nets run furthest inside
+the block. On the release 1.5 views every port is within its tolerance, and
+the same ports are untimed in both runs, 44 in function and BIST and 25 in
+scan shift, those held by case analysis among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - largest setup difference
+     - largest hold difference
+     - closest to its tolerance
+   * - func, mbist
+     - SS
+     - -0.54 ps, ``hsize[0]`` (0.88 ps)
+     - -0.50 ps, ``hrdata[19]`` (0.65 ps)
+     - ``hrdata[19]`` hold, 77%
+   * - func, mbist
+     - FF
+     - -0.30 ps, ``hsize[0]`` (0.88 ps)
+     - -0.17 ps, ``tgt_laser_power[2]`` (0.65 ps)
+     - ``hsize[0]`` setup, 34%
+   * - shift
+     - SS
+     - -0.54 ps, ``hsize[0]`` (0.88 ps)
+     - -0.50 ps, ``hrdata[19]`` (0.65 ps)
+     - ``hrdata[19]`` hold, 77%
+   * - shift
+     - FF
+     - -0.30 ps, ``hsize[0]`` (0.88 ps)
+     - -0.17 ps, ``tgt_laser_power[2]`` (0.65 ps)
+     - ``hsize[0]`` setup, 34%
+
+A difference is the model's slack less the flat one, so a negative setup
+difference is a pessimistic model. ``make model_check_bad_ted_mute`` raises
+the clock-to-output tables of ``ted_error[5]`` by 30 ps in a copy of the slow
+functional model and passes only when the comparison fails at that port alone,
+where it reads -31.5 ps for setup and +28.2 ps for hold.
 
 Rebuilding and checking the block
 ---------------------------------
@@ -550,3 +768,128 @@ Releases
        alone on revision B: no cell, pin, chain or clock net changes. Take
        the new netlist, SPEF, Liberty and GDS; the LEF and the bump map are
        revision B's. Masks M2 to M7 and V1 to V6 change
+
+Make targets
+------------
+
+Every target runs from the repository's root and writes into ``build/``.
+Section 1.6 GHz grade lists the grade's own targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make signoff``
+     - Looks up every tool and module it needs, cleans the build, rebuilds
+       release 1.2's base and ECO, the 1.6 GHz grade and revision B to GDS,
+       makes release 1.5's metal change on revision B, compares the five
+       DEFs with ``signoff/released_def.sha256``, and then runs the change's
+       project checks, its whole sign-off
+       (``signoff/bayeux_tce_ted_mute.toml``), the IR hot-spot check and its
+       hand-off in ``build/handoff_ted_mute/`` (``make judge_ted_mute``)
+   * - ``make signoff_ted_mute``
+     - The same for the change alone, on a revision B that it builds
+   * - ``make ted_mute``, ``make handoff_ted_mute``
+     - Make the change and its views
+   * - ``make eco_picture_ted_mute``
+     - Draws the change's wires
+   * - ``make eco_route_selftest``
+     - Tries the held routing, the splice and both wiring comparisons on
+       revision B's layout
+   * - ``make signoff_rev_b``
+     - Revision B alone, from a clean build of it, with
+       ``signoff/bayeux_tce_rev_b.toml`` and the hand-off in
+       ``build/handoff_rev_b/``
+   * - ``make flow_rev_b``, ``make handoff_rev_b``
+     - Build revision B and its views
+   * - ``make spare_bad_rev_b``
+     - Shows the floorplan check failing on layouts without a spare cluster
+       or a version tie
+   * - ``make hops_rev_b``, ``make hops_lock_irq``
+     - Time the timing-error hops of revision B and of release 1.2
+   * - ``make signoff_lock_irq``
+     - Release 1.2's ECO layout with its project checks, sign-off
+       (``signoff/bayeux_tce_lock_irq.toml``), hot spots and hand-off in
+       ``build/handoff_lock_irq/``
+   * - ``make retime_1600``
+     - Times release 1.2's layout at the grade's constraints
+   * - ``make signoff_base``
+     - The same for release 1.1's layout alone, with
+       ``signoff/bayeux_tce.toml`` and the hand-off in ``build/handoff/``
+   * - ``make lock_irq``
+     - The patched copy, its synthesis, the cones and the ECO on the base's
+       routed database, into ``build/lock_irq/``
+   * - ``make eco gds``
+     - The routed, ECO-repaired layout of the base and its GDS
+   * - ``make handoff``
+     - The views for chip integration in ``build/handoff/`` (section
+       Hand-off views), after a whole sign-off or with its own sign-off power
+       and IR runs
+   * - ``make ir_maps``, ``make ir_split``, ``make ir_hotspots``
+     - IR maps and region tables of a sign-off run, the drop below the mesh,
+       and the hot spots by the plan's rule at the run's supply
+   * - ``make flow``
+     - Synthesis, floorplan, scan swap, global placement, scan stitch, legal
+       placement, reports and the picture, under ``build/flow/``
+   * - ``make bench``
+     - Every run of the testbench (``scripts/run_bench.sh``)
+   * - ``make bist_entry``
+     - The BIST-entry window at both sample clocks (``tests/bist_entry/``,
+       ``scripts/bist_entry.sh``), on the ECO's copy and the grade's copy,
+       outside CI. ``BIST_ENTRY_ARGS`` passes a window or offsets to the
+       script.
+   * - ``make test``
+     - What CI runs
+   * - ``make test_1600``, ``make test_released``
+     - The grade's layout and release 1.2's base and ECO layouts with their
+       checks, outside CI
+   * - ``python3 model/gen_cases.py``
+     - Writes the cases in ``tests/cases/``
+
+Repository folders
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - The RTL, one module per file
+   * - ``tb/``
+     - The testbench and the project's own SRAM and clock-gate simulation
+       models
+   * - ``model/``
+     - The bit-exact reference model and the case generator
+   * - ``tests/cases/``
+     - Generated cases, one folder per bench run
+   * - ``constraints/``
+     - SDC of the modes ``func``, ``shift`` and ``mbist``
+   * - ``flow/``
+     - The Tcl flow library, the block's setup, floorplan, clock and ECO
+       files, and the stage scripts
+   * - ``tools/``
+     - Everything that names the team's tools
+   * - ``scripts/``
+     - The project's own checks
+   * - ``eco/lock_irq/``
+     - The RTL, model, case generator and testbench patches of release 1.2's
+       ECO
+   * - ``speed_grade/1600/``
+     - The 1.6 GHz grade's patches of its copy: reference model, cases, model
+       self-tests and four-state test at 625 ps
+   * - ``rev_b/``
+     - Revision B's patches of its copy: the version wrapper and the tie
+       cells' simulation models
+   * - ``eco/ted_mute/``
+     - The RTL, model, case generator, testbench and idle-rule patches of
+       release 1.5's mute
+   * - ``signoff/``
+     - The sign-off configurations of the base, the ECO, the 1.6 GHz grade,
+       revision B and the mute, the locked limits and the released layouts'
+       DEF checksums
+   * - ``doc/``
+     - Plan, interface, design review and integration notes
+   * - ``runs/``
+     - The table of runs and their records

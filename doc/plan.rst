@@ -2098,3 +2098,25 @@ cell and every clock net's wiring as in revision B, changed the masks of M2
 to M7 and V1 to V6 only, and met every target with revision B's margins:
 +34.6 ps of setup at SS, +7.3 ps of hold at FF, 83.1 mW with drops of 1.72%
 on VDD and 1.49% on VSS (run record Timing-error mute).
+
+Checks of the change
+^^^^^^^^^^^^^^^^^^^^
+
+From release 1.5 ``make signoff`` makes the change after it rebuilds
+revision B, compares the change's DEF with its released checksum as well,
+and judges the change, because the hand-off ships it. Revision B keeps a
+target of its own (``make signoff_rev_b``).
+
+The change has no placed stage, so its floorplan check measures utilization
+on revision B's placed design, whose cells and places the change keeps.
+Release 1.2's ECO check measured its routed layout instead. Without a name
+to go by, the equivalence check found no partner for the spare flip-flop that
+implements ``cfg_ted_mute`` and ended undecided. The change therefore writes
+a table that pairs the two registers by name, and the check reads it.
+
+The spare flip-flops are fixed but not ``dont_touch`` (section Spare cells),
+so a repair in a later flow could resize them. The change runs no repair of
+its own. Its one ``NAND2x1`` drives the reset pins of the 13 east gates over
+51 um, and no spare ``BUFx2`` was put behind it, since the worst data slew of
+294 ps at SS passes the 320 ps limit and every further net is one more net to
+route (run record Timing-error mute).
