@@ -243,23 +243,25 @@ check_tools:
 	  --commands "$(SIGNOFF_COMMANDS)" --modules "$(SIGNOFF_MODULES)"
 
 # Whole sign-off of the release from a clean build, outside CI
-# Release 1.2's base and lock-loss ECO, the 1.6 GHz grade of release 1.3 and
-# layout revision B are rebuilt, and every DEF must equal its released one.
-# The mute of release 1.5 is then made in metal on revision B, its DEF must
-# equal the released one too, and it is judged with its project checks, the
-# IR hot spots of its sign-off run and its hand-off (mk/ted_mute.mk), since it
-# is what the hand-off ships. Revision B, release 1.2's ECO layout and the
-# 1.6 GHz grade keep their own targets, signoff_rev_b, signoff_lock_irq and
-# signoff_1600.
+# Release 1.2's base and ECO, the 1.6 GHz grade of release 1.3, layout
+# revision B, the mute of release 1.5 and the trunk-spacing change of release
+# 1.6 are rebuilt, each change after make has matched its base with the
+# released checksum, and every DEF must equal its released one. The last
+# change is judged with its project checks, the IR hot spots of its sign-off
+# run and its hand-off with the chip-level check of its timing models
+# (mk/trunk_fix.mk), since it is what the hand-off ships. The other layouts
+# keep their own targets, signoff_ted_mute, signoff_rev_b, signoff_lock_irq
+# and signoff_1600.
 signoff:
 	$(MAKE) check_tools CHECK_FOR=signoff
-	$(MAKE) clean clean_lock_irq clean_1600 clean_rev_b clean_ted_mute
+	$(MAKE) clean clean_lock_irq clean_1600 clean_rev_b clean_ted_mute clean_trunk_fix
 	$(MAKE) lock_irq
 	$(MAKE) flow_1600
 	$(MAKE) flow_rev_b
 	$(MAKE) ted_mute
+	$(MAKE) trunk_fix
 	$(MAKE) released_def
-	$(MAKE) judge_ted_mute
+	$(MAKE) judge_trunk_fix
 
 # Whole sign-off of the base layout from a clean build, with the project's own
 # checks, the IR hot spots at sign-off's corner and the hand-off views
@@ -301,4 +303,5 @@ include mk/rev_b.mk
 include mk/rev_b_signoff.mk
 include mk/bist_entry.mk
 include mk/ted_mute.mk
+include mk/trunk_fix.mk
 include mk/model_check.mk

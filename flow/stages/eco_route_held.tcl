@@ -156,6 +156,86 @@ proc special_print {net} {
   return [list $count $sum]
 }
 
+# Keep the router off the nets of a non-default rule by that rule's spacing
+# Held as special wiring, such a net is spaced from the listed nets by the
+# layer rules alone. With ECO_KEEPOUT_RULE set, each of its shapes under the
+# rule gets a routing obstruction bloated by the rule's spacing less the
+# layer's, in this session only, since the splice takes no obstruction. Taper
+# paths to the pins are under the default rule and get none.
+set keepout_rule [expr {[info exists ::env(ECO_KEEPOUT_RULE)] ? $::env(ECO_KEEPOUT_RULE) : ""}]
+if {$keepout_rule ne ""} {
+  set rule [$block findNonDefaultRule $keepout_rule]
+  if {$rule eq "NULL"} {
+    stop "no non-default rule $keepout_rule in $::env(ECO_HELD_DEF)"
+  }
+  set margins [dict create]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+      dict set margins [$layer getName] [list $layer [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]]
+    }
+  }
+  note "keep-out margins of $keepout_rule: [join [lmap {name item} $margins {format {%s %d} $name [lindex $item 1]}] {, }]"
+
+  proc keep_out {layer_name x0 y0 x1 y1} {
+    if {![dict exists $::margins $layer_name]} {
+      return 0
+    }
+    lassign [dict get $::margins $layer_name] layer margin
+    lappend ::keepouts [odb::dbObstruction_create $::block $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    return 1
+  }
+
+  set keepouts {}
+  set keepout_nets 0
+  set keepout_wires 0
+  set keepout_vias 0
+  set obstructions 0
+  foreach net [$block getNets] {
+    set net_rule [$net getNonDefaultRule]
+    if {$net_rule eq "NULL" || [$net_rule getName] ne $keepout_rule || [dict exists $listed $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr keepout_nets
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      set under_rule [expr {[$path cget -rule] ne "NULL"}]
+      while {[$paths getNextShape $path_shape]} {
+        if {!$under_rule} {
+          continue
+        }
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          incr obstructions [keep_out [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          incr keepout_wires
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          incr obstructions [keep_out [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                               [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+        incr keepout_vias
+      }
+    }
+  }
+  note "keep-out of $keepout_rule: $keepout_nets nets, $keepout_wires wires and $keepout_vias vias under the rule, $obstructions obstructions"
+  if {$keepout_nets == 0 || $obstructions == 0} {
+    stop "no held net carries $keepout_rule, so nothing is kept out"
+  }
+}
+
 # Hold every other net, clock nets first
 # Nets without wiring are marked special too, so that the router takes up the
 # listed nets alone.
@@ -213,11 +293,54 @@ global_route -verbose
 set global_seconds [seconds_since $route_start]
 set detail_start [clock milliseconds]
 set drc_report [file rootname $::env(ECO_REPORT)].drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+if {$keepout_rule eq ""} {
+  detailed_route -output_drc $drc_report -verbose 1
+} else {
+  detailed_route -output_drc [file rootname $::env(ECO_REPORT)].keepout.drc.rpt -verbose 1
+}
 set violations [drt::detailed_route_num_drvs]
 set detail_seconds [seconds_since $detail_start]
 note "routed nets: [dict size $listed]"
 note "violations after detailed route: $violations"
+
+# Check the routed layout again without the keep-outs
+# The router marks each obstruction against the trunk that it surrounds and
+# against held wires beside it, although neither is routed here. Without the
+# obstructions the router loads the routed nets as they stand, so its count
+# is that of the layout that the splice gives.
+if {$keepout_rule ne ""} {
+  proc wire_print {net} {
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      lappend shapes [list [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $shapes
+  }
+  set prints [dict create]
+  dict for {net name} $listed {
+    if {[$net getWire] ne "NULL"} {
+      dict set prints $net [wire_print $net]
+    }
+  }
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  note "violations with the keep-outs in place: $violations"
+  set check_start [clock milliseconds]
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set kept 0
+  dict for {net print} $prints {
+    if {[$net getWire] ne "NULL" && [wire_print $net] eq $print} {
+      incr kept
+    }
+  }
+  note "violations without the keep-outs: $violations, in [seconds_since $check_start] s"
+  note "listed nets whose wires the check without keep-outs left as routed: $kept of [dict size $listed]"
+}
 
 # Collect the boxes of a net's wire, each segment and each via as a group
 proc wire_boxes {net} {
