@@ -138,7 +138,8 @@ handoff_1600: $(GRADE_DESIGN)
 	  VIRUS_PERIOD_NS=$(GRADE_PERIOD_NS) INPUTS_handoff_virus='$(GRADE_VIRUS_INPUTS)' handoff
 
 # Released layouts against their checksums: release 1.2's base and ECO, the
-# 1.6 GHz grade of release 1.3 and revision B of release 1.4
+# 1.6 GHz grade of release 1.3, revision B of release 1.4 and the metal
+# changes of releases 1.5 and 1.6
 # A grade or revision setting that leaks into the shared scripts moves these DEFs.
 released_def:
 	sha256sum -c signoff/released_def.sha256

@@ -1,7 +1,7 @@
 # Hand-off timing models against the flat layout, in a chip-level context
 
 MODEL_CHECK         ?= build/model_check
-MODEL_CHECK_FROM    ?= build/handoff_ted_mute
+MODEL_CHECK_FROM    ?= build/handoff_trunk_fix
 MODEL_CHECK_MODES   := func shift mbist
 MODEL_CHECK_VIEWS   := slow fast
 MODEL_CHECK_CORNER_slow := ss
@@ -19,7 +19,7 @@ MODEL_CHECK_BAD_PS  ?= 30
 # folder has rules for them, so the rules below stand only in the other makes.
 ifneq ($(abspath $(HANDOFF)),$(abspath $(MODEL_CHECK_FROM)))
 
-.PHONY: model_check_ted_mute model_check_bad_ted_mute model_check_inputs
+.PHONY: model_check model_check_bad model_check_inputs
 
 # Model of a mode and view, the functional ones under the hand-off's first names
 model_check_lib = $(MODEL_CHECK_FROM)/$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
@@ -77,7 +77,7 @@ $(foreach mode,$(MODEL_CHECK_MODES),$(foreach view,$(MODEL_CHECK_VIEWS),$(eval $
 MODEL_CHECK_RUNS := $(foreach case,$(MODEL_CHECK_CASES),$(call model_check_folder,$(case))/model.tsv $(call model_check_folder,$(case))/flat.tsv)
 MODEL_CHECK_COMPARE = $(PYTHON) scripts/compare_models.py compare --spef $(MODEL_CHECK_FROM)/$(DESIGN)_slow.spef
 
-model_check_ted_mute: $(MODEL_CHECK_RUNS) scripts/compare_models.py
+model_check: $(MODEL_CHECK_RUNS) scripts/compare_models.py
 	$(MODEL_CHECK_COMPARE) $(foreach case,$(MODEL_CHECK_CASES),--case $(word 1,$(subst _, ,$(case))) \
 	  $(MODEL_CHECK_CORNER_$(word 2,$(subst _, ,$(case)))) $(call model_check_folder,$(case))) \
 	  --tsv $(MODEL_CHECK)/model_check.tsv --summary $(MODEL_CHECK)/model_check.txt
@@ -93,16 +93,26 @@ $(MODEL_CHECK_BAD)/func_ss/model.tsv: $(MODEL_CHECK_BAD)/$(DESIGN)_slow.lib $(MO
     $(MODEL_CHECK_FROM)/$(DESIGN).lef $(MODEL_CHECK_TIMING)
 	$(call model_check_run,model,slow,$@,CHIP_CONTEXT=$(MODEL_CHECK)/func_ss CHIP_MODEL=$<)
 
-model_check_bad_ted_mute: $(MODEL_CHECK_BAD)/func_ss/model.tsv $(MODEL_CHECK)/func_ss/flat.tsv scripts/compare_models.py
+model_check_bad: $(MODEL_CHECK_BAD)/func_ss/model.tsv $(MODEL_CHECK)/func_ss/flat.tsv scripts/compare_models.py
 	cp $(MODEL_CHECK)/func_ss/ports.tsv $(MODEL_CHECK)/func_ss/flat.tsv $(MODEL_CHECK_BAD)/func_ss/
 	@$(MODEL_CHECK_COMPARE) --case func ss $(MODEL_CHECK_BAD)/func_ss --tsv $(MODEL_CHECK_BAD)/model_check.tsv \
 	  --summary $(MODEL_CHECK_BAD)/model_check.txt > $(MODEL_CHECK_BAD)/compare.log; \
 	  status=$$?; grep "FAIL\|largest" $(MODEL_CHECK_BAD)/compare.log; \
 	  failed=$$(sed -n 's/^compare_models: FAIL func ss \([^:]*\):.*/\1/p' $(MODEL_CHECK_BAD)/compare.log | tr '\n' ' '); \
 	  if [ $$status -eq 1 ] && [ "$$failed" = "$(MODEL_CHECK_BAD_PIN) " ]; then \
-	    echo "model_check_bad_ted_mute: the comparison fails on the raised model at $(MODEL_CHECK_BAD_PIN) alone"; \
+	    echo "model_check_bad: the comparison fails on the raised model at $(MODEL_CHECK_BAD_PIN) alone"; \
 	  else \
-	    echo "model_check_bad_ted_mute: FAIL the comparison gave $$status with misses at '$$failed', expected 1 at $(MODEL_CHECK_BAD_PIN)"; exit 1; \
+	    echo "model_check_bad: FAIL the comparison gave $$status with misses at '$$failed', expected 1 at $(MODEL_CHECK_BAD_PIN)"; exit 1; \
 	  fi
 
 endif
+
+# Both checks on the views of a layout's hand-off, $(1) layout name and $(2) hand-off folder
+define model_check_layout
+.PHONY: model_check_$(1)
+model_check_$(1):
+	$$(MAKE) --no-print-directory -j$$(THREADS) MODEL_CHECK_FROM=$(2) MODEL_CHECK=build/model_check_$(1) model_check
+	$$(MAKE) --no-print-directory MODEL_CHECK_FROM=$(2) MODEL_CHECK=build/model_check_$(1) model_check_bad
+endef
+$(eval $(call model_check_layout,ted_mute,build/handoff_ted_mute))
+$(eval $(call model_check_layout,trunk_fix,build/handoff_trunk_fix))

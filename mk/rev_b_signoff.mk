@@ -116,15 +116,21 @@ spare_bad_rev_b: rev_b_src
 
 # Failing endpoints by unit and cause and the timing-error hops of a routed
 # layout at 714 ps in every mode, $(1) DEF, $(2) parasitics and $(3) folder
+# The three modes are timed side by side, each in a session of its own.
 define layout_timing
 	@test -s $(2) || { echo "layout_timing: no parasitics $(2)"; exit 1; }
 	@mkdir -p $(3)
-	@for mode in $(MODES); do \
+	@pids=; for mode in $(MODES); do \
 	  FLOW_SETUP=$(SETUP) GRADE_DEF=$(1) GRADE_SPEF=$(2) GRADE_SDC=$(call sdc_for,$$mode) GRADE_MODE=$$mode \
 	    GRADE_OUT=$(3) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/grade_timing.tcl \
-	    > $(3)/$$mode.log 2>&1 || { tail -5 $(3)/$$mode.log; exit 1; }; \
-	  grep '^grade_timing: [a-z]* [a-z]* at' $(3)/$$mode.log; \
-	done
+	    > $(3)/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for mode in $(MODES); do \
+	  grep '^grade_timing: [a-z]* [a-z]* at' $(3)/$$mode.log \
+	    || { tail -5 $(3)/$$mode.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
 	$(PYTHON) scripts/grade_classes.py $(3)
 endef
 

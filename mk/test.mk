@@ -8,8 +8,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
 # Everything that CI runs: the RTL checks of every copy, and revision B, the
-# 1.4 GHz layout, with the mute of release 1.5 made in metal on it, which
-# ships
+# 1.4 GHz layout, with the metal changes of releases 1.5 and 1.6 on it, the
+# last of which ships
 # The patched sources, their design descriptions and the SRAM views are made
 # first, so that no two makes write them at once. The checks then run as make
 # jobs side by side, each after the layout that it reads. The grade's layout
@@ -31,14 +31,19 @@ ci-function:
 	$(MAKE) -j1 ci-ted_mute_function
 	$(MAKE) -j1 ci-1600_function
 
-# Revision B's flow, then its checks and the mute's layout, each a job after
-# what it reads
+# Revision B's flow, then its checks, the mute's layout on it and the
+# trunk-spacing change on that, which ships, each check a job after what it
+# reads
 # The routed check writes the parasitics that the hops read and the spare
-# list of the hand-off, and the scan shift writes the cell models that the
-# reset simulation and the virus run read.
-CI_LAYOUT_JOBS = ci-rev_b_early ci-rev_b_hops ci-rev_b_views ci-rev_b_equivalence \
-                 ci-ted_mute_routed ci-ted_mute_wiring ci-ted_mute_equivalence ci-ted_mute_netlist ci-ted_mute_frozen
-.PHONY: ci-rev_b_flow ci-rev_b_routed ci-rev_b_netlist ci-ted_mute_build $(CI_LAYOUT_JOBS)
+# list of the hand-off, the scan shift writes the cell models that the reset
+# simulation and the virus run read, and the mask comparison writes the list
+# of masks. The hand-off views, their bad case and the chip-level check of the
+# timing models are made for the shipping layout.
+CI_LAYOUT_JOBS = ci-rev_b_early ci-rev_b_hops ci-rev_b_netlist ci-rev_b_equivalence \
+                 ci-ted_mute_wiring ci-ted_mute_equivalence ci-ted_mute_netlist ci-ted_mute_frozen \
+                 ci-trunk_fix_views ci-trunk_fix_wiring ci-trunk_fix_equivalence ci-trunk_fix_frozen
+.PHONY: ci-rev_b_flow ci-rev_b_routed ci-ted_mute_build ci-trunk_fix_build ci-trunk_fix_routed ci-trunk_fix_netlist
+.PHONY: $(CI_LAYOUT_JOBS)
 ci-layout: $(CI_LAYOUT_JOBS)
 ci-rev_b_flow:
 	$(MAKE) flow_rev_b
@@ -51,14 +56,10 @@ ci-rev_b_hops: ci-rev_b_routed
 ci-rev_b_netlist: ci-rev_b_flow
 	$(MAKE) scan_shift_rev_b
 	$(MAKE) reset_x_netlist_rev_b
-ci-rev_b_views: ci-rev_b_routed ci-rev_b_netlist
-	$(MAKE) handoff_views_rev_b
 ci-rev_b_equivalence: ci-rev_b_flow
 	$(MAKE) equivalence_rev_b
 ci-ted_mute_build: ci-rev_b_flow
 	$(MAKE) ted_mute
-ci-ted_mute_routed: ci-ted_mute_build
-	$(MAKE) check_routed_ted_mute
 ci-ted_mute_wiring: ci-ted_mute_build
 	$(MAKE) clock_wiring_ted_mute masks_ted_mute trunk_spacing_bad_ted_mute
 ci-ted_mute_equivalence: ci-ted_mute_build
@@ -68,6 +69,21 @@ ci-ted_mute_netlist: ci-ted_mute_build
 	$(MAKE) reset_x_netlist_ted_mute
 ci-ted_mute_frozen: ci-ted_mute_build
 	$(MAKE) frozen_ted_mute
+ci-trunk_fix_build: ci-ted_mute_build
+	$(MAKE) trunk_fix
+ci-trunk_fix_routed: ci-trunk_fix_build
+	$(MAKE) check_routed_trunk_fix check_floorplan_trunk_fix
+ci-trunk_fix_netlist: ci-trunk_fix_build
+	$(MAKE) scan_shift_trunk_fix
+	$(MAKE) reset_x_netlist_trunk_fix
+ci-trunk_fix_views: ci-trunk_fix_routed ci-trunk_fix_netlist ci-trunk_fix_wiring
+	$(MAKE) handoff_views_trunk_fix
+ci-trunk_fix_wiring: ci-trunk_fix_build
+	$(MAKE) clock_wiring_trunk_fix masks_trunk_fix trunk_spacing_trunk_fix trunk_spacing_bad_trunk_fix
+ci-trunk_fix_equivalence: ci-trunk_fix_build
+	$(MAKE) equivalence_trunk_fix
+ci-trunk_fix_frozen: ci-trunk_fix_build
+	$(MAKE) frozen_trunk_fix
 
 # The RTL's own checks, then revision B's flow and checks, one after another
 test_rev_b: check_lags model_test cases_check bench idle_rules signoff_bench coverage ci-rev_b handoff_views_rev_b
