@@ -2119,4 +2119,49 @@ so a repair in a later flow could resize them. The change runs no repair of
 its own. Its one ``NAND2x1`` drives the reset pins of the 13 east gates over
 51 um, and no spare ``BUFx2`` was put behind it, since the worst data slew of
 294 ps at SS passes the 320 ps limit and every further net is one more net to
-route (run record Timing-error mute).
+route (run record Timing-error mute). Release 1.6 puts one there (section Trunk spacing and east reset buffer).
+
+Trunk spacing and east reset buffer (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree's 24 trunk nets carry the non-default rule ``CTS_NDR_0``,
+which doubles the spacing of every layer (0.036 um on M1 to M3, 0.048 um on M4
+and M5, 0.064 um on M6 and M7) at the layers' own widths. Release 1.5's held
+routing saw every untouched net as special wiring, so the router spaced the
+new wires from the trunks by the layer rules alone. Measured on the shipping
+layout, two of its nets ran at 0.032 um beside a trunk on M6 and M7:
+``spare_41_sdfhx1_2_QN`` (the mute register's output) for 8.2 um and 4.4 um
+beside ``clknet_leaf_6_clk_sample``, and ``net1696`` for 0.17 um beside
+``clknet_2_0_0_clk_sample``. Revision B's own routing keeps the rule
+everywhere.
+
+Release 1.6 is a second change of metal alone, on release 1.5's routed
+database, which make first compares with its released checksum. It adds no
+function, so ``ID`` still reads 0x54434503 and the equivalence reference is
+release 1.5's patched RTL. The script ``flow/bayeux_tce/eco_trunk_fix.tcl``
+does two things:
+
+- It takes the free spare ``BUFx2`` nearest the east ``NAND2``
+  (``spare_39_bufx2_1``, 1.1 um away), drives it from ``ted_mute_east`` and
+  moves the 13 reset pins of the east gates to its output. The worst data slew
+  at SS falls from 294 ps to 256.7 ps against the 320 ps limit.
+- It routes again the nets that the buffer changes and the two nets beside the
+  trunks, five in all. In the scratch session of the held routing, every trunk
+  wire that carries the rule is wrapped in a routing obstruction widened by the
+  rule's spacing less the layer's, so the router keeps the rule from it. The
+  obstructions are removed and the router checks the layout again before the
+  wiring is spliced, and the trunks keep their own wiring exactly. Where a trunk
+  enters a cell pin, the DEF tapers it to the default rule, and that stretch
+  gets no obstruction.
+
+The held routing takes the obstructions only when ``ECO_KEEPOUT_RULE`` names
+the rule, so release 1.5 rebuilds byte for byte. The configuration
+``signoff/bayeux_tce_trunk_fix.toml``, ``name = "bayeux_tce-trunk_fix"``,
+includes the locked limits, starts its ``[frozen]`` table from release 1.5's
+DEF with the keeps of release 1.5, and holds every cell goal at 0 and
+``nets_rerouted`` at exactly 5. The project's checks run on the new layout,
+with the wiring and mask comparisons made against release 1.5, and the trunk
+spacing check over the nets of both changes. From release 1.6 ``make
+signoff`` builds this change after release 1.5 and judges it, because the
+hand-off ships it.
+

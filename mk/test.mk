@@ -34,8 +34,9 @@ ci-function:
 # Revision B's flow, then its checks, the mute's layout on it and the
 # trunk-spacing change on that, which ships, each check a job after what it
 # reads
-# The routed check writes the parasitics that the hops read and the spare
-# list of the hand-off, the scan shift writes the cell models that the reset
+# The routed check and the clock report write the parasitics that the hops
+# read, one after the other, and the routed check the spare list of the
+# hand-off, the scan shift writes the cell models that the reset
 # simulation and the virus run read, and the mask comparison writes the list
 # of masks. The hand-off views, their bad case and the chip-level check of the
 # timing models are made for the shipping layout.
@@ -50,7 +51,7 @@ ci-rev_b_flow:
 ci-rev_b_early: ci-rev_b_flow
 	$(MAKE) early_rev_b
 ci-rev_b_routed: ci-rev_b_flow
-	$(MAKE) layout_checks_rev_b
+	$(MAKE) -j1 layout_checks_rev_b
 ci-rev_b_hops: ci-rev_b_routed
 	$(MAKE) hops_rev_b
 ci-rev_b_netlist: ci-rev_b_flow
