@@ -303,5 +303,6 @@ include mk/rev_b.mk
 include mk/rev_b_signoff.mk
 include mk/bist_entry.mk
 include mk/ted_mute.mk
+include mk/reset_sweep.mk
 include mk/trunk_fix.mk
 include mk/model_check.mk
