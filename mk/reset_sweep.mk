@@ -84,3 +84,10 @@ reset_sweep_bad_ted_mute: $(RESET_SWEEP_FILES)
 	  echo "reset_sweep_bad_ted_mute: FAIL, the sweep flagged $${flagged:-0} of $${runs:-0} runs (exit $$status), see $(RESET_SWEEP_BAD)/sweep.log"; \
 	  exit 1; \
 	fi
+
+# The same sweep on release 1.6's layout, which ships, with its hand-off's parasitics
+.PHONY: reset_sweep_trunk_fix
+RESET_SWEEP_TRUNK_FIX_VIEWS ?= $(TRUNK_FIX_HANDOFF)
+reset_sweep_trunk_fix:
+	$(MAKE) --no-print-directory RESET_SWEEP_BUILD=build/reset_sweep_trunk_fix RESET_SWEEP_LAYOUT=$(TRUNK_FIX_BUILD) \
+	  RESET_SWEEP_VIEWS=$(RESET_SWEEP_TRUNK_FIX_VIEWS) reset_sweep_ted_mute

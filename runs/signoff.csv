@@ -71,6 +71,24 @@ bayeux_tce-ted_mute,setup_slack_ns,0.03458
 bayeux_tce-ted_mute,synth_cells,53208
 bayeux_tce-ted_mute,timed_endpoints,82524
 bayeux_tce-ted_mute,wire_length_um,335936
+bayeux_tce-trunk_fix,bench_cycles,31043
+bayeux_tce-trunk_fix,bench_record_cycles,4096
+bayeux_tce-trunk_fix,bench_ted_latency_cycles,6
+bayeux_tce-trunk_fix,bench_virus_from_ns,10862.4
+bayeux_tce-trunk_fix,bench_virus_to_ns,12324.6
+bayeux_tce-trunk_fix,cell_area_um2,9556.5
+bayeux_tce-trunk_fix,core_area_um2,29131.6
+bayeux_tce-trunk_fix,die_area_um2,29919.5
+bayeux_tce-trunk_fix,excepted_endpoints,438
+bayeux_tce-trunk_fix,exceptions,13
+bayeux_tce-trunk_fix,hold_slack_ns,0.007259
+bayeux_tce-trunk_fix,max_delays_ns,0.714
+bayeux_tce-trunk_fix,period_ns,0.714
+bayeux_tce-trunk_fix,power_mw,83.125
+bayeux_tce-trunk_fix,setup_slack_ns,0.03458
+bayeux_tce-trunk_fix,synth_cells,53208
+bayeux_tce-trunk_fix,timed_endpoints,82524
+bayeux_tce-trunk_fix,wire_length_um,335937
 bayeux_tce_1600,bench_cycles,31072
 bayeux_tce_1600,bench_record_cycles,4096
 bayeux_tce_1600,bench_ted_latency_cycles,6
