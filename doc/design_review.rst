@@ -619,3 +619,92 @@ registers into one ``NOR2`` in front of each. The change therefore widens that
 reset term to reset or mute with a single spare ``NAND2``, in place of
 thirteen new gates, and needed no spare buffer (plan, section Timing-error
 mute).
+
+Hand-off acceptance of release 1.5's layout (release 1.6)
+---------------------------------------------------------
+
+Release 1.5's layout was read as a chip team reads a block before it accepts
+it: its views timed at the chip level, its listed weaknesses worked through,
+and its README read as the front page. Each point below is settled by a run
+of release 1.6, and only HA-3 changed the layout, by metal alone
+(``runs/handoff_acceptance.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run that covers it
+   * - HA-1
+     - serious
+     - The hand-off's Liberty models held the functional mode only. With
+       ``scan_en`` held low by case analysis the scan ports had no arcs, so
+       the chip team could not time its scan chains through the block at
+       200 MHz, nor the BIST pins.
+     - The hand-off writes a model of each mode at SS and at FF
+       (``bayeux_tce_shift_slow.lib`` and so on), each in a session that loads
+       one corner, from the mode's SDC without its drivers. The hand-off check
+       holds each model's arcs to the ports that its mode times.
+     - ``scripts/check_handoff.py`` in every hand-off, and ``make
+       handoff_check_bad``, which sees it fail on a shift model without the
+       setup arc of ``scan_in[0]``
+   * - HA-2
+     - serious
+     - Nothing judged the models against the layout that they stand for, so
+       a model written from the wrong corner or constraints would have
+       reached the chip's timing unseen.
+     - A chip-level context with an outside register at every port bit,
+       each outside path at exactly its port budget, is timed in every mode
+       at SS and FF with the block as its model and flat, and every port's
+       slack must agree within a tolerance derived in the integration guide
+       (section Timing models against the flat layout).
+     - ``make model_check_trunk_fix`` in the hand-off of ``make signoff``
+       and in CI, and ``make model_check_bad``, which sees it fail on a model
+       with one clock-to-output arc raised by 30 ps
+   * - HA-3
+     - serious
+     - Release 1.5's held routing spaced its new wires from the 24 clock
+       trunks by the layer rules, not by their non-default rule. Two of its
+       nets ran at 0.032 um beside a trunk on M6 and M7, against 0.064 um, for
+       up to 8.2 um, and its one ``NAND2x1`` drove 13 reset pins at 294 ps of
+       slew at SS.
+     - Release 1.6 routes those nets again by metal alone with the trunks
+       kept out by their rule, and puts a spare ``BUFx2`` behind the
+       ``NAND2x1`` (plan, section Trunk spacing and east reset buffer).
+     - ``make trunk_spacing_trunk_fix`` over the nets of both changes, and
+       ``make trunk_spacing_bad_trunk_fix`` and ``_ted_mute``, which see the
+       check fail with one wire moved beside a trunk
+   * - HA-4
+     - minor
+     - By reading, ``sample_up`` can fall one ``clk_sample`` edge after the
+       reset synchronizer's first stage, so that a sample reset could in
+       principle set an ``IRQ_STATUS`` bit. No run had shown it either way.
+     - A simulation of the routed netlist with its SDF delays at SS and FF
+       lets ``rst_sample_n`` fall at every offset of a ``clk_sample`` cycle
+       with the event toggles at 1 and quiet, and in the cycle after a
+       toggle moves, and reads ``IRQ_STATUS`` after each reset.
+     - ``make reset_sweep_ted_mute``: 288 runs at 72 offsets in steps of
+       at most 10 ps, no bit set, the ready flag ahead of every toggle by at
+       least 717 ps; ``make reset_sweep_bad_ted_mute`` sees the sweep flag
+       ``lock_lost`` with one disarm gate cut
+   * - HA-5
+     - minor
+     - The README had grown to about 400 lines with five layout columns, so a
+       receiving engineer could not see in a page what ships.
+     - The README holds the design, the picture, one table of targets
+       against the shipping layout beside the 1.6 GHz grade, the releases,
+       the open points and how to build. The rest moved to ``runs/README.rst``
+       and the documents.
+     - Reading the README at release 1.6
+   * - HA-6
+     - minor
+     - CI took 58.6 minutes on its own at commit 4161f31, because every
+       check ran one after another, and 83 minutes beside a sign-off run.
+     - The 1.6 GHz grade's layout leaves CI (``make test_1600``), the checks
+       run as make jobs after the layout that each reads, the changes take a
+       spare list made in seconds, and stamps are written through files of
+       their own, so that makes side by side cannot spoil them.
+     - ``.ci/run`` from a clean clone with an empty home: 32.6 minutes at
+       commit 4364637, with the shipping layout and its views added

@@ -7,11 +7,13 @@ write-path targets on its east edge, and is reached by firmware over an
 AHB-Lite slave port on its south edge, where the test pins are too. The die
 is 244.62 x 122.31 um, fixed at RTL freeze. The ports and registers are given
 in the interface document, and this note covers what you need to place and
-connect the block in the chip. It describes release 1.5, whose 1.4 GHz layout
+connect the block in the chip. It describes release 1.6, whose 1.4 GHz layout
 is revision B, release 1.2's function built again from synthesis with spare
 cells and a version field set in metal, with ``TED_CTRL.mute`` added by a
-change of metal alone (sections Spare cells and Releases). Figures are those
-of the changed layout's sign-off where they differ from revision B's.
+change of metal alone in release 1.5 and a second metal change in release 1.6
+that keeps the clock trunks' spacing rule and buffers the east reset
+(sections Spare cells and Releases). Figures are those of release 1.6's
+sign-off where they differ from revision B's.
 
 Pins
 ----
@@ -67,7 +69,8 @@ crossing between them. Give ``clk_sample`` the clock of the ADC front end and
 of the write-path controller, since both its ports are synchronous to it.
 
 The port budgets count from the mean clock arrival at the block's own
-registers, which lies one insertion delay after the clock pin:
+registers, which lies one insertion delay after the clock pin. In the
+shipping layout, whose clock tree is revision B's, the clock report gives:
 
 .. list-table::
    :header-rows: 1
@@ -77,21 +80,26 @@ registers, which lies one insertion delay after the clock pin:
      - TT
      - FF
    * - ``clk_sample``
-     - 284 ps
-     - 208 ps
-     - 165 ps
+     - 273.6 ps
+     - 203.9 ps
+     - 163.9 ps
    * - ``hclk``
-     - 303 ps
-     - 224 ps
-     - 177 ps
+     - 279.5 ps
+     - 205.9 ps
+     - 162.6 ps
 
-The block's registers receive ``clk_sample`` within 12 ps of each other at TT
-and the port registers within 6 ps of the mean. Balance the chip's tree so
-that the registers that drive ``adc_*`` and take ``ted_*`` and ``tgt_*`` see
-the clock at that mean arrival. The Liberty views of the hand-off hold the
-port arcs of each corner, counted from the clock pin, so they include these
-latencies. For example ``ted_error[0]`` leaves 355 ps after ``clk_sample`` at
-SS and 203 ps at FF at the smallest load.
+These are means over every sink, the SRAMs included (``make
+clock_report_ted_mute``). The register that the hand-off SDC takes as each
+budget's reference sees ``clk_sample`` at 270.8 ps at SS and 161.2 ps at FF,
+and ``hclk`` at 279.5 ps and 162.4 ps (section Timing models against the flat
+layout). The block's registers receive ``clk_sample`` within 14.3 ps of each
+other at TT and the port registers within 8.1 ps of the mean. Balance the
+chip's tree so that the registers that drive ``adc_*`` and take ``ted_*`` and
+``tgt_*`` see the clock at that mean arrival. The Liberty views of the
+hand-off hold the port arcs of each corner, counted from the clock pin, so
+they include these latencies. For example ``ted_error[0]`` leaves 355.8 ps
+after ``clk_sample`` at SS and 209.3 ps at FF at the smallest load, in the
+functional models of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +290,13 @@ of a cluster. The spare flip-flops are clocked by the trees, one of them on
 chains, so the chain lengths above include them. ``bayeux_tce_spares.tsv``
 in the hand-off lists every free spare cell with its master, place,
 orientation, clock net and tie net. Release 1.5 took 8 of the 989 spares (a
-flip-flop of cluster 41, gates of clusters 23, 39 and 41), which the list
-leaves out, and moved bit 0 of ``ID`` to its tie-high cell.
-``bayeux_tce_masks.tsv`` lists the GDS layers that release 1.5 changed from
-revision B: M2 to M7 and V1 to V6. M1 and every base layer are unchanged, so
-only those twelve masks are cut again.
+flip-flop of cluster 41, gates of clusters 23, 39 and 41) and moved bit 0 of
+``ID`` to its tie-high cell, and release 1.6 took one more, the ``BUFx2``
+``spare_39_bufx2_1``. The list leaves all nine out. ``bayeux_tce_masks.tsv``
+lists the GDS layers that the layout's last change altered: release 1.6 changed
+M2 to M7 and V1 to V6 from release 1.5, as release 1.5 did from revision B.
+M1 and every base layer are unchanged, so only those twelve masks are cut
+again.
 
 Bits 7 to 0 of ``ID`` come from eight pairs of a tie-high and a tie-low cell
 that abut near the AHB pins. A later version moves a bit's net to the other
@@ -297,11 +307,15 @@ flow that sweeps such cells would take away what a metal change needs.
 Hand-off views
 --------------
 
-``make handoff_ted_mute`` builds the views of release 1.5's layout into
-``build/handoff_ted_mute/`` in the way described here, with the list of free
-spares, the masks to cut again and IR maps from its own sign-off run alone,
-since revision B needed no hot-spot fix of its own. ``make handoff_rev_b``
-does the same for revision B in ``build/handoff_rev_b/``. ``make handoff`` builds the views of the routed block into ``build/handoff/``
+``make handoff_trunk_fix`` builds the views of release 1.6's layout, which
+ships, into ``build/handoff_trunk_fix/`` in the way described here, with the
+list of free spares, the masks to cut again and IR maps from its own sign-off
+run alone, since revision B needed no hot-spot fix of its own, and then runs
+the views' bad case and the chip-level check of the timing models. ``make
+handoff_ted_mute`` and ``make handoff_rev_b`` do the same for release 1.5 and
+revision B in ``build/handoff_ted_mute/`` and ``build/handoff_rev_b/``.
+
+``make handoff`` builds the views of the routed block into ``build/handoff/``
 and then checks that they agree. It reads the routed database, netlist and GDS
 (``build/flow/final.*``), the constraints and two sign-off power and IR runs,
 and never reruns the flow, so route the block first with ``make eco``. A view
@@ -768,6 +782,15 @@ Releases
        alone on revision B: no cell, pin, chain or clock net changes. Take
        the new netlist, SPEF, Liberty and GDS; the LEF and the bump map are
        revision B's. Masks M2 to M7 and V1 to V6 change
+   * - 1.6
+     - @RELEASE@
+     - No function change; ``ID`` still reads 0x54434503. A change of metal
+       alone on release 1.5 routes five nets again, two of them away from
+       the clock trunks to the trunks' spacing rule, and puts a spare
+       ``BUFx2`` behind the east reset ``NAND2``. The hand-off gains timing
+       models of the shift and BIST modes. Take the new netlist, SPEF,
+       Liberty (six models) and GDS; the LEF and the bump map are revision
+       B's. Masks M2 to M7 and V1 to V6 change from release 1.5
 
 Make targets
 ------------
@@ -783,13 +806,28 @@ Section 1.6 GHz grade lists the grade's own targets.
    * - ``make signoff``
      - Looks up every tool and module it needs, cleans the build, rebuilds
        release 1.2's base and ECO, the 1.6 GHz grade and revision B to GDS,
-       makes release 1.5's metal change on revision B, compares the five
-       DEFs with ``signoff/released_def.sha256``, and then runs the change's
-       project checks, its whole sign-off
-       (``signoff/bayeux_tce_ted_mute.toml``), the IR hot-spot check and its
-       hand-off in ``build/handoff_ted_mute/`` (``make judge_ted_mute``)
-   * - ``make signoff_ted_mute``
-     - The same for the change alone, on a revision B that it builds
+       makes release 1.5's metal change on revision B and release 1.6's on
+       that, compares the six DEFs with ``signoff/released_def.sha256``, and
+       then runs release 1.6's project checks, its whole sign-off
+       (``signoff/bayeux_tce_trunk_fix.toml``), the IR hot-spot check and its
+       hand-off in ``build/handoff_trunk_fix/`` with the chip-level model
+       check (``make judge_trunk_fix``)
+   * - ``make signoff_trunk_fix``, ``make trunk_fix``, ``make
+       handoff_trunk_fix``
+     - Release 1.6's change alone on a release 1.5 layout that ``make
+       ted_mute`` has built, the change, and its views
+   * - ``make model_check_trunk_fix``, ``make model_check_bad``
+     - The chip-level check of the hand-off's timing models and its bad case
+   * - ``make reset_sweep_trunk_fix``, ``make reset_sweep_ted_mute``, ``make
+       reset_sweep_bad_ted_mute``
+     - The gate-level sample reset sweep with the layout's delays, about 36
+       minutes on 7 jobs, and its bad case
+   * - ``make trunk_spacing_trunk_fix``, ``make trunk_spacing_ted_mute``
+     - New wires against the clock trunks' spacing rule; release 1.5's
+       layout fails it by three net pairs
+   * - ``make signoff_ted_mute``, ``make judge_ted_mute``
+     - Release 1.5's change alone, on a revision B that it builds, with its
+       own sign-off
    * - ``make ted_mute``, ``make handoff_ted_mute``
      - Make the change and its views
    * - ``make eco_picture_ted_mute``

@@ -801,3 +801,7 @@ Releases
      - ``TED_CTRL.mute`` (bit 2), which mutes the east timing-error pins, and
        ``ID`` 0x54434503, made by a change of metal alone on revision B's
        routed database with its spare cells. No other function changes.
+   * - 1.6
+     - No change of function, ports or registers, and ``ID`` still reads
+       0x54434503. A second change of metal alone reroutes five nets on
+       release 1.5's layout and buffers the east reset with a spare cell.

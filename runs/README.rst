@@ -574,6 +574,87 @@ chains of 742 to 743 and 118 registers.
 At the typical corner, where release 1.0 was judged, the 1.4 GHz layout draws
 90.0 mW and drops 1.62% on VDD and 1.40% on VSS (record run of 72dbfed).
 
+Release 1.5's layout, ``bayeux_tce-ted_mute``, shipped until release 1.6. Its
+figures come from one ``make judge_ted_mute --record`` run of commit 8fdb97e
+(``eco_ted_mute.rst``), which gave SIGNOFF PASS with every project check, the
+hot-spot check and the hand-off check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.5, ``bayeux_tce-ted_mute``, 8fdb97e
+     - from
+   * - Setup at SS, 5% OCV, every mode
+     - WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns
+     - +34.6 ps
+     - sign-off
+   * - Hold at SS, TT and FF
+     - >= 0
+     - +7.3 ps (FF)
+     - sign-off
+   * - Timing-error latency
+     - <= 6 cycles
+     - 6 cycles
+     - bench run ``virus``
+   * - Record period
+     - <= 4,096 cycles
+     - 4,096 cycles
+     - bench run ``virus``
+   * - SLVT share
+     - <= 25% of cells
+     - 13.1% (no cell changed)
+     - routed check
+   * - Utilization of a 2:1 die
+     - 62% (grade at most 65%, revision B within a point without spares)
+     - 61.7% without spares and 62.1% with them, on revision B's placed design, whose cells and places it keeps
+     - floorplan and routed checks
+   * - Static IR drop at the virus power, SS
+     - <= 2.4%
+     - 1.72% (VDD, 10.8 mV), 1.49% (VSS, 9.4 mV)
+     - sign-off
+   * - Static IR drop at 1.25 x the virus power, SS
+     - <= 3%
+     - 2.15% (VDD), 1.86% (VSS)
+     - scaled from sign-off
+   * - IR hot spots at SS (0.6% of 0.63 V below the mesh)
+     - none
+     - none, worst 2.68 mV
+     - ``make ir_hotspots_ted_mute``, ``_1600``
+   * - SRAM power counted
+     - >= 36.8 mW (grade >= 42.1 mW)
+     - 37.0 mW of 83.1 mW
+     - sign-off goal ``macro_power_mw``
+   * - Clock tree at TT
+     - port registers within 30 ps of the mean, slew <= 60 ps
+     - 8.1 ps, slew 31.4 ps, clock wiring as revision B
+     - clock report
+   * - Router DRC, DRC deck, LVS
+     - clean
+     - 0, pass, pass
+     - sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 98.6%
+     - sign-off
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 17 of 20
+     - sign-off
+   * - Spares
+     - every logic cell within 25 um of a cluster
+     - 8 taken, 981 free, every logic cell within 22.6 um
+     - routed check
+   * - ECO frozen keeps and goals
+     - ports, pins, outline, placement and clock tree unchanged
+     - 0 cells added, removed, moved or resized, 22 nets rerouted (22 allowed), base layers and clock tree unchanged, masks M2 to M7 and V1 to V6
+     - sign-off ``frozen`` and goals
+   * - Instances
+     - about 80,000 planned
+     - 53,208 synthesized (patched), 62,070 routed
+     - sign-off, floorplan and routed checks
+
 CI
 --
 
