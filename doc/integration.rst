@@ -80,20 +80,21 @@ shipping layout, whose clock tree is revision B's, the clock report gives:
      - TT
      - FF
    * - ``clk_sample``
-     - 273.6 ps
-     - 203.9 ps
+     - 273.5 ps
+     - 203.8 ps
      - 163.9 ps
    * - ``hclk``
      - 279.5 ps
      - 205.9 ps
      - 162.6 ps
 
-These are means over every sink, the SRAMs included (``make
-clock_report_ted_mute``). The register that the hand-off SDC takes as each
-budget's reference sees ``clk_sample`` at 270.8 ps at SS and 161.2 ps at FF,
+These are means over every sink, the SRAMs included, as release 1.6's
+sign-off gives them. The register that the hand-off SDC takes as each
+budget's reference sees ``clk_sample`` at 270.7 ps at SS and 161.2 ps at FF,
 and ``hclk`` at 279.5 ps and 162.4 ps (section Timing models against the flat
-layout). The block's registers receive ``clk_sample`` within 14.3 ps of each
-other at TT and the port registers within 8.1 ps of the mean. Balance the
+layout). The block's registers receive ``clk_sample`` within 14.9 ps of each
+other at TT and the port registers within 8.5 ps of the mean (``make
+clock_report_trunk_fix``). Balance the
 chip's tree so that the registers that drive ``adc_*`` and take ``ted_*`` and
 ``tgt_*`` see the clock at that mean arrival. The Liberty views of the
 hand-off hold the port arcs of each corner, counted from the clock pin, so
@@ -484,15 +485,15 @@ estimate.
 Timing models against the flat layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model_check_ted_mute`` times every port bit of release 1.5's block in a
+``make model_check_trunk_fix`` times every port bit of the shipping block in a
 small chip-level context, in each mode at SS and at FF, once with the block
 as its Liberty model and once flat, with the hand-off netlist and its SPEF
 read into the instance. It compares the worst setup and hold slack of the
 paths through each port and fails when a model slack lies outside its
 tolerance of the flat one, or when only one of the two runs has a path. Of
-the build it reads only the views in ``build/handoff_ted_mute/`` and the SRAM
+the build it reads only the views in ``build/handoff_trunk_fix/`` and the SRAM
 views in ``build/lib/``, and it writes
-``build/model_check/model_check.tsv`` with every port's slacks and
+``build/model_check_trunk_fix/model_check.tsv`` with every port's slacks and
 ``model_check.txt`` with a summary by interface. The fourteen sessions take
 under a minute on one thread.
 
@@ -520,7 +521,7 @@ late arrival:
      - FF
    * - ``clk_sample``
      - ``u_lsq.y_q[5]$_DFFE_PP_/CLK``
-     - 270.8 ps
+     - 270.7 ps
      - 161.2 ps
    * - ``hclk``
      - ``u_regs.irq_status[4]$_DFF_P_/CLK``
@@ -596,7 +597,8 @@ Rounded up, the tolerance is 0.7 ps for setup and 0.65 ps for hold on every
 output, and 0.35 ps plus 4.1 ps per fF of the port net's wire on every input.
 That gives 0.4 to 1.5 ps on most inputs, 4.0 ps on ``hsel``, 9.8 ps on
 ``rst_sample_n`` and 29.3 ps on ``mbist_en``, whose nets run furthest inside
-the block. On the release 1.5 views every port is within its tolerance, and
+the block. On the views of releases 1.5 and 1.6 every port is within its
+tolerance, and
 the same ports are untimed in both runs, 44 in function and BIST and 25 in
 scan shift, those held by case analysis among them:
 
@@ -630,7 +632,7 @@ scan shift, those held by case analysis among them:
      - ``hsize[0]`` setup, 34%
 
 A difference is the model's slack less the flat one, so a negative setup
-difference is a pessimistic model. ``make model_check_bad_ted_mute`` raises
+difference is a pessimistic model. ``make model_check_bad`` raises
 the clock-to-output tables of ``ted_error[5]`` by 30 ps in a copy of the slow
 functional model and passes only when the comparison fails at that port alone,
 where it reads -31.5 ps for setup and +28.2 ps for hold.

@@ -360,6 +360,30 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,557 (sign-off)
      - `release_1.5.rst`
+   * - trunk spacing and east reset buffer, metal change on release 1.5
+     - eac77d9
+     - change, held routing of 5 nets with the trunks kept out, GDS, project
+       checks
+     - +24.3 (flow), +34.6 (routed check)
+     -
+     - 0
+     - +10.1 (flow), +7.3 (routed check, FF)
+     - none (5 nets alone)
+     - 0
+     - 9,706 (routed check)
+     - `handoff_acceptance.rst`: trunk check passes, slew 256.7 ps
+   * - trunk spacing change, ``make judge_trunk_fix --record``
+     - 1c5fc81
+     - project checks, hot spots, hand-off, model check, SIGNOFF PASS
+       (``bayeux_tce-trunk_fix``)
+     - +34.6
+     -
+     - 0
+     - +7.3 (FF)
+     - none (5 nets alone)
+     - 0
+     - 9,557 (sign-off)
+     - `handoff_acceptance.rst`, `signoff.csv`: 83.1 mW, 1.72% VDD, 1.49% VSS
 
 Releases
 --------
@@ -659,30 +683,36 @@ CI
 --
 
 ``make test`` is the test command, and ``.ci/run`` calls it. It first makes
-the patched sources of every copy and the SRAM views, so that two makes never
-write them at once. One make then runs the LAGS rule check, the reference
-model's self-checks, a fresh generation of the cases against the committed
-ones, the testbench and the idle rules on the RTL, ``signoff run --only
-lock,design,bench,mutants`` and ``--only coverage``, and then revision B
-(``make ci-rev_b``): the copy's model self-tests, bench, idle rules and
-four-state simulation, sign-off's lock, design and bench checks of the copy,
-its flow at full size through detailed routing and ECO repair, ``signoff run
---early`` on its placement, its routed, floorplan and clock checks with the
-spare report, hops, equivalence with the spares present, scan shift through
-every chain and the four-state netlist simulation, and ``make
-handoff_views_rev_b`` with the spare list. After it, on the revision B that
-it built, CI makes release 1.5's change (``make ci-ted_mute_layout``): the checksum comparison, the change and its held
-routing, the routed check, the clock-wiring and mask comparisons,
-equivalence, scan shift, the four-state netlist simulation and sign-off's
-frozen table. Beside it, in a make of its own, CI runs the mute's function
-on its copy (``make ci-ted_mute_function``: model self-tests, bench, idle
-rules, four-state simulation and sign-off's lock, design and bench checks)
-and then the 1.6 GHz grade's RTL checks (``make ci-1600_function``: model
-self-tests, bench, idle rules and four-state simulation at 625 ps).
+the patched sources of every copy, their design descriptions and the SRAM
+views, so that no two makes write them at once, and then runs two groups as
+make jobs, six at a time (``mk/test.mk``).
 
-CI leaves out the mutants and coverage of revision B, the mute and the
-grade, their whole sign-offs and full hand-offs, the BIST-entry test, the
-grade's layout and release 1.2's base and ECO layouts. ``make test_1600``
+The first group runs one check after another: the LAGS rule check, the
+reference model's self-checks, a fresh generation of the cases against the
+committed ones, the testbench and the idle rules on the RTL, ``signoff run
+--only lock,design,bench,mutants`` and ``--only coverage``, then revision B's
+copy (model self-tests, bench, idle rules, four-state simulation and
+sign-off's lock, design and bench checks), the mute's copy (the same) and the
+1.6 GHz grade's RTL checks at 625 ps.
+
+The second group builds revision B at full size through detailed routing and
+ECO repair, and then runs each check as a job once the layout that it reads
+exists: ``signoff run --early`` on the placement, the routed check and the
+clock report followed by the hops, scan shift followed by the four-state
+netlist simulation, and equivalence with the spares present. Release 1.5's
+change is made on that revision B after the checksum comparison, with its
+clock-wiring, mask and trunk-spacing bad cases, equivalence, scan shift, the
+four-state netlist simulation and sign-off's frozen table. Release 1.6's
+change is made on release 1.5's layout, with its routed and floorplan checks,
+clock-wiring and mask comparisons, the trunk-spacing check and its bad case,
+equivalence, scan shift, the four-state netlist simulation, sign-off's frozen
+table, and the hand-off views with their bad case and the chip-level model
+check.
+
+CI leaves out the mutants and coverage of revision B, the changes and the
+grade, their whole sign-offs, IR and full hand-offs, revision B's and release
+1.5's hand-off views and routed checks, the BIST-entry test, the reset sweep,
+the grade's layout and release 1.2's base and ECO layouts. ``make test_1600``
 runs the grade's function checks, sign-off's lock, design and bench checks of
 the grade, its flow at full size through detailed routing and ECO repair,
 ``signoff run --early`` on its placement, its routed, floorplan and clock
@@ -698,7 +728,15 @@ empty home) passed, ``make test`` taking 4,998 s (83 minutes) while release
 1.5's sign-off ran beside it on the same machine. CI of commit 7f4a70b on a
 quieter machine took 34 minutes, before the mute was added to it. Commit
 4161f31 moved the grade's layout to ``make test_1600``, because a third full
-flow beside revision B's took CI to about an hour.
+flow beside revision B's took CI to about an hour. Its CI, alone on the
+machine, took 3,517 s (58.6 minutes) with every check one after another.
+Commit d0231db ran the checks as make jobs after the layout that each reads,
+with a spare list that takes seconds in place of the routed check's, and
+stamps written through files of their own: 1,741 s beside other work at a
+load of about 20. Commit 4364637 added release 1.6's layout, its checks, views
+and model check, and left out revision B's hand-off views and release 1.5's
+routed check: 1,958 s (32.6 minutes), beside the reset sweep for part of the
+run (``handoff_acceptance.rst``, section CI time).
 
 Open points
 -----------
@@ -733,16 +771,21 @@ These points are open and listed.
   ``cfg_ted_mute`` by a name table that the change writes, and it ended
   undecided without it. No simulation exercises a write of ``mute`` against a
   synchronizer's metastability.
-- The change's one ``NAND2x1`` drives the 13 east gates' reset pins over
-  51 um, which makes the layout's worst data slew 294 ps at SS against
-  320 ps (revision B's worst was 205 ps). A spare ``BUFx2`` behind it was not
-  added. The held routing keeps the layer rules' spacing to the clock trunks,
-  not their wider non-default rule, and sign-off reads those trunks at the
-  LEF's spacing too, so no check has judged a new wire against a trunk's own
-  rule.
-- The hand-off views are checked against each other but were not timed at a
-  chip level. SRAM timing and power rest on the kit's typical views, so power
-  and IR drop are estimates. The ASAP7 extraction rules hold one RC model, so
+- Release 1.5's one ``NAND2x1`` drove the 13 east gates' reset pins over
+  51 um at 294 ps of slew at SS against 320 ps (revision B's worst was
+  205 ps), and two of its nets ran beside clock trunks at half their
+  non-default spacing. Release 1.6 adds a spare ``BUFx2`` (worst slew now
+  256.7 ps, on the mute register's 107 um output net) and routes those nets
+  again to the rule, which ``make trunk_spacing_trunk_fix`` checks. Sign-off's
+  routing check still reads the trunks at the LEF's spacing, and the project's
+  check measures spacing and parallel run only. Release 1.5's layout keeps its
+  listed failure (``make trunk_spacing_ted_mute``).
+- The hand-off's six timing models agree with the flat layout at every port
+  bit (``make model_check_trunk_fix``), but the tolerance on long input nets
+  is wide (9.8 ps on ``rst_sample_n``, 29.3 ps on ``mbist_en``), and
+  ``scan_en`` and ``test_mode`` are launched on ``clk_sample`` only. SRAM
+  timing and power rest on the kit's typical views, so power and IR drop are
+  estimates. The ASAP7 extraction rules hold one RC model, so
   the slow and fast SPEF are the same extraction.
 - Release 1.2's ECO copies the whole fan-in cone of each new or changed
   register (106 cells), without reusing equal nets of the base, and puts 13
@@ -756,8 +799,13 @@ These points are open and listed.
   reset synchronizer's first stage when ``rst_sample_n`` falls just before an
   edge, which leaves the toggles' reset move only one cycle behind the ready
   flag. With the crossings' 714 ps bound, a sample reset could then in
-  principle set an ``IRQ_STATUS`` bit for any of the five events. This is
-  release 1.0's reset scheme, which the ECO does not change. No run shows it.
+  principle set an ``IRQ_STATUS`` bit for any of the five events. The reset
+  sweep of release 1.6 settles it for the routed netlists of releases 1.5 and
+  1.6 with their SDF delays at SS and FF: the late fall occurs at 6 offsets at
+  SS and 2 at FF, the ready flag still leads every toggle by at least 716 ps,
+  and no bit set in 144 runs a netlist with every toggle at 1
+  (``handoff_acceptance.rst``). Metastability itself is not simulated, and
+  each offset saw one ``hclk`` phase.
 - In the 1.6 GHz grade an event whose cause comes one to two sample cycles
   before ``mbist_en`` rises can be lost, so the grade restates that window
   (interface document, section Resets). The testbench raises ``mbist_en``
