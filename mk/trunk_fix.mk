@@ -313,6 +313,13 @@ eco_paths_trunk_fix: check_routed_trunk_fix
 	  > $(TRUNK_FIX_LOGS)/eco_paths.log 2>&1 || { tail -5 $(TRUNK_FIX_LOGS)/eco_paths.log; exit 1; }
 	@grep '^eco_paths:' $(TRUNK_FIX_LOGS)/eco_paths.log | tee $(TRUNK_FIX_REPORTS)/eco_paths.txt
 
+# Picture of the change's wires and the spare that it took
+.PHONY: eco_picture_trunk_fix
+eco_picture_trunk_fix: $(TRUNK_FIX_BUILD)/final.def scripts/eco_wiring_picture.py
+	$(PYTHON) scripts/eco_wiring_picture.py $(TRUNK_FIX_BUILD)/final.def --nets $(TRUNK_FIX_BUILD)/eco_nets.txt \
+	  --spares $(TRUNK_FIX_BUILD)/spare_taken.tsv --title "Release 1.6: wires of the trunk-spacing change on release 1.5" \
+	  --out $(TRUNK_FIX_REPORTS)/eco_wiring.png --lengths $(TRUNK_FIX_REPORTS)/eco_wire_lengths.tsv
+
 # Power sources of the change's layout, whose grid is release 1.5's
 $(TRUNK_FIX_BUILD)/power_sources.toml: FORCE
 	@mkdir -p $(@D)

@@ -155,6 +155,13 @@ an obstruction in the scratch session. The router reported no violation once
 the obstructions were removed, and the wiring comparison finds 5 of 66,322
 nets changed, all on the list.
 
+.. figure:: trunk_fix.png
+   :width: 90%
+
+   The five nets that release 1.6 routes again, 257 um of wire, and the spare
+   buffer that it took, over the SRAM outlines (``make eco_picture_trunk_fix``
+   on the record run's layout).
+
 .. list-table:: Closest approach to a trunk, both changes' 23 nets
    :header-rows: 1
 
