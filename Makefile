@@ -252,16 +252,20 @@ check_tools:
 # (mk/trunk_fix.mk), since it is what the hand-off ships. The other layouts
 # keep their own targets, signoff_ted_mute, signoff_rev_b, signoff_lock_irq
 # and signoff_1600.
+# The three full flows share only the patched sources and SRAM views, which
+# are made first, so they run side by side.
 signoff:
 	$(MAKE) check_tools CHECK_FOR=signoff
 	$(MAKE) clean clean_lock_irq clean_1600 clean_rev_b clean_ted_mute clean_trunk_fix
-	$(MAKE) lock_irq
-	$(MAKE) flow_1600
-	$(MAKE) flow_rev_b
+	$(MAKE) lock_irq_src grade_src_1600 rev_b_src $(SRAM_LIBS)
+	$(MAKE) -j3 --output-sync=target signoff_flows
 	$(MAKE) ted_mute
 	$(MAKE) trunk_fix
 	$(MAKE) released_def
 	$(MAKE) judge_trunk_fix
+
+.PHONY: signoff_flows
+signoff_flows: lock_irq flow_1600 flow_rev_b
 
 # Whole sign-off of the base layout from a clean build, with the project's own
 # checks, the IR hot spots at sign-off's corner and the hand-off views
