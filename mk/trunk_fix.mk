@@ -165,9 +165,11 @@ judge_trunk_fix:
 	$(MAKE) handoff_trunk_fix
 
 # The checks run as make jobs. The routed check and the clock report both
-# write the parasitics, and the scan shift writes the cell models that the
-# reset simulation reads, so those run one after the other.
+# write the parasitics that the path report reads, and the scan shift writes
+# the cell models that the reset simulation reads, so those run one after the
+# other.
 clock_report_trunk_fix: | check_routed_trunk_fix
+eco_paths_trunk_fix: | clock_report_trunk_fix
 reset_x_netlist_trunk_fix: | scan_shift_trunk_fix
 checks_trunk_fix: held_route_default_trunk_fix netlist_checks_trunk_fix layout_checks_trunk_fix \
                   clock_wiring_bad_trunk_fix masks_bad_trunk_fix trunk_spacing_bad_trunk_fix
