@@ -120,7 +120,8 @@ TED_MUTE_PNR_ENV  = FLOW_BUILD=$(TED_MUTE_BUILD) REVISION=b
 
 # The change's synthesis is sign-off's reference for equivalence, so it is
 # built with the layout.
-ted_mute: $(TED_MUTE_BUILD)/final.gds ted_mute_reports $(TED_MUTE_NETLIST) $(TED_MUTE_BUILD)/eco_spares.tsv $(TED_MUTE_DESIGN)
+ted_mute: $(TED_MUTE_BUILD)/final.gds ted_mute_reports $(TED_MUTE_NETLIST) $(TED_MUTE_BUILD)/eco_spares.tsv $(TED_MUTE_DESIGN) \
+          $(TED_MUTE_BUILD)/power_sources.toml
 
 # Stamps by content, as the base's stamps are
 $(TED_MUTE_STAMPS)/%.sha: FORCE
