@@ -785,7 +785,7 @@ Releases
        the new netlist, SPEF, Liberty and GDS; the LEF and the bump map are
        revision B's. Masks M2 to M7 and V1 to V6 change
    * - 1.6
-     - a3eb53f
+     - ad8cb35
      - No function change; ``ID`` still reads 0x54434503. A change of metal
        alone on release 1.5 routes five nets again, two of them away from
        the clock trunks to the trunks' spacing rule, and puts a spare

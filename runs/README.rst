@@ -384,6 +384,42 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,557 (sign-off)
      - `handoff_acceptance.rst`, `signoff.csv`: 83.1 mW, 1.72% VDD, 1.49% VSS
+   * - ``make signoff --release`` from a clean clone (release 1.6, first start)
+     - 0c99ddb
+     - six layouts to GDS, DEFs equal to the released ones, project checks;
+       SIGNOFF FAIL, no ``build/ted_mute/design.json`` in a clean build
+     -
+     -
+     -
+     -
+     - none (5 nets alone)
+     - 0
+     -
+     - `release_1.6.rst`
+   * - ``make signoff --release`` from a clean clone (second start)
+     - a3eb53f
+     - six layouts to GDS, DEFs equal; the path report read the parasitics
+       while the clock report wrote them
+     -
+     -
+     -
+     -
+     - none (5 nets alone)
+     - 0
+     -
+     - `release_1.6.rst`
+   * - ``make signoff --release`` from a clean clone (release 1.6)
+     - 37b5420, then ad8cb35 for the hot spots and hand-off
+     - six layouts to GDS, DEFs equal, project checks, SIGNOFF PASS
+       (``bayeux_tce-trunk_fix``), hot spots and hand-off in the same build
+     - +34.6
+     -
+     - 0
+     - +7.3 (FF)
+     - none (5 nets alone)
+     - 0
+     - 9,557 (sign-off)
+     - `release_1.6.rst`
 
 Releases
 --------
@@ -466,6 +502,19 @@ rebuilt DEFs, the change's included, equalled their released checksums, and
 the change gave SIGNOFF PASS for ``bayeux_tce-ted_mute`` with the lock,
 frozen, goal and record checks, every project script, the hot-spot check and
 the hand-off check passing (``release_1.5.rst``).
+
+Release 1.6 is commit ad8cb35. It settles the hand-off acceptance points of
+release 1.5's layout (``handoff_acceptance.rst``): timing models of every
+mode, checked at every port against the flat layout in a chip-level context,
+a gate-level sample reset sweep with the layout's delays, a README of one page
+and CI near 30 minutes. A new check found two of release 1.5's nets beside
+clock trunks at half their spacing rule, so release 1.6 ships a second change
+of metal alone, ``bayeux_tce-trunk_fix``, which routes five nets again to the
+rule and buffers the east reset. A clean checkout of 37b5420 rebuilt all six
+DEFs equal to their checksums and gave SIGNOFF PASS with ``--release`` and
+every project check passing, then stopped at the hot-spot step on a file that
+a clean build did not make; ad8cb35 makes it, and the hot-spot check and the
+hand-off ran in the same build (``release_1.6.rst``).
 
 Figures of every layout
 -----------------------

@@ -69,7 +69,7 @@ signoff SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
 | 1.3 | 493b6e6 | The 1.6 GHz grade `bayeux_tce_1600` in the same die and pins | `runs/release_1.3.rst` |
 | 1.4 | 0062537 | Layout revision B with spare clusters, the version ties and the detector's region | `runs/release_1.4.rst` |
 | 1.5 | f0b44a2 | `TED_CTRL.mute` and `ID` 0x54434503 by a change of metal alone on revision B | `runs/release_1.5.rst` |
-| 1.6 | a3eb53f | Hand-off acceptance: timing models of every mode checked against the flat layout, and a metal change that keeps the trunks' spacing and buffers the east reset, which ships | `runs/release_1.6.rst` |
+| 1.6 | ad8cb35 | Hand-off acceptance: timing models of every mode checked against the flat layout, and a metal change that keeps the trunks' spacing and buffers the east reset, which ships | `runs/release_1.6.rst` |
 
 ## Status
 
