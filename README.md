@@ -84,6 +84,11 @@ section Closed work).
 
 Open and listed (each in full in `runs/README.rst`, section Open points):
 
+- Release 1.6's clean run gave SIGNOFF PASS at 37b5420 and then stopped on a
+  file that a clean build did not make. Its hot-spot check, hand-off and model
+  check ran at ad8cb35 in the same build, and no clean run of ad8cb35 has run
+  from start to end (`runs/release_1.6.rst`).
+
 - Mutants 104, 106 and 109 survive sign-off. 104 is equivalent, and `make
   idle_rules` holds 106 and 109 outside sign-off (`runs/mutants.rst`).
 - `hresetn`'s assertion reaches the bus address-phase registers untimed for
