@@ -700,7 +700,7 @@ of release 1.6, and only HA-3 changed the layout, by metal alone
      - Reading the README at release 1.6
    * - HA-6
      - minor
-     - CI took 58.6 minutes on its own at commit 4161f31, because every
+     - CI took 58.6 minutes at commit 4161f31 with little else running, because every
        check ran one after another, and 83 minutes beside a sign-off run.
      - The 1.6 GHz grade's layout leaves CI (``make test_1600``), the checks
        run as make jobs after the layout that each reads, the changes take a

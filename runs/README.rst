@@ -527,8 +527,8 @@ hand-off check passing. Release 1.2's ECO layout's figures come from one
 ``make signoff --record`` run of commit 76cb2f0 from a clean clone, and a
 ``--record`` run of its rebuilt layout at commit 493b6e6 wrote the same
 figures. Static drop is measured at SS under each layout's own virus workload
-(plan section Power workload). The README gives release 1.5's layout and the
-1.6 GHz grade.
+(plan section Power workload). The README gives release 1.6's layout and the
+1.6 GHz grade, and the table after this one release 1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -777,8 +777,8 @@ empty home) passed, ``make test`` taking 4,998 s (83 minutes) while release
 1.5's sign-off ran beside it on the same machine. CI of commit 7f4a70b on a
 quieter machine took 34 minutes, before the mute was added to it. Commit
 4161f31 moved the grade's layout to ``make test_1600``, because a third full
-flow beside revision B's took CI to about an hour. Its CI, alone on the
-machine, took 3,517 s (58.6 minutes) with every check one after another.
+flow beside revision B's took CI to about an hour. Its CI, with only light work
+beside it (load 2 to 4), took 3,517 s (58.6 minutes) with every check one after another.
 Commit d0231db ran the checks as make jobs after the layout that each reads,
 with a spare list that takes seconds in place of the routed check's, and
 stamps written through files of their own: 1,741 s beside other work at a

@@ -284,7 +284,7 @@ CI time
      - 4,998 s
    * - 4161f31
      - the grade's layout left out, checks one after another
-     - alone
+     - only light work beside it, load 2 to 4
      - 3,517 s
    * - d0231db
      - checks as make jobs after the layout each reads, without release 1.6's

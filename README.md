@@ -135,5 +135,6 @@ layout (`make test_1600`), release 1.2's layouts (`make test_released`), the
 BIST-entry test, the reset sweep, and the mutants, coverage, sign-offs and IR
 of revision B and the changes. CI of commit 4364637 passed in 1,958 s (33
 minutes) from a clean clone with an empty home, beside the reset sweep for
-part of the run; before the change to make jobs it took 3,517 s alone
+part of the run; before the change to make jobs it took 3,517 s with only
+light work beside it
 (`runs/handoff_acceptance.rst`, section CI time).
