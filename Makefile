@@ -310,3 +310,4 @@ include mk/ted_mute.mk
 include mk/reset_sweep.mk
 include mk/trunk_fix.mk
 include mk/model_check.mk
+include mk/rev_c.mk
