@@ -311,3 +311,5 @@ include mk/reset_sweep.mk
 include mk/trunk_fix.mk
 include mk/model_check.mk
 include mk/rev_c.mk
+include mk/rev_c_signoff.mk
+include mk/lag_cell.mk
