@@ -116,3 +116,4 @@ model_check_$(1):
 endef
 $(eval $(call model_check_layout,ted_mute,build/handoff_ted_mute))
 $(eval $(call model_check_layout,trunk_fix,build/handoff_trunk_fix))
+$(eval $(call model_check_layout,rev_c,build/handoff_rev_c))
