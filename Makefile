@@ -313,3 +313,4 @@ include mk/model_check.mk
 include mk/rev_c.mk
 include mk/rev_c_signoff.mk
 include mk/lag_cell.mk
+include mk/virus_candidates.mk

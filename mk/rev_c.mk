@@ -93,7 +93,4 @@ fold_equivalence_rev_c: ted_mute_src $(SRAM_LIBS)
 	REVISION=c EQUIVALENCE_BUILD=$(REV_C_FOLD)/equivalence scripts/equivalence.sh \
 	  --netlist $(REV_C_FOLD)/flow/1_synth/$(DESIGN).v --rtl $(TED_MUTE_SRC)/rtl --flow-build $(REV_C_FOLD)/flow
 
-clean_rev_c:
-	rm -rf $(REV_C_BUILD)
-
 endif

@@ -9,7 +9,7 @@ REV_C_BENCH_CHECKS   ?= lock,design,bench,mutants
 
 ifneq ($(abspath $(BUILD)),$(abspath $(REV_C_BUILD)))
 
-.PHONY: signoff_rev_c judge_rev_c handoff_rev_c handoff_views_rev_c checks_rev_c netlist_checks_rev_c ci-rev_c
+.PHONY: signoff_rev_c judge_rev_c handoff_rev_c handoff_views_rev_c checks_rev_c netlist_checks_rev_c
 .PHONY: model_test_rev_c bench_rev_c idle_rules_rev_c signoff_bench_rev_c early_rev_c
 .PHONY: equivalence_rev_c scan_shift_rev_c reset_x_rev_c reset_x_netlist_rev_c
 .PHONY: layout_checks_rev_c check_floorplan_rev_c spare_bad_rev_c hops_rev_c ir_hotspots_rev_c
@@ -151,17 +151,11 @@ handoff_views_rev_c: $(REV_C_DESIGN)
 	  HANDOFF_SPARES=1 INPUTS_handoff_virus='$(REV_C_VIRUS_INPUTS)' handoff_check_bad
 	$(MAKE) model_check_rev_c
 
-# Revision C's RTL checks
+# Revision C's RTL checks, with the fold's proof and the lag cell's own test
 .PHONY: ci-rev_c_function
-ci-rev_c_function: model_test_rev_c bench_rev_c idle_rules_rev_c reset_x_rev_c
+ci-rev_c_function: model_test_rev_c bench_rev_c idle_rules_rev_c reset_x_rev_c lag_cell_test lag_cell_test_bad
+	$(MAKE) fold_equivalence_rev_c
 	$(MAKE) signoff_bench_rev_c REV_C_BENCH_CHECKS=lock,design,bench
-
-# Revision C's checks, one after another
-# Sign-off's mutants take about 3 minutes and are left to the sign-off, so
-# that CI stays near 30 minutes.
-ci-rev_c: ci-rev_c_function
-	$(MAKE) flow_rev_c
-	$(MAKE) early_rev_c layout_checks_rev_c hops_rev_c equivalence_rev_c scan_shift_rev_c reset_x_netlist_rev_c
 
 clean_rev_c:
 	rm -rf $(REV_C_BUILD) $(REV_C_HANDOFF) $(REV_C_SIGNOFF_RUN) build/signoff_bench_rev_c build/signoff_early_rev_c \

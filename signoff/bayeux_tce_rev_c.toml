@@ -5,14 +5,12 @@ name = "bayeux_tce-rev_c"
 
 # Design and bench of revision C's copy
 # make writes this description from the copy's design.json, with the paths of
-# the copied sources, cases and model pointing into build/rev_c/src. A virus
-# candidate's power run names its own description with -D design=FILE.
-design = "$design"
+# the copied sources, cases and model pointing into build/rev_c/src.
+design = "build/rev_c/design.json"
 
-# Revision C's flow folder and design description
+# Revision C's flow folder
 [vars]
 layout = "build/rev_c"
-design = "build/rev_c/design.json"
 
 # Built views
 [files]
