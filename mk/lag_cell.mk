@@ -8,8 +8,9 @@ LAG_CELL_SEED    ?= 1
 PYTHON           ?= python3
 
 # Load constants of the bad copies, each of which must fail
-LAG_CELL_GOOD_LOAD := 300000
-LAG_CELL_BAD_LOADS ?= 300001 200000
+LAG_CELL_LOAD_WIDTH := 11
+LAG_CELL_GOOD_LOAD  := 600
+LAG_CELL_BAD_LOADS  ?= 601 400
 
 .PHONY: lag_cell_vectors lag_cell_test lag_cell_test_bad
 
@@ -22,7 +23,7 @@ lag_cell_vectors:
 # The status is left in $(2)/status, so that the caller judges the run.
 define lag_cell_run
 	@mkdir -p $(2)
-	@{ echo $(1); echo $(LAG_CELL_BENCH); } > $(2)/files.f
+	@{ echo $(1); echo rtl/tce_clock_gate.v; echo tb/macros/icg_cell.v; echo $(LAG_CELL_BENCH); } > $(2)/files.f
 	@echo "lag_cell: simulating $(1), log $(2)/sim.log"
 	@start=$$(date +%s); status=0; \
 	  $(MAKE) -s --no-print-directory -f tools/sim.mk sim-rtl SIM_FILELIST=$(2)/files.f SIM_TOP=lag_cell_tb \
@@ -51,9 +52,9 @@ lag_cell_test: lag_cell_vectors
 define lag_cell_bad
 $(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v: $(LAG_CELL_RTL)
 	@mkdir -p $$(@D)
-	@grep -q "22'h$(LAG_CELL_GOOD_LOAD)" $$< || { echo "lag_cell_test_bad: FAIL, no 22'h$(LAG_CELL_GOOD_LOAD) in $$<"; exit 1; }
-	sed "s/22'h$(LAG_CELL_GOOD_LOAD)/22'h$(1)/" $$< > $$@.new
-	@grep -q "22'h$(1)" $$@.new || { echo "lag_cell_test_bad: FAIL, the copy has no 22'h$(1)"; exit 1; }
+	@grep -q "$(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD)" $$< || { echo "lag_cell_test_bad: FAIL, no $(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD) in $$<"; exit 1; }
+	sed "s/$(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD)/$(LAG_CELL_LOAD_WIDTH)'h$(1)/" $$< > $$@.new
+	@grep -q "$(LAG_CELL_LOAD_WIDTH)'h$(1)" $$@.new || { echo "lag_cell_test_bad: FAIL, the copy has no $(LAG_CELL_LOAD_WIDTH)'h$(1)"; exit 1; }
 	@mv -f $$@.new $$@
 
 .PHONY: lag_cell_test_bad_$(1)
@@ -61,14 +62,14 @@ lag_cell_test_bad_$(1): lag_cell_vectors $(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell
 	$$(call lag_cell_run,$(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v,$(LAG_CELL_BUILD)/bad_$(1))
 	@log=$(LAG_CELL_BUILD)/bad_$(1)/sim.log; \
 	  if [ "$$$$(cat $(LAG_CELL_BUILD)/bad_$(1)/status)" = 0 ] || grep -q '^LAG_CELL PASS$$$$' $$$$log; then \
-	    echo "lag_cell_test_bad: FAIL, the test passed the cell loaded with 22'h$(1)"; exit 1; \
+	    echo "lag_cell_test_bad: FAIL, the test passed the cell loaded with $(LAG_CELL_LOAD_WIDTH)'h$(1)"; exit 1; \
 	  fi; \
 	  if ! grep -q 'lag_cell: mismatch' $$$$log; then \
-	    tail -n 5 $$$$log; echo "lag_cell_test_bad: FAIL, the cell loaded with 22'h$(1) failed without a mismatch"; exit 1; \
+	    tail -n 5 $$$$log; echo "lag_cell_test_bad: FAIL, the cell loaded with $(LAG_CELL_LOAD_WIDTH)'h$(1) failed without a mismatch"; exit 1; \
 	  fi; \
 	  grep -o 'lag_cell: mismatch.*' $$$$log | head -n 3 | sed 's/^lag_cell:/lag_cell_test_bad:/'; \
 	  failed=$$$$(sed -n 's/^lag_cell: [0-9]* passed, \([0-9]*\) failed$$$$/\1/p' $$$$log); \
-	  echo "lag_cell_test_bad: the test fails on the cell loaded with 22'h$(1), $$$${failed:-?} of its items with mismatches"
+	  echo "lag_cell_test_bad: the test fails on the cell loaded with $(LAG_CELL_LOAD_WIDTH)'h$(1), $$$${failed:-?} of its items with mismatches"
 endef
 $(foreach load,$(LAG_CELL_BAD_LOADS),$(eval $(call lag_cell_bad,$(load))))
 

@@ -71,6 +71,19 @@ global_route_rev_c: rev_c_src
 flow_rev_c: rev_c_src
 	$(REV_C_MAKE) eco route_report check_floorplan
 
+# Worst paths into the lag cells' upper clock gates, after the clock tree and
+# after routing, with propagated clocks
+.PHONY: gate_paths_rev_c
+gate_paths_rev_c:
+	@mkdir -p $(REV_C_BUILD)/reports
+	@for stage in 7_cts eco; do \
+	  FLOW_BUILD=$(REV_C_BUILD) REVISION=c GATE_STAGE=$$stage GATE_SDC=$(call sdc_for,func) \
+	    $(call run_pnr,scripts/gate_paths.tcl,$(REV_C_BUILD)/logs/gate_paths_$$stage.log) \
+	    || { grep -h "gate_paths:\|ERROR" $(REV_C_BUILD)/logs/gate_paths_$$stage.log | tail -3; exit 1; }; \
+	  grep -h "^gate_paths:" $(REV_C_BUILD)/logs/gate_paths_$$stage.log | sed "s/^gate_paths:/gate_paths: $$stage/"; \
+	done | tee $(REV_C_BUILD)/reports/gate_paths.txt
+	@! grep -q "FAIL" $(REV_C_BUILD)/reports/gate_paths.txt
+
 # Equivalence of the folded units with release 1.6's patched RTL
 # The proof copy takes rtl/ and the folded units, without the power change,
 # and sets the version field back to 3, the one line in which the fold and

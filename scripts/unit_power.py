@@ -35,7 +35,7 @@ GROUPS = [
      r"u_array\.(read_word|previous_word|first_word|feed_x)\[\d+\]", None),
     ("array samples", "group x", "register", r"u_array\.g_group\[\d+\]\.x\[\d+\]", None),
     ("lag accumulators", "term", "register", CELL + r"\.term\[\d+\]", None),
-    ("lag accumulators", "accumulator", "register", CELL + r"\.accumulator\[\d+\]", None),
+    ("lag accumulators", "accumulator", "register", CELL + r"\.accumulator(_low|_high)?\[\d+\]", None),
     ("shadow chain", "shadow_out", "register", CELL + r"\.shadow_out\[\d+\]", None),
     ("detector", "u_ted registers", "register", r"u_ted\..*", None),
     ("detector", "corridor ted_mid1, ted_mid2", "register", r"ted_mid[12]_(valid|error(\[\d+\])?)", None),

@@ -2,6 +2,8 @@
 module tce_lag_cell (
     input             clk,
     input             shadow_clk,
+    input             rst,
+    input             scan_en,
     input      [31:0] x,
     input      [3:0]  pattern,
     input             load,
@@ -11,10 +13,11 @@ module tce_lag_cell (
 );
 
     // A pass adds 2,048 terms, each offset by +512, so the load adds -2^20 to the first
-    localparam [21:0] PASS_START = 22'h300000;
+    localparam [10:0] PASS_START_HIGH = 11'h600;
 
     reg  [10:0] term;
-    reg  [21:0] accumulator;
+    reg  [10:0] accumulator_low;
+    reg  [10:0] accumulator_high;
 
     // Negate by inverting and adding one
     wire [7:0]  flipped0 = x[7:0] ^ {8{~pattern[0]}};
@@ -27,17 +30,36 @@ module tce_lag_cell (
     wire [8:0]  pair_low = {1'b0, ~flipped0[7], flipped0[6:0]} + {1'b0, ~flipped1[7], flipped1[6:0]};
     wire [8:0]  pair_high = {1'b0, ~flipped2[7], flipped2[6:0]} + {1'b0, ~flipped3[7], flipped3[6:0]};
 
-    // Sum the word's term, 0 to 1,024, then accumulate
-    // The accumulator never falls within a pass, so its upper bits move only on
-    // carries, and at the copy it holds the two's-complement sum of the terms.
+    // Add the term to the low 11 bits
+    // A term is at most 1,024, so a load never carries and the low bits start
+    // from the term alone.
+    wire [11:0] low_sum = {1'b0, load ? 11'd0 : accumulator_low} + {1'b0, term};
+    wire        carry = low_sum[11];
+
     always @(posedge clk) begin
         term <= {2'd0, pair_low} + {2'd0, pair_high} + {8'd0, negated};
-        accumulator <= (load ? PASS_START : accumulator) + {11'd0, term};
+        accumulator_low <= low_sum[10:0];
+    end
+
+    // Count the carries in the upper 11 bits, clocked only on a load or a carry
+    // The accumulator never falls within a pass, so the upper bits move in at
+    // most one cycle in two. The gate is open in reset, as every gate is.
+    wire        high_clk;
+
+    tce_clock_gate u_high_gate (
+        .clk     (clk),
+        .en      (rst | load | carry),
+        .test_en (scan_en),
+        .gclk    (high_clk)
+    );
+
+    always @(posedge high_clk) begin
+        accumulator_high <= load ? PASS_START_HIGH : accumulator_high + {10'd0, carry};
     end
 
     // Copy at the pass end, shift east to drain
     always @(posedge shadow_clk) begin
-        shadow_out <= copy ? accumulator : shadow_in;
+        shadow_out <= copy ? {accumulator_high, accumulator_low} : shadow_in;
     end
 
 endmodule

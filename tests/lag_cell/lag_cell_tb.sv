@@ -25,6 +25,8 @@ module lag_cell_tb;
     tce_lag_cell dut (
         .clk        (clk),
         .shadow_clk (clk),
+        .rst        (1'b0),
+        .scan_en    (1'b0),
         .x          (x),
         .pattern    (pattern),
         .load       (load),
