@@ -4,48 +4,75 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: test test_rev_b test_released check_lags model_test cases_check bench signoff_bench early
+.PHONY: test test_released check_lags model_test cases_check bench signoff_bench early
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
-# Everything that CI runs: the RTL checks of every copy, and revision B, the
-# 1.4 GHz layout, with the metal changes of releases 1.5 and 1.6 on it, the
-# last of which ships
+# Everything that CI runs: the RTL checks of every copy, and revision C, the
+# 1.4 GHz layout that ships
 # The patched sources, their design descriptions and the SRAM views are made
 # first, so that no two makes write them at once. The checks then run as make
-# jobs side by side, each after the layout that it reads. The grade's layout
+# jobs side by side, each after the layout that it reads. Revision B with the
+# metal changes of releases 1.5 and 1.6 (make test_rev_b), the grade's layout
 # (make test_1600) and release 1.2's base and ECO layouts (make
-# test_released) are left out, and make signoff rebuilds all three for the
+# test_released) are left out, and make signoff rebuilds them all for the
 # checksum comparison.
 CI_JOBS ?= 6
 test:
-	$(MAKE) lock_irq_src ted_mute_src grade_src_1600 $(SRAM_LIBS) $(REV_B_DESIGN) $(TED_MUTE_DESIGN) $(GRADE_DESIGN)
+	$(MAKE) lock_irq_src ted_mute_src grade_src_1600 rev_c_src $(SRAM_LIBS) $(REV_B_DESIGN) $(TED_MUTE_DESIGN) $(GRADE_DESIGN) \
+	  $(REV_C_DESIGN)
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-function ci-layout
 	@echo "test: all passed"
 
-# The RTL's own checks, then those of revision B's, the mute's and the
-# grade's copies, one after another
+# The RTL's own checks, then those of revision B's, the mute's, the grade's
+# and revision C's copies, one after another
 .PHONY: ci-function ci-layout
 ci-function:
 	$(MAKE) -j1 check_lags model_test cases_check bench idle_rules signoff_bench coverage
 	$(MAKE) -j1 ci-rev_b_function
 	$(MAKE) -j1 ci-ted_mute_function
 	$(MAKE) -j1 ci-1600_function
+	$(MAKE) -j1 ci-rev_c_function
 
-# Revision B's flow, then its checks, the mute's layout on it and the
-# trunk-spacing change on that, which ships, each check a job after what it
-# reads
+# Revision C's flow, then its checks, each a job after what it reads
 # The routed check and the clock report write the parasitics that the hops
-# read, one after the other, and the routed check the spare list of the
-# hand-off, the scan shift writes the cell models that the reset
-# simulation and the virus run read, and the mask comparison writes the list
-# of masks. The hand-off views, their bad case and the chip-level check of the
-# timing models are made for the shipping layout.
-CI_LAYOUT_JOBS = ci-rev_b_early ci-rev_b_hops ci-rev_b_netlist ci-rev_b_equivalence \
-                 ci-ted_mute_wiring ci-ted_mute_equivalence ci-ted_mute_netlist ci-ted_mute_frozen \
-                 ci-trunk_fix_views ci-trunk_fix_wiring ci-trunk_fix_equivalence ci-trunk_fix_frozen
-.PHONY: ci-rev_b_flow ci-rev_b_routed ci-ted_mute_build ci-trunk_fix_build ci-trunk_fix_routed ci-trunk_fix_netlist
-.PHONY: $(CI_LAYOUT_JOBS)
+# read, the routed check the spare list of the hand-off, and the scan shift
+# the cell models that the reset simulation and the virus run read. The
+# hand-off views, their bad case and the chip-level check of the timing
+# models follow.
+CI_LAYOUT_JOBS = ci-rev_c_early ci-rev_c_hops ci-rev_c_equivalence ci-rev_c_spares ci-rev_c_views
+.PHONY: ci-rev_c_flow ci-rev_c_routed ci-rev_c_netlist $(CI_LAYOUT_JOBS)
 ci-layout: $(CI_LAYOUT_JOBS)
+ci-rev_c_flow:
+	$(MAKE) flow_rev_c
+ci-rev_c_early: ci-rev_c_flow
+	$(MAKE) early_rev_c
+ci-rev_c_routed: ci-rev_c_flow
+	$(MAKE) -j1 layout_checks_rev_c
+ci-rev_c_hops: ci-rev_c_routed
+	$(MAKE) hops_rev_c
+ci-rev_c_netlist: ci-rev_c_flow
+	$(MAKE) scan_shift_rev_c
+	$(MAKE) reset_x_netlist_rev_c
+ci-rev_c_equivalence: ci-rev_c_flow
+	$(MAKE) equivalence_rev_c
+ci-rev_c_spares: ci-rev_c_flow
+	$(MAKE) spare_bad_rev_c
+ci-rev_c_views: ci-rev_c_routed ci-rev_c_netlist
+	$(MAKE) handoff_views_rev_c
+
+# Revision B's flow and checks, the mute's layout on it and the
+# trunk-spacing change on that, outside CI
+# The mask comparison writes the list of masks, and the hand-off views, their
+# bad case and the model check are made for the trunk-spacing change.
+REV_B_LAYOUT_JOBS = ci-rev_b_early ci-rev_b_hops ci-rev_b_netlist ci-rev_b_equivalence \
+                    ci-ted_mute_wiring ci-ted_mute_equivalence ci-ted_mute_netlist ci-ted_mute_frozen \
+                    ci-trunk_fix_views ci-trunk_fix_wiring ci-trunk_fix_equivalence ci-trunk_fix_frozen
+.PHONY: ci-rev_b_flow ci-rev_b_routed ci-ted_mute_build ci-trunk_fix_build ci-trunk_fix_routed ci-trunk_fix_netlist
+.PHONY: $(REV_B_LAYOUT_JOBS) test_rev_b
+test_rev_b:
+	$(MAKE) lock_irq_src ted_mute_src $(SRAM_LIBS) $(REV_B_DESIGN) $(TED_MUTE_DESIGN)
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-rev_b_function ci-ted_mute_function $(REV_B_LAYOUT_JOBS)
+	@echo "test_rev_b: all passed"
 ci-rev_b_flow:
 	$(MAKE) flow_rev_b
 ci-rev_b_early: ci-rev_b_flow
@@ -85,9 +112,6 @@ ci-trunk_fix_equivalence: ci-trunk_fix_build
 	$(MAKE) equivalence_trunk_fix
 ci-trunk_fix_frozen: ci-trunk_fix_build
 	$(MAKE) frozen_trunk_fix
-
-# The RTL's own checks, then revision B's flow and checks, one after another
-test_rev_b: check_lags model_test cases_check bench idle_rules signoff_bench coverage ci-rev_b handoff_views_rev_b
 
 # Release 1.2's base and lock-loss ECO layouts with their checks, outside CI
 test_released: flow early ci-flow netlist_checks gds handoff_views ci-lock_irq
