@@ -49,6 +49,10 @@ FLOW_SDC ?= $(call sdc_for,func)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(SDC_MODE_DIR)/*.sdc))
 SDC_READ_DIRS ?= /opt/signoff
 
+# Keep Python's byte code out of the source folders, whose content the
+# copies' stamps hash while checks run side by side
+export PYTHONDONTWRITEBYTECODE = 1
+
 export FLOW_HOME
 export FLOW_SETUP   = $(SETUP)
 export FLOW_BUILD   = $(BUILD)

@@ -20,7 +20,7 @@ ifneq ($(abspath $(BUILD)),$(abspath $(LOCK_BUILD)))
 LOCK_COPIED := rtl tb model tests design.json scripts
 LOCK_PATCH_ORDER := rtl model tb idle_rules design
 LOCK_PATCH_FILES = $(wildcard $(LOCK_PATCH_ORDER:%=$(LOCK_PATCHES)/%.patch))
-LOCK_SOURCE_FILES = $(shell find $(LOCK_COPIED) -type f -not -path 'tests/cases/*' | LC_ALL=C sort)
+LOCK_SOURCE_FILES = $(shell find $(LOCK_COPIED) -type f -not -path 'tests/cases/*' -not -path '*/__pycache__/*' | LC_ALL=C sort)
 
 # Liberty that gives the cone tool each cell's function, SRAMs last
 LOCK_LIBERTY = $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
