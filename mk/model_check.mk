@@ -11,6 +11,10 @@ MODEL_CHECK_HOOKS   := $(PNR_HOOKS) tools/hooks/annotation_names.tcl
 MODEL_CHECK_TIMING  := scripts/chip_timing.tcl $(SETUP) flow/lib/stage.tcl $(MODEL_CHECK_HOOKS)
 PYTHON ?= python3
 
+# Key of the layout's open item in signoff/pending, whose reason names the
+# ports that may miss their tolerance
+MODEL_CHECK_KEY ?= model_check
+
 # Corrupted model of the bad-input run
 MODEL_CHECK_BAD_PIN ?= ted_error[5]
 MODEL_CHECK_BAD_PS  ?= 30
@@ -75,7 +79,8 @@ $(foreach mode,$(MODEL_CHECK_MODES),$(foreach view,$(MODEL_CHECK_VIEWS),$(eval $
 # Compare every port of the six runs
 # Sessions of one thread each run side by side under make -j.
 MODEL_CHECK_RUNS := $(foreach case,$(MODEL_CHECK_CASES),$(call model_check_folder,$(case))/model.tsv $(call model_check_folder,$(case))/flat.tsv)
-MODEL_CHECK_COMPARE = $(PYTHON) scripts/compare_models.py compare --spef $(MODEL_CHECK_FROM)/$(DESIGN)_slow.spef
+MODEL_CHECK_COMPARE = $(PYTHON) scripts/compare_models.py compare --spef $(MODEL_CHECK_FROM)/$(DESIGN)_slow.spef \
+                      --pending signoff/pending --key $(MODEL_CHECK_KEY)
 
 model_check: $(MODEL_CHECK_RUNS) scripts/compare_models.py
 	$(MODEL_CHECK_COMPARE) $(foreach case,$(MODEL_CHECK_CASES),--case $(word 1,$(subst _, ,$(case))) \
@@ -111,8 +116,10 @@ endif
 define model_check_layout
 .PHONY: model_check_$(1)
 model_check_$(1):
-	$$(MAKE) --no-print-directory -j$$(THREADS) MODEL_CHECK_FROM=$(2) MODEL_CHECK=build/model_check_$(1) model_check
-	$$(MAKE) --no-print-directory MODEL_CHECK_FROM=$(2) MODEL_CHECK=build/model_check_$(1) model_check_bad
+	$$(MAKE) --no-print-directory -j$$(THREADS) MODEL_CHECK_FROM=$(2) MODEL_CHECK=build/model_check_$(1) \
+	  MODEL_CHECK_KEY=model_check_$(1) model_check
+	$$(MAKE) --no-print-directory MODEL_CHECK_FROM=$(2) MODEL_CHECK=build/model_check_$(1) \
+	  MODEL_CHECK_KEY=model_check_$(1) model_check_bad
 endef
 $(eval $(call model_check_layout,ted_mute,build/handoff_ted_mute))
 $(eval $(call model_check_layout,trunk_fix,build/handoff_trunk_fix))

@@ -204,15 +204,47 @@ def compare(args):
     Path(args.summary).write_text("\n".join(summary) + "\n")
     for line in summary:
         print(f"compare_models: {line}" if line else "compare_models:")
-    failed = [row for row in results if row["failed"]]
+    # Take out the misses that the open items list under this layout's key
+    reason = listed(args.pending, args.key)
+    listed_ports = {row["port"] for row in results if reason and re.search(r"(?<![\w\[])" + re.escape(row["port"]) + r"(?![\w\[])", reason)}
+    if reason and not listed_ports:
+        raise CannotRun(f"the open item {args.key} in {args.pending} names no port of these runs")
+    failed = [row for row in results if row["failed"] and row["port"] not in listed_ports]
+    held = [row for row in results if row["failed"] and row["port"] in listed_ports]
+    for row in held:
+        print(f"compare_models: LISTED {row['mode']} {row['corner']} {row['port']}: {', '.join(row['failed'])}"
+              f" (signoff/pending, {args.key})")
     for row in failed:
         print(f"compare_models: FAIL {row['mode']} {row['corner']} {row['port']}: {', '.join(row['failed'])}")
     print(f"compare_models: {args.tsv} lists {len(results)} ports of {len(args.case)} runs")
+    stale = sorted(listed_ports - {row["port"] for row in held})
+    if stale:
+        print(f"compare_models: FAIL the open item {args.key} lists {', '.join(stale)}, which miss nothing here")
+        return 1
     if failed:
         print(f"compare_models: FAIL {len(failed)} ports miss their tolerance")
         return 1
+    if held:
+        print(f"compare_models: {len(held)} misses at {len(listed_ports)} ports stand open in {args.pending},"
+              " and every other model slack lies within its tolerance of the flat one")
+        return 0
     print("compare_models: every model slack lies within its tolerance of the flat one")
     return 0
+
+
+def listed(pending, key):
+    """Reason of the open item under key, or an empty string."""
+    if not key or not pending or not Path(pending).is_file():
+        return ""
+    reasons = []
+    for number, line in enumerate(Path(pending).read_text().splitlines(), 1):
+        fields = line.split(None, 1)
+        if not fields or fields[0] != key:
+            continue
+        if len(fields) < 2 or len(fields[1].split()) < 3:
+            raise CannotRun(f"{pending}:{number}: {key} has no reason")
+        reasons.append(fields[1])
+    return " ".join(reasons)
 
 
 def raise_arc(args):
@@ -253,6 +285,8 @@ def main():
     run.add_argument("--spef", required=True, help="the block's SPEF, for the wire capacitance of its port nets")
     run.add_argument("--tsv", required=True)
     run.add_argument("--summary", required=True)
+    run.add_argument("--pending", help="list of open items, whose row under --key names the ports that may miss")
+    run.add_argument("--key", help="this layout's key in the list of open items")
     bad = commands.add_parser("raise", help="copy a model with one pin's clock-to-output tables raised")
     bad.add_argument("--lib", required=True)
     bad.add_argument("--pin", required=True)
