@@ -53,6 +53,25 @@ bayeux_tce-rev_b,setup_slack_ns,0.03458
 bayeux_tce-rev_b,synth_cells,53207
 bayeux_tce-rev_b,timed_endpoints,82521
 bayeux_tce-rev_b,wire_length_um,335654
+bayeux_tce-rev_c,bench_cycles,31043
+bayeux_tce-rev_c,bench_record_cycles,4096
+bayeux_tce-rev_c,bench_ted_latency_cycles,6
+bayeux_tce-rev_c,bench_virus_from_ns,10862.4
+bayeux_tce-rev_c,bench_virus_to_ns,12324.6
+bayeux_tce-rev_c,cell_area_um2,9410.44
+bayeux_tce-rev_c,core_area_um2,29131.6
+bayeux_tce-rev_c,die_area_um2,29919.5
+bayeux_tce-rev_c,excepted_endpoints,438
+bayeux_tce-rev_c,exceptions,13
+bayeux_tce-rev_c,hold_slack_ns,0.007826
+bayeux_tce-rev_c,logic_power_mw,39.6482
+bayeux_tce-rev_c,max_delays_ns,0.714
+bayeux_tce-rev_c,period_ns,0.714
+bayeux_tce-rev_c,power_mw,76.6249
+bayeux_tce-rev_c,setup_slack_ns,0.030093
+bayeux_tce-rev_c,synth_cells,54265
+bayeux_tce-rev_c,timed_endpoints,82912
+bayeux_tce-rev_c,wire_length_um,345470
 bayeux_tce-ted_mute,bench_cycles,31043
 bayeux_tce-ted_mute,bench_record_cycles,4096
 bayeux_tce-ted_mute,bench_ted_latency_cycles,6
