@@ -708,3 +708,82 @@ of release 1.6, and only HA-3 changed the layout, by metal alone
        their own, so that makes side by side cannot spoil them.
      - ``.ci/run`` from a clean clone with an empty home: 32.6 minutes at
        commit 4364637, with the shipping layout and its views added
+
+Review of layout revision C with biased lag accumulation (release 1.7)
+----------------------------------------------------------------------
+
+The plan's section on revision C was reviewed by two reviewers who had only
+the requirements and the plan, working cases by reading, with a short
+simulation of the accumulator over whole passes. Both reported the same
+serious fault, so their findings are merged here. One serious and three minor
+faults were found, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run that covers it
+   * - RC-R1
+     - serious
+     - The estimate took 0.3 accumulator toggles per bit and cycle as the
+       biased form's hardest data, which random terms give. Terms alternating
+       near +507 and -507 (biased 1,019 and 5), with a first term that makes a
+       borrow run through the low bits, flip 11 of 22 bits a cycle, 0.50. At
+       the power record's 10.8 mW per unit of toggle rate that saves 4.8 mW
+       and leaves 41.3 mW of logic against a 40.5 mW goal, so an honest virus
+       fails the goal and a soft one passes it.
+     - The estimate is restated at 0.50 and about 4.8 mW (10%). The goal is
+       42.0 mW, 9% below 46.1 mW. A carry-enabled, clock-gated upper part is
+       the named further candidate.
+     - Revision C's routed sign-off with the goal on ``power_mw`` less
+       ``macro_power_mw``, and the before-and-after table by unit and kind
+       (run record Layout revision C)
+   * - RC-R2
+     - serious
+     - The biased toggle rate depends on each pass's first term as much as on
+       the terms' size (``flip``'s terms give 0.41 with one first term and
+       0.09 with the next), and the plan named no yardstick, so a candidate
+       near 0.3 would be taken as the hardest and the goal and the drop judged
+       on about 2 mW less than the function allows.
+     - A named candidate (``borrow``: terms near +507 and -507, first term
+       chosen for the borrow, every lag aligned) joins the power record's
+       stimuli, with ``alternate411`` under an alternating pattern. Every
+       candidate's accumulator toggle rate is recorded on both revisions, and
+       a virus under 0.45 needs a worked case that the function allows no
+       more.
+     - The candidate table of run record Layout revision C, on revisions B and C
+   * - RC-R3
+     - minor
+     - 17 x 1.6 + 4 x 2.4 mW is 36.8 mW, while the plan took 37.0 mW for the
+       SRAMs, so the baseline looked inconsistent with the goal's definition.
+     - Both the baseline and the goal are taken from sign-off's own
+       ``power_mw`` and ``macro_power_mw`` (83.1 and 37.0 mW on revision B's
+       run). The SRAMs draw 37.0 mW because sign-off adds the Liberty copies'
+       remaining power to the stated 36.8 mW.
+     - Revision B's and revision C's sign-off figures in run record Layout revision C
+   * - RC-R4
+     - minor
+     - A virus chosen before a further change goes in can go stale: with a
+       carry-enabled gated upper part, terms alternating 1,023 and 513 keep
+       0.50 and raise the gate-open rate from 0.25 to 0.375. Clocks are ideal
+       at placement, so a gated upper part's carry-to-enable path and the
+       tree's buffering cannot be judged there.
+     - The candidate table is built on the final routed layout after the last
+       power change, with ``carry`` designed against the gated upper part.
+       The gate's enable paths are judged after clock tree synthesis with
+       propagated clocks, and the clock report's port-register rule runs on
+       the routed layout.
+     - ``make virus_candidates`` on revision C's final layout, ``make
+       gate_paths_rev_c`` (after the clock tree and after routing) and the
+       clock report
+
+Checked and found to hold by the reviewers: the term's range (-512 to +512,
+0 to 1,024 biased, 11 bits unsigned), the offset sum of 2^20 and the -2^20
+load, the accumulator's range within 22 bits with at most one zero crossing a
+pass, the bound of 2^(21-k) toggles a pass for bits 11 and up, exactness
+across groups, passes, back-to-back records, resets, BIST exit and scan shift,
+no added logic depth at 714 ps, and no change to utilization or the SLVT
+share.

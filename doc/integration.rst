@@ -7,13 +7,14 @@ write-path targets on its east edge, and is reached by firmware over an
 AHB-Lite slave port on its south edge, where the test pins are too. The die
 is 244.62 x 122.31 um, fixed at RTL freeze. The ports and registers are given
 in the interface document, and this note covers what you need to place and
-connect the block in the chip. It describes release 1.6, whose 1.4 GHz layout
-is revision B, release 1.2's function built again from synthesis with spare
-cells and a version field set in metal, with ``TED_CTRL.mute`` added by a
-change of metal alone in release 1.5 and a second metal change in release 1.6
-that keeps the clock trunks' spacing rule and buffers the east reset
-(sections Spare cells and Releases). Figures are those of release 1.6's
-sign-off where they differ from revision B's.
+connect the block in the chip. It describes release 1.7, whose 1.4 GHz layout
+is revision C: release 1.6's function, ``TED_CTRL.mute`` included, built again
+from synthesis in revision B's die, pins, bump map and SRAM places, with spare
+cells, a version field set in metal and a lower virus power. For the chip,
+revision C has the same pins, die and grid as releases 1.4 to 1.6, ``ID``
+reads 0x54434504, and the block draws 76.6 mW on its virus at SS against
+release 1.6's 83.1 mW. Every cell has moved, so take the whole hand-off again
+(section Releases). Figures are those of revision C's sign-off.
 
 Pins
 ----
@@ -70,7 +71,7 @@ of the write-path controller, since both its ports are synchronous to it.
 
 The port budgets count from the mean clock arrival at the block's own
 registers, which lies one insertion delay after the clock pin. In the
-shipping layout, whose clock tree is revision B's, the clock report gives:
+shipping layout, revision C, sign-off gives:
 
 .. list-table::
    :header-rows: 1
@@ -80,27 +81,28 @@ shipping layout, whose clock tree is revision B's, the clock report gives:
      - TT
      - FF
    * - ``clk_sample``
-     - 273.5 ps
-     - 203.8 ps
-     - 163.9 ps
+     - 292.8 ps
+     - 214.7 ps
+     - 170.1 ps
    * - ``hclk``
-     - 279.5 ps
-     - 205.9 ps
-     - 162.6 ps
+     - 316.3 ps
+     - 233.1 ps
+     - 183.7 ps
 
-These are means over every sink, the SRAMs included, as release 1.6's
-sign-off gives them. The register that the hand-off SDC takes as each
-budget's reference sees ``clk_sample`` at 270.7 ps at SS and 161.2 ps at FF,
-and ``hclk`` at 279.5 ps and 162.4 ps (section Timing models against the flat
-layout). The block's registers receive ``clk_sample`` within 14.9 ps of each
-other at TT and the port registers within 8.5 ps of the mean (``make
-clock_report_trunk_fix``). Balance the
+These are means over every sink, the SRAMs included, as revision C's
+sign-off gives them, about 20 ps and 37 ps later at SS than release 1.6's
+(273.5 ps and 279.5 ps). The register that the hand-off SDC takes as each
+budget's reference sees ``clk_sample`` at 291.0 ps at SS and 168.7 ps at FF,
+and ``hclk`` at 317.2 ps and 183.9 ps (section Timing models against the flat
+layout). The block's registers receive ``clk_sample`` within 10.6 ps of each
+other at TT and the port registers within 3.3 ps of the mean (``make
+layout_checks_rev_c``). Balance the
 chip's tree so that the registers that drive ``adc_*`` and take ``ted_*`` and
 ``tgt_*`` see the clock at that mean arrival. The Liberty views of the
 hand-off hold the port arcs of each corner, counted from the clock pin, so
-they include these latencies. For example ``ted_error[0]`` leaves 355.8 ps
-after ``clk_sample`` at SS and 209.3 ps at FF at the smallest load, in the
-functional models of release 1.5.
+they include these latencies. For example ``ted_error[0]`` leaves 365.2 ps
+after ``clk_sample`` at SS and 209.6 ps at FF at the smallest load, in the
+functional models of revision C.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +206,7 @@ pins.
 
 There are 16 scan chains, shifted at 200 MHz on both clocks with ``scan_en``
 high. Chains 0 to 14 are on ``clk_sample`` and chain 15 on ``hclk``. The
-longest chain has 749 flops. In revision B chains 0 to 14 have 748 or 749
+longest chain has 749 flops. In revisions B and C chains 0 to 14 have 748 or 749
 flops and chain 15 has 123, the spare flip-flops included, so chain 15
 returns its data inverted again (release 1.2 had 742 or 743 and 118). Each ``scan_out`` is low while ``scan_en`` is low.
 Each chain holds one clock domain only, so no chain needs a lockup latch.
@@ -261,14 +263,16 @@ can cross the block.
      - VSS
      - VDD
 
-Under the virus workload revision B draws 83.1 mW at SS, the corner of every
+Under its virus workload revision C draws 76.6 mW at SS, the corner of every
 target, of which the 21 SRAMs count for 37.0 mW (estimate, from the stated
-SRAM power). Its static drop from the bumps at that power is 10.8 mV (1.72% of
-0.63 V) on VDD and 9.4 mV (1.49%) on VSS, so 13.6 mV (2.15%) and 11.7 mV
-(1.86%) at 1.25 times it, against the specification's 3% (18.9 mV). In a
-hierarchy the drops add, so the block leaves 0.85% of the supply (5.4 mV) on
-VDD and 1.14% (7.2 mV) on VSS for the bumps, the package and the chip's grid
-above the block (run record Layout revision B). Release 1.2's layout drew
+SRAM power). Its static drop from the bumps at that power is 11.0 mV (1.75% of
+0.63 V) on VDD and 10.3 mV (1.64%) on VSS, so 13.8 mV (2.19%) and 12.9 mV
+(2.05%) at 1.25 times it, against the specification's 3% (18.9 mV). In a
+hierarchy the drops add, so the block leaves 0.81% of the supply (5.1 mV) on
+VDD and 0.95% (6.0 mV) on VSS for the bumps, the package and the chip's grid
+above the block (run record Layout revision C). The drop is slightly higher
+than release 1.6's at less power, because revision C's cells place
+differently. Release 1.6's layout drew 83.1 mW and dropped 10.8 mV and 9.4 mV. Release 1.2's layout drew
 82.2 mW and dropped 11.0 mV and 9.4 mV (run record Static drop at the slow
 corner).
 
@@ -281,7 +285,7 @@ the grid and its maps.
 Spare cells
 -----------
 
-Revision B holds 43 clusters of spare cells, so that a fault found after
+Revisions B and C hold 43 clusters of spare cells, so that a fault found after
 tapeout can be mended by metal masks alone. Each cluster has two ``SDFHx1``
 flip-flops, four ``NAND2x1``, four ``NOR2x1``, two ``AOI22x1``, two
 ``OAI22x1``, two ``XOR2x1``, four ``INVx1``, two ``BUFx2`` and one
@@ -290,14 +294,14 @@ of a cluster. The spare flip-flops are clocked by the trees, one of them on
 ``hclk`` in the five clusters by the bus interface, and lie on the scan
 chains, so the chain lengths above include them. ``bayeux_tce_spares.tsv``
 in the hand-off lists every free spare cell with its master, place,
-orientation, clock net and tie net. Release 1.5 took 8 of the 989 spares (a
+orientation, clock net and tie net. In revision C every one of the 989 spares
+is free. On revision B release 1.5 took 8 of them (a
 flip-flop of cluster 41, gates of clusters 23, 39 and 41) and moved bit 0 of
 ``ID`` to its tie-high cell, and release 1.6 took one more, the ``BUFx2``
-``spare_39_bufx2_1``. The list leaves all nine out. ``bayeux_tce_masks.tsv``
-lists the GDS layers that the layout's last change altered: release 1.6 changed
-M2 to M7 and V1 to V6 from release 1.5, as release 1.5 did from revision B.
-M1 and every base layer are unchanged, so only those twelve masks are cut
-again.
+``spare_39_bufx2_1``, and their lists leave all nine out. Their
+``bayeux_tce_masks.tsv`` lists the GDS layers that a metal change altered:
+M2 to M7 and V1 to V6. Revision C is an all-layer revision, so every mask is
+new.
 
 Bits 7 to 0 of ``ID`` come from eight pairs of a tie-high and a tie-low cell
 that abut near the AHB pins. A later version moves a bit's net to the other
@@ -308,11 +312,12 @@ flow that sweeps such cells would take away what a metal change needs.
 Hand-off views
 --------------
 
-``make handoff_trunk_fix`` builds the views of release 1.6's layout, which
-ships, into ``build/handoff_trunk_fix/`` in the way described here, with the
-list of free spares, the masks to cut again and IR maps from its own sign-off
-run alone, since revision B needed no hot-spot fix of its own, and then runs
-the views' bad case and the chip-level check of the timing models. ``make
+``make handoff_rev_c`` builds the views of revision C, which ships, into
+``build/handoff_rev_c/`` in the way described here, with the list of free
+spares and IR maps from its own sign-off run alone, since its grid is
+revision B's and needed no hot-spot fix, and then runs the views' bad case
+and the chip-level check of the timing models. ``make handoff_trunk_fix``
+does the same for release 1.6's layout, with the masks to cut again. ``make
 handoff_ted_mute`` and ``make handoff_rev_b`` do the same for release 1.5 and
 revision B in ``build/handoff_ted_mute/`` and ``build/handoff_rev_b/``.
 
@@ -485,15 +490,15 @@ estimate.
 Timing models against the flat layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model_check_trunk_fix`` times every port bit of the shipping block in a
+``make model_check_rev_c`` times every port bit of the shipping block in a
 small chip-level context, in each mode at SS and at FF, once with the block
 as its Liberty model and once flat, with the hand-off netlist and its SPEF
 read into the instance. It compares the worst setup and hold slack of the
 paths through each port and fails when a model slack lies outside its
 tolerance of the flat one, or when only one of the two runs has a path. Of
-the build it reads only the views in ``build/handoff_trunk_fix/`` and the SRAM
+the build it reads only the views in ``build/handoff_rev_c/`` and the SRAM
 views in ``build/lib/``, and it writes
-``build/model_check_trunk_fix/model_check.tsv`` with every port's slacks and
+``build/model_check_rev_c/model_check.tsv`` with every port's slacks and
 ``model_check.txt`` with a summary by interface. The fourteen sessions take
 under a minute on one thread.
 
@@ -520,13 +525,17 @@ late arrival:
      - SS
      - FF
    * - ``clk_sample``
-     - ``u_lsq.y_q[5]$_DFFE_PP_/CLK``
-     - 270.7 ps
-     - 161.2 ps
+     - ``u_records.valid[323]$_DFFE_PP_/CLK``
+     - 291.0 ps
+     - 168.7 ps
    * - ``hclk``
-     - ``u_regs.irq_status[4]$_DFF_P_/CLK``
-     - 279.5 ps
-     - 162.4 ps
+     - ``u_regs.to_fabric_seen[3]$_DFF_P_/CLK``
+     - 317.2 ps
+     - 183.9 ps
+
+On release 1.6's views the references were ``u_lsq.y_q[5]$_DFFE_PP_/CLK``
+at 270.7 ps and 161.2 ps and ``u_regs.irq_status[4]$_DFF_P_/CLK`` at 279.5 ps
+and 162.4 ps.
 
 Both runs derate as the block's SDC does, 5% on cells and nets and 10% on the
 SRAMs. In the model run this derates the cell ``bayeux_tce`` with
@@ -630,6 +639,17 @@ scan shift, those held by case analysis among them:
      - -0.30 ps, ``hsize[0]`` (0.88 ps)
      - -0.17 ps, ``tgt_laser_power[2]`` (0.65 ps)
      - ``hsize[0]`` setup, 34%
+
+On revision C's views every port lies within its tolerance at FF, and at SS
+every port but two: ``tgt_laser_power[4]`` and ``tgt_laser_power[5]`` read
+0.84 and 0.85 ps less setup slack in the model than flat, in each mode,
+against 0.70 ps. The other outputs read 0.43 ps on most ports and up to
+0.64 ps. The model is the pessimistic side there, so timing the chip with it
+loses up to 0.85 ps on those two ports and gains nothing. The term that the
+table above leaves out was not found, so the miss stands open in
+``signoff/pending`` under ``model_check_rev_c``, and ``make
+model_check_rev_c`` prints those two ports as LISTED and fails on any other
+miss (run record Layout revision C).
 
 A difference is the model's slack less the flat one, so a negative setup
 difference is a pessimistic model. ``make model_check_bad`` raises
@@ -793,6 +813,15 @@ Releases
        models of the shift and BIST modes. Take the new netlist, SPEF,
        Liberty (six models) and GDS; the LEF and the bump map are revision
        B's. Masks M2 to M7 and V1 to V6 change from release 1.5
+   * - 1.7
+     - (pending)
+     - Layout revision C: release 1.6's function built again from synthesis,
+       with ``ID`` 0x54434504 and 76.6 mW on its virus at SS instead of
+       83.1 mW. Pins, die, bump map, grid and SRAM places are revision B's,
+       so the LEF's pins are unchanged. Every cell has moved, and the clock
+       arrives about 20 ps later at SS, so take the whole hand-off again:
+       netlist, SPEF, the six Liberty models, LEF and GDS. The chains keep
+       revision B's lengths
 
 Make targets
 ------------
@@ -807,13 +836,33 @@ Section 1.6 GHz grade lists the grade's own targets.
      - what it does
    * - ``make signoff``
      - Looks up every tool and module it needs, cleans the build, rebuilds
-       release 1.2's base and ECO, the 1.6 GHz grade and revision B to GDS,
-       makes release 1.5's metal change on revision B and release 1.6's on
-       that, compares the six DEFs with ``signoff/released_def.sha256``, and
-       then runs release 1.6's project checks, its whole sign-off
-       (``signoff/bayeux_tce_trunk_fix.toml``), the IR hot-spot check and its
-       hand-off in ``build/handoff_trunk_fix/`` with the chip-level model
-       check (``make judge_trunk_fix``)
+       release 1.2's base and ECO, the 1.6 GHz grade, revision B and
+       revision C to GDS, makes release 1.5's metal change on revision B and
+       release 1.6's on that, compares the seven DEFs with
+       ``signoff/released_def.sha256``, and then runs revision C's project
+       checks, its whole sign-off (``signoff/bayeux_tce_rev_c.toml``), the IR
+       hot-spot check and its hand-off in ``build/handoff_rev_c/`` with the
+       chip-level model check (``make judge_rev_c``)
+   * - ``make signoff_rev_c``, ``make flow_rev_c``, ``make handoff_rev_c``
+     - Revision C alone from a clean build of it, its layout, and its views
+   * - ``make fold_equivalence_rev_c``
+     - Proves revision C's folded units equal to release 1.6's patched RTL
+   * - ``make lag_cell_test``, ``make lag_cell_test_bad``
+     - The lag cell's own test at the range limits, and its bad cases
+   * - ``make virus_candidates``, ``make power_kinds``, ``make
+       power_kinds_compare``
+     - Every virus candidate through sign-off's power and IR checks on
+       revisions B and C, and a run's power by unit and kind or the change
+       between two runs
+   * - ``make gate_paths_rev_c``, ``make hops_rev_c``, ``make
+       spare_bad_rev_c``
+     - Paths into the upper accumulator gates after the clock tree and after
+       routing, the timing-error hops, and the spare report's bad layouts
+   * - ``make model_check_rev_c``
+     - The chip-level check of revision C's timing models and its bad case
+   * - ``make test_rev_b``
+     - Revision B and its two metal changes with their checks, as CI ran them
+       before release 1.7
    * - ``make signoff_trunk_fix``, ``make trunk_fix``, ``make
        handoff_trunk_fix``
      - Release 1.6's change alone on a release 1.5 layout that ``make

@@ -11,7 +11,9 @@ Function. It describes release 1.3, which adds a second speed grade,
 1.2, the release that added the lock-loss interrupt (section Releases gives what
 each release did). Where a figure differs between the grades, both are given.
 It also gives ``TED_CTRL.mute`` and ``ID`` 0x54434503 of release 1.5, a
-change of metal alone on revision B of the 1.4 GHz grade.
+change of metal alone on revision B of the 1.4 GHz grade, and ``ID``
+0x54434504 of layout revision C (release 1.7), which has the same ports and
+registers.
 
 Ports
 -----
@@ -281,7 +283,8 @@ take their reset values at a fabric reset.
      - fabric
      - RO
      - Block identity and version, 0x54434502 (0x54434501 in releases 1.0
-       and 1.1, 0x54434503 from release 1.5). Bits 31 to 8 are fixed. From
+       and 1.1, 0x54434503 in releases 1.5 and 1.6, 0x54434504 in revision C
+       from release 1.7). Bits 31 to 8 are fixed. From
        release 1.4 bits 7 to 0, the version, are set in metal: each bit is
        wired to one of a tie-high and a tie-low cell placed side by side, and
        a new version moves the bit's net to the other cell. Release 1.5 moves
@@ -805,3 +808,9 @@ Releases
      - No change of function, ports or registers, and ``ID`` still reads
        0x54434503. A second change of metal alone reroutes five nets on
        release 1.5's layout and buffers the east reset with a spare cell.
+   * - 1.7
+     - Layout revision C of the 1.4 GHz grade, built again from synthesis
+       with release 1.6's function and a lower virus power. ``ID`` reads
+       0x54434504, so firmware can tell it from releases 1.5 and 1.6. Ports,
+       registers, fields, reset values and every timing at the pins are those
+       of release 1.6.

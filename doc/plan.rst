@@ -2165,3 +2165,155 @@ spacing check over the nets of both changes. From release 1.6 ``make
 signoff`` builds this change after release 1.5 and judges it, because the
 hand-off ships it.
 
+Layout revision C (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C is an all-layer revision of the 1.4 GHz grade. It has release
+1.6's function in whole RTL files, draws less power in the correlation array,
+and keeps revision B's die, pins, macro placement, grid, detector region,
+corridor points and spare-cluster rules (``flow/bayeux_tce/rev_c.tcl`` takes
+revision B's settings). ``ID`` reads 0x54434504. No port, register field,
+clock, mode or SRAM changes, so the chip sees the same block with a lower
+virus power.
+
+Source
+^^^^^^
+
+The units that revision C changes are whole files in ``rev_c/rtl/``, and
+make assembles revision C's source in ``build/rev_c/src/`` from ``rtl/`` and
+those files, so releases 1.0 to 1.6 still build from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+   * - ``bayeux_tce.v``
+     - The lock-loss event's wiring and the mute of the east stream at the
+       D inputs of the east output registers
+   * - ``tce_ahb_regs.v``
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 4 with the lock-loss toggle and
+       its ``tce_sync``, ``TED_CTRL.mute``, and the version field set to 4
+   * - ``tce_ingress.v``
+     - The lock-loss event from the fall of ``locked``
+   * - ``tce_version.v``, ``tce_version_bit.v``
+     - Revision B's version ties, one tie-high and one tie-low cell a bit
+   * - ``tce_lag_cell.v``
+     - Biased accumulation with the upper bits behind a clock gate (below)
+   * - ``tce_corr_array.v``
+     - The lag cells' reset and scan enable for that gate
+
+The lock-loss registers are ordinary RTL, clocked by the tree builder like
+every other register, and the east reset fan-out is left to the flow's
+repair. The bench, model and tests are release 1.6's, with two patches of
+revision C's own: ``rev_c/id.patch`` changes the ``ID`` value and the
+expectations that read it (model, case generator, model tests and the
+four-state reset bench), and ``rev_c/virus.patch`` adds virus stimuli and
+makes the hardest of them revision C's virus. ``make fold_equivalence_rev_c``
+proves the folded units, without the power change and with the version set
+back to 3, equal to release 1.6's patched RTL at every register and port.
+
+Biased accumulation
+^^^^^^^^^^^^^^^^^^^
+
+Before revision C, each lag's term (the sum of four signed samples, each
+added or subtracted by its pattern bit, -512 to +512) was added in two's
+complement. Under the virus the terms swing between large positive and large
+negative values, so each 22-bit accumulator crossed zero in every cycle and
+flipped 21 of its 22 bits, a sign-extension ripple that the function does not
+need. Revision C offsets each lane by +128 (its sign bit inverted), so the
+term register holds the term plus 512, 0 to 1,024, in 11 unsigned bits. A pass
+adds exactly 2,048 terms, whose offsets add up to 2^20, so on the pass's first
+term the accumulator loads the term plus -2^20 instead of adding it. At the
+copy it then holds exactly the two's-complement sum of release 1.6, and the
+shadow chain, profile store and peak unit are unchanged.
+
+Exactness rests on every lag adding exactly 2,048 terms between its load and
+its copy, in every group, pass and record, back-to-back records included. The
+array's load and copy strobes are those of release 1.0, which give each lag
+that count. The bench's records check the sums bit for bit through the
+profile and the map entries, and ``make lag_cell_test`` checks the cell alone
+against the model's sums at the range limits: every term at -512 and at +512
+for a whole pass, sums at +-(2^20 - 1), terms that carry through the top bits,
+random passes back to back, and lags of a record from the model. ``make
+lag_cell_test_bad`` sees the test fail on cells whose load constant is
+changed.
+
+The accumulator never falls within a pass, so bit k of 11 and above changes
+at most about 2^(21-k) times a pass. The low 11 bits still ripple, and terms
+near +507 and -507 in turn flip about 11 of the 22 bits in every cycle.
+
+Gated upper part
+^^^^^^^^^^^^^^^^
+
+A term is at most 1,024, so the low 11 bits carry into the upper 11 at most
+once a cycle and, over a pass, in at most one cycle in two. The upper 11 bits
+are therefore a counter of those carries behind a clock gate of their own
+(``tce_clock_gate``), which a load, a carry or the sample reset opens and
+whose test enable is ``scan_en``, as for every gate. On a load the upper bits
+take 0x600, the upper half of -2^20, and the low bits the term alone, since
+the term cannot carry. The gate's enable comes from the low bits' adder, so
+the path ends at the gate's latch, whose clock arrives earlier than the
+registers' that it feeds. That path is judged after clock tree synthesis
+with propagated clocks (``make gate_paths_rev_c``).
+
+Virus of revision C
+^^^^^^^^^^^^^^^^^^^
+
+The virus of section Power workload (``flip``) was chosen for two's-complement
+accumulators. Against biased ones the zero crossing moves no upper bit, and
+the toggle rate depends on each pass's first term as much as on the terms'
+size. Revision C's virus is therefore derived again on its final routed
+layout, from the power record's stimuli and those below, each through
+sign-off's power and IR checks at SS with its own output folder (``make
+virus_candidates``). Revision B is measured on the same stimuli.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - pattern
+     - terms
+   * - ``borrow``
+     - All ones but bit 0 (seed 0xFFFE, taps 0x0008), so every lag weighs its
+       samples +1 and all 96 lags take the same terms
+     - +507 and -507 in turn after a first term of +2, so that a borrow or a
+       carry runs through the low 11 bits in every cycle (11 of 22 bits, the
+       most that any terms give)
+   * - ``borrow_flip``
+     - ``flip``'s pattern of period 2
+     - Near +507 and -507, with one parity of lags aligned for the borrow
+   * - ``alternate411``
+     - ``flip``'s pattern
+     - +411 and -411 in turn
+   * - ``carry``
+     - As ``borrow``
+     - +507 and +5 in turn, which carry into the upper bits in three cycles of
+       eight, against the gated upper part
+   * - ``calibration``
+     - The calibration runs' pattern (seed 0xFFFF, taps 0x6000)
+     - An ordinary record read back through the channel with noise, for
+       comparison
+
+``scripts/accumulator_toggles.py`` gives each stimulus's accumulator toggles
+from the model before any run. The hardest stimulus by sign-off's power
+becomes revision C's virus (``VIRUS_STIMULUS`` in its copy of the case
+generator), and its run keeps the window's assertion and its figures. On the
+final layout that is ``alternate411``, with 39.65 mW of logic and 0.477
+accumulator toggles per bit and cycle, while ``flip`` stays the hardest on
+revision B (run record Layout revision C).
+
+Sign-off
+^^^^^^^^
+
+``signoff/bayeux_tce_rev_c.toml``, ``name = "bayeux_tce-rev_c"``, includes the
+locked limits, so every target holds as for revision B, and adds a goal of at
+most 42.0 mW on ``power_mw`` less ``macro_power_mw`` (the logic power), 9%
+below revision B's 46.1 mW on its own virus. The project's checks run on
+revision C's layout, with the spare report, the version ties' pair check and
+the hop table. ``make signoff`` rebuilds every released layout and compares
+its DEF with its released checksum, revision C's included from release 1.7,
+and judges revision C with its hand-off and the chip-level model check.
+Revision B and its metal changes keep their own targets (``make
+signoff_rev_b``, ``judge_ted_mute``, ``judge_trunk_fix`` and ``make
+test_rev_b``).

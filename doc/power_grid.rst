@@ -141,3 +141,10 @@ About three quarters of the drop arises in the M8 and M9 mesh, at the points
 farthest from the rail's bumps, so a chip that adds bumps over the block lowers
 it most. At the typical corner the drop is 11.34 mV (1.62%) on VDD and
 9.77 mV (1.40%) on VSS (release 1.0 record of commit 72dbfed).
+
+Revisions B and C keep this grid unchanged. Revision C, which ships from
+release 1.7, draws 76.6 mW on its own virus at SS and drops 11.0 mV (1.75%)
+on VDD and 10.3 mV (1.64%) on VSS, 13.8 mV (2.19%) and 12.9 mV (2.05%) at
+1.25 times that power. Its worst square lies 3.43 mV below the mesh on VSS,
+against the hot-spot limit of 3.78 mV, so it has no hot spot (run record
+Layout revision C). Its hand-off holds the IR maps of that run.

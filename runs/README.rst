@@ -421,6 +421,51 @@ uses estimated wires and ideal clocks.
      - 9,557 (sign-off)
      - `release_1.6.rst`
 
+   * - revision C, bias alone
+     - 7e429f3
+     - GDS, ECO, project checks, virus candidates' power runs
+     - +22.3
+     -
+     - 0
+     - +10.1 (FF)
+     - none
+     - 0
+     - 16,483 synthesized
+     - `rev_c.rst`: logic 41.12 mW on ``alternate411``, 39.92 mW on ``flip``
+   * - revision C with the gated upper part
+     - c060587
+     - GDS, ECO, project checks, eight candidates' power runs
+     - +22.8
+     -
+     - 0
+     - +10.1 (FF)
+     - none
+     - 0
+     - 16,472 synthesized
+     - `rev_c.rst`: logic 39.65 mW on ``alternate411``, gate enables +53.5 ps after the clock tree
+   * - CI, clean clone with an empty home
+     - 9ea12b9, 4c463ee
+     - the first stopped as four layout jobs rebuilt the copies' sources at once, the second at the model check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `rev_c.rst`
+   * - ``make judge_rev_c --record``
+     - 4c463ee
+     - project checks, SIGNOFF PASS (``bayeux_tce-rev_c``), hot spots, hand-off, model check with two listed ports
+     - +30.1
+     -
+     - 0
+     - +7.8 (FF)
+     - none
+     - 0
+     - 9,410 (sign-off)
+     - `rev_c.rst`, `signoff.csv`: 76.6 mW, logic 39.65 mW, 1.75% VDD, 1.64% VSS
+
 Releases
 --------
 
@@ -516,6 +561,9 @@ every project check passing, then stopped at the hot-spot step on a file that
 a clean build did not make; ad8cb35 makes it, and the hot-spot check and the
 hand-off ran in the same build (``release_1.6.rst``).
 
+Release 1.7 (layout revision C, ``rev_c.rst``) is not declared yet: its clean
+run of commit 72c5d06 had not ended when this table was written.
+
 Figures of every layout
 -----------------------
 
@@ -527,8 +575,8 @@ hand-off check passing. Release 1.2's ECO layout's figures come from one
 ``make signoff --record`` run of commit 76cb2f0 from a clean clone, and a
 ``--record`` run of its rebuilt layout at commit 493b6e6 wrote the same
 figures. Static drop is measured at SS under each layout's own virus workload
-(plan section Power workload). The README gives release 1.6's layout and the
-1.6 GHz grade, and the table after this one release 1.5's.
+(plan section Power workload). The README gives revision C's layout and the
+1.6 GHz grade, and the tables after this one release 1.6's and release 1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -647,6 +695,99 @@ chains of 742 to 743 and 118 registers.
 At the typical corner, where release 1.0 was judged, the 1.4 GHz layout draws
 90.0 mW and drops 1.62% on VDD and 1.40% on VSS (record run of 72dbfed).
 
+Release 1.6's layout, ``bayeux_tce-trunk_fix``, shipped until release 1.7.
+Its figures come from one ``make judge_trunk_fix --record`` run of commit
+1c5fc81 (``handoff_acceptance.rst``), which gave SIGNOFF PASS with every
+project check, the hot-spot check and the hand-off check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.6, ``bayeux_tce-trunk_fix``, 1c5fc81
+     - from
+   * - Setup at SS, 5% OCV, every mode
+     - WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns
+     - +34.6 ps
+     - sign-off
+   * - Hold at SS, TT and FF
+     - >= 0
+     - +7.3 ps (FF)
+     - sign-off
+   * - Timing-error latency
+     - <= 6 cycles
+     - 6 cycles
+     - bench run ``virus``
+   * - Record period
+     - <= 4,096 cycles
+     - 4,096 cycles
+     - bench run ``virus``
+   * - SLVT share
+     - <= 25% of cells
+     - 13.1% (no cell changed)
+     - routed check
+   * - Utilization of a 2:1 die
+     - 62% (grade at most 65%, revision B within a point without spares)
+     - 61.7% without spares and 62.1% with them, on revision B's placed design, whose cells and places it keeps
+     - floorplan and routed checks
+   * - Static IR drop at the virus power, SS
+     - <= 2.4%
+     - 1.72% (VDD, 10.8 mV), 1.49% (VSS, 9.4 mV)
+     - sign-off
+   * - Static IR drop at 1.25 x the virus power, SS
+     - <= 3%
+     - 2.15% (VDD), 1.86% (VSS)
+     - scaled from sign-off
+   * - IR hot spots at SS (0.6% of 0.63 V below the mesh)
+     - none
+     - none, worst 2.68 mV
+     - ``make ir_hotspots_trunk_fix``, ``_1600``
+   * - SRAM power counted
+     - >= 36.8 mW (grade >= 42.1 mW)
+     - 37.0 mW of 83.1 mW
+     - sign-off goal ``macro_power_mw``
+   * - Clock tree at TT
+     - port registers within 30 ps of the mean, slew <= 60 ps
+     - 8.5 ps, slew 31.4 ps, clock wiring as revision B
+     - clock report
+   * - Router DRC, DRC deck, LVS
+     - clean
+     - 0, pass, pass
+     - sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 98.6%
+     - sign-off
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 17 of 20
+     - sign-off
+   * - Spares
+     - every logic cell within 25 um of a cluster
+     - 9 taken, 980 free, every logic cell within 22.6 um
+     - routed check
+   * - ECO frozen keeps and goals
+     - ports, pins, outline, placement and clock tree unchanged
+     - 0 cells added, removed, moved or resized, 5 nets rerouted (5 allowed), base layers and clock tree unchanged, masks M2 to M7 and V1 to V6
+     - sign-off ``frozen`` and goals
+   * - Slew, capacitance and fanout
+     - within the kit's limits (320 ps slew at SS)
+     - pass, worst data slew 256.7 ps
+     - sign-off ``electrical``
+   * - Trunk spacing of the metal changes' wires
+     - the trunks' non-default rule
+     - pass, closest 0.160 um on M6 (rule 0.064 um)
+     - ``make trunk_spacing_trunk_fix``
+   * - Timing models against the flat layout
+     - within the derived tolerance
+     - every port bit in 3 modes at SS and FF, largest difference 0.54 ps setup and 0.50 ps hold
+     - ``make model_check_trunk_fix``
+   * - Instances
+     - about 80,000 planned
+     - 53,208 synthesized (patched), 62,070 routed
+     - sign-off, floorplan and routed checks
+
 Release 1.5's layout, ``bayeux_tce-ted_mute``, shipped until release 1.6. Its
 figures come from one ``make judge_ted_mute --record`` run of commit 8fdb97e
 (``eco_ted_mute.rst``), which gave SIGNOFF PASS with every project check, the
@@ -734,41 +875,33 @@ CI
 ``make test`` is the test command, and ``.ci/run`` calls it. It first makes
 the patched sources of every copy, their design descriptions and the SRAM
 views, so that no two makes write them at once, and then runs two groups as
-make jobs, six at a time (``mk/test.mk``).
+make jobs, six at a time (``mk/test.mk``). Make exports
+``PYTHONDONTWRITEBYTECODE``, so that no check writes into a source folder
+whose content a copy's stamp hashes.
 
 The first group runs one check after another: the LAGS rule check, the
 reference model's self-checks, a fresh generation of the cases against the
 committed ones, the testbench and the idle rules on the RTL, ``signoff run
 --only lock,design,bench,mutants`` and ``--only coverage``, then revision B's
 copy (model self-tests, bench, idle rules, four-state simulation and
-sign-off's lock, design and bench checks), the mute's copy (the same) and the
-1.6 GHz grade's RTL checks at 625 ps.
+sign-off's lock, design and bench checks), the mute's copy (the same), the
+1.6 GHz grade's RTL checks at 625 ps, and revision C's copy (the same, with
+the lag-cell test and its bad cases and the fold's equivalence proof).
 
-The second group builds revision B at full size through detailed routing and
+The second group builds revision C at full size through detailed routing and
 ECO repair, and then runs each check as a job once the layout that it reads
 exists: ``signoff run --early`` on the placement, the routed check and the
 clock report followed by the hops, scan shift followed by the four-state
-netlist simulation, and equivalence with the spares present. Release 1.5's
-change is made on that revision B after the checksum comparison, with its
-clock-wiring, mask and trunk-spacing bad cases, equivalence, scan shift, the
-four-state netlist simulation and sign-off's frozen table. Release 1.6's
-change is made on release 1.5's layout, with its routed and floorplan checks,
-clock-wiring and mask comparisons, the trunk-spacing check and its bad case,
-equivalence, scan shift, the four-state netlist simulation, sign-off's frozen
-table, and the hand-off views with their bad case and the chip-level model
-check.
+netlist simulation, equivalence, the spare report's bad layouts, and the
+hand-off views with their bad case and the chip-level model check.
 
-CI leaves out the mutants and coverage of revision B, the changes and the
-grade, their whole sign-offs, IR and full hand-offs, revision B's and release
-1.5's hand-off views and routed checks, the BIST-entry test, the reset sweep,
-the grade's layout and release 1.2's base and ECO layouts. ``make test_1600``
-runs the grade's function checks, sign-off's lock, design and bench checks of
-the grade, its flow at full size through detailed routing and ECO repair,
-``signoff run --early`` on its placement, its routed, floorplan and clock
-checks, hops, equivalence, scan shift and four-state netlist simulation.
-``make test_released`` runs the flows, checks and ECO of release 1.2's base
-and ECO layouts. ``make signoff`` still rebuilds all of these layouts for the
-checksum comparison.
+CI leaves out revision B and its two metal changes (``make test_rev_b`` runs
+their flows and checks as CI ran them before release 1.7), the mutants and
+coverage of the copies, every whole sign-off, IR and full hand-off, the
+virus candidates, the BIST-entry test, the reset sweep, the grade's layout
+(``make test_1600``) and release 1.2's base and ECO layouts (``make
+test_released``). ``make signoff`` still rebuilds all of these layouts for
+the checksum comparison.
 
 Before commit 4161f31, CI also ran the grade's layout beside revision B
 (``make ci-1600``, the steps that ``make test_1600`` now runs), and then the
@@ -787,10 +920,31 @@ and model check, and left out revision B's hand-off views and release 1.5's
 routed check: 1,958 s (32.6 minutes), beside the reset sweep for part of the
 run (``handoff_acceptance.rst``, section CI time).
 
+
 Open points
 -----------
 
 These points are open and listed.
+
+- ``signoff/pending`` holds one row, ``model_check_rev_c``. Revision C's
+  timing models read 0.84 and 0.85 ps less setup slack at SS than the flat
+  layout on ``tgt_laser_power[4]`` and ``tgt_laser_power[5]``, against the
+  0.70 ps that the integration guide derives for outputs, in every mode. The
+  model is the pessimistic side, and the term that the derivation leaves out
+  is not found (``rev_c.rst``). The comparison prints those ports as LISTED
+  and fails on any other miss.
+- Revision C's worst square below the mesh is 3.43 mV on VSS against the
+  hot-spot limit of 3.78 mV, closer than revision B's 2.68 mV, though its
+  power is lower.
+- Revision C's virus is the hardest of eight stimuli by sign-off's power
+  (``rev_c.rst``). Glitch power is not counted, since sign-off's activity
+  comes from a run without cell delays, and the candidates keep the virus
+  case's bus traffic.
+- The lag-cell test drives the cell's reset and scan enable low, so the
+  upper part's gate opens only on loads and carries there. The bench and the
+  four-state and scan simulations run the whole array with both.
+- The gate-level reset sweep ran on the netlists of releases 1.5 and 1.6, not
+  on revision C's.
 
 - Three mutants survive sign-off's mutant check (``mutants.rst``). 104 is
   equivalent, and 106 and 109 change no port. The idle rules that 106 and 109
@@ -805,6 +959,8 @@ These points are open and listed.
   meets timing. Revision B bounds the detector's registers at the capture
   buffer's east end, and every hop after it runs east, but the rest of
   ingress still places in the array.
+- ``ID`` reads 0x54434503 in releases 1.5 and 1.6 alike, so firmware cannot
+  tell those two apart. Revision C reads 0x54434504.
 - Release 1.5's change took 8 of revision B's 989 spares. The spare
   flip-flops are fixed but not ``dont_touch``, so a repair of a later flow
   could resize them. The change itself runs no repair. The plan's estimate of
@@ -940,4 +1096,16 @@ are closed:
   masks to cut again (``make judge_ted_mute``), and the review rows SP-R2,
   SP-R3 and SP-R5.
 - The BIST-entry window has a test of its own (``make bist_entry``).
-  ``signoff/pending`` and ``tb/pending`` are empty and absent.
+- Revision C: release 1.6's function in whole units in ``rev_c/rtl/``,
+  proved equal to the patched RTL at every register and port (``make
+  fold_equivalence_rev_c``), ``ID`` 0x54434504 with the expectations that
+  read it, biased accumulation and the gated upper part with the lag-cell
+  test at the range limits and its bad cases (``make lag_cell_test``,
+  ``make lag_cell_test_bad``), the power breakdown by unit and kind before
+  and after each change (``make power_kinds``), the virus candidates on both
+  revisions (``make virus_candidates``), the gate enables timed after the
+  clock tree (``make gate_paths_rev_c``), its project checks, sign-off with
+  the logic-power goal, hot-spot check, hand-off and model check (``make
+  judge_rev_c``), its DEF checksum beside the released ones, CI on revision
+  C, and the review rows RC-R1 to RC-R4.
+- ``tb/pending`` is absent, and ``signoff/pending`` holds the one row above.
