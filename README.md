@@ -12,8 +12,8 @@ instances, and firmware reaches it over 32-bit AHB-Lite. The layout that ships
 is release 1.7's `bayeux_tce-rev_c`: layout revision C, built again from
 synthesis in revision B's die, pins and floorplan with release 1.6's function
 in whole RTL files (`ID` 0x54434504), biased lag accumulation and a
-clock-gated upper accumulator part, which draw 6.5 mW less logic power on
-each revision's own virus. A second product, `bayeux_tce_1600`, has the same
+clock-gated upper accumulator part, which lower the logic power on each
+revision's own virus at SS from 46.15 mW to 39.65 mW. A second product, `bayeux_tce_1600`, has the same
 function as release 1.2 in the same pins and die at 1.6 GHz.
 
 <img src="doc/layout.png" width="600" alt="Routed layout of revision C: SRAMs, array, channels, spare clusters and pins">
