@@ -814,7 +814,7 @@ Releases
        Liberty (six models) and GDS; the LEF and the bump map are revision
        B's. Masks M2 to M7 and V1 to V6 change from release 1.5
    * - 1.7
-     - (pending)
+     - 72c5d06
      - Layout revision C: release 1.6's function built again from synthesis,
        with ``ID`` 0x54434504 and 76.6 mW on its virus at SS instead of
        83.1 mW. Pins, die, bump map, grid and SRAM places are revision B's,

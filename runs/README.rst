@@ -465,6 +465,19 @@ uses estimated wires and ideal clocks.
      - 0
      - 9,410 (sign-off)
      - `rev_c.rst`, `signoff.csv`: 76.6 mW, logic 39.65 mW, 1.75% VDD, 1.64% VSS
+   * - ``make signoff --release`` from a clean clone (release 1.7)
+     - 72c5d06
+     - seven layouts to GDS, DEFs equal, project checks, SIGNOFF PASS
+       (``bayeux_tce-rev_c``), hot spots, hand-off, model check with two
+       listed ports, from start to end
+     - +30.1
+     -
+     - 0
+     - +7.8 (FF)
+     - none
+     - 0
+     - 9,410 (sign-off)
+     - `release_1.7.rst`
 
 Releases
 --------
@@ -561,8 +574,17 @@ every project check passing, then stopped at the hot-spot step on a file that
 a clean build did not make; ad8cb35 makes it, and the hot-spot check and the
 hand-off ran in the same build (``release_1.6.rst``).
 
-Release 1.7 (layout revision C, ``rev_c.rst``) is not declared yet: its clean
-run of commit 72c5d06 had not ended when this table was written.
+Release 1.7 is commit 72c5d06. It ships layout revision C (``rev_c.rst``,
+plan section Layout revision C): release 1.6's function in whole units in
+``rev_c/rtl/``, ``ID`` 0x54434504, biased lag accumulation and a clock-gated
+upper accumulator part, with 39.65 mW of logic on its own virus against the
+42.0 mW goal. ``make signoff`` from then on rebuilds revision C beside the
+other three flows, compares seven DEFs, and judges revision C. One clean
+checkout of the commit, beside the working tree, ran ``make signoff
+SIGNOFF_ARGS=--release`` from start to end in 78 minutes: all seven DEFs
+equal, every project check, SIGNOFF PASS for ``bayeux_tce-rev_c`` with the
+lock and record checks, no hot spot, the hand-off check, and the model check
+with the two ports that ``signoff/pending`` lists (``release_1.7.rst``).
 
 Figures of every layout
 -----------------------
@@ -918,7 +940,11 @@ stamps written through files of their own: 1,741 s beside other work at a
 load of about 20. Commit 4364637 added release 1.6's layout, its checks, views
 and model check, and left out revision B's hand-off views and release 1.5's
 routed check: 1,958 s (32.6 minutes), beside the reset sweep for part of the
-run (``handoff_acceptance.rst``, section CI time).
+run (``handoff_acceptance.rst``, section CI time). From release 1.7 CI runs
+revision C in place of revision B and its metal changes. CI of 9ea12b9 failed
+when four layout jobs rebuilt the copies' sources at once, and CI of 4c463ee
+at the model check. CI of 72c5d06 passed in 1,859 s (31 minutes) beside the
+release run (``release_1.7.rst``).
 
 
 Open points

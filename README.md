@@ -69,7 +69,7 @@ signoff SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
 | 1.4 | 0062537 | Layout revision B with spare clusters, the version ties and the detector's region | `runs/release_1.4.rst` |
 | 1.5 | f0b44a2 | `TED_CTRL.mute` and `ID` 0x54434503 by a change of metal alone on revision B | `runs/release_1.5.rst` |
 | 1.6 | ad8cb35 | Hand-off acceptance: timing models of every mode checked against the flat layout, and a metal change that keeps the trunks' spacing and buffers the east reset | `runs/release_1.6.rst` |
-| 1.7 | not yet released | Layout revision C with release 1.6's function in whole files, `ID` 0x54434504, biased accumulation and a gated upper accumulator part, which ships | `runs/release_1.7.rst` |
+| 1.7 | 72c5d06 | Layout revision C with release 1.6's function in whole files, `ID` 0x54434504, biased accumulation and a gated upper accumulator part, which ships | `runs/release_1.7.rst` |
 
 ## Status
 
@@ -90,8 +90,10 @@ Open and listed (each in full in `runs/README.rst`, section Open points):
   and `[5]`, over the 0.70 ps that the integration guide derives for outputs.
   The model is the pessimistic side, and the term that the derivation leaves
   out is not found (`runs/rev_c.rst`).
-- Release 1.7 is not declared yet: its clean run of commit 72c5d06 had not
-  ended when this README was written (`runs/README.rst`, section Releases).
+- Release 1.7 is commit 72c5d06, whose clean run went from start to end:
+  all seven DEFs equal, every project check, SIGNOFF PASS with `--release`,
+  no hot spot, the hand-off check and the model check with the listed miss
+  above (`runs/release_1.7.rst`).
 - Mutants 104, 106 and 109 survive sign-off. 104 is equivalent, and `make
   idle_rules` holds 106 and 109 outside sign-off (`runs/mutants.rst`).
 - `hresetn`'s assertion reaches the bus address-phase registers untimed for
@@ -128,4 +130,5 @@ that each reads, with its hand-off views and model check. It leaves out
 revision B and its metal changes (`make test_rev_b`), the grade's layout
 (`make test_1600`), release 1.2's layouts (`make test_released`), the
 BIST-entry test, the reset sweep, the virus candidates, and revision C's
-mutants, sign-off and IR. CI of commit 72c5d06 had not ended when this README was written.
+mutants, sign-off and IR. CI of commit 72c5d06 passed in 1,859 s (31 minutes) from a clean clone with
+an empty home, beside the release run (`runs/release_1.7.rst`).
