@@ -360,9 +360,10 @@ any terms give, with all 96 lags aligned), but its pattern holds still and its
 samples repeat, so its detector and sample nets move less and its power is
 1.0 mW lower. ``carry``, designed against the gated upper part, opens the
 gates in 3 of 8 cycles against 1 in 4 for the others, and still draws less,
-for the same reason. ``scripts/accumulator_toggles.py`` estimated each
-stimulus's accumulator toggles from the model before the runs, and the
-measured rates agree with it to the third decimal.
+for the same reason. ``scripts/accumulator_toggles.py`` estimated the accumulator toggles of the
+seven other stimuli from the model before their runs, and of ``calibration``
+after its run, and every measured rate agrees with its estimate to the third
+decimal (``calibration``: 0.200 on two's complement and 0.274 biased).
 
 One ordinary calibration record (``calibration``: the calibration runs'
 pattern read back through the channel with noise) draws 32.62 mW of logic on
@@ -534,6 +535,13 @@ The listing was seen failing on the same runs with a row under another key
 (``FAIL 6 ports miss their tolerance``) and with a row that names
 ``hsize[0]``, which misses nothing (``FAIL the open item model_check_rev_c
 lists hsize[0], which miss nothing here``).
+
+The fold proof's own guard and the gate-path report were each seen failing
+once on a bad input. With the fold's version changed to 5, the proof copy's
+line check stopped the target (``fold_equivalence_rev_c: FAIL, the proof copy
+differs from the fold in 0 lines, not one``), and on revision B's layout,
+which has no upper gates, ``make gate_paths_rev_c`` stopped with ``FAIL found
+0 upper gate enables, not 96``.
 
 The first CI of revision C (commit 9ea12b9) failed: the lag-cell test's import
 of the model wrote ``model/__pycache__`` during the run, which changed the
