@@ -10,7 +10,7 @@ GRADE_BENCH_CHECKS   ?= lock,design,bench,mutants
 
 ifneq ($(abspath $(BUILD)),$(abspath $(GRADE_BUILD)))
 
-.PHONY: signoff_1600 handoff_1600 checks_1600 netlist_checks_1600 ci-1600_function test_1600
+.PHONY: signoff_1600 judge_1600 handoff_1600 checks_1600 netlist_checks_1600 ci-1600_function test_1600
 .PHONY: model_test_1600 bench_1600 idle_rules_1600 signoff_bench_1600 early_1600
 .PHONY: equivalence_1600 scan_shift_1600 reset_x_1600 reset_x_netlist_1600
 .PHONY: layout_checks_1600 check_floorplan_1600 hops_1600 ir_hotspots_1600 released_def retime_1600
@@ -25,12 +25,21 @@ GRADE_MODELS_ENV = SCAN_SHIFT_MODELS=$(GRADE_VERIF)/models SCAN_SHIFT_MACROS=$(G
 GRADE_SYNTH_ENV = SPEED_GRADE=1600 SDC_MODE_DIR=$(GRADE_SDC_DIR) FLOW_SDC=$(GRADE_SDC_DIR)/func.sdc \
                   SYNTH_EFFORT=$(SYNTH_EFFORT_1600) SDC_READ_DIRS="$(SDC_READ_DIRS) $(abspath constraints)"
 
-# Whole sign-off of the grade from a clean grade build, with its project
-# checks, the IR hot spots of its sign-off run and its hand-off
+# Whole sign-off of the grade from a clean build
+# Release 1.3's grade layout is rebuilt beside the one on revision C and must
+# equal its released DEF. The grade on revision C, which ships from release
+# 1.8, is judged with its project checks, the IR hot spots of its sign-off
+# run and its hand-off with the chip-level check of its timing models.
 signoff_1600:
 	$(MAKE) check_tools CHECK_FOR=signoff_1600
-	$(MAKE) clean_1600
-	$(MAKE) flow_1600
+	$(MAKE) clean_1600 clean_1600_rev_c clean_1600_rev_c_signoff
+	$(MAKE) lock_irq_src grade_src_1600 rev_c_src grade_src_1600_rev_c $(SRAM_LIBS)
+	$(MAKE) -j2 --output-sync=target flow_1600 flow_1600_rev_c
+	grep -F -e '$(GRADE_BUILD)/final.def' -e '$(GRADE_C_BUILD)/final.def' signoff/released_def.sha256 | sha256sum -c
+	$(MAKE) judge_1600_rev_c
+
+# Project checks, sign-off, IR hot spots and hand-off of release 1.3's grade layout
+judge_1600:
 	$(MAKE) checks_1600
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) ir_hotspots_1600
@@ -94,10 +103,11 @@ layout_checks_1600: check_floorplan_1600
 check_floorplan_1600: grade_src_1600
 	$(GRADE_MAKE) check_floorplan
 
-# Failing endpoints by unit and cause and the timing-error hops of a routed
-# layout at 625 ps in every mode, $(1) DEF, $(2) parasitics and $(3) folder
+# Failing endpoints by unit and cause and the timing-error hops of a layout
+# at 625 ps in every mode, $(1) DEF, $(2) parasitics, or placement for wires
+# estimated from a placed layout, and $(3) folder
 define grade_timing
-	@test -s $(2) || { echo "grade_timing: no parasitics $(2)"; exit 1; }
+	@test "$(2)" = placement -o -s "$(2)" || { echo "grade_timing: no parasitics $(2)"; exit 1; }
 	@mkdir -p $(3)
 	@for mode in $(MODES); do \
 	  FLOW_SETUP=$(SETUP) GRADE_DEF=$(1) GRADE_SPEF=$(2) GRADE_SDC=$(GRADE_SDC_DIR)/$$mode.sdc GRADE_MODE=$$mode \
@@ -144,7 +154,7 @@ handoff_1600: $(GRADE_DESIGN)
 released_def:
 	sha256sum -c signoff/released_def.sha256
 
-# Grade checks of the RTL that CI runs beside revision B's
+# Grade checks of release 1.3's RTL, outside CI since release 1.8
 ci-1600_function: model_test_1600 bench_1600 idle_rules_1600 reset_x_1600
 
 # The grade's whole test, outside CI: its function checks, sign-off's lock,

@@ -124,3 +124,4 @@ endef
 $(eval $(call model_check_layout,ted_mute,build/handoff_ted_mute))
 $(eval $(call model_check_layout,trunk_fix,build/handoff_trunk_fix))
 $(eval $(call model_check_layout,rev_c,build/handoff_rev_c))
+$(eval $(call model_check_layout,1600_rev_c,build/handoff_1600_rev_c))

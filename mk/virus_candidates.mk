@@ -1,7 +1,7 @@
-# Virus candidates on revisions B and C, each through sign-off's power and IR checks
+# Virus candidates on each layout, each through sign-off's power and IR checks
 
 VIRUS_FOLDER     ?= build/virus
-VIRUS_CANDIDATES ?= flip random alternate borrow alternate411 calibration
+VIRUS_CANDIDATES ?= flip random alternate borrow borrow_flip alternate411 carry calibration
 VIRUS_REVISIONS  ?= rev_c trunk_fix
 VIRUS_JOBS       ?= 4
 
@@ -13,13 +13,25 @@ VIRUS_SRC_rev_c     = $(REV_C_SRC)
 VIRUS_SRC_trunk_fix = $(TED_MUTE_SRC)
 VIRUS_PATCH_rev_c     =
 VIRUS_PATCH_trunk_fix = rev_c/virus.patch
+VIRUS_STAMP_rev_c     = $(REV_C_BUILD)/src.sha256
+VIRUS_STAMP_trunk_fix = $(TED_MUTE_BUILD)/src.sha256
+
+# The 1.6 GHz grade's layouts, release 1.3's and the one on revision C, at 625 ps
+# Release 1.3's copy takes revision C's virus patch as revision B's does.
+VIRUS_SRC_1600        = $(GRADE_SRC)
+VIRUS_SRC_1600_rev_c  = $(GRADE_C_SRC)
+VIRUS_PATCH_1600      = rev_c/virus.patch
+VIRUS_PATCH_1600_rev_c =
+VIRUS_STAMP_1600      = $(GRADE_BUILD)/src.sha256
+VIRUS_STAMP_1600_rev_c = $(GRADE_C_BUILD)/src.sha256
+VIRUS_DESIGN_1600      = --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc
+VIRUS_DESIGN_1600_rev_c = $(VIRUS_DESIGN_1600)
 
 .PHONY: virus_candidates virus_table
 
 # Candidate $(2) on revision $(1)
 define virus_candidate
-$(VIRUS_FOLDER)/$(1)/$(2)/design.json: $(if $(filter rev_c,$(1)),$(REV_C_BUILD)/src.sha256,$(TED_MUTE_BUILD)/src.sha256) \
-    $(VIRUS_PATCH_$(1)) scripts/patched_design.py mk/virus_candidates.mk
+$(VIRUS_FOLDER)/$(1)/$(2)/design.json: $(VIRUS_STAMP_$(1)) $(VIRUS_PATCH_$(1)) scripts/patched_design.py mk/virus_candidates.mk
 	rm -rf $(VIRUS_FOLDER)/$(1)/$(2)/src
 	@mkdir -p $(VIRUS_FOLDER)/$(1)/$(2)
 	cp -a $(VIRUS_SRC_$(1)) $(VIRUS_FOLDER)/$(1)/$(2)/src
@@ -28,7 +40,7 @@ $(VIRUS_FOLDER)/$(1)/$(2)/design.json: $(if $(filter rev_c,$(1)),$(REV_C_BUILD)/
 	rm -rf $(VIRUS_FOLDER)/$(1)/$(2)/src/tests/cases/virus
 	cd $(VIRUS_FOLDER)/$(1)/$(2)/src && $(PYTHON) model/gen_cases.py virus --virus $(2) --out tests/cases
 	$(PYTHON) scripts/patched_design.py $(VIRUS_FOLDER)/$(1)/$(2)/src \
-	  --define 'CASE_ROOT="$(VIRUS_FOLDER)/$(1)/$(2)/src/tests/cases/"' --out $$@
+	  --define 'CASE_ROOT="$(VIRUS_FOLDER)/$(1)/$(2)/src/tests/cases/"' $(VIRUS_DESIGN_$(1)) --out $$@
 
 $(VIRUS_FOLDER)/$(1)/$(2)/run/report.json: $(VIRUS_FOLDER)/$(1)/$(2)/design.json $(VIRUS_FOLDER)/$(1)/$(2)/signoff.toml
 	$(SIGNOFF) run $(VIRUS_FOLDER)/$(1)/$(2)/signoff.toml --only power,ir \
@@ -60,7 +72,7 @@ VIRUS_UNITS = $(foreach revision,$(VIRUS_REVISIONS),$(foreach stimulus,$(VIRUS_C
 
 # Every candidate on every revision, a few runs side by side
 virus_candidates:
-	$(MAKE) $(foreach revision,$(VIRUS_REVISIONS),$(if $(filter rev_c,$(revision)),$(REV_C_BUILD)/src.sha256,$(TED_MUTE_BUILD)/src.sha256))
+	$(MAKE) $(foreach revision,$(VIRUS_REVISIONS),$(VIRUS_STAMP_$(revision)))
 	$(MAKE) -j$(VIRUS_JOBS) --output-sync=target $(VIRUS_UNITS)
 	$(MAKE) virus_table
 

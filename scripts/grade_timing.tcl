@@ -8,19 +8,30 @@ set spef $::env(GRADE_SPEF)
 set sdc $::env(GRADE_SDC)
 set mode $::env(GRADE_MODE)
 set out $::env(GRADE_OUT)
-if {![file exists $spef]} {
+if {$spef ne "placement" && ![file exists $spef]} {
   cannot_run "no parasitics $spef"
 }
 file mkdir $out
 
 # Read the layout, its parasitics and the mode's constraints
+# A placed layout, GRADE_SPEF=placement, is timed with ideal clocks and wires
+# estimated from the placement, as the flow's placed reports are.
 read_layout $def
 read_corners {ss ff}
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
+if {$spef eq "placement"} {
+  set ::clock_tree_built 0
+  read_sdc $sdc
+  source $flow(platform)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "grade_timing: wires estimated from the placement, clocks ideal"
+} else {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Keep the timer's warning on the clocks' common period out of the JSON files
