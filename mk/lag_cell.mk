@@ -1,13 +1,16 @@
 # Lag cell test of layout revision C
 
-LAG_CELL_BUILD   := build/lag_cell
-LAG_CELL_RTL     := rev_c/rtl/tce_lag_cell.v
+LAG_CELL_BUILD   ?= build/lag_cell
+LAG_CELL_RTL     ?= rev_c/rtl/tce_lag_cell.v
 LAG_CELL_BENCH   := tests/lag_cell/lag_cell_tb.sv
 LAG_CELL_VECTORS := $(LAG_CELL_BUILD)/lag_cell_vectors.txt
 LAG_CELL_SEED    ?= 1
 PYTHON           ?= python3
 
 # Load constants of the bad copies, each of which must fail
+# The copies are made from LAG_CELL_BAD_RTL, which must hold the load constant.
+# Point it at revision C's cell where the cell under test has none.
+LAG_CELL_BAD_RTL    ?= $(LAG_CELL_RTL)
 LAG_CELL_LOAD_WIDTH := 11
 LAG_CELL_GOOD_LOAD  := 600
 LAG_CELL_BAD_LOADS  ?= 601 400
@@ -33,7 +36,7 @@ define lag_cell_run
 	  echo "lag_cell: simulator finished in $$(( $$(date +%s) - start )) s with status $$status"
 endef
 
-# Test the revision C cell
+# Test the cell, revision C's unless LAG_CELL_RTL names another
 lag_cell_test: lag_cell_vectors
 	$(call lag_cell_run,$(LAG_CELL_RTL),$(LAG_CELL_BUILD)/good)
 	@test -f $(LAG_CELL_BUILD)/good/sim.log || { echo "lag_cell_test: FAIL, the simulator wrote no log"; exit 1; }
@@ -48,17 +51,16 @@ lag_cell_test: lag_cell_vectors
 # A bad copy passes this target only by failing on a mismatch, because a
 # copy that does not build or run would fail for any testbench. The run's
 # closing count is restated, so that no failed count stands in this target's
-# output.
+# output. The copy is made again on every run, so that it always follows
+# LAG_CELL_BAD_RTL.
 define lag_cell_bad
-$(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v: $(LAG_CELL_RTL)
-	@mkdir -p $$(@D)
-	@grep -q "$(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD)" $$< || { echo "lag_cell_test_bad: FAIL, no $(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD) in $$<"; exit 1; }
-	sed "s/$(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD)/$(LAG_CELL_LOAD_WIDTH)'h$(1)/" $$< > $$@.new
-	@grep -q "$(LAG_CELL_LOAD_WIDTH)'h$(1)" $$@.new || { echo "lag_cell_test_bad: FAIL, the copy has no $(LAG_CELL_LOAD_WIDTH)'h$(1)"; exit 1; }
-	@mv -f $$@.new $$@
-
 .PHONY: lag_cell_test_bad_$(1)
-lag_cell_test_bad_$(1): lag_cell_vectors $(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v
+lag_cell_test_bad_$(1): lag_cell_vectors
+	@mkdir -p $(LAG_CELL_BUILD)/bad_$(1)
+	@grep -q "$(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD)" $(LAG_CELL_BAD_RTL) || { echo "lag_cell_test_bad: FAIL, no $(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD) in $(LAG_CELL_BAD_RTL), set LAG_CELL_BAD_RTL to a cell that loads it"; exit 1; }
+	sed "s/$(LAG_CELL_LOAD_WIDTH)'h$(LAG_CELL_GOOD_LOAD)/$(LAG_CELL_LOAD_WIDTH)'h$(1)/" $(LAG_CELL_BAD_RTL) > $(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v.new
+	@grep -q "$(LAG_CELL_LOAD_WIDTH)'h$(1)" $(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v.new || { echo "lag_cell_test_bad: FAIL, the copy has no $(LAG_CELL_LOAD_WIDTH)'h$(1)"; exit 1; }
+	@mv -f $(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v.new $(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v
 	$$(call lag_cell_run,$(LAG_CELL_BUILD)/bad_$(1)/tce_lag_cell.v,$(LAG_CELL_BUILD)/bad_$(1))
 	@log=$(LAG_CELL_BUILD)/bad_$(1)/sim.log; \
 	  if [ "$$$$(cat $(LAG_CELL_BUILD)/bad_$(1)/status)" = 0 ] || grep -q '^LAG_CELL PASS$$$$' $$$$log; then \

@@ -15,6 +15,8 @@ module lag_cell_tb;
     localparam int LATE = 3;
 
     logic        clk;
+    logic        rst;
+    logic        scan_en;
     logic [31:0] x;
     logic [3:0]  pattern;
     logic        load;
@@ -25,8 +27,8 @@ module lag_cell_tb;
     tce_lag_cell dut (
         .clk        (clk),
         .shadow_clk (clk),
-        .rst        (1'b0),
-        .scan_en    (1'b0),
+        .rst        (rst),
+        .scan_en    (scan_en),
         .x          (x),
         .pattern    (pattern),
         .load       (load),
@@ -47,6 +49,9 @@ module lag_cell_tb;
     logic [21:0] pass_sum [$];
     logic [21:0] pass_early [$];
     logic [21:0] pass_late [$];
+    int          pass_scan [$];
+    int          pass_reset_word [$];
+    int          pass_reset_cycles [$];
     logic [31:0] word_x [$];
     logic [3:0]  word_pattern [$];
 
@@ -56,7 +61,9 @@ module lag_cell_tb;
     bit          edge_copy [];
     int          edge_kind [];
     int          edge_pass [];
-    bit          edge_report [];
+    int          edge_report [];
+    bit          edge_rst [];
+    int          edge_scan [];
     logic [21:0] edge_expected [];
 
     int passes_failed [int];
@@ -64,6 +71,8 @@ module lag_cell_tb;
     int mismatches = 0;
     int chain_checks = 0;
     int copy_checks = 0;
+    int reset_edges = 0;
+    int scan_edges = 0;
 
     // Check that the pass before holds exactly one pass of words
     function automatic void close_pass(int line_number);
@@ -82,6 +91,9 @@ module lag_cell_tb;
         string name;
         int gap;
         int probe;
+        int scan;
+        int reset_word;
+        int reset_cycles;
         logic [21:0] total;
         logic [21:0] early;
         logic [21:0] late;
@@ -95,14 +107,21 @@ module lag_cell_tb;
             if ($sscanf(line, "%s", token) != 1) continue;
             if (token == "pass") begin
                 close_pass(line_number);
-                if ($sscanf(line, "%s %s %d %d %h %h %h", token, name, gap, probe, total, early, late) != 7)
+                if ($sscanf(line, "%s %s %d %d %h %h %h %d %d %d", token, name, gap, probe, total, early, late, scan,
+                            reset_word, reset_cycles) != 10)
                     $fatal(1, "lag_cell: line %0d: unreadable pass header: %s", line_number, line);
+                if (scan < 0 || scan > 100 || reset_cycles < 0 ||
+                    (reset_cycles > 0 && (probe != 0 || reset_word < 2 || reset_word + reset_cycles > TERMS)))
+                    $fatal(1, "lag_cell: line %0d: pass %s cannot be run: %s", line_number, name, line);
                 pass_name.push_back(name);
                 pass_gap.push_back(gap);
                 pass_probe.push_back(probe != 0);
                 pass_sum.push_back(total);
                 pass_early.push_back(early);
                 pass_late.push_back(late);
+                pass_scan.push_back(scan);
+                pass_reset_word.push_back(reset_word);
+                pass_reset_cycles.push_back(reset_cycles);
             end else if (token == "end") begin
                 close_pass(line_number);
                 if ($sscanf(line, "%s %d", token, declared) != 2)
@@ -125,24 +144,34 @@ module lag_cell_tb;
 
     // Mark a copy and the value that it must catch
     function automatic void plan_copy(int cycle, int kind, int pass, logic [21:0] expected);
+        if (edge_rst[cycle]) $fatal(1, "lag_cell: pass %0d %s would copy in reset at edge %0d", pass, pass_name[pass], cycle);
         edge_copy[cycle] = 1'b1;
         edge_kind[cycle] = kind;
         edge_pass[cycle] = pass;
         edge_expected[cycle] = expected;
     endfunction
 
+    function automatic void plan_report(int cycle, int pass);
+        if (edge_report[cycle] >= 0)
+            $fatal(1, "lag_cell: passes %0d and %0d end at the same edge %0d", edge_report[cycle], pass, cycle);
+        edge_report[cycle] = pass;
+    endfunction
+
     // Place every pass on the clock
     // A pass whose first word is taken at edge F is loaded at F + 1 and holds
     // its sum after F + 2,048, so copy is taken at F + 2,049. With no gap that
-    // edge is also the next pass's load.
+    // edge is also the next pass's load. A pass reset at word R takes words up
+    // to R + C - 1, holds rst over edges F + R to F + R + C - 1 and is never
+    // copied, and the next pass's gap counts from the first edge out of reset.
     function automatic int plan_cycles();
         int first [$];
         int cycle = 0;
         int cycles;
+        int words;
         foreach (pass_name[pass]) begin
             cycle += pass_gap[pass];
             first.push_back(cycle);
-            cycle += TERMS;
+            cycle += pass_reset_cycles[pass] > 0 ? pass_reset_word[pass] + pass_reset_cycles[pass] : TERMS;
         end
         cycles = cycle + DRAIN_CYCLES;
         edge_word = new[cycles];
@@ -151,15 +180,35 @@ module lag_cell_tb;
         edge_kind = new[cycles];
         edge_pass = new[cycles];
         edge_report = new[cycles];
+        edge_rst = new[cycles];
+        edge_scan = new[cycles];
         edge_expected = new[cycles];
         foreach (edge_word[index]) begin
             edge_word[index] = -1;
             edge_kind[index] = CHAIN;
             edge_pass[index] = -1;
+            edge_report[index] = -1;
         end
+
+        // Mark resets and scan shares first, so that no copy lands in reset
+        // A pass's scan share covers the edges that add its terms, one after
+        // those that take its words, so that each pass is judged on its own share.
         foreach (first[pass]) begin
-            for (int index = 0; index < TERMS; index++) edge_word[first[pass] + index] = TERMS * pass + index;
+            words = pass_reset_cycles[pass] > 0 ? pass_reset_word[pass] + pass_reset_cycles[pass] : TERMS;
+            for (int index = first[pass] - pass_gap[pass] + 1; index <= first[pass] + words; index++)
+                edge_scan[index] = pass_scan[pass];
+            for (int index = 0; index < pass_reset_cycles[pass]; index++)
+                edge_rst[first[pass] + pass_reset_word[pass] + index] = 1'b1;
+        end
+
+        foreach (first[pass]) begin
+            words = pass_reset_cycles[pass] > 0 ? pass_reset_word[pass] + pass_reset_cycles[pass] : TERMS;
+            for (int index = 0; index < words; index++) edge_word[first[pass] + index] = TERMS * pass + index;
             edge_load[first[pass] + 1] = 1'b1;
+            if (pass_reset_cycles[pass] > 0) begin
+                plan_report(first[pass] + words - 1, pass);
+                continue;
+            end
             plan_copy(first[pass] + TERMS + 1, SUM, pass, pass_sum[pass]);
 
             // Copy a cycle either side too, which must miss the last term and catch the next one
@@ -167,8 +216,10 @@ module lag_cell_tb;
                 plan_copy(first[pass] + TERMS, EARLY, pass, pass_early[pass]);
                 plan_copy(first[pass] + TERMS + 2, LATE, pass, pass_late[pass]);
             end
-            edge_report[first[pass] + TERMS + (pass_probe[pass] ? 2 : 1)] = 1'b1;
+            plan_report(first[pass] + TERMS + (pass_probe[pass] ? 2 : 1), pass);
         end
+        foreach (edge_load[index])
+            if (edge_load[index] && edge_rst[index]) $fatal(1, "lag_cell: a load falls in reset at edge %0d", index);
         return cycles;
     endfunction
 
@@ -203,12 +254,20 @@ module lag_cell_tb;
         end
     endfunction
 
-    // Report a pass once its last copy is checked
+    // Report a pass once its last copy is checked, or once its reset ends
     function automatic void report_pass(int pass);
         string probes = "";
+        string scan = "";
+        if (pass_scan[pass] > 0) scan = $sformatf(", scan_en in %0d%%", pass_scan[pass]);
+        if (pass_reset_cycles[pass] > 0) begin
+            $display("lag_cell: pass %0d %s, gap %0d%s: reset at word %0d for %0d cycle%s, not judged", pass,
+                     pass_name[pass], pass_gap[pass], scan, pass_reset_word[pass], pass_reset_cycles[pass],
+                     pass_reset_cycles[pass] == 1 ? "" : "s");
+            return;
+        end
         if (pass_probe[pass])
             probes = $sformatf(", 0x%06h one cycle early and 0x%06h one cycle late", pass_early[pass], pass_late[pass]);
-        $display("lag_cell: pass %0d %s, gap %0d: sum 0x%06h (%0d)%s %s", pass, pass_name[pass], pass_gap[pass],
+        $display("lag_cell: pass %0d %s, gap %0d%s: sum 0x%06h (%0d)%s %s", pass, pass_name[pass], pass_gap[pass], scan,
                  pass_sum[pass], $signed(pass_sum[pass]), probes, passes_failed.exists(pass) ? "FAILED" : "matches");
     endfunction
 
@@ -217,10 +276,14 @@ module lag_cell_tb;
         int cycles;
         int word;
         int probes;
+        int interrupted;
+        int judged;
         int failed;
         logic [21:0] shifted;
 
         // Hold the inputs idle while the vectors are read
+        rst = 1'b0;
+        scan_en = 1'b0;
         x = 32'd0;
         pattern = 4'd0;
         load = 1'b0;
@@ -230,17 +293,22 @@ module lag_cell_tb;
         if (!$value$plusargs("vectors=%s", path)) $fatal(1, "lag_cell: no +vectors=FILE");
         read_vectors(path);
         probes = 0;
-        foreach (pass_probe[pass]) probes += pass_probe[pass];
+        interrupted = 0;
+        foreach (pass_name[pass]) begin
+            probes += pass_probe[pass];
+            interrupted += pass_reset_cycles[pass] > 0;
+        end
+        judged = pass_name.size() - interrupted;
         cycles = plan_cycles();
-        $display("lag_cell: %0d passes, %0d terms, %0d probed passes, %0d cycles from %s", pass_name.size(),
-                 word_x.size(), probes, cycles, path);
+        $display("lag_cell: %0d passes (%0d judged, %0d interrupted by reset), %0d terms, %0d probed passes, %0d cycles from %s",
+                 pass_name.size(), judged, interrupted, word_x.size(), probes, cycles, path);
 
         // Drive each edge's inputs at the falling edge before it
         for (int cycle = 0; cycle <= cycles; cycle++) begin
             @(negedge clk);
             if (cycle > 0) begin
                 check_edge(cycle - 1, shifted);
-                if (edge_report[cycle - 1]) report_pass(edge_pass[cycle - 1]);
+                if (edge_report[cycle - 1] >= 0) report_pass(edge_report[cycle - 1]);
             end
             if (cycle == cycles) break;
             word = edge_word[cycle];
@@ -248,6 +316,10 @@ module lag_cell_tb;
             pattern = word >= 0 ? word_pattern[word] : 4'd0;
             load = edge_load[cycle];
             copy = edge_copy[cycle];
+            rst = edge_rst[cycle];
+            scan_en = edge_scan[cycle] > 0 && $urandom_range(99) < edge_scan[cycle];
+            reset_edges += rst;
+            scan_edges += scan_en;
             shadow_in = 22'($urandom);
             shifted = shadow_in;
         end
@@ -256,8 +328,10 @@ module lag_cell_tb;
         failed = passes_failed.num() + (chain_mismatches > 0);
         $display("lag_cell: %0d copies checked, %0d shift cycles checked with %0d mismatches", copy_checks,
                  chain_checks, chain_mismatches);
+        $display("lag_cell: rst asserted in %0d cycles, scan_en in %0d of %0d cycles", reset_edges, scan_edges, cycles);
+        $display("lag_cell: %0d passes interrupted by reset, not judged", interrupted);
         $display("LAG_CELL %s", mismatches == 0 ? "PASS" : "FAIL");
-        $display("lag_cell: %0d passed, %0d failed", pass_name.size() + 1 - failed, failed);
+        $display("lag_cell: %0d passed, %0d failed", judged + 1 - failed, failed);
         if (mismatches != 0) $fatal(1, "lag_cell: %0d mismatches", mismatches);
         $finish;
     end

@@ -28,16 +28,29 @@ PEAK_LAG = 100
 
 
 class Pass:
-    def __init__(self, name, group, words, gap=0, probe=False):
+    def __init__(self, name, group, words, gap=0, probe=False, scan=0, reset_word=0, reset_cycles=0):
         self.name = name
         self.group = group
         self.words = words
         self.gap = gap
         self.probe = probe
+        self.scan = scan
+        self.reset_word = reset_word
+        self.reset_cycles = reset_cycles
         self.terms = [term(samples, bits) for samples, bits in words]
         self.total = sum(self.terms)
         if len(words) != TERMS:
             raise ValueError(f"pass {name} has {len(words)} words")
+        if not 0 <= scan <= 100:
+            raise ValueError(f"pass {name} has scan_en high in {scan}% of its cycles")
+
+        # Keep the load and every copy out of reset
+        if reset_cycles and (probe or reset_word < 2 or reset_word + reset_cycles > TERMS):
+            raise ValueError(f"pass {name} cannot be reset at word {reset_word} for {reset_cycles} cycles")
+
+    @property
+    def judged(self):
+        return self.reset_cycles == 0
 
 
 def term(samples, bits):
@@ -120,6 +133,84 @@ def random_passes(rng):
     return passes
 
 
+def random_words(rng):
+    return [([rng.randint(-128, 127) for _ in range(4)], [rng.getrandbits(1) for _ in range(4)]) for _ in range(TERMS)]
+
+
+def random_term_words(rng):
+    return words_for([rng.randint(-512, 512) for _ in range(TERMS)], rng)
+
+
+# Draw random terms whose last word carries and whose word before it does not
+def last_carry_terms(rng):
+    values = [rng.randint(-512, 512) for _ in range(TERMS - 2)]
+    low = sum(value + BIAS for value in values) % 2048
+    if low < 1024:
+        before_last = rng.randint(1024 - low, 1024)
+    else:
+        before_last = rng.randint(0, 2047 - low)
+    low += before_last
+    last = rng.randint(2048 - low, 1024)
+    terms = values + [before_last - BIAS, last - BIAS]
+    if sum(value + BIAS for value in terms[:-1]) % 2048 + last < 2048:
+        raise AssertionError("the last word of a last-carry pass does not carry")
+    return terms
+
+
+# Every term at +512, 1,024 once biased, so that every odd word carries
+def full_scale_words():
+    return [([-128] * 4, [0] * 4)] * TERMS
+
+
+def full_scale_passes():
+    return [
+        Pass("full_scale_0", "full_scale", full_scale_words(), gap=3, probe=True),
+        Pass("full_scale_1", "full_scale", full_scale_words()),
+        Pass("full_scale_2", "full_scale", full_scale_words(), probe=True),
+    ]
+
+
+def last_carry_passes(rng):
+    return [
+        Pass("last_carry_gap", "last_carry", words_for(last_carry_terms(rng), rng), gap=2, probe=True),
+        Pass("last_carry_after_gap", "last_carry", words_for(last_carry_terms(rng), rng), gap=1),
+        Pass("last_carry_back_to_back", "last_carry", words_for(last_carry_terms(rng), rng), probe=True),
+        Pass("last_carry_full_scale_next", "last_carry", words_for(last_carry_terms(rng), rng)),
+        Pass("full_scale_after_last_carry", "last_carry", full_scale_words()),
+    ]
+
+
+# Drive scan_en in a share of the cycles
+# With scan_en high the upper gate is open, and the upper part must then hold
+# in every cycle without a carry.
+def scan_passes(rng):
+    return [
+        Pass("scan_random", "scan", random_words(rng), gap=2, scan=50),
+        Pass("scan_full_scale_0", "scan", full_scale_words(), scan=50),
+        Pass("scan_full_scale_1", "scan", full_scale_words(), scan=50, probe=True),
+        Pass("scan_held", "scan", random_words(rng), scan=100),
+        Pass("scan_sparse_top", "scan", words_for([rng.randint(480, 512) for _ in range(TERMS)], rng), scan=10),
+        Pass("scan_last_carry", "scan", words_for(last_carry_terms(rng), rng), scan=25, probe=True),
+    ]
+
+
+# Assert rst in the middle of passes, as the array does on a sample reset
+# An interrupted pass is never copied, so only the passes after it are judged.
+def reset_passes(rng):
+    return [
+        Pass("before_reset", "reset", random_term_words(rng), gap=1),
+        Pass("reset_at_1000", "reset", random_term_words(rng), scan=25, reset_word=1000, reset_cycles=4),
+        Pass("after_reset_at_1000", "reset", random_term_words(rng)),
+        Pass("reset_at_2", "reset", full_scale_words(), reset_word=2, reset_cycles=3),
+        Pass("after_reset_at_2", "reset", full_scale_words(), gap=2, scan=50),
+        Pass("reset_at_2046", "reset", full_scale_words(), reset_word=2046, reset_cycles=2),
+        Pass("after_reset_at_2046", "reset", full_scale_words()),
+        Pass("reset_at_700", "reset", random_term_words(rng), scan=50, reset_word=700, reset_cycles=6),
+        Pass("reset_at_5", "reset", full_scale_words(), reset_word=5, reset_cycles=1),
+        Pass("after_two_resets", "reset", words_for(last_carry_terms(rng), rng), scan=50, probe=True),
+    ]
+
+
 # Stream lags of one record as the array does
 # Each pass starts LAGS - 1 samples past the window start, so the cell at
 # position m of a pass sees the pattern from s[LAGS - 1 - m].
@@ -171,9 +262,14 @@ def write_vectors(path, passes):
     with open(path + ".new", "w") as out:
         for number, item in enumerate(passes):
             following = passes[number + 1] if number + 1 < len(passes) else None
+
+            # Keep a probe one cycle late clear of the next pass's reset
+            if item.probe and following is not None and not following.judged:
+                raise ValueError(f"pass {item.name} is probed and followed by a reset")
             early, late = probe_values(item, following)
             out.write(f"pass {item.name} {item.gap} {int(item.probe)} {hex22(item.total)} "
-                      f"{hex22(tm.to_signed(early, SUM_BITS))} {hex22(tm.to_signed(late, SUM_BITS))}\n")
+                      f"{hex22(tm.to_signed(early, SUM_BITS))} {hex22(tm.to_signed(late, SUM_BITS))} "
+                      f"{item.scan} {item.reset_word} {item.reset_cycles}\n")
             for samples, bits in item.words:
                 word = sum((sample & 0xFF) << (8 * lane) for lane, sample in enumerate(samples))
                 pattern = sum(bit << lane for lane, bit in enumerate(bits))
@@ -189,18 +285,23 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
+    # Draw the later groups after the record, so that the earlier passes keep their words
     passes = limit_passes() + carry_passes(rng) + random_passes(rng) + record_passes(rng)
+    passes += full_scale_passes() + last_carry_passes(rng) + scan_passes(rng) + reset_passes(rng)
 
     # Report each group's sums
     for group in dict.fromkeys(item.group for item in passes):
         members = [item for item in passes if item.group == group]
-        sums = ", ".join(f"{item.name} {item.total}" for item in members)
+        sums = ", ".join(f"{item.name} {item.total if item.judged else 'not judged'}" for item in members)
         print(f"lag_cell_vectors: {group}: {sums}")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     write_vectors(args.out, passes)
     probes = sum(item.probe for item in passes)
-    print(f"lag_cell_vectors: {len(passes)} passes, {len(passes) * TERMS} terms, {probes} probed, into {args.out}")
+    interrupted = sum(not item.judged for item in passes)
+    scanned = sum(item.scan > 0 for item in passes)
+    print(f"lag_cell_vectors: {len(passes)} passes ({interrupted} interrupted by reset, {scanned} with scan_en), "
+          f"{len(passes) * TERMS} terms, {probes} probed, into {args.out}")
     return 0
 
 
