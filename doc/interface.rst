@@ -198,28 +198,39 @@ which the write commits on the sample side, that is, after the ``clk_sample``
 edge on which ``TED_CTRL`` takes the new value. The write reaches that edge
 through the register handshake. The slave launches its request on the
 ``hclk`` edge that ends the first cycle of the data phase, 2.8 ``clk_sample``
-cycles after the data phase begins. The request's synchronizer takes it on
-the first ``clk_sample`` edge after that, and the write commits on the third
-edge after the one that took it. Counted from the ``clk_sample`` cycle in
-which the write's data phase begins, the synchronizer takes the request 3 or
-4 edges later, so the first changed east-pin cycle varies by one with the
-phase of the two clocks (design review, finding SP-R5):
+cycles after the data phase begins (3.2 at 625 ps). The request's synchronizer
+takes it on the first ``clk_sample`` edge after that, and the write commits on
+the third edge after the one that took it. Counted from the ``clk_sample``
+cycle in which the write's data phase begins, the synchronizer takes the
+request 3 or 4 edges later (4 or 5 at 625 ps), so the first changed east-pin
+cycle varies by one with the phase of the two clocks (design review, finding
+SP-R5):
 
 .. list-table::
    :header-rows: 1
 
    * - counted from
-     - first east-pin cycle that a write of ``mute`` changes
+     - first east-pin cycle that a write of ``mute`` changes, at 714 ps
+     - at 625 ps
    * - the commit on the sample side
      - 1 cycle later, exactly
+     - 1 cycle later, exactly
    * - the ``clk_sample`` cycle in which the data phase begins
-     - 7 cycles later at the earliest and 8 at the latest, at 714 ps
+     - 7 cycles later at the earliest and 8 at the latest
+     - 8 cycles later at the earliest and 9 at the latest
 
 Every east-pin cycle before the earliest shows the state from before the
 write, and every cycle from the latest on shows the new state. The first
-changed cycle is the 7th when the data phase begins less than 142 ps after a
-``clk_sample`` edge, and the 8th when it begins later. Near 142 ps the
-request meets a ``clk_sample`` edge, and either cycle may come.
+changed cycle is the earlier one when the data phase begins less than 142 ps
+after a ``clk_sample`` edge at 714 ps, or less than 500 ps at 625 ps, and the
+later one when it begins later. Near that point the request meets a
+``clk_sample`` edge, and either cycle may come.
+
+A write whose address phase starts on the first ``hclk`` edge after a
+``clk_sample`` cycle begins its data phase within two ``hclk`` cycles of that
+cycle, by the 6th ``clk_sample`` cycle after it at 714 ps and by the 7th at
+625 ps. Its first changed east-pin cycle therefore comes no later than the
+14th cycle after it at 714 ps and the 16th at 625 ps.
 
 Target port
 -----------
@@ -566,6 +577,9 @@ were worked out from the RTL of release 1.2 at the worst phase of the two
 clocks, with one edge of doubt at each synchronizer. Every rule but one still
 holds at 625 ps, several with less margin. The window before BIST entry no
 longer holds, and the grade restates it in the table of event windows above.
+The window in which a write of ``TED_CTRL.mute`` first changes the east pins,
+from release 1.5, is one cycle later at 625 ps, and section Timing-error port
+gives it at both sample clocks.
 
 .. list-table::
    :header-rows: 1
