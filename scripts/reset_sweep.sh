@@ -12,21 +12,29 @@ cases="a b"
 offset_count=72
 offset_list=
 events=1f
+sample_period=714
+reset_length=17136
+period_given=
+reset_given=
+sdc=
 jobs=${RESET_SWEEP_JOBS:-7}
 run_timeout=900
 cut=
 declare -A sdf=()
 
 usage() {
-  echo "usage: scripts/reset_sweep.sh --sdf CORNER=FILE ... [--netlist FILE.v] [--macros DIR] [--bench FILE]"
-  echo "       [--corners 'ss ff'] [--cases 'a b'] [--offsets N | --offset-list 'PS ...'] [--events HEX]"
-  echo "       [--jobs N] [--timeout S] [--cut-disarm EVENT]"
+  echo "usage: scripts/reset_sweep.sh --sdf CORNER=FILE ... --sdc FILE [--sample-period PS --reset-length PS]"
+  echo "       [--netlist FILE.v] [--macros DIR] [--bench FILE] [--corners 'ss ff'] [--cases 'a b']"
+  echo "       [--offsets N | --offset-list 'PS ...'] [--events HEX] [--jobs N] [--timeout S] [--cut-disarm EVENT]"
   exit 2
 }
 
 while [ $# -gt 0 ]; do
   case $1 in
     --sdf) [ $# -ge 2 ] && [[ $2 == *=* ]] || usage; sdf[${2%%=*}]=${2#*=}; shift 2 ;;
+    --sdc) sdc=$2; shift 2 ;;
+    --sample-period) sample_period=$2; period_given=1; shift 2 ;;
+    --reset-length) reset_length=$2; reset_given=1; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --macros) macros=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
@@ -46,7 +54,6 @@ work=${RESET_SWEEP_BUILD:-build/reset_sweep}
 models=$work/models
 runs=$work/runs
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-sample_period=714
 hclk_period=2000
 event_names=(record_done record_dropped fit_done fit_error lock_lost)
 mkdir -p "$models" "$runs"
@@ -74,6 +81,32 @@ done
 for sweep_case in $cases; do
   [ "$sweep_case" = a ] || [ "$sweep_case" = b ] || fail "case $sweep_case, a or b expected"
 done
+
+# Check the sample period and the reset length
+# Every grade's reset minimum is at least 24 clk_sample and 8 hclk cycles, and
+# a period of its own comes with a reset length of its own.
+[[ $sample_period =~ ^[1-9][0-9]*$ ]] || fail "sample period $sample_period, a whole number of ps expected"
+[[ $reset_length =~ ^[1-9][0-9]*$ ]] || fail "reset length $reset_length, a whole number of ps expected"
+[ -z "$period_given" ] || [ -n "$reset_given" ] || fail "a sample period needs its reset length (--reset-length)"
+reset_floor=$(( 24 * sample_period > 8 * hclk_period ? 24 * sample_period : 8 * hclk_period ))
+[ "$reset_length" -ge "$reset_floor" ] \
+  || fail "reset length $reset_length ps, under 24 clk_sample and 8 hclk cycles ($reset_floor ps)"
+
+# Compare the period with clk_sample in the constraints that the SDFs were timed with
+# The sweep would pass at another period without testing the layout's own, so
+# it stops here before anything runs.
+[ -n "$sdc" ] || fail "no constraints of the SDFs given (--sdc)"
+[ -s "$sdc" ] || fail "no constraints $sdc"
+timed=$(awk '$1 == "create_clock" && / -name \{?clk_sample\}? / {
+  for (i = 2; i < NF; i++) if ($i == "-period") print $(i + 1)
+}' "$sdc")
+[ "$(echo "$timed" | grep -c .)" -eq 1 ] || fail "$(echo "$timed" | grep -c .) periods of clk_sample in $sdc, one expected"
+for corner in $corners; do
+  [ "${sdf[$corner]}" -nt "$sdc" ] || fail "${sdf[$corner]} is not newer than $sdc, so it may not be timed with it"
+done
+awk -v a="$sample_period" -v b="$timed" 'BEGIN { exit !(b ~ /^[0-9.]+$/ && (a - b) ^ 2 < 1e-6) }' \
+  || fail "sample period $sample_period ps differs from clk_sample's $timed ps in $sdc, which the SDFs were timed with"
+echo "reset_sweep: clk_sample period $sample_period ps as in $sdc, rst_sample_n held low $reset_length ps"
 
 # Write LVT and SLVT models from the kit's RVT models
 # Each cell keeps its function, pins and specify block under the new suffix.
@@ -111,7 +144,8 @@ echo "reset_sweep: $(wc -l < "$work/masters.txt") cell masters, each with a mode
 # Cut the disarm of one receiver in a copy of the netlist
 # The gate that reads the ready flag's synchronizer in front of the status
 # register gets that input tied as if the sample side were ready, so the
-# receiver stays armed through a sample reset.
+# receiver stays armed through a sample reset. The router may have put
+# buffers after the synchronizer, so their copies of the flag count as well.
 if [ -n "$cut" ]; then
   bit=-1
   for index in "${!event_names[@]}"; do
@@ -133,17 +167,23 @@ for match in re.finditer(r'^ (\w+) (\\\S+ |\S+) \((.*?)\);$', text, re.M | re.S)
     if 'Y' in pins:
         drivers[pins['Y']] = name
 
-ready = cells['\\u_regs.u_sync_sample_ready.sync_q$_DFF_P_'][1]['QN']
+ready = {cells['\\u_regs.u_sync_sample_ready.sync_q$_DFF_P_'][1]['QN']}
+while True:
+    copies = {pins['Y'] for master, pins, _, _ in cells.values()
+              if re.match(r'(BUF|HB)', master) and pins.get('A') in ready and 'Y' in pins}
+    if copies <= ready:
+        break
+    ready |= copies
 front = drivers[cells[f'\\u_regs.irq_status[{bit}]$_DFF_P_'][1]['D']]
 gates = sorted({drivers[net] for net in cells[front][1].values() if net in drivers
-                and ready in cells[drivers[net]][1].values()})
+                and ready & set(cells[drivers[net]][1].values())})
 if len(gates) != 1:
     sys.exit(f'{len(gates)} gates read the ready flag in front of irq_status[{bit}]')
 master, pins, start, end = cells[gates[0]]
-tied = [pin for pin, net in pins.items() if net == ready]
+tied = [pin for pin, net in pins.items() if net in ready and pin != 'Y']
 body = text[start:end]
 for pin in tied:
-    body = body.replace(f'.{pin}({ready})', f".{pin}(1'b0)")
+    body = body.replace(f'.{pin}({pins[pin]})', f".{pin}(1'b0)")
 open(target, 'w').write(text[:start] + body + text[end:])
 print(f'{gates[0]} {master} {" ".join(tied)}')
 EOF
@@ -225,6 +265,9 @@ if [ -z "$offset_list" ]; then
   offset_list=$(for ((index = 0; index < offset_count; index++)); do echo $(( index * sample_period / offset_count )); done)
 fi
 offset_list=$(echo $offset_list)
+for offset in $offset_list; do
+  [[ $offset =~ ^[0-9]+$ ]] && [ "$offset" -lt "$sample_period" ] || fail "offset $offset, 0 to $(( sample_period - 1 )) ps expected"
+done
 step=0
 previous=
 for offset in $offset_list $(( $(echo "$offset_list" | awk '{print $1}') + sample_period )); do
@@ -261,7 +304,7 @@ run_one() {
   timeout -k 30 "$run_timeout" make -s -f tools/sim.mk sim-netlist-timed SIM_FILELIST="$work/files.f" SIM_TOP=reset_sweep_tb \
     SIM_THREADS=1 SIM_LOG="$runs/$name.log" SIM_SDF_FILE="${sdf[$corner]}" SIM_SDF_SCOPE=reset_sweep_tb.dut \
     SIM_SDF_VALUES=$values SIM_SDF_MACROS="fakeram7_256x32 fakeram_256x64" SIM_CHECK_REPORT="$runs/$name.checks" \
-    SIM_PLUSARGS="+corner=$corner +case=$sweep_case +offset_ps=$offset +hclk_phase_ps=$phase +events=$events" \
+    SIM_PLUSARGS="+corner=$corner +case=$sweep_case +offset_ps=$offset +hclk_phase_ps=$phase +events=$events +sample_period_ps=$sample_period +reset_length_ps=$reset_length" \
     > "$runs/$name.make" 2>&1
   status=$?
   seconds=$(( $(date +%s) - seconds ))
@@ -277,6 +320,14 @@ run_one() {
     problem="erratum: $(grep -m 1 -o 'ERRATUM: [a-z_]*' "$runs/$name.log" | sed 's/ERRATUM: //')"
   elif [ $status -ne 0 ] || ! grep -q '^RESET_SWEEP PASS$' "$runs/$name.log"; then
     problem="failed: $(grep -o 'reset_sweep: [^"]*' "$runs/$name.log" | grep -v '^reset_sweep: \(corner\|clock\|probe\|path\|result\)' | head -n 1)"
+  fi
+
+  # Check that the bench ran the clock and held the reset as asked
+  if [ -z "$problem" ]; then
+    read -r seen low <<< "$(echo "$result" | awk '{for (i = 1; i < NF; i++) if ($i == "period" || $i == "low") printf "%s ", $(i + 1)}')"
+    if [ "${seen:-}" != "$sample_period" ] || ! [ "${low:-0}" -ge "$reset_length" ] 2>/dev/null; then
+      problem="clk_sample period ${seen:-none} ps and reset low ${low:-none} ps, $sample_period and $reset_length ps asked"
+    fi
   fi
   annotation=$(tools/sim_annotation.sh --log "$runs/$name.log" 2>/dev/null)
   if [ -z "$problem" ]; then
@@ -336,6 +387,21 @@ broken=$(( failed - errata ))
 field() { echo "$1" | awk -F '\t' '{print $6}' | awk -v key="$2" '{for (i = 1; i < NF; i++) if ($i == key) {print $(i + 1); exit}}'; }
 outcome() { echo "$1" | awk -F '\t' '{print $6}' | grep -o "$2 [a-z]*" | awk '{print $2}'; }
 echo "reset_sweep: results, $done_count of $total runs in $elapsed s"
+awk -F '\t' '{
+  n = split($6, f, " ")
+  for (i = 1; i < n; i++) {
+    if (f[i] == "period") periods[f[i + 1]]++
+    if (f[i] == "low" && (least == "" || f[i + 1] + 0 < least)) least = f[i + 1] + 0
+    if (f[i] == "low" && f[i + 1] + 0 > most) most = f[i + 1] + 0
+  }
+}
+END {
+  for (period in periods) {
+    list = list sep period " ps in " periods[period] " runs"
+    sep = ", "
+  }
+  printf "reset_sweep: clk_sample ran at %s, and rst_sample_n was held low %s to %s ps\n", (list == "" ? "no period" : list), least, most
+}' "$work/results.tsv"
 echo "  edges: clk_sample edges after the fall that took stage1 and sample_up; margin: how far the ready flag leads the first toggle at their synchronizers, in ps"
 printf '  %-6s %6s %5s  %-5s %10s %10s  %-7s %-5s %-5s  %-5s %-14s %-14s  %s\n' corner offset hclk edges "margin (a)" "margin (b)" \
   toggles "(a)" "(b)" "moved" record_dropped lock_lost verdict

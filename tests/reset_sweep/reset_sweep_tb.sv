@@ -24,13 +24,9 @@ module reset_sweep_tb;
     localparam int LOCK_LOST = 4;
     localparam logic [4:0] ALL_EVENTS = 5'h1F;
 
-    localparam longint SAMPLE_PERIOD = 714;
     localparam longint HCLK_PERIOD = 2000;
     localparam int RECORD_CYCLES = 2048;
     localparam int BUS_TIMEOUT = 64;
-
-    // Minimum low time of rst_sample_n, 24 clk_sample and 8 hclk cycles
-    localparam longint SAMPLE_RESET_MIN = 24 * SAMPLE_PERIOD > 8 * HCLK_PERIOD ? 24 * SAMPLE_PERIOD : 8 * HCLK_PERIOD;
 
     // Drive each input this far into its window after the reference register's clock
     // The port budgets count from the clock at a reference register, so the bench measures that
@@ -103,6 +99,10 @@ module reset_sweep_tb;
     wire       probe_output = dut.\u_regs.sample_up$_DFF_P_ .QN;
 
     // Run settings
+    // The sample period and the low time of rst_sample_n come from the grade
+    // under test, so a run without them stops.
+    longint    sample_period = 0;
+    longint    reset_length = 0;
     string     corner = "none";
     string     sweep_case = "a";
     longint    offset = 0;
@@ -118,17 +118,21 @@ module reset_sweep_tb;
     endfunction
 
     // Sample clock, counted by rising edge
+    // The low half takes the odd picosecond of an odd period.
     longint sample_cycle = 0;
     realtime sample_edge_time = 0;
+    realtime sample_period_seen = 0;
     initial begin
+        wait (sample_period > 0);
         #1000;
         forever begin
             clk_sample = 1'b1;
             sample_cycle++;
+            if (sample_cycle > 1) sample_period_seen = $realtime - sample_edge_time;
             sample_edge_time = $realtime;
-            #(SAMPLE_PERIOD / 2);
+            #(sample_period / 2);
             clk_sample = 1'b0;
-            #(SAMPLE_PERIOD / 2);
+            #(sample_period - sample_period / 2);
         end
     end
 
@@ -267,10 +271,10 @@ module reset_sweep_tb;
 
     // Release both resets, held long past both terms of each rule
     task automatic start_block();
-        #(40 * SAMPLE_PERIOD);
+        #(40 * sample_period > reset_length ? 40 * sample_period : reset_length);
         wait (sample_latency >= 0 && fabric_latency >= 0);
         @(posedge clk_sample);
-        #(SAMPLE_PERIOD / 2);
+        #(sample_period / 2);
         rst_sample_n = 1'b1;
         @(posedge hclk);
         #(fabric_drive());
@@ -379,6 +383,7 @@ module reset_sweep_tb;
     // Record when the reset path and the crossings move after the pin falls
     // A toggle keeps its last move, which is the reset's, since an event can move it first.
     realtime fall_time = 0;
+    realtime reset_low = 0;
     realtime stage1_time = -1;
     realtime sample_up_time = -1;
     realtime ready_input_time = -1;
@@ -409,7 +414,7 @@ module reset_sweep_tb;
     // its clock-to-output delay after its edge at the pin.
     function automatic int edge_after(realtime at);
         if (at < 0) return -1;
-        return int'($floor((at - fall_time + offset - sample_latency) / SAMPLE_PERIOD));
+        return int'($floor((at - fall_time + offset - sample_latency) / sample_period));
     endfunction
 
     function automatic string delay_after(realtime at);
@@ -434,7 +439,7 @@ module reset_sweep_tb;
     task automatic sample_reset(input longint edge_number, output logic [4:0] quiet);
         realtime edge_time;
         longint now;
-        edge_time = sample_edge_time + (edge_number - sample_cycle) * SAMPLE_PERIOD;
+        edge_time = sample_edge_time + (edge_number - sample_cycle) * sample_period;
         @(posedge hclk);
         now = $time;
         hclk_stretch = ((longint'(edge_time) + hclk_phase - now - HCLK_PERIOD) % HCLK_PERIOD + HCLK_PERIOD) % HCLK_PERIOD;
@@ -456,10 +461,11 @@ module reset_sweep_tb;
         rst_sample_n = 1'b0;
 
         // Hold the minimum, then release mid-cycle, away from any edge
-        #(SAMPLE_RESET_MIN);
+        #(reset_length);
         @(posedge clk_sample);
-        #(SAMPLE_PERIOD / 2);
+        #(sample_period / 2);
         rst_sample_n = 1'b1;
+        reset_low = $realtime - fall_time;
         watching = 1'b0;
     endtask
 
@@ -497,9 +503,9 @@ module reset_sweep_tb;
         end
         if (status[31:5] !== 27'd0) fail($sformatf("IRQ_STATUS read %h", status));
         if (irq_level !== |status[4:0]) fail($sformatf("irq %b with IRQ_STATUS %b", irq_level, status[4:0]));
-        $display("reset_sweep: result mode func corner %s case %s offset %0d hclk %0d toggles %b moving %b read %b irq %b edges %0d %0d margin %.0f%s",
-                 corner, sweep_case, offset, hclk_phase, quiet, moving, status[4:0], irq_level, edge_after(stage1_time),
-                 edge_after(sample_up_time), ready_margin(quiet | moving), outcome);
+        $display("reset_sweep: result mode func corner %s case %s offset %0d hclk %0d period %.0f low %.0f toggles %b moving %b read %b irq %b edges %0d %0d margin %.0f%s",
+                 corner, sweep_case, offset, hclk_phase, sample_period_seen, reset_low, quiet, moving, status[4:0], irq_level,
+                 edge_after(stage1_time), edge_after(sample_up_time), ready_margin(quiet | moving), outcome);
     endtask
 
     // Stop a hung run
@@ -518,12 +524,17 @@ module reset_sweep_tb;
         void'($value$plusargs("offset_ps=%d", offset));
         void'($value$plusargs("hclk_phase_ps=%d", hclk_phase));
         void'($value$plusargs("events=%h", events));
+        if (!$value$plusargs("sample_period_ps=%d", sample_period) || sample_period < 2)
+            $fatal(1, "reset_sweep: no sample period given (+sample_period_ps)");
+        if (!$value$plusargs("reset_length_ps=%d", reset_length) || reset_length < 1)
+            $fatal(1, "reset_sweep: no sample reset length given (+reset_length_ps)");
         if (sweep_case != "a" && sweep_case != "b") $fatal(1, "reset_sweep: case %s, a or b expected", sweep_case);
-        if (offset < 0 || offset >= SAMPLE_PERIOD) $fatal(1, "reset_sweep: offset %0d ps outside a cycle", offset);
+        if (offset < 0 || offset >= sample_period) $fatal(1, "reset_sweep: offset %0d ps outside a cycle", offset);
         if (hclk_phase < 0 || hclk_phase >= HCLK_PERIOD) $fatal(1, "reset_sweep: hclk phase %0d ps", hclk_phase);
 
         start_block();
         $display("reset_sweep: corner %s case %s offset %0d ps hclk phase %0d ps", corner, sweep_case, offset, hclk_phase);
+        $display("reset_sweep: clock clk_sample period %0d ps, rst_sample_n held low %0d ps", sample_period, reset_length);
         $display("reset_sweep: clock insertion %.1f ps (clk_sample) and %.1f ps (hclk)", sample_latency, fabric_latency);
         $display("reset_sweep: probe sample_up CLK to QN %.3f ps rising and %.3f ps falling", probe_rise, probe_fall);
 
