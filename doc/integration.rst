@@ -571,6 +571,14 @@ The tolerance follows from what the model leaves out:
      - 0
      - The checks hold the block's derates, and the clock-to-output arcs take
        the cell's 5% as every cell and net of the flat block does
+   * - Offset of the clock-to-output tables
+     - 0
+     - 0
+     - The router's model writer puts each table a constant off the block's
+       own delay over every load and clock slew, on revision C at SS up to
+       0.94 ps above the late delay and 0.21 ps below the early one. The
+       hand-off step shifts each table to the delay that its session times at
+       the table's first point, and the flat run agrees with that session
    * - Clock port driver and slew
      - 0
      - 0
@@ -640,16 +648,20 @@ scan shift, those held by case analysis among them:
      - -0.17 ps, ``tgt_laser_power[2]`` (0.65 ps)
      - ``hsize[0]`` setup, 34%
 
-On revision C's views every port lies within its tolerance at FF, and at SS
-every port but two: ``tgt_laser_power[4]`` and ``tgt_laser_power[5]`` read
+Revision C's views of release 1.7 were written before the hand-off step
+shifted the tables. On them every port lay within its tolerance at FF, and at
+SS every port but two: ``tgt_laser_power[4]`` and ``tgt_laser_power[5]`` read
 0.84 and 0.85 ps less setup slack in the model than flat, in each mode,
-against 0.70 ps. The other outputs read 0.43 ps on most ports and up to
-0.64 ps. The model is the pessimistic side there, so timing the chip with it
-loses up to 0.85 ps on those two ports and gains nothing. The term that the
-table above leaves out was not found, so the miss stands open in
-``signoff/pending`` under ``model_check_rev_c``, and ``make
-model_check_rev_c`` prints those two ports as LISTED and fails on any other
-miss (run record Layout revision C).
+against 0.70 ps. Their late falling tables lay 0.80 and 0.81 ps above the
+block's own delay, which the 5% derate makes 0.84 and 0.85 ps, and the
+context's load lies next to a point of those tables, so interpolation took
+none of it back. The other outputs read 0.43 ps on most ports, where about
+0.36 ps of interpolation between two load points takes part of the offset
+back. Release 1.8 writes revision C's models again with the shifted tables,
+from the same layout, and every port of every mode lies within its tolerance
+(run record Timing models of revision C). If you took revision C's models
+from release 1.7, take them again, since the two ports then lose up to
+0.85 ps that the layout does not.
 
 A difference is the model's slack less the flat one, so a negative setup
 difference is a pessimistic model. ``make model_check_bad`` raises
