@@ -26,6 +26,8 @@ VIRUS_STAMP_1600      = $(GRADE_BUILD)/src.sha256
 VIRUS_STAMP_1600_rev_c = $(GRADE_C_BUILD)/src.sha256
 VIRUS_DESIGN_1600      = --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc
 VIRUS_DESIGN_1600_rev_c = $(VIRUS_DESIGN_1600)
+VIRUS_LIMITS_1600      = signoff/$(DESIGN)_1600.limits.toml
+VIRUS_LIMITS_1600_rev_c = $(VIRUS_LIMITS_1600)
 
 .PHONY: virus_candidates virus_table
 
@@ -62,6 +64,7 @@ $(VIRUS_FOLDER)/$(1)/$(2)/signoff.toml: signoff/$(DESIGN)_$(1).toml $(VIRUS_FOLD
 
 $(VIRUS_FOLDER)/$(1)/$(2)/units/unit_power.txt: $(VIRUS_FOLDER)/$(1)/$(2)/run/report.json scripts/unit_power.py
 	$(PYTHON) scripts/unit_power.py $(VIRUS_FOLDER)/$(1)/$(2)/run --out $(VIRUS_FOLDER)/$(1)/$(2)/units \
+	  --limits $(or $(VIRUS_LIMITS_$(1)),signoff/$(DESIGN).limits.toml) \
 	  > $(VIRUS_FOLDER)/$(1)/$(2)/units.log 2>&1 || { tail -3 $(VIRUS_FOLDER)/$(1)/$(2)/units.log; exit 1; }
 endef
 $(foreach revision,$(VIRUS_REVISIONS),$(foreach stimulus,$(VIRUS_CANDIDATES),\
