@@ -126,3 +126,22 @@ bayeux_tce_1600,setup_slack_ns,0.019432
 bayeux_tce_1600,synth_cells,55258
 bayeux_tce_1600,timed_endpoints,82177
 bayeux_tce_1600,wire_length_um,334661
+bayeux_tce_1600-rev_c,bench_cycles,31072
+bayeux_tce_1600-rev_c,bench_record_cycles,4096
+bayeux_tce_1600-rev_c,bench_ted_latency_cycles,6
+bayeux_tce_1600-rev_c,bench_virus_from_ns,9522.25
+bayeux_tce_1600-rev_c,bench_virus_to_ns,10802.2
+bayeux_tce_1600-rev_c,cell_area_um2,9486.14
+bayeux_tce_1600-rev_c,core_area_um2,29131.6
+bayeux_tce_1600-rev_c,die_area_um2,29919.5
+bayeux_tce_1600-rev_c,excepted_endpoints,438
+bayeux_tce_1600-rev_c,exceptions,13
+bayeux_tce_1600-rev_c,hold_slack_ns,0.009261
+bayeux_tce_1600-rev_c,logic_power_mw,47.6346
+bayeux_tce_1600-rev_c,max_delays_ns,0.625
+bayeux_tce_1600-rev_c,period_ns,0.625
+bayeux_tce_1600-rev_c,power_mw,89.9413
+bayeux_tce_1600-rev_c,setup_slack_ns,0.013992
+bayeux_tce_1600-rev_c,synth_cells,53852
+bayeux_tce_1600-rev_c,timed_endpoints,82928
+bayeux_tce_1600-rev_c,wire_length_um,341592
