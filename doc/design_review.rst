@@ -787,3 +787,91 @@ pass, the bound of 2^(21-k) toggles a pass for bits 11 and up, exactness
 across groups, passes, back-to-back records, resets, BIST exit and scan shift,
 no added logic depth at 714 ps, and no change to utilization or the SLVT
 share.
+
+Review of the 1.6 GHz grade on revision C (release 1.8)
+-------------------------------------------------------
+
+The plan's section on the 1.6 GHz grade built from revision C's source was
+reviewed by one reviewer who had only the requirements and the plan, working
+cases by reading against the budgets and at the limits. Three serious and two
+minor faults were found, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run that covers it
+   * - GC-R1
+     - serious
+     - The mute's window in the testbench and model is stated in sample
+       cycles for 714 ps (first changed east-pin cycle 7 or 8 after the data
+       phase). At 625 ps the request reaches the sample side 2,000 ps after
+       the data phase starts, 3.2 cycles, so the first changed cycle is 8 or
+       9, and a write whose data phase starts 500 ps or more into a sample
+       cycle fails the bench. The grade's period patches predate the mute.
+     - The interface document gives the window at both clocks (8 or 9 at
+       625 ps, split at 500 ps, data phase over by cycle 7). The grade's
+       patch ``speed_grade/1600_rev_c/mute_window.patch`` derives the
+       bench's and model's constants from the periods, which give 7, 8 and 6
+       at 714 ps, and adds writes whose data phases start 542 and 583 ps into
+       a sample cycle.
+     - The grade's bench at 625 ps (``make bench_1600_rev_c``). Without the
+       patch the bench fails ``regs`` and ``bist``, as the first sign-off of
+       the grade did, and with 714 ps's constants it also fails the new
+       writes.
+   * - GC-R2
+     - serious
+     - The reset sweep's script and bench hold 714 ps and a reset of
+       max(24 x 714, 8 x 2000) ps. On the grade's netlist every path would
+       get 89 ps of extra slack and the sweep would cover a 714 ps cycle,
+       passing without testing 625 ps. With the period alone changed the
+       reset is 16,000 ps, under the grade's 26-cycle minimum.
+     - The sample period and the reset length are run settings (625 ps and
+       16,250 ps for the grade), and the sweep stops when its period differs
+       from the one in the constraints that the SDF was written with.
+     - The reset sweep on revision C's and the grade's routed netlists at SS
+       and FF, and its bad case with a wrong period
+   * - GC-R3
+     - serious
+     - The named fallback for the upper part's gate enable, a registered
+       carry with the upper part one cycle late, loses the last carry of a
+       pass: the copy and the next pass's load fall on one edge, so with
+       every term at 1,024 the copy reads 2,048 short in about a quarter of
+       the lags.
+     - The pending bit must reach the sum, by an increment at the copy or a
+       23-bit shadow chain, or the carry is computed a cycle ahead. The
+       fallback is planned from the first clock tree run. It was not taken,
+       because the enables met 625 ps after the clock tree.
+     - ``make gate_paths_1600_rev_c`` after the clock tree and routed, and
+       the lag-cell test with every term at 1,024 over whole and back-to-back
+       passes, which fails on a registered carry without the pending bit
+   * - GC-R4
+     - minor
+     - The 54.8 mW baseline was release 1.3's first layout. Its released
+       layout gives 97.12 - 42.11 = 55.0 mW, so the goal's margin over the
+       scaled estimate (47.3 to 47.6 mW) is about 0.7 mW, not 1.4.
+     - The baseline is 55.0 mW and the goal stays at 48.5 mW, 11.8% below,
+       with a margin of about 0.7 mW.
+     - The goal ``logic_power_mw`` in the grade's sign-off configuration, and
+       the candidate table on both grade layouts
+   * - GC-R5
+     - minor
+     - Revision C's worst square below the mesh (3.43 mV at 714 ps) scales to
+       3.9 to 4.1 mV at the grade's clock and power, over the 3.78 mV limit,
+       and in release 1.3 a strap fix pushed SLVT over the flow's cap through
+       the extra repair. Judging the virus and SLVT before the hot spots are
+       cleared would judge a layout that then changes.
+     - A hot spot is expected and is judged on the first routed layout with
+       revision C's virus, before the gate enables, SLVT and the candidates.
+       Any grid change is a grade setting whose default keeps the released
+       grid. The first routed layout showed none (3.16 mV on VDD), so the
+       grid was not changed.
+     - The hot-spot check on the grade's first and final routed layouts, in
+       the order of its run record
+
+Checked and found to hold by the reviewer: utilization with spares at about
+62.1% against 65%, hold on the 96 gate enables (+76.5 ps at FF), and the
+model check's tolerance terms, which do not depend on the period.

@@ -774,6 +774,50 @@ grade, so its IR maps come from its own sign-off run alone and there are no
 before maps. ``make signoff`` rebuilds the grade and compares its DEF with the
 released one, and judges revision B, the 1.4 GHz layout.
 
+The 1.6 GHz grade on revision C
+-------------------------------
+
+From release 1.8 the 1.6 GHz grade is built from revision C's source,
+``bayeux_tce_1600-rev_c`` in ``build/1600_rev_c/``, and it replaces release
+1.3's grade layout. For the chip it is the 1.6 GHz grade of the section above
+with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3's grade
+     - grade on revision C
+   * - Function and ``ID``
+     - release 1.2's, 0x54434502
+     - revision C's, 0x54434504, as the 1.4 GHz grade: ``TED_CTRL.mute`` and
+       the lock-loss interrupt
+   * - First east-pin cycle that a write of ``mute`` changes, from the
+       cycle in which its data phase begins
+     - no ``mute``
+     - 8th or 9th, the 9th from a phase of 500 ps (interface document,
+       section Timing-error port)
+   * - Spare clusters and version ties
+     - none
+     - 45 clusters of revision B's mix, every logic cell within 21.5 um of
+       one, and the version field in eight tie pairs
+   * - Logic power on the own virus at SS
+     - 54.83 mW (``flip``, 97.12 mW in all)
+     - 47.63 mW (``alternate411``, 89.94 mW in all)
+   * - Static drop at the virus power, VDD and VSS
+     - 1.95% and 1.81%
+     - 1.84% and 1.60%
+   * - Pins, outline, bump map, SRAMs, clocks and port budgets
+     - as the 1.4 GHz grade
+     - unchanged
+
+Take the grade's netlist, LEF, Liberty views, SPEF and scan order from
+``build/handoff_1600_rev_c/``, since the grade is a new layout. Its timing
+models hold the shifted clock-to-output tables of section Timing models
+against the flat layout, and ``make model_check_1600_rev_c`` compares them
+with the flat layout at 625 ps. ``make signoff_1600`` rebuilds release 1.3's
+grade layout beside the new one and checks its DEF, and judges the new grade.
+
 Releases
 --------
 
@@ -848,9 +892,10 @@ Section 1.6 GHz grade lists the grade's own targets.
      - what it does
    * - ``make signoff``
      - Looks up every tool and module it needs, cleans the build, rebuilds
-       release 1.2's base and ECO, the 1.6 GHz grade, revision B and
-       revision C to GDS, makes release 1.5's metal change on revision B and
-       release 1.6's on that, compares the seven DEFs with
+       release 1.2's base and ECO, the 1.6 GHz grade of release 1.3,
+       revision B, revision C and the grade on it to GDS, makes release 1.5's
+       metal change on revision B and release 1.6's on that, compares the
+       DEFs with
        ``signoff/released_def.sha256``, and then runs revision C's project
        checks, its whole sign-off (``signoff/bayeux_tce_rev_c.toml``), the IR
        hot-spot check and its hand-off in ``build/handoff_rev_c/`` with the
@@ -863,15 +908,36 @@ Section 1.6 GHz grade lists the grade's own targets.
      - The lag cell's own test at the range limits, and its bad cases
    * - ``make virus_candidates``, ``make power_kinds``, ``make
        power_kinds_compare``
-     - Every virus candidate through sign-off's power and IR checks on
-       revisions B and C, and a run's power by unit and kind or the change
-       between two runs
+     - Every virus candidate through sign-off's power and IR checks on the
+       layouts that ``VIRUS_REVISIONS`` names (revisions B and C by default,
+       ``1600`` and ``1600_rev_c`` for the grade's), and a run's power by
+       unit and kind or the change between two runs
    * - ``make gate_paths_rev_c``, ``make hops_rev_c``, ``make
        spare_bad_rev_c``
      - Paths into the upper accumulator gates after the clock tree and after
        routing, the timing-error hops, and the spare report's bad layouts
    * - ``make model_check_rev_c``
      - The chip-level check of revision C's timing models and its bad case
+   * - ``make signoff_1600``
+     - Looks up every tool, cleans the grade's builds, rebuilds release 1.3's
+       grade layout beside the grade on revision C, compares their DEFs with
+       ``signoff/released_def.sha256``, and judges the grade on revision C
+       (``make judge_1600_rev_c``): its project checks, whole sign-off
+       (``signoff/bayeux_tce_1600_rev_c.toml``), the hot-spot check, and its
+       hand-off in ``build/handoff_1600_rev_c/`` with the chip-level model
+       check
+   * - ``make flow_1600_rev_c``, ``make handoff_1600_rev_c``, ``make
+       test_1600_rev_c``
+     - The grade on revision C, its views, and its function and layout checks
+       outside CI
+   * - ``make classes_placed_1600_rev_c``, ``make gate_paths_1600_rev_c``,
+       ``make hops_1600_rev_c``, ``make model_check_1600_rev_c``
+     - The grade's failing endpoints by class on its placed layout, its
+       upper accumulator gates, its hops, and the check of its timing models
+   * - ``make reset_sweep_rev_c``, ``make reset_sweep_1600_rev_c``
+     - The sample reset sweep on revision C at 714 ps and 17,136 ps, and on
+       the grade at 625 ps and 16,250 ps, with ``reset_sweep_bad_rev_c`` and
+       ``reset_sweep_bad_period_rev_c`` as bad cases
    * - ``make test_rev_b``
      - Revision B and its two metal changes with their checks, as CI ran them
        before release 1.7
@@ -943,8 +1009,8 @@ Section 1.6 GHz grade lists the grade's own targets.
    * - ``make test``
      - What CI runs
    * - ``make test_1600``, ``make test_released``
-     - The grade's layout and release 1.2's base and ECO layouts with their
-       checks, outside CI
+     - Release 1.3's grade layout and release 1.2's base and ECO layouts with
+       their checks, outside CI
    * - ``python3 model/gen_cases.py``
      - Writes the cases in ``tests/cases/``
 

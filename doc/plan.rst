@@ -2317,3 +2317,90 @@ and judges revision C with its hand-off and the chip-level model check.
 Revision B and its metal changes keep their own targets (``make
 signoff_rev_b``, ``judge_ted_mute``, ``judge_trunk_fix`` and ``make
 test_rev_b``).
+
+The 1.6 GHz grade on revision C (release 1.8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.6 GHz grade of release 1.3 carries release 1.2's function (``ID``
+0x54434502, no ``TED_CTRL.mute``) and has no spare cells or version ties.
+Release 1.8 builds the grade again from revision C's source, so that both
+grades have one function and one ``ID``, 0x54434504, which names the function
+and not the grade. The grade gains revision C's biased, gated accumulation,
+its spare clusters and version ties, and it becomes the grade that ships.
+Release 1.3's grade layout still rebuilds and keeps its checksum.
+
+Source
+^^^^^^
+
+Make copies revision C's assembled source into ``build/1600_rev_c/src/`` and
+applies release 1.3's grade patches (``speed_grade/1600/``, reset lengths and
+model timing from the period) and then the grade's own
+(``speed_grade/1600_rev_c/``), in that order. The RTL is revision C's, file
+for file. The one patch of the grade's own restates the mute's window for
+625 ps. At 625 ps the request reaches the sample side 2,000 ps, 3.2 cycles,
+after the data phase starts, so the first changed east-pin cycle is the 8th
+or 9th after the cycle in which the data phase starts, the later one from a
+phase of 500 ps, and the data phase ends by the 7th. The patch derives these
+from the periods (floor(2000/T) + 5, ceil(2000/T) + 5 and ceil(4000/T), which
+give 7, 8 and 6 at 714 ps) and adds writes of ``mute`` whose data phases start
+542 and 583 ps into a sample cycle. The other rules that the bench states in
+sample cycles over ``hclk`` time were checked again at 625 ps with ``mute``
+in. They hold, and the interface document gives the mute's window at both
+clocks.
+
+Layout
+^^^^^^
+
+``flow/bayeux_tce/rev_c_1600.tcl`` takes revision C's settings after the
+grade's, so the grade keeps its die, pins, macro placement, grid with the
+channel rails fed at their middle, its 20 by 16 um detector region and the
+corridor points after it, and gains revision B's spare clusters (every logic
+cell within 25 um of one) and the version ties in pairs. Utilization by the
+floorplan check's measure may reach 65% with the spares, and is reported
+with and without them.
+
+Timing at 625 ps
+^^^^^^^^^^^^^^^^
+
+The locked limits of the grade hold unchanged. The gate enable of the upper
+accumulator part is new at this clock, and was expected to miss by about
+36 ps with revision C's cells. It is judged after clock tree synthesis with
+propagated clocks at SS (``make gate_paths_1600_rev_c``). If it failed there,
+the enable would come from a flip-flop, with the carry still pending at the
+copy added into the copied sum. Synthesis at 625 ps builds the low adder for
+that clock, so the enables met it after the first clock tree and the
+fallback was not taken. No multicycle or false path is placed on the enable.
+
+Power
+^^^^^
+
+The grade's virus is chosen on its routed layout from the eight stimuli of
+revision C's table, each at 625 ps through sign-off's power and IR checks at
+SS, on release 1.3's grade layout and on the new one. Logic power
+(``power_mw`` less ``macro_power_mw``, with the SRAMs at the grade's 1.83 and
+2.75 mW) on the grade's virus must be at most 48.5 mW, 11.8% below release
+1.3's 55.0 mW. Revision C's ratio of 39.65 to 46.15 mW gives about 47.3 mW,
+and its saving by kind scaled by 8/7 about 47.6 mW. The static drop stays at
+most 2.4% per rail at SS on the grade's own virus. Hot spots were expected,
+since revision C's worst square below the mesh scaled to 3.9 to 4.1 mV at the
+grade's clock and power, and they are judged on the first routed layout
+before anything else. Any grid change would be a grade setting whose default
+keeps the released grid.
+
+The first routed layout had no hot spot (worst square 3.16 mV below the mesh
+on VDD), so the grid stayed as it was. Of the eight stimuli ``alternate411``
+is the hardest on the new layout, with 47.63 mW of logic and 0.477
+accumulator toggles per bit and cycle, so revision C's virus patch gives the
+grade's virus and the grade has no stimulus patch of its own (run record The
+1.6 GHz grade on revision C).
+
+Sign-off
+^^^^^^^^
+
+``signoff/bayeux_tce_1600_rev_c.toml``, ``name = "bayeux_tce_1600-rev_c"``,
+includes the grade's locked limits and adds the 48.5 mW goal. ``make
+signoff_1600`` rebuilds release 1.3's grade layout beside the new one,
+matches their DEFs with the released checksums, and judges the new grade
+with its project checks, hot-spot check, hand-off and model check. ``make
+signoff`` builds the new grade as a fifth flow, and CI runs its RTL checks at
+625 ps, while its layout is built outside CI (``make test_1600_rev_c``).

@@ -148,3 +148,39 @@ on VDD and 10.3 mV (1.64%) on VSS, 13.8 mV (2.19%) and 12.9 mV (2.05%) at
 1.25 times that power. Its worst square lies 3.43 mV below the mesh on VSS,
 against the hot-spot limit of 3.78 mV, so it has no hot spot (run record
 Layout revision C). Its hand-off holds the IR maps of that run.
+
+The 1.6 GHz grade keeps this grid and also feeds each channel's rails at
+their middle, which cleared a VSS hot spot at the top of channel 6-7 in
+release 1.3. From release 1.8 the grade is built on revision C, and its
+figures stand beside those of the other shipping layouts, each on its own
+virus at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - power
+     - VDD drop
+     - VSS drop
+     - worst square below the mesh
+   * - revision C, 1.4 GHz
+     - 76.6 mW
+     - 11.0 mV (1.75%)
+     - 10.3 mV (1.64%)
+     - 3.43 mV (VSS)
+   * - release 1.3's grade
+     - 97.1 mW
+     - 12.3 mV (1.95%)
+     - 11.4 mV (1.81%)
+     - 3.37 mV
+   * - grade on revision C
+     - 89.9 mW
+     - 11.6 mV (1.84%)
+     - 10.1 mV (1.60%)
+     - 3.16 mV (VDD)
+
+At 1.25 times its virus power the grade on revision C drops 2.30% on VDD and
+2.00% on VSS, which leaves 0.70% and 1.00% of the 3% for the bumps, the
+package and the chip's grid. The grade's hand-off holds the IR maps of its
+own sign-off run, and there are no before maps, because its grid needed no
+fix (run record The 1.6 GHz grade on revision C).

@@ -479,6 +479,41 @@ uses estimated wires and ideal clocks.
      - 9,410 (sign-off)
      - `release_1.7.rst`
 
+   * - 1.6 GHz grade on revision C, first layout, whole sign-off
+     - ebe73ac
+     - GDS, ECO; SIGNOFF FAIL on ``regs`` and ``bist``, the mute's window of
+       714 ps (GC-R1); no hot spot
+     - +14.0
+     -
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 9,486 (sign-off)
+     - `1600_rev_c.rst`: 89.94 mW, logic 47.63 mW, gate enables +32.2 ps after the clock tree
+   * - virus candidates on both grade layouts
+     - ebe73ac to 22b72f7
+     - sixteen power and IR runs at 625 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `1600_rev_c.rst`: ``alternate411`` hardest on the new grade, ``flip`` on release 1.3's
+   * - ``make judge_1600_rev_c --record``
+     - 22b72f7
+     - project checks, SIGNOFF PASS (``bayeux_tce_1600-rev_c``), hot spots, hand-off, model check
+     - +14.0
+     -
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 9,486 (sign-off)
+     - `1600_rev_c.rst`, `signoff.csv`: 89.94 mW, logic 47.63 mW, 1.84% VDD, 1.60% VSS
+
 Releases
 --------
 
@@ -706,6 +741,78 @@ utilization up to 65%. Beyond the README's column, its clock skew at TT is
 14.3 ps, and before the grade's channel straps its grid had one hot spot
 (4.16 mV). Release 1.5's layout has revision B's cells and places, and its
 clock wiring is revision B's.
+
+Release 1.3's grade layout, ``bayeux_tce_1600``, was the 1.6 GHz grade until
+release 1.8, whose grade on revision C the README gives. Its figures, from the
+same run of 3f97250:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.3's grade, ``bayeux_tce_1600``, 3f97250
+     - from
+   * - Setup at SS, 5% OCV, every mode
+     - WNS >= 0 at 625 ps and 2.0 ns
+     - +19.4 ps
+     - sign-off
+   * - Hold at SS, TT and FF
+     - >= 0
+     - +5.7 ps (FF)
+     - sign-off
+   * - Timing-error latency and record period
+     - <= 6 cycles, <= 4,096 cycles
+     - 6 cycles, 4,096 cycles
+     - bench run ``virus``
+   * - SLVT share
+     - <= 25% of cells
+     - 23.9% of the routed cells
+     - routed check
+   * - Utilization of a 2:1 die
+     - at most 65%
+     - 62.2% placed, 63.5% routed, same die and core
+     - floorplan check, sign-off
+   * - Static IR drop at the virus power, SS
+     - <= 2.4%
+     - 1.95% (VDD, 12.3 mV), 1.81% (VSS, 11.4 mV)
+     - sign-off
+   * - Static IR drop at 1.25 x the virus power, SS
+     - <= 3%
+     - 2.44% (VDD), 2.26% (VSS)
+     - scaled from sign-off
+   * - IR hot spots at SS
+     - none
+     - none, worst 3.37 mV
+     - ``make ir_hotspots_1600``
+   * - SRAM power counted
+     - >= 42.1 mW
+     - 42.3 mW of 97.1 mW
+     - sign-off goal ``macro_power_mw``
+   * - Clock tree at TT
+     - port registers within 30 ps of the mean, slew <= 60 ps
+     - 3.9 ps, slew 38.8 ps
+     - sign-off ``clocks``
+   * - Router DRC, DRC deck, LVS
+     - clean
+     - 0, pass, pass
+     - sign-off
+   * - Coverage, mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20
+     - 100% and 98.6%, 30 of 30 and 17 of 20
+     - sign-off
+   * - Spares, timing models
+     -
+     - none, not compared with the flat layout
+     -
+   * - Instances
+     - about 80,000 planned
+     - 55,258 synthesized, 57,117 placed, 62,191 routed
+     - sign-off, floorplan and routed checks
+
+On its own virus at 625 ps, release 1.3's layout draws 54.83 mW of logic by
+the present sign-off (``make virus_candidates VIRUS_REVISIONS=1600``), which
+counts the SRAMs at 42.30 mW.
 
 Release 1.1's figures are the same as release 1.2's but for SLVT (12.9%) and
 the instances (53,203 and 59,621), in ``release_1.1.rst``. The floorplan and
