@@ -253,6 +253,51 @@ Both hops with logic stay inside the detector's region, as in release 1.3
 (+61.3 and +46.2 ps there). The detector hop has 20.8 ps less slack, with
 one cell less, and the port hop 9.7 ps less.
 
+Reset sweeps
+------------
+
+The sweep's sample period and reset length are now run settings, and it
+stops before any run when its period differs from ``clk_sample``'s in the
+constraints that its SDFs were timed with (design review, finding GC-R2).
+``make reset_sweep_bad_period_rev_c`` asked for 625 ps on revision C's SDFs
+of 714 ps and was refused:
+
+.. code-block:: text
+
+   reset_sweep: sample period 625 ps differs from clk_sample's 714.0000 ps in build/reset_sweep_rev_c/sdf/func_nominal.sdc, which the SDFs were timed with
+
+Each sweep moves the fall of ``rst_sample_n`` over 72 offsets of one
+``clk_sample`` cycle at SS and FF, with SDF written from the layout's routed
+database and its hand-off parasitics, 288 runs in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - period and reset length
+     - runs with a status bit set
+     - least lead of the ready flag over a toggle, SS and FF
+     - time, jobs
+   * - revision C (``make reset_sweep_rev_c``)
+     - 714 ps, 17,136 ps
+     - 0 of 288
+     - 719 and 716 ps
+     - 3,791 s on 5 jobs
+   * - grade on revision C (``make reset_sweep_1600_rev_c``)
+     - 625 ps, 16,250 ps
+     - 0 of 288
+     - 636 and 630 ps
+     - about 80 minutes on 4 jobs, beside the release run
+
+Every cell, path, wire and check of the grade's netlist was annotated at both
+corners. ``make reset_sweep_bad_rev_c``, with the ``lock_lost`` receiver's
+disarm cut, flagged ``lock_lost`` in all 6 of its runs. Its search for the
+gate behind the ready flag had to follow a buffer that revision C's repair
+placed there, and now does. Release 1.6's recorded sweep took its SDFs from
+release 1.5's database, which the old rule always read, while it simulated
+release 1.6's netlist. The rule now reads the swept layout's own database,
+and release 1.6's sweep was not run again.
+
 A check run out of step
 -----------------------
 
