@@ -878,6 +878,13 @@ Releases
        arrives about 20 ps later at SS, so take the whole hand-off again:
        netlist, SPEF, the six Liberty models, LEF and GDS. The chains keep
        revision B's lengths
+   * - 1.8
+     - dde454f
+     - The 1.6 GHz grade on revision C (section The 1.6 GHz grade on revision
+       C) replaces release 1.3's grade, so take the grade's whole hand-off
+       again. Revision C's layout is unchanged, but its six Liberty models
+       are written again with the shifted clock-to-output tables, so take
+       those again too
 
 Make targets
 ------------

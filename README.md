@@ -8,13 +8,16 @@ jitter sums from a live timing-error detector, stores one entry per offset and
 zone, and fits position against offset to set the 12-bit laser-power and
 write-current targets. It is one flat ASAP7 block, `bayeux_tce`, with
 `clk_sample` at 1.4 GHz and `hclk` at 500 MHz, 21 SRAMs and about 63,000
-instances, and firmware reaches it over 32-bit AHB-Lite. The layout that ships
-is release 1.7's `bayeux_tce-rev_c`: layout revision C, built again from
+instances, and firmware reaches it over 32-bit AHB-Lite. The 1.4 GHz layout
+that ships is release 1.7's `bayeux_tce-rev_c`: layout revision C, built again from
 synthesis in revision B's die, pins and floorplan with release 1.6's function
 in whole RTL files (`ID` 0x54434504), biased lag accumulation and a
 clock-gated upper accumulator part, which lower the logic power on each
-revision's own virus at SS from 46.15 mW to 39.65 mW. A second product, `bayeux_tce_1600`, has the same
-function as release 1.2 in the same pins and die at 1.6 GHz.
+revision's own virus at SS from 46.15 mW to 39.65 mW. The 1.6 GHz grade,
+`bayeux_tce_1600-rev_c`, is built from the same source at 625 ps in the same
+pins and die, with the same function and `ID`, and draws 47.63 mW of logic on
+its own virus against release 1.3's grade's 54.83 mW. It ships from release
+1.8.
 
 <img src="doc/layout.png" width="600" alt="Routed layout of revision C: SRAMs, array, channels, spare clusters and pins">
 
@@ -25,40 +28,43 @@ middle and the profile and record SRAMs in the east.
 ## Targets and results
 
 The 1.4 GHz figures come from one `make judge_rev_c --record` run at commit
-4c463ee, whose model check read the open items as commit 727a845 does
-(`runs/rev_c.rst`), the grade's from one
-`make signoff_1600 --record` run of commit 3f97250 (`runs/speed_1600.rst`).
-Both gave SIGNOFF PASS with every project check, the hot-spot check and the
-hand-off check passing, but for one listed miss of revision C's model check.
+4c463ee (`runs/rev_c.rst`), whose timing models were written again at commit
+e7506b3 and then passed the model check at every port
+(`runs/model_check_rev_c.rst`). The 1.6 GHz grade's come from one
+`make judge_1600_rev_c --record` run at commit 22b72f7
+(`runs/1600_rev_c.rst`). Both gave SIGNOFF PASS with every project check, the
+hot-spot check, the hand-off check and the model check passing.
 `runs/README.rst`, section Figures of every layout, gives the other layouts,
-release 1.6's among them.
+release 1.3's grade and release 1.6 among them.
 
-| target | specification | 1.4 GHz `bayeux_tce-rev_c` (ships), 4c463ee | 1.6 GHz `bayeux_tce_1600`, 3f97250 | part of the run |
+| target | specification | 1.4 GHz `bayeux_tce-rev_c` (ships), 4c463ee | 1.6 GHz `bayeux_tce_1600-rev_c`, 22b72f7 | part of the run |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +30.1 ps | +19.4 ps | sign-off |
-| Hold at SS, TT and FF | >= 0 | +7.8 ps (FF) | +5.7 ps (FF) | sign-off |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +30.1 ps | +14.0 ps | sign-off |
+| Hold at SS, TT and FF | >= 0 | +7.8 ps (FF) | +9.3 ps (FF) | sign-off |
 | Timing-error latency | <= 6 cycles | 6 cycles | 6 cycles | bench run `virus` |
 | Record period | <= 4,096 cycles | 4,096 cycles | 4,096 cycles | bench run `virus` |
-| SLVT share | <= 25% of cells | 13.5% of the routed cells | 23.9% of the routed cells | routed check |
-| Utilization of a 2:1 die | 62% (grade at most 65%, revisions B and C within a point without spares) | 61.2% placed without spares, 61.6% with them, 62.9% routed | 62.2% placed, 63.5% routed, same die and core | floorplan check, sign-off |
-| Logic power on the own virus, SS (`power_mw` less `macro_power_mw`) | <= 42.0 mW (revision C's goal) | 39.65 mW on `alternate411`, against 46.15 mW of revision B on `flip` | not a goal | sign-off goal `logic_power_mw` |
-| Static IR drop at the virus power, SS | <= 2.4% | 1.75% (VDD, 11.0 mV), 1.64% (VSS, 10.3 mV) | 1.95% (VDD, 12.3 mV), 1.81% (VSS, 11.4 mV) | sign-off |
-| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.19% (VDD), 2.05% (VSS) | 2.44% (VDD), 2.26% (VSS) | scaled from sign-off |
-| IR hot spots at SS (0.6% of 0.63 V below the mesh) | none | none, worst 3.43 mV | none, worst 3.37 mV | `make ir_hotspots_rev_c`, `_1600` |
-| SRAM power counted | >= 36.8 mW (grade >= 42.1 mW) | 37.0 mW of 76.6 mW | 42.3 mW of 97.1 mW | sign-off goal `macro_power_mw` |
-| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | 3.3 ps, slew 39.9 ps | 3.9 ps, slew 38.8 ps | sign-off `clocks` |
+| SLVT share | <= 25% of cells | 13.5% of the routed cells | 22.8% of the routed cells | routed check |
+| Utilization of a 2:1 die | 62% (grade at most 65%, revisions B and C within a point without spares) | 61.2% placed without spares, 61.6% with them, 62.9% routed | 61.4% placed without spares, 61.8% with them, 62.8% routed without spares | floorplan and routed checks |
+| Logic power on the own virus, SS (`power_mw` less `macro_power_mw`) | <= 42.0 mW (revision C), <= 48.5 mW (grade on revision C) | 39.65 mW on `alternate411`, against 46.15 mW of revision B on `flip` | 47.63 mW on `alternate411`, against 54.83 mW of release 1.3's grade on `flip` | sign-off goal `logic_power_mw` |
+| Static IR drop at the virus power, SS | <= 2.4% | 1.75% (VDD, 11.0 mV), 1.64% (VSS, 10.3 mV) | 1.84% (VDD, 11.6 mV), 1.60% (VSS, 10.1 mV) | sign-off |
+| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.19% (VDD), 2.05% (VSS) | 2.30% (VDD), 2.00% (VSS) | scaled from sign-off |
+| IR hot spots at SS (0.6% of 0.63 V below the mesh) | none | none, worst 3.43 mV | none, worst 3.16 mV | `make ir_hotspots_rev_c`, `_1600_rev_c` |
+| SRAM power counted | >= 36.8 mW (grade >= 42.1 mW) | 37.0 mW of 76.6 mW | 42.3 mW of 89.9 mW | sign-off goal `macro_power_mw` |
+| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | 3.3 ps, slew 39.9 ps | 5.8 ps, slew 39.1 ps | sign-off `clocks` |
+| Upper accumulator gate enables after the clock tree, SS | >= 0 | +53.5 ps | +32.2 ps | `make gate_paths_rev_c`, `_1600_rev_c` |
 | Router DRC, DRC deck, LVS | clean | 0, pass, pass | 0, pass, pass | sign-off |
 | Coverage | 90% of lines and branches | 100% and 98.6% | 100% and 98.6% | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
-| Spares | every logic cell within 25 um of a cluster | 43 clusters, 989 free, every logic cell within 22.6 um | none | routed check |
-| Slew, capacitance and fanout | within the kit's limits (320 ps slew at SS) | pass, worst data slew 210.1 ps | pass | sign-off `electrical` |
-| Timing models against the flat layout | within the derived tolerance | every port bit in 3 modes at SS and FF but `tgt_laser_power[4]` and `[5]`, 0.84 and 0.85 ps of setup at SS against 0.70 ps (listed) | not run | `make model_check_rev_c` |
-| Instances | about 80,000 planned | 54,265 synthesized, 62,791 routed | 55,258 synthesized, 57,117 placed, 62,191 routed | sign-off, floorplan and routed checks |
+| Spares | every logic cell within 25 um of a cluster | 43 clusters, 989 free, every logic cell within 22.6 um | 45 clusters, every logic cell within 21.5 um | routed check |
+| Slew, capacitance and fanout | within the kit's limits (320 ps slew at SS) | pass, worst data slew 210.1 ps | pass, worst data slew 203.8 ps | sign-off `electrical` |
+| Timing models against the flat layout | within the derived tolerance | every port bit in 3 modes at SS and FF | every port bit in 3 modes at SS and FF, closest `hsize[0]` at 58% of its tolerance | `make model_check_rev_c`, `_1600_rev_c` |
+| Instances | about 80,000 planned | 54,265 synthesized, 62,791 routed | 53,852 synthesized, 62,024 routed | sign-off, routed check |
 
 ## Releases
 
 Each release is a commit whose clean checkout gave SIGNOFF PASS in `make
-signoff SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
+signoff SIGNOFF_ARGS=--release`, and from release 1.8 also in `make
+signoff_1600 SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
 
 | release | commit | what it added | record |
 | --- | --- | --- | --- |
@@ -70,6 +76,7 @@ signoff SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
 | 1.5 | f0b44a2 | `TED_CTRL.mute` and `ID` 0x54434503 by a change of metal alone on revision B | `runs/release_1.5.rst` |
 | 1.6 | ad8cb35 | Hand-off acceptance: timing models of every mode checked against the flat layout, and a metal change that keeps the trunks' spacing and buffers the east reset | `runs/release_1.6.rst` |
 | 1.7 | 72c5d06 | Layout revision C with release 1.6's function in whole files, `ID` 0x54434504, biased accumulation and a gated upper accumulator part, which ships | `runs/release_1.7.rst` |
+| 1.8 | dde454f | The 1.6 GHz grade built again from revision C's source, with its function, spares and lower power, which ships as the 1.6 GHz grade; revision C's timing models written again | `runs/release_1.8.rst` |
 
 ## Status
 
@@ -77,25 +84,31 @@ RTL freeze is declared at commit b4f0183, whose RTL is that of commit db988ba,
 with the die fixed at 244.62 x 122.31 um. Releases 1.2 to 1.6 changed it only
 by patches applied to copies. Revision C (release 1.7) writes release 1.6's
 function into whole units in `rev_c/rtl/`, proved equal to the patched RTL
-(`make fold_equivalence_rev_c`), and changes the lag cell for power. Closed:
-the specification, design review, grid and integration documents (`doc/`),
-the model and cases, the RTL, the testbench, the constraints, the flow to
-GDS, the hand-off, the project's checks, and each release's change with its
-review rows (`runs/README.rst`, section Closed work).
+(`make fold_equivalence_rev_c`), and changes the lag cell for power. The
+1.6 GHz grade is built again from revision C's source with one patch of its
+own, which restates the mute's window at 625 ps, and no RTL change
+(`runs/1600_rev_c.rst`). Closed: the specification, design review, grid and
+integration documents (`doc/`), the model and cases, the RTL, the testbench,
+the constraints, the flow to GDS, the hand-off, the project's checks, and each
+release's change with its review rows (`runs/README.rst`, section Closed
+work).
 
 Open and listed (each in full in `runs/README.rst`, section Open points):
 
-- `signoff/pending` holds one row: revision C's timing models read 0.84 and
-  0.85 ps less setup slack at SS than the flat layout on `tgt_laser_power[4]`
-  and `[5]`, over the 0.70 ps that the integration guide derives for outputs.
-  The model is the pessimistic side, and the term that the derivation leaves
-  out is not found (`runs/rev_c.rst`).
-- Release 1.7 is commit 72c5d06, whose clean run went from start to end:
-  all seven DEFs equal, every project check, SIGNOFF PASS with `--release`,
-  no hot spot, the hand-off check and the model check with the listed miss
-  above (`runs/release_1.7.rst`).
-- Mutants 104, 106 and 109 survive sign-off. 104 is equivalent, and `make
-  idle_rules` holds 106 and 109 outside sign-off (`runs/mutants.rst`).
+- Release 1.8 is commit dde454f, whose clean runs of `make signoff` and
+  `make signoff_1600` went from start to end: all eight DEFs equal, every
+  project check, SIGNOFF PASS for revision C and the grade on it with
+  `--release`, no hot spot, and the hand-off and model checks of both
+  (`runs/release_1.8.rst`). Nothing is open in `signoff/pending`.
+- `signoff/pending` is empty. Revision C's timing models of release 1.7 read
+  up to 0.85 ps of setup pessimism on `tgt_laser_power[4]` and `[5]`; the
+  hand-off step now shifts the writer's clock-to-output tables to the block's
+  own delay, and revision C's views written again pass at every port. The
+  writer's offset is measured, not explained (`runs/model_check_rev_c.rst`).
+- Mutants 104, 106 and 110 survive sign-off on revision C and the grade (104,
+  106 and 109 in release 1.0's numbering). 104 is equivalent, and `make
+  idle_rules` holds the other two outside sign-off on the base
+  (`runs/mutants.rst`).
 - `hresetn`'s assertion reaches the bus address-phase registers untimed for
   one cycle while the master is in reset (RR-03, `doc/design_review.rst`).
 - Ingress still places in the array, though the detector region makes every
@@ -104,11 +117,15 @@ Open and listed (each in full in `runs/README.rst`, section Open points):
   power and drop rest on the SRAMs' typical views (`doc/integration.rst`).
 - Revision C's worst square below the mesh is 3.43 mV against the hot-spot
   limit of 3.78 mV, closer than revision B's 2.68 mV.
-- The reset sweep (`make reset_sweep_trunk_fix`) ran on release 1.6's
-  netlist, not on revision C's, and no simulation exercises metastability.
-- The grade's BIST-entry window is tested only outside CI (`make bist_entry`),
-  and its hold margin is +5.7 ps and SLVT 23.9% (`runs/speed_1600.rst`).
-- Current density is not judged (`runs/ir_slow_corner.rst`).
+- The reset sweeps of revision C at 714 ps and of the grade at 625 ps set no
+  status bit in 288 runs each (`runs/1600_rev_c.rst`). Release 1.6's recorded
+  sweep took its delays from release 1.5's database and was not run again,
+  and no simulation exercises metastability.
+- The grade's bench accepts either cycle of the mute's window, so the split
+  at 500 ps is seen in its log, not checked. The lag-cell test cannot see a
+  gate that ignores the sample reset.
+- The grade's BIST-entry window is tested only outside CI (`make bist_entry`).
+- Current density and glitch power are not judged (`runs/ir_slow_corner.rst`).
 
 ## Build and sign-off
 
@@ -117,18 +134,20 @@ PASS is signed off. The project needs `signoff`, the team's synthesis, router,
 simulator and equivalence checker (in `tools/`, whose `tools/README.rst` gives
 the tool of each step), Yosys, OpenROAD, Verilator, KLayout, z3, GNU make, bc,
 patch, and Python 3 with numpy, pytest and matplotlib. `make signoff` cleans
-`build/`, rebuilds every released layout, compares the seven DEFs with
+`build/`, rebuilds every released layout, compares the eight DEFs with
 `signoff/released_def.sha256`, and judges revision C with its checks,
 sign-off, hot-spot check, hand-off and the chip-level model check. `make
-signoff_1600` judges the grade in the same way, and `doc/integration.rst`,
-section Make targets, lists the other targets.
+signoff_1600` rebuilds both grade layouts, compares their DEFs, and judges the
+grade on revision C in the same way. `doc/integration.rst`, section Make
+targets, lists the other targets.
 
 CI (`.ci/run`) runs `make test`: the RTL checks of every copy with sign-off's
 mutants and coverage on the RTL, revision C's fold proof and lag-cell test,
-then revision C's flow and its layout checks as make jobs after the layout
-that each reads, with its hand-off views and model check. It leaves out
-revision B and its metal changes (`make test_rev_b`), the grade's layout
-(`make test_1600`), release 1.2's layouts (`make test_released`), the
-BIST-entry test, the reset sweep, the virus candidates, and revision C's
-mutants, sign-off and IR. CI of commit 72c5d06 passed in 1,859 s (31 minutes) from a clean clone with
-an empty home, beside the release run (`runs/release_1.7.rst`).
+the grade's RTL checks at 625 ps, then revision C's flow and its layout checks
+as make jobs after the layout that each reads, with its hand-off views and
+model check. It leaves out revision B and its metal changes (`make
+test_rev_b`), both grade layouts (`make test_1600_rev_c`, `make test_1600`),
+release 1.2's layouts (`make test_released`), the BIST-entry test, the reset
+sweep, the virus candidates, and the mutants, sign-off and IR of revision C
+and the grade. CI of commit 137af47 passed in 2,023 s (34 minutes) from a clean
+clone with an empty home, beside the release run (`runs/release_1.8.rst`).
