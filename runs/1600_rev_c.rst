@@ -14,7 +14,7 @@ and the closure. Every layout run used ``THREADS=8``.
 First layout
 ------------
 
-``make flow_1600_rev_c`` at commit ebe73ac built the first layout from
+``make flow_1600_rev_c``, on the files of commit ebe73ac, built the first layout from
 synthesis to GDS in about 10 minutes, with no setting of its own beyond the
 grade's and revision C's. Synthesis reported 53,873 cells, 11,269 of them
 registers, and estimated the clock missed by 7 ps (``FLOW-040``), on the
