@@ -37,7 +37,7 @@ hot-spot check, the hand-off check and the model check passing.
 `runs/README.rst`, section Figures of every layout, gives the other layouts,
 release 1.3's grade and release 1.6 among them.
 
-| target | specification | 1.4 GHz `bayeux_tce-rev_c` (ships), 4c463ee | 1.6 GHz `bayeux_tce_1600-rev_c`, 22b72f7 | part of the run |
+| target | specification | 1.4 GHz `bayeux_tce-rev_c` (ships), 4c463ee | 1.6 GHz `bayeux_tce_1600-rev_c` (ships), 22b72f7 | part of the run |
 | --- | --- | --- | --- | --- |
 | Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +30.1 ps | +14.0 ps | sign-off |
 | Hold at SS, TT and FF | >= 0 | +7.8 ps (FF) | +9.3 ps (FF) | sign-off |
