@@ -211,9 +211,9 @@ and the toggles are per bit and cycle over the virus window.
 gives the grade's virus as it stands and the grade has no stimulus patch of
 its own. ``flip`` stays the hardest on release 1.3's layout. Its run drew
 97.12 mW as release 1.3's sign-off did, and 54.83 mW of logic here against
-the 55.0 mW that the plan took from release 1.3's figures, because the
-present sign-off counts 42.30 mW for the SRAMs where release 1.3's record
-counted 42.11 mW.
+the 55.0 mW that the plan took as its baseline, because this run counts
+42.30 mW for the SRAMs where the plan took 42.11 mW. The source of that
+difference was not traced.
 
 Power by unit and kind
 ----------------------
@@ -387,3 +387,12 @@ Not run or not judged
   the upper part then computes its own value plus zero.
 - Glitch power is not counted, and the SRAM figures are the specification's
   estimates.
+- The hand-off step sets the first point of every clock-to-output table to
+  the delay that the same timer gives the flat block, so the model check can
+  no longer see an error of the model writer at those points below the
+  step's 2 ps limit. It still checks the rest of each table, the input arcs
+  and the context, and its bad case, an arc raised 30 ps after the step,
+  fails.
+- The reset sweep's script refuses only a reset shorter than 24 sample and
+  8 ``hclk`` cycles. The grade's 26-cycle minimum (16,250 ps) rests on the
+  make target's setting, and a reset of 16,000 ps would pass the script.

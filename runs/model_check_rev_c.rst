@@ -183,3 +183,10 @@ points, so some tables go from the pin's capacitance straight to 2.88 or
 the 1.44 fF that the output load row assumes. At the context's load the
 interpolation stays at 0.46 ps or less, but that row's bound is not proved
 for such tables.
+
+Because the step sets the first point of each clock-to-output table from the
+same timer that the flat run uses, the model check cannot see an error of
+the writer at those points that stays under the step's 2 ps limit. The limit
+is a sanity value, twice the largest shift seen, not a derived one. The rest
+of each table, the input arcs and the context stay checked, and the bad case,
+an arc raised 30 ps after the step, still fails.

@@ -104,7 +104,10 @@ Open and listed (each in full in `runs/README.rst`, section Open points):
   up to 0.85 ps of setup pessimism on `tgt_laser_power[4]` and `[5]`; the
   hand-off step now shifts the writer's clock-to-output tables to the block's
   own delay, and revision C's views written again pass at every port. The
-  writer's offset is measured, not explained (`runs/model_check_rev_c.rst`).
+  writer's offset is measured, not explained, and the model check can no
+  longer see a writer error under 2 ps at each table's first point, which
+  the step sets from the same timer as the flat run
+  (`runs/model_check_rev_c.rst`).
 - Mutants 104, 106 and 110 survive sign-off on revision C and the grade (104,
   106 and 109 in release 1.0's numbering). 104 is equivalent, and `make
   idle_rules` holds the other two outside sign-off on the base
