@@ -847,7 +847,8 @@ minor faults were found, and the plan was fixed for each.
        because the enables met 625 ps after the clock tree.
      - ``make gate_paths_1600_rev_c`` after the clock tree and routed, and
        the lag-cell test with every term at 1,024 over whole and back-to-back
-       passes, which fails on a registered carry without the pending bit
+       passes, which failed on a one-off copy with a registered carry and no
+       pending bit
    * - GC-R4
      - minor
      - The 54.8 mW baseline was release 1.3's first layout. Its released

@@ -117,8 +117,9 @@ that clock. The gate's latch is clocked 88 ps before the launching register,
 as at revision C. The
 registered-carry fallback was therefore not taken, and no RTL of the grade's
 timing exists. The lag-cell test gained the passes with every term at 1,024
-that the fallback needed, and fails on a registered carry without the pending
-bit (24 of 45 items).
+that the fallback needed. On a one-off copy with a registered carry and no
+pending bit, which is not kept as a make target, it failed 24 of its 45
+items.
 
 Virus candidates
 ----------------
