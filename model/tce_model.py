@@ -522,6 +522,7 @@ class Record:
         self.seed = tag["seed"]
         self.taps = tag["taps"]
         self.scan = tag["scan"]
+        self.scan_starts = tag["scan_starts"]
 
     @property
     def index(self):
@@ -618,6 +619,10 @@ class Block:
         self.ready_gaps = []
         self.pattern_seams = set()
         self.origin = 0
+
+        # Count every scan start, unwrapped
+        # SCAN_ID wraps at 256, so an entry write is matched against this count instead.
+        self.scan_starts = 0
 
         # Fabric side
         self.irq_status = 0
@@ -947,6 +952,7 @@ class Block:
                 self.touch(address, op.s_lo, op.e_hi, "op", "w", origin, op.where(), op.index)
         if data & 0x1:
             self.scan_id = (self.scan_id + 1) & 0xFF
+            self.scan_starts += 1
             self.valid_flags = [0] * ENTRY_COUNT
             self.touch("scan", op.s_lo, op.e_hi, "op", "w", origin, op.where(), op.index)
             for zone in range(16):
@@ -1048,6 +1054,7 @@ class Block:
             "seed": self.config[PATTERN_SEED],
             "taps": self.config[PATTERN_POLY],
             "scan": self.scan_id,
+            "scan_starts": self.scan_starts,
         }
         record = Record(len(self.records), half, t, tag)
         self.records.append(record)
@@ -1104,7 +1111,7 @@ class Block:
         note = "entry write of %r" % record
         self.touch("scan", lo, hi, "event", "r", self._new_origin(), note)
         self.touch("sample", lo, hi, "event", "r", self._new_origin(), note)
-        if record.scan != self.scan_id:
+        if record.scan != self.scan_id or record.scan_starts != self.scan_starts:
             record.state = "skipped"
             return
         index = record.index
