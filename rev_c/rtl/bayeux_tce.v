@@ -82,7 +82,6 @@ module bayeux_tce #(
     wire [15:0] cfg_wc_gain;
     wire        scan_start;
     wire        fit_start;
-    wire [7:0]  scan_id;
 
     wire [31:0] x;
     wire        x_valid;
@@ -112,7 +111,7 @@ module bayeux_tce #(
     wire [15:0] tag_taps;
     wire [5:0]  tag_offset;
     wire [3:0]  tag_zone;
-    wire [7:0]  tag_scan;
+    wire        tag_closed;
     wire [15:0] tag_jit_sum;
     wire [23:0] tag_jit_sq;
     wire [1:0]  free;
@@ -129,7 +128,7 @@ module bayeux_tce #(
     wire        done;
     wire [5:0]  done_offset;
     wire [3:0]  done_zone;
-    wire [7:0]  done_scan;
+    wire        done_closed;
     wire [15:0] done_jit_sum;
     wire [23:0] done_jit_sq;
     wire        array_busy;
@@ -137,7 +136,7 @@ module bayeux_tce #(
     wire        wr_req;
     wire [9:0]  wr_index;
     wire [63:0] wr_entry;
-    wire [7:0]  wr_scan;
+    wire        wr_closed;
     wire        wr_grant;
     wire        peak_busy;
 
@@ -186,7 +185,7 @@ module bayeux_tce #(
         .cfg_start   (cfg_start),
         .cfg_seed    (cfg_seed),
         .cfg_taps    (cfg_taps),
-        .scan_id     (scan_id),
+        .scan_start  (scan_start),
         .x           (x),
         .x_valid     (x_valid),
         .pat         (pat),
@@ -207,7 +206,7 @@ module bayeux_tce #(
         .tag_taps    (tag_taps),
         .tag_offset  (tag_offset),
         .tag_zone    (tag_zone),
-        .tag_scan    (tag_scan),
+        .tag_closed  (tag_closed),
         .tag_jit_sum (tag_jit_sum),
         .tag_jit_sq  (tag_jit_sq),
         .free        (free),
@@ -292,7 +291,8 @@ module bayeux_tce #(
         .tag_taps     (tag_taps),
         .tag_offset   (tag_offset),
         .tag_zone     (tag_zone),
-        .tag_scan     (tag_scan),
+        .tag_closed   (tag_closed),
+        .scan_start   (scan_start),
         .tag_jit_sum  (tag_jit_sum),
         .tag_jit_sq   (tag_jit_sq),
         .free         (free),
@@ -306,7 +306,7 @@ module bayeux_tce #(
         .done         (done),
         .done_offset  (done_offset),
         .done_zone    (done_zone),
-        .done_scan    (done_scan),
+        .done_closed  (done_closed),
         .done_jit_sum (done_jit_sum),
         .done_jit_sq  (done_jit_sq),
         .array_busy   (array_busy)
@@ -332,35 +332,35 @@ module bayeux_tce #(
 
     // Find the peak, store and fit
     tce_peak u_peak (
-        .clk       (clk_sample),
-        .rst       (func_rst),
-        .scan_en   (scan_en),
-        .done      (done),
-        .offset    (done_offset),
-        .zone      (done_zone),
-        .scan      (done_scan),
-        .jit_sum   (done_jit_sum),
-        .jit_sq    (done_jit_sq),
-        .pr_en     (pr_en),
-        .pr_addr   (pr_addr),
-        .pr_data   (pr_data),
-        .wr_req    (wr_req),
-        .wr_index  (wr_index),
-        .wr_entry  (wr_entry),
-        .wr_scan   (wr_scan),
-        .wr_grant  (wr_grant),
-        .peak_busy (peak_busy)
+        .clk        (clk_sample),
+        .rst        (func_rst),
+        .scan_en    (scan_en),
+        .done       (done),
+        .offset     (done_offset),
+        .zone       (done_zone),
+        .closed     (done_closed),
+        .scan_start (scan_start),
+        .jit_sum    (done_jit_sum),
+        .jit_sq     (done_jit_sq),
+        .pr_en      (pr_en),
+        .pr_addr    (pr_addr),
+        .pr_data    (pr_data),
+        .wr_req     (wr_req),
+        .wr_index   (wr_index),
+        .wr_entry   (wr_entry),
+        .wr_closed  (wr_closed),
+        .wr_grant   (wr_grant),
+        .peak_busy  (peak_busy)
     );
 
     tce_record_store u_records (
         .clk        (clk_sample),
         .rst        (func_rst),
         .scan_start (scan_start),
-        .scan_id    (scan_id),
         .wr_req     (wr_req),
         .wr_index   (wr_index),
         .wr_entry   (wr_entry),
-        .wr_scan    (wr_scan),
+        .wr_closed  (wr_closed),
         .wr_grant   (wr_grant),
         .fit_req    (fit_req),
         .fit_index  (fit_index),
@@ -449,7 +449,6 @@ module bayeux_tce #(
         .cfg_wc_gain       (cfg_wc_gain),
         .scan_start        (scan_start),
         .fit_start         (fit_start),
-        .scan_id           (scan_id),
         .locked            (locked),
         .capturing         (capturing),
         .array_busy        (array_busy),

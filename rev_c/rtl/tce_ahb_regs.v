@@ -36,7 +36,6 @@ module tce_ahb_regs (
     output reg [15:0] cfg_wc_gain,
     output reg        scan_start,
     output reg        fit_start,
-    output reg [7:0]  scan_id,
     input             locked,
     input             capturing,
     input             array_busy,
@@ -63,8 +62,8 @@ module tce_ahb_regs (
 );
 
     // Flag the sample side ready
-    // Each ready flag falls on the first edge of its domain's reset and every toggle moves two edges
-    // later, so a receiver never sees a toggle move before it sees the reset.
+    // Each ready flag falls on the first edge of its domain's reset and every event toggle moves two
+    // edges later, so a receiver never sees an event toggle move before it sees the reset.
     reg  sample_up;
     always @(posedge clk) begin
         if (rst) begin
@@ -91,17 +90,19 @@ module tce_ahb_regs (
     tce_sync u_sync_bist_active (.clk(hclk), .d(bist_active), .q(bist_sync));
     tce_sync u_sync_fabric_ready (.clk(clk), .d(fabric_up), .q(fabric_up_sync));
 
-    // Send the acknowledge and events
+    // Send the answers and events
     reg        ack_toggle;
     reg  [4:0] event_toggle;
-    wire [5:0] to_fabric = {event_toggle, ack_toggle};
-    wire [5:0] to_fabric_sync;
+    reg        refuse_toggle;
+    wire [6:0] to_fabric = {refuse_toggle, event_toggle, ack_toggle};
+    wire [6:0] to_fabric_sync;
     tce_sync u_sync_ack (.clk(hclk), .d(to_fabric[0]), .q(to_fabric_sync[0]));
     tce_sync u_sync_record_done (.clk(hclk), .d(to_fabric[1]), .q(to_fabric_sync[1]));
     tce_sync u_sync_record_dropped (.clk(hclk), .d(to_fabric[2]), .q(to_fabric_sync[2]));
     tce_sync u_sync_fit_done (.clk(hclk), .d(to_fabric[3]), .q(to_fabric_sync[3]));
     tce_sync u_sync_fit_error (.clk(hclk), .d(to_fabric[4]), .q(to_fabric_sync[4]));
     tce_sync u_sync_lock_lost (.clk(hclk), .d(to_fabric[5]), .q(to_fabric_sync[5]));
+    tce_sync u_sync_refuse (.clk(hclk), .d(to_fabric[6]), .q(to_fabric_sync[6]));
 
     // Hold read data for the fabric
     reg [31:0] sample_value;
@@ -113,13 +114,14 @@ module tce_ahb_regs (
 
     // Follow every incoming toggle
     // A toggle moved by a reset is copied here while the receiver is disarmed, so it raises nothing.
-    reg  [5:0] to_fabric_seen;
+    reg  [6:0] to_fabric_seen;
     always @(posedge hclk) begin
         to_fabric_seen <= to_fabric_sync;
     end
 
     wire       fabric_armed = ~hrst & ready_sync;
     wire       ack_arrived = to_fabric_sync[0] ^ to_fabric_seen[0];
+    wire       refuse_arrived = to_fabric_sync[6] ^ to_fabric_seen[6];
     wire [4:0] event_arrived = (to_fabric_sync[5:1] ^ to_fabric_seen[5:1]) & {5{fabric_armed}};
 
     localparam [1:0] BUS_READY = 2'd0;
@@ -174,6 +176,8 @@ module tce_ahb_regs (
     // The pin is released on an hclk edge, so a transfer in the first cycle after it is taken here.
     // It waits in BUS_DECODE until fabric_up has risen, one cycle before any request toggle can
     // move, so that the sample side has stopped absorbing requests when the first one arrives.
+    // A launched request waits for its own answer alone. The ready flag is not read in BUS_WAIT,
+    // because a hold of one sample cycle can pass between two hclk edges unseen.
     always @(posedge hclk) begin
         if (!hresetn) begin
             bus_state <= BUS_READY;
@@ -204,12 +208,12 @@ module tce_ahb_regs (
                     end
                 end
                 BUS_WAIT: begin
-                    if (!ready_sync) begin
-                        bus_state <= BUS_ERROR;
-                        hresp <= 1'b1;
-                    end else if (ack_arrived) begin
+                    if (ack_arrived) begin
                         bus_state <= BUS_READY;
                         hreadyout <= 1'b1;
+                    end else if (refuse_arrived) begin
+                        bus_state <= BUS_ERROR;
+                        hresp <= 1'b1;
                     end
                 end
                 default: begin
@@ -235,7 +239,7 @@ module tce_ahb_regs (
             hrdata <= 32'd0;
         end else if (decode_now && fabric_hit) begin
             hrdata <= fabric_value;
-        end else if (bus_state == BUS_WAIT && ready_sync && ack_arrived) begin
+        end else if (bus_state == BUS_WAIT && ack_arrived) begin
             hrdata <= sample_value;
         end
     end
@@ -289,11 +293,17 @@ module tce_ahb_regs (
     reg  [15:0] sync_errors;
     reg  [15:0] no_half_drops;
     reg         count_clear;
+    reg  [7:0]  scan_id;
     reg  [12:0] taps_field;
 
     // Drop requests while either side is down
     // BIST counts as down here, because the record store is held in reset and would never grant.
-    wire        cmd_abort = func_rst | ~fabric_up_sync;
+    // While the fabric is down nobody waits, so requests are absorbed silently. While only the
+    // function is held, every request that arrives or is under way gets a refusal.
+    wire        cmd_drop = ~fabric_up_sync;
+    wire        cmd_abort = func_rst | cmd_drop;
+    wire        cmd_pending = (cmd_state != CMD_IDLE) | (request_sync != request_seen);
+    wire        refuse = func_rst & ~cmd_drop & cmd_pending;
 
     // Decode the held address
     wire        cmd_map = cmd_word[11];
@@ -383,7 +393,9 @@ module tce_ahb_regs (
         end
     end
 
-    // Answer a read and toggle the acknowledge
+    // Answer a read and toggle the acknowledge or the refusal
+    // Both toggles keep their values through a sample reset, so that no answer moves without a
+    // request. They are cleared while the fabric is down, where nobody waits for them.
     always @(posedge clk) begin
         if (answer_read) begin
             if (cmd_map) begin
@@ -396,10 +408,16 @@ module tce_ahb_regs (
         end else if (answer_map) begin
             sample_value <= map_data[31:0];
         end
-        if (rst) begin
+        if (cmd_drop) begin
             ack_toggle <= 1'b0;
-        end else if (apply || answer_read || answer_map) begin
-            ack_toggle <= ~ack_toggle;
+            refuse_toggle <= 1'b0;
+        end else begin
+            if (apply || answer_read || answer_map) begin
+                ack_toggle <= ~ack_toggle;
+            end
+            if (refuse) begin
+                refuse_toggle <= ~refuse_toggle;
+            end
         end
     end
 

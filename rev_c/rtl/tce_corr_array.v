@@ -12,7 +12,8 @@ module tce_corr_array #(
     input      [15:0] tag_taps,
     input      [5:0]  tag_offset,
     input      [3:0]  tag_zone,
-    input      [7:0]  tag_scan,
+    input             tag_closed,
+    input             scan_start,
     input      [15:0] tag_jit_sum,
     input      [23:0] tag_jit_sq,
     output reg [1:0]  free,
@@ -26,7 +27,7 @@ module tce_corr_array #(
     output reg        done,
     output reg [5:0]  done_offset,
     output reg [3:0]  done_zone,
-    output reg [7:0]  done_scan,
+    output reg        done_closed,
     output reg [15:0] done_jit_sum,
     output reg [23:0] done_jit_sq,
     output reg        array_busy
@@ -75,7 +76,7 @@ module tce_corr_array #(
     reg  [15:3] run_taps;
     reg  [5:0]  run_offset;
     reg  [3:0]  run_zone;
-    reg  [7:0]  run_scan;
+    reg         run_closed;
     reg  [15:0] run_jit_sum;
     reg  [23:0] run_jit_sq;
 
@@ -151,9 +152,29 @@ module tce_corr_array #(
             run_taps <= tag_taps[15:3];
             run_offset <= tag_offset;
             run_zone <= tag_zone;
-            run_scan <= tag_scan;
             run_jit_sum <= tag_jit_sum;
             run_jit_sq <= tag_jit_sq;
+        end
+    end
+
+    // Carry the closed mark with the tag
+    // A scan_start in the copy cycle closes the copy, since the source sets its own mark too late.
+    wire done_copy = pass_begin & (ahead_pass == LAST_PASS - 3'd1);
+    always @(posedge clk) begin
+        if (rst) begin
+            run_closed <= 1'b1;
+            done_closed <= 1'b1;
+        end else begin
+            if (record_begin) begin
+                run_closed <= tag_closed | scan_start;
+            end else if (scan_start) begin
+                run_closed <= 1'b1;
+            end
+            if (done_copy) begin
+                done_closed <= run_closed | scan_start;
+            end else if (scan_start) begin
+                done_closed <= 1'b1;
+            end
         end
     end
 
@@ -163,7 +184,6 @@ module tce_corr_array #(
         if (pass_begin & (ahead_pass == LAST_PASS - 3'd1)) begin
             done_offset <= run_offset;
             done_zone <= run_zone;
-            done_scan <= run_scan;
             done_jit_sum <= run_jit_sum;
             done_jit_sq <= run_jit_sq;
         end

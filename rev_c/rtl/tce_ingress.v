@@ -11,7 +11,7 @@ module tce_ingress (
     input      [12:0] cfg_start,
     input      [15:0] cfg_seed,
     input      [15:0] cfg_taps,
-    input      [7:0]  scan_id,
+    input             scan_start,
     output     [31:0] x,
     output            x_valid,
     output     [3:0]  pat,
@@ -32,7 +32,7 @@ module tce_ingress (
     output     [15:0] tag_taps,
     output     [5:0]  tag_offset,
     output     [3:0]  tag_zone,
-    output     [7:0]  tag_scan,
+    output            tag_closed,
     output     [15:0] tag_jit_sum,
     output     [23:0] tag_jit_sq,
     input      [1:0]  free,
@@ -169,7 +169,6 @@ module tce_ingress (
     reg [15:0] taps_held [0:1];
     reg [5:0]  offset_held [0:1];
     reg [3:0]  zone_held [0:1];
-    reg [7:0]  scan_held [0:1];
     reg [15:0] jit_sum_held [0:1];
     reg [23:0] jit_sq_held [0:1];
 
@@ -180,7 +179,19 @@ module tce_ingress (
             taps_held[take_half] <= cfg_taps;
             offset_held[take_half] <= cfg_offset;
             zone_held[take_half] <= cfg_zone;
-            scan_held[take_half] <= scan_id;
+        end
+    end
+
+    // Close each held tag at the next scan_start
+    // A half that opens in the scan_start cycle belongs to the new scan, so it stays open.
+    reg  [1:0] closed_held;
+    wire [1:0] opening = {open & take_half, open & ~take_half};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            closed_held <= 2'b11;
+        end else begin
+            closed_held <= ~opening & (closed_held | {2{scan_start}});
         end
     end
 
@@ -212,7 +223,7 @@ module tce_ingress (
     assign tag_taps = taps_held[rel_half];
     assign tag_offset = offset_held[rel_half];
     assign tag_zone = zone_held[rel_half];
-    assign tag_scan = scan_held[rel_half];
+    assign tag_closed = closed_held[rel_half];
     assign tag_jit_sum = jit_sum_held[rel_half];
     assign tag_jit_sq = jit_sq_held[rel_half];
 
