@@ -323,3 +323,5 @@ include mk/grade_1600_rev_c_signoff.mk
 include mk/lag_cell.mk
 include mk/virus_candidates.mk
 include mk/power_kinds.mk
+include mk/bist_access.mk
+include mk/scan_rules.mk

@@ -84,7 +84,8 @@ gate_paths_rev_c:
 	done | tee $(REV_C_BUILD)/reports/gate_paths.txt
 	@! grep -q "FAIL" $(REV_C_BUILD)/reports/gate_paths.txt
 
-# Equivalence of the folded units with release 1.6's patched RTL
+# Equivalence of the folded units with release 1.6's patched RTL, outside
+# the build and CI since release 1.9, whose units differ from release 1.6
 # The proof copy takes rtl/ and the folded units, without the power change,
 # and sets the version field back to 3, the one line in which the fold and
 # release 1.6 may differ, so that every register and port is compared.

@@ -37,9 +37,10 @@ judge_rev_c:
 	$(MAKE) ir_hotspots_rev_c
 	$(MAKE) handoff_rev_c
 
-# Project checks of revision C's copy and layout, the fold's proof and the lag cell's own test included
+# Project checks of revision C's copy and layout, the lag cell's own test and
+# the directed tests of the bus answers and scan rules included
 checks_rev_c: model_test_rev_c bench_rev_c idle_rules_rev_c netlist_checks_rev_c layout_checks_rev_c hops_rev_c $(REV_C_DESIGN) \
-              fold_equivalence_rev_c lag_cell_test lag_cell_test_bad spare_bad_rev_c
+              lag_cell_test lag_cell_test_bad spare_bad_rev_c ci-directed
 netlist_checks_rev_c: equivalence_rev_c scan_shift_rev_c reset_x_rev_c reset_x_netlist_rev_c
 
 # Design description for sign-off, paths from the project's root
@@ -154,7 +155,6 @@ handoff_views_rev_c: $(REV_C_DESIGN)
 # Revision C's RTL checks, with the fold's proof and the lag cell's own test
 .PHONY: ci-rev_c_function
 ci-rev_c_function: model_test_rev_c bench_rev_c idle_rules_rev_c reset_x_rev_c lag_cell_test lag_cell_test_bad
-	$(MAKE) fold_equivalence_rev_c
 	$(MAKE) signoff_bench_rev_c REV_C_BENCH_CHECKS=lock,design,bench
 
 clean_rev_c:

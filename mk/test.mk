@@ -7,31 +7,31 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: test test_released check_lags model_test cases_check bench signoff_bench early
 .PHONY: netlist_checks equivalence scan_shift reset_x reset_x_netlist coverage
 
-# Everything that CI runs: the RTL checks of every copy, and revision C, the
-# 1.4 GHz layout that ships
+# Everything that CI runs: the RTL checks of the base and of both shipping
+# copies, the directed tests of the bus answers and scan rules, and revision
+# C, the 1.4 GHz layout that ships
 # The patched sources, their design descriptions and the SRAM views are made
 # first, so that no two makes write them at once. The checks then run as make
-# jobs side by side, each after the layout that it reads. Revision B with the
-# metal changes of releases 1.5 and 1.6 (make test_rev_b), the grade's
-# layouts on revision C and of release 1.3 (make test_1600_rev_c and make
-# test_1600) and release 1.2's base and ECO layouts (make test_released) are
-# left out, and make signoff rebuilds them all for the checksum comparison.
+# jobs side by side, each after the layout that it reads. The grade's layout
+# on revision C (make test_1600_rev_c) is left out, and make signoff builds
+# it. The layouts and copies of releases 1.2 to 1.6 (make test_released,
+# test_rev_b, test_1600 and ci-ted_mute) are outside CI since release 1.9.
 CI_JOBS ?= 6
 test:
-	$(MAKE) lock_irq_src ted_mute_src rev_c_src grade_src_1600_rev_c $(SRAM_LIBS) $(REV_B_DESIGN) $(TED_MUTE_DESIGN) \
-	  $(REV_C_DESIGN) $(GRADE_C_DESIGN)
+	$(MAKE) lock_irq_src ted_mute_src rev_c_src grade_src_1600_rev_c $(SRAM_LIBS) $(REV_C_DESIGN) $(GRADE_C_DESIGN)
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-function ci-layout
 	@echo "test: all passed"
 
-# The RTL's own checks, then those of revision B's, the mute's, revision C's
-# and the grade's copies, one after another, the grade's at 625 ps
-.PHONY: ci-function ci-layout
+# The RTL's own checks, then those of revision C's and the grade's copies,
+# one after another, the grade's at 625 ps, then the directed tests, each of
+# which must also fail on release 1.6's RTL
+.PHONY: ci-function ci-layout ci-directed
 ci-function:
 	$(MAKE) -j1 check_lags model_test cases_check bench idle_rules signoff_bench coverage
-	$(MAKE) -j1 ci-rev_b_function
-	$(MAKE) -j1 ci-ted_mute_function
 	$(MAKE) -j1 ci-rev_c_function
 	$(MAKE) -j1 ci-1600_rev_c_function
+	$(MAKE) -j1 ci-directed
+ci-directed: bist_access bist_access_bad scan_rules scan_rules_bad
 
 # Revision C's flow, then its checks, each a job after what it reads
 # The routed check and the clock report write the parasitics that the hops
