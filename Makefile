@@ -247,31 +247,21 @@ check_tools:
 	  --commands "$(SIGNOFF_COMMANDS)" --modules "$(SIGNOFF_MODULES)"
 
 # Whole sign-off of the release from a clean build, outside CI
-# Release 1.2's base and ECO, the 1.6 GHz grade of release 1.3, layout
-# revision B with the metal changes of releases 1.5 and 1.6, layout revision
-# C and the 1.6 GHz grade on it are rebuilt, each metal change after make has
-# matched its base with the released checksum, and every DEF must equal its
-# released one.
-# Revision C is judged with its project checks, the IR hot spots of its
-# sign-off run and its hand-off with the chip-level check of its timing models
-# (mk/rev_c_signoff.mk), since it is what the hand-off ships from release 1.7.
-# The other layouts keep their own targets, signoff_rev_b, judge_trunk_fix,
-# judge_ted_mute, signoff_lock_irq, judge_1600 and signoff_1600, which judges
-# the grade on revision C.
-# The five full flows share only the patched sources and SRAM views, which
-# are made first, so they run side by side.
+# Layout revision C and the 1.6 GHz grade on it, the two layouts that ship,
+# are rebuilt side by side, their DEFs must equal the released ones, and each
+# is judged with its project checks, the IR hot spots of its sign-off run and
+# its hand-off with the chip-level check of its timing models
+# (mk/rev_c_signoff.mk, mk/grade_1600_rev_c_signoff.mk).
+# The layouts of releases 1.0 to 1.6 and their ECOs keep their own targets,
+# outside this sign-off since release 1.9.
 signoff:
 	$(MAKE) check_tools CHECK_FOR=signoff
-	$(MAKE) clean clean_lock_irq clean_1600 clean_rev_b clean_ted_mute clean_trunk_fix clean_rev_c clean_1600_rev_c
-	$(MAKE) lock_irq_src grade_src_1600 rev_b_src rev_c_src grade_src_1600_rev_c $(SRAM_LIBS)
-	$(MAKE) -j5 --output-sync=target signoff_flows
-	$(MAKE) ted_mute
-	$(MAKE) trunk_fix
+	$(MAKE) clean clean_rev_c clean_1600_rev_c clean_1600_rev_c_signoff
+	$(MAKE) rev_c_src grade_src_1600_rev_c $(SRAM_LIBS)
+	$(MAKE) -j2 --output-sync=target flow_rev_c flow_1600_rev_c
 	$(MAKE) released_def
 	$(MAKE) judge_rev_c
-
-.PHONY: signoff_flows
-signoff_flows: lock_irq flow_1600 flow_rev_b flow_rev_c flow_1600_rev_c
+	$(MAKE) judge_1600_rev_c
 
 # Whole sign-off of the base layout from a clean build, with the project's own
 # checks, the IR hot spots at sign-off's corner and the hand-off views

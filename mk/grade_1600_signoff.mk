@@ -25,18 +25,16 @@ GRADE_MODELS_ENV = SCAN_SHIFT_MODELS=$(GRADE_VERIF)/models SCAN_SHIFT_MACROS=$(G
 GRADE_SYNTH_ENV = SPEED_GRADE=1600 SDC_MODE_DIR=$(GRADE_SDC_DIR) FLOW_SDC=$(GRADE_SDC_DIR)/func.sdc \
                   SYNTH_EFFORT=$(SYNTH_EFFORT_1600) SDC_READ_DIRS="$(SDC_READ_DIRS) $(abspath constraints)"
 
-# Whole sign-off of the grade from a clean build
-# Release 1.3's grade layout is rebuilt beside the one on revision C and must
-# equal its released DEF. The grade on revision C, which ships from release
-# 1.8, is judged with its project checks, the IR hot spots of its sign-off
-# run and its hand-off with the chip-level check of its timing models.
+# Whole sign-off of release 1.3's grade layout from a clean build, outside
+# make signoff since release 1.9
+# Its DEF must equal the released one before it is judged.
 signoff_1600:
 	$(MAKE) check_tools CHECK_FOR=signoff_1600
-	$(MAKE) clean_1600 clean_1600_rev_c clean_1600_rev_c_signoff
-	$(MAKE) lock_irq_src grade_src_1600 rev_c_src grade_src_1600_rev_c $(SRAM_LIBS)
-	$(MAKE) -j2 --output-sync=target flow_1600 flow_1600_rev_c
-	grep -F -e '$(GRADE_BUILD)/final.def' -e '$(GRADE_C_BUILD)/final.def' signoff/released_def.sha256 | sha256sum -c
-	$(MAKE) judge_1600_rev_c
+	$(MAKE) clean_1600
+	$(MAKE) lock_irq_src grade_src_1600 $(SRAM_LIBS)
+	$(MAKE) flow_1600
+	grep -F -e '$(GRADE_BUILD)/final.def' signoff/released_def.sha256 | sha256sum -c
+	$(MAKE) judge_1600
 
 # Project checks, sign-off, IR hot spots and hand-off of release 1.3's grade layout
 judge_1600:
@@ -147,12 +145,14 @@ handoff_1600: $(GRADE_DESIGN)
 	  IR_AFTER_RUN=$(GRADE_SIGNOFF_RUN) HANDOFF_IR_RUNS=after HANDOFF_IR_CHECK="--ir-after $(GRADE_SIGNOFF_RUN) --ir-after-only" \
 	  VIRUS_PERIOD_NS=$(GRADE_PERIOD_NS) INPUTS_handoff_virus='$(GRADE_VIRUS_INPUTS)' handoff
 
-# Released layouts against their checksums: release 1.2's base and ECO, the
-# 1.6 GHz grade of release 1.3, revision B of release 1.4 and the metal
-# changes of releases 1.5 and 1.6
-# A grade or revision setting that leaks into the shared scripts moves these DEFs.
+# The shipping layouts against their released checksums
+# The file also keeps the checksums of the older layouts, which their own
+# targets compare.
+RELEASED_DEFS = $(REV_C_BUILD)/final.def $(GRADE_C_BUILD)/final.def
 released_def:
-	sha256sum -c signoff/released_def.sha256
+	@rows=$$(grep -c -F $(RELEASED_DEFS:%=-e '%') signoff/released_def.sha256); \
+	  test "$$rows" = 2 || { echo "released_def: $$rows rows for the two shipping layouts, not 2"; exit 1; }
+	grep -F $(RELEASED_DEFS:%=-e '%') signoff/released_def.sha256 | sha256sum -c
 
 # Grade checks of release 1.3's RTL, outside CI since release 1.8
 ci-1600_function: model_test_1600 bench_1600 idle_rules_1600 reset_x_1600
