@@ -1,13 +1,18 @@
 #!/usr/bin/env bash
-# Sample-side access across BIST entry
+# Sample-side access across BIST entry and resets
 
 set -u
-cd "$(dirname "$0")/.."
+
+# Work from the repository root, the caller's directory when it is one
+[ -f tools/sim.mk ] && [ -d tests/bist_access ] || cd "$(dirname "$0")/.."
 
 bench=tests/bist_access/bist_access_tb.sv
-runs="pulse_write pulse_register pulse_map commit"
+defect_runs="pulse_write pulse_register pulse_map commit"
+runs=
+runs_given=0
 pulse_last=14000
 commit_last=14000
+reset_last=14000
 step=25
 phases=16
 seed=${SEED:-1}
@@ -16,20 +21,22 @@ expect_fail=0
 declare -A copies=()
 
 usage() {
-  echo "usage: scripts/bist_access.sh --copy PERIOD_PS=DIR ... [--runs 'pulse_write pulse_register pulse_map commit']"
-  echo "       [--step PS] [--phases N] [--pulse-last PS] [--commit-last PS] [--timeout S] [--bench FILE]"
-  echo "       [--seed N] [--expect-fail]"
+  echo "usage: scripts/bist_access.sh --copy PERIOD_PS=DIR ... [--runs 'pulse_write pulse_register pulse_map commit"
+  echo "       reset_sample reset_fabric'] [--step PS] [--phases N] [--pulse-last PS] [--commit-last PS]"
+  echo "       [--reset-last PS] [--timeout S] [--bench FILE] [--seed N] [--expect-fail]"
+  echo "       --expect-fail takes the runs of the defect alone: $defect_runs"
   exit 2
 }
 
 while [ $# -gt 0 ]; do
   case $1 in
     --copy) [ $# -ge 2 ] && [[ $2 == *=* ]] || usage; copies[${2%%=*}]=${2#*=}; shift 2 ;;
-    --runs) [ $# -ge 2 ] || usage; runs=$2; shift 2 ;;
+    --runs) [ $# -ge 2 ] || usage; runs=$2; runs_given=1; shift 2 ;;
     --step) [ $# -ge 2 ] || usage; step=$2; shift 2 ;;
     --phases) [ $# -ge 2 ] || usage; phases=$2; shift 2 ;;
     --pulse-last) [ $# -ge 2 ] || usage; pulse_last=$2; shift 2 ;;
     --commit-last) [ $# -ge 2 ] || usage; commit_last=$2; shift 2 ;;
+    --reset-last) [ $# -ge 2 ] || usage; reset_last=$2; shift 2 ;;
     --timeout) [ $# -ge 2 ] || usage; run_timeout=$2; shift 2 ;;
     --bench) [ $# -ge 2 ] || usage; bench=$2; shift 2 ;;
     --seed) [ $# -ge 2 ] || usage; seed=$2; shift 2 ;;
@@ -58,16 +65,25 @@ for period in "${!copies[@]}"; do
   [ -f "${copies[$period]}/rtl/bayeux_tce.v" ] || fail "no RTL top in ${copies[$period]}/rtl"
   ls "${copies[$period]}"/tb/macros/*.v > /dev/null 2>&1 || fail "no macro models in ${copies[$period]}/tb/macros"
 done
-for value in "$step" "$phases" "$pulse_last" "$commit_last" "$run_timeout" "$seed"; do
+for value in "$step" "$phases" "$pulse_last" "$commit_last" "$reset_last" "$run_timeout" "$seed"; do
   [[ $value =~ ^[0-9]+$ ]] || fail "$value, a whole number expected"
 done
 [ "$step" -ge 1 ] && [ "$phases" -ge 1 ] && [ "$run_timeout" -ge 1 ] \
   || fail "step, phases and timeout must be 1 or more"
-[ -n "$runs" ] || fail "no run given"
+
+# Pick the runs
+# The unmended RTL fails the runs of the defect, while the reset runs may pass on it, so a run
+# expected to fail is one of those alone.
+if [ $runs_given -eq 0 ]; then
+  runs="$defect_runs reset_sample reset_fabric"
+  [ $expect_fail -eq 1 ] && runs=$defect_runs
+fi
+[ -n "${runs// /}" ] || fail "no run given"
 
 # Settings of each run
 # The pulse runs cover the 1 to 4 cycle pulses of each access kind, and the commit run the longer
-# pulses around the commit of a WINDOW write.
+# pulses around the commit of a WINDOW write. The reset runs hold each reset low for its minimum
+# length from starts across the data phase of a WINDOW write and of a map read.
 run_args() {
   local range="+start_first_ps=0 +start_step_ps=$step +phases=$phases"
   case $1 in
@@ -75,11 +91,16 @@ run_args() {
     pulse_register) echo "+kinds=register +lengths=1,2,3,4 +start_last_ps=$pulse_last $range" ;;
     pulse_map) echo "+kinds=map +lengths=1,2,3,4 +start_last_ps=$pulse_last $range" ;;
     commit) echo "+kinds=write +lengths=4,10,40 +start_last_ps=$commit_last $range" ;;
+    reset_sample) echo "+kinds=write,map +reset=sample +start_last_ps=$reset_last $range" ;;
+    reset_fabric) echo "+kinds=write,map +reset=fabric +start_last_ps=$reset_last $range" ;;
     *) return 1 ;;
   esac
 }
 for name in $runs; do
   run_args "$name" > /dev/null || fail "unknown run $name"
+  if [ $expect_fail -eq 1 ] && [[ " $defect_runs " != *" $name "* ]]; then
+    fail "run $name is not expected to fail, --expect-fail takes $defect_runs"
+  fi
 done
 
 # Report whether the copies share their RTL
@@ -150,6 +171,7 @@ for period in $periods; do
     printf 'bist_access:   %-14s %s%s  %3d s  %s\n' "$name" "$judged" "$note" "$seconds" "${counts:-no verdict}"
     sed -n 's/^bist_access: \(clk_sample .* cases, .*\)$/      \1/p' "$log" 2>/dev/null
     sed -n 's/^bist_access: \(.* in [0-9]* cases\), by kind.*$/      \1/p' "$log" 2>/dev/null
+    sed -n 's/^bist_access: \(longest .*\)$/      \1/p' "$log" 2>/dev/null
     if [ $judged = PASS ]; then
       passed=$((passed + 1))
     else

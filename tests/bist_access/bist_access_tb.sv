@@ -1,4 +1,4 @@
-// Sample-side access across BIST entry
+// Sample-side access across BIST entry and resets
 `timescale 1ps/100fs
 
 module bist_access_tb;
@@ -15,6 +15,10 @@ module bist_access_tb;
     localparam int BIST_LIMIT = 3000;
     localparam int READY_POLLS = 100;
 
+    // Terms of each minimum reset length
+    localparam int RESET_SAMPLE_CYCLES = 24;
+    localparam int RESET_HCLK_CYCLES = 8;
+
     // Drive every pin this long after the edge of its clock
     localparam realtime DRIVE_SKEW = 100.0;
 
@@ -27,6 +31,12 @@ module bist_access_tb;
     localparam int RESPONSE_OKAY = 0;
     localparam int RESPONSE_ERROR = 1;
     localparam int RESPONSE_HUNG = 2;
+    localparam int RESPONSE_ABANDONED = 3;
+
+    // What each case meets
+    localparam int MEETS_BIST = 0;
+    localparam int MEETS_SAMPLE_RESET = 1;
+    localparam int MEETS_FABRIC_RESET = 2;
 
     // Failure classes
     localparam int CLASS_HANG = 0;
@@ -87,6 +97,12 @@ module bist_access_tb;
     longint start_last = 3000;
     longint start_step = 125;
     int phases = 2;
+    string reset_text = "";
+    int meets = MEETS_BIST;
+
+    // Reset lengths at this period
+    int sample_reset_cycles;
+    realtime fabric_reset_low;
 
     // Data phases start half a ps off the grid, so no edge of hclk or mbist_en meets a clk_sample edge
     real phase_first = 37.5;
@@ -103,6 +119,9 @@ module bist_access_tb;
     int okays = 0;
     int error_responses = 0;
     int hangs = 0;
+    int abandons = 0;
+    int longest = 0;
+    int longest_first = 0;
     int class_counts[CLASSES];
     string class_cases[CLASSES];
 
@@ -138,6 +157,32 @@ module bist_access_tb;
             KIND_WRITE: return "write";
             KIND_REGISTER: return "register";
             default: return "map";
+        endcase
+    endfunction
+
+    function automatic string response_name(int response);
+        case (response)
+            RESPONSE_OKAY: return "OKAY";
+            RESPONSE_ERROR: return "ERROR";
+            RESPONSE_ABANDONED: return "abandoned";
+            default: return "hung";
+        endcase
+    endfunction
+
+    // Name the pin that the cases move and how long it moves
+    function automatic string pin_name();
+        case (meets)
+            MEETS_SAMPLE_RESET: return "rst_sample_n";
+            MEETS_FABRIC_RESET: return "hresetn";
+            default: return "mbist_en";
+        endcase
+    endfunction
+
+    function automatic string length_name(int length);
+        case (meets)
+            MEETS_SAMPLE_RESET: return $sformatf("rst_sample_n low %0d cycles", length);
+            MEETS_FABRIC_RESET: return "hresetn low";
+            default: return $sformatf("%0d cycles", length);
         endcase
     endfunction
 
@@ -248,55 +293,78 @@ module bist_access_tb;
         end
     end
 
-    // Run one AHB transfer and return its response
-    // The transfer ends on the first edge that samples hreadyout high, and cycles counts the hclk
-    // cycles from the start of the data phase to that edge. A transfer still waiting after
-    // hang_cycles is given up as hung.
+    // Run one AHB transfer from the next hclk edge and return its response
     task automatic bus_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                                 output int response, output logic [31:0] read_data, output int cycles,
                                 output realtime data_start, output bit error_form);
+        @(posedge hclk);
+        #(DRIVE_SKEW);
+        issue_transfer(write, address, data, response, read_data, cycles, data_start, error_form);
+    endtask
+
+    // Run one AHB transfer whose address phase is driven now, just after an hclk edge
+    // The transfer ends on the first edge that samples hreadyout high, and cycles counts the hclk
+    // cycles from the start of the data phase to that edge. A transfer still waiting after
+    // hang_cycles is given up as hung. One under way when hresetn falls is abandoned, as a master
+    // drives IDLE during a fabric reset, at the latest DRIVE_SKEW after the fall.
+    task automatic issue_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                  output int response, output logic [31:0] read_data, output int cycles,
+                                  output realtime data_start, output bit error_form);
         logic last_resp;
         last_resp = 1'b0;
         response = RESPONSE_HUNG;
         read_data = 32'hx;
         cycles = 0;
+        data_start = $realtime;
         error_form = 1'b1;
 
         // Drive the address phase
-        @(posedge hclk);
-        #(DRIVE_SKEW);
         hsel = 1'b1;
         htrans = 2'b10;
         haddr = address;
         hwrite = write;
 
         // Drive the data phase
-        @(posedge hclk);
-        data_start = $realtime;
-        #(DRIVE_SKEW);
-        hsel = 1'b0;
-        htrans = 2'b00;
-        hwrite = 1'b0;
-        hwdata = data;
+        @(posedge hclk or negedge hresetn);
+        if (hresetn === 1'b1) begin
+            data_start = $realtime;
+            #(DRIVE_SKEW);
+            hsel = 1'b0;
+            htrans = 2'b00;
+            hwrite = 1'b0;
+            hwdata = data;
+        end
 
         // Wait for hreadyout
-        while (response == RESPONSE_HUNG && cycles < hang_cycles) begin
-            @(posedge hclk);
-            cycles++;
-            if (hreadyout === 1'b1) begin
-                read_data = hrdata;
-                if (hresp === 1'b0) begin
-                    response = RESPONSE_OKAY;
+        while (response == RESPONSE_HUNG && cycles < hang_cycles && hresetn === 1'b1) begin
+            @(posedge hclk or negedge hresetn);
+            if (hresetn === 1'b1) begin
+                cycles++;
+                if (hreadyout === 1'b1) begin
+                    read_data = hrdata;
+                    if (hresp === 1'b0) begin
+                        response = RESPONSE_OKAY;
+                    end else begin
+                        response = RESPONSE_ERROR;
+                        error_form = (hresp === 1'b1) && (last_resp === 1'b1) && (cycles > 1);
+                    end
                 end else begin
-                    response = RESPONSE_ERROR;
-                    error_form = (hresp === 1'b1) && (last_resp === 1'b1) && (cycles > 1);
+                    last_resp = hresp;
                 end
-            end else begin
-                last_resp = hresp;
             end
         end
-        #(DRIVE_SKEW);
-        hwdata = 32'd0;
+
+        // Abandon the transfer during a fabric reset
+        if (response == RESPONSE_HUNG && hresetn !== 1'b1) begin
+            response = RESPONSE_ABANDONED;
+            hsel = 1'b0;
+            htrans = 2'b00;
+            hwrite = 1'b0;
+            hwdata = 32'd0;
+        end else begin
+            #(DRIVE_SKEW);
+            hwdata = 32'd0;
+        end
     endtask
 
     // Run a plain transfer, which must end with OKAY in time
@@ -492,6 +560,184 @@ module bist_access_tb;
         end
     endtask
 
+    // Hold rst_sample_n low for its minimum length from fall_time on
+    task automatic pulse_sample_reset(input realtime fall_time);
+        #(fall_time - $realtime);
+        rst_sample_n = 1'b0;
+        #(sample_reset_cycles * sample_period);
+        rst_sample_n = 1'b1;
+    endtask
+
+    // Hold hresetn low for its minimum length from fall_time on, then read register at once
+    // The pin rises just after the first hclk edge that ends the minimum, and the read's address
+    // phase is driven with it, so the slave samples the transfer in the first cycle after the reset.
+    task automatic pulse_fabric_reset(input realtime fall_time, input logic [15:0] register, output realtime low,
+                                      output int response, output logic [31:0] read_data, output int cycles);
+        realtime fall;
+        realtime data_start;
+        bit error_form;
+        #(fall_time - $realtime);
+        hresetn = 1'b0;
+        fall = $realtime;
+        #(fabric_reset_low - DRIVE_SKEW);
+        @(posedge hclk);
+        #(DRIVE_SKEW);
+        hresetn = 1'b1;
+        low = $realtime - fall;
+        issue_transfer(1'b0, register, 32'd0, response, read_data, cycles, data_start, error_form);
+    endtask
+
+    // Write a fresh value to WINDOW and read it back
+    task automatic check_window(input string where);
+        logic [31:0] data;
+        logic [31:0] value;
+        bit okay;
+        data = next_window();
+        plain_transfer(1'b1, REG_WINDOW, data, value, okay);
+        if (!okay) fail_case(CLASS_NO_ANSWER, where, "plain write of WINDOW after the reset did not end with OKAY");
+        plain_transfer(1'b0, REG_WINDOW, 32'd0, value, okay);
+        if (!okay) begin
+            fail_case(CLASS_NO_ANSWER, where, "plain read of WINDOW after the reset did not end with OKAY");
+        end else if (value !== data) begin
+            fail_case(CLASS_WRONG_VALUE, where, $sformatf("WINDOW read %h after the reset and a write of %h", value,
+                                                          data));
+        end
+        window_value = data;
+    endtask
+
+    // Run one access with a reset falling start ps after its data phase begins
+    task automatic run_reset_case(input int kind, input longint start, input real offset);
+        string where;
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [31:0] gain;
+        logic [31:0] read_data;
+        logic [31:0] first_data;
+        logic [31:0] value;
+        realtime planned;
+        realtime data_start;
+        realtime low;
+        int response;
+        int cycles;
+        int first_response;
+        int first_cycles;
+        bit error_form;
+        bit okay;
+        bit ready;
+
+        cases++;
+        where = $sformatf("%s, %s at %0d ps, data phase %.1f ps after clk_sample", kind_name(kind), pin_name(),
+                          start, offset);
+        data = 32'd0;
+        gain = 32'd0;
+        low = 0.0;
+
+        // Set up the access
+        if (kind == KIND_WRITE) begin
+            address = REG_WINDOW;
+            data = next_window();
+        end else begin
+            address = MAP_BASE + 16'(8 * (cases % 1024));
+        end
+
+        // Read WINDOW, so that the last answer of the sample side is not 0
+        if (meets == MEETS_SAMPLE_RESET) begin
+            plain_transfer(1'b0, REG_WINDOW, 32'd0, value, okay);
+            if (!okay || value !== window_value || value === 32'd0) begin
+                fail_case(CLASS_SETUP, where, $sformatf("WINDOW read %h before the case, expected %h, not 0", value,
+                                                        window_value));
+            end
+        end
+
+        // Give LP_GAIN a fresh value for the read after hresetn
+        if (meets == MEETS_FABRIC_RESET) begin
+            value_number++;
+            gain = {16'd0, 16'(16'h4000 + value_number)};
+            plain_transfer(1'b1, REG_LP_GAIN, gain, read_data, okay);
+            if (!okay) fail_case(CLASS_SETUP, where, "write of LP_GAIN before the case failed");
+        end
+
+        // Run the access and the reset together
+        // hresetn falls half a ps late, so that it never meets an hclk edge.
+        align_data_phase(offset, planned);
+        fork
+            bus_transfer(kind == KIND_WRITE, address, data, response, read_data, cycles, data_start, error_form);
+            if (meets == MEETS_SAMPLE_RESET) begin
+                pulse_sample_reset(planned + start);
+            end else begin
+                pulse_fabric_reset(planned + start + 0.5, REG_LP_GAIN, low, first_response, first_data,
+                                   first_cycles);
+            end
+        join
+        if (data_start < planned - 1.0 || data_start > planned + 1.0) begin
+            fail_case(CLASS_SETUP, where, $sformatf("data phase began at %.1f ps, planned %.1f ps", data_start,
+                                                    planned));
+        end
+        if (meets == MEETS_FABRIC_RESET && low < fabric_reset_low) begin
+            fail_case(CLASS_SETUP, where, $sformatf("hresetn low for %.1f ps, %.1f ps planned", low,
+                                                    fabric_reset_low));
+        end
+
+        // Judge the response
+        case (response)
+            RESPONSE_OKAY: okays++;
+            RESPONSE_ERROR: error_responses++;
+            RESPONSE_ABANDONED: abandons++;
+            default: hangs++;
+        endcase
+        if (response != RESPONSE_ABANDONED && cycles > longest) longest = cycles;
+        if (response == RESPONSE_HUNG) begin
+            fail_case(CLASS_HANG, where, $sformatf("hreadyout still low after %0d hclk cycles", cycles));
+            recover_fabric();
+        end else if (response != RESPONSE_ABANDONED && cycles > ACCESS_LIMIT) begin
+            fail_case(CLASS_LATE, where, $sformatf("%s after %0d hclk cycles", response_name(response), cycles));
+        end
+        if (response == RESPONSE_ERROR && !error_form) begin
+            fail_case(CLASS_ERROR_FORM, where, "ERROR without a first cycle of hresp high and hreadyout low");
+        end
+
+        // Judge a map read by its data, 0 since the first BIST
+        if (response == RESPONSE_OKAY && kind == KIND_MAP && read_data !== 32'd0) begin
+            fail_case(CLASS_WRONG_READ, where, $sformatf("OKAY with %h, expected 0", read_data));
+        end
+
+        // Read WINDOW once the sample side is back, cleared by the reset
+        // This is the first sample-side access after the reset, and the last answer before the case was
+        // not 0, so an answer left over from a write shows here as a wrong value.
+        if (meets == MEETS_SAMPLE_RESET) begin
+            wait_sample_ready(ready);
+            if (!ready) fail_case(CLASS_NOT_READY, where, "STATUS never read sample_ready alone after the reset");
+            plain_transfer(1'b0, REG_WINDOW, 32'd0, value, okay);
+            if (!okay) begin
+                fail_case(CLASS_NO_ANSWER, where, "first read of WINDOW after the reset did not end with OKAY");
+            end else if (value !== 32'd0) begin
+                fail_case(CLASS_WRONG_VALUE, where,
+                          $sformatf("%s, then WINDOW read %h, reset value 0, old %h%s", response_name(response),
+                                    value, window_value, kind == KIND_WRITE ? $sformatf(", written %h", data) : ""));
+            end
+            window_value = 32'd0;
+        end
+
+        // Judge the read taken in the first cycle after hresetn
+        if (meets == MEETS_FABRIC_RESET) begin
+            if (first_cycles > longest_first) longest_first = first_cycles;
+            if (first_response == RESPONSE_HUNG) begin
+                fail_case(CLASS_NO_ANSWER, where, $sformatf("read of LP_GAIN after hresetn hung for %0d hclk cycles",
+                                                            first_cycles));
+                recover_fabric();
+            end else if (first_response != RESPONSE_OKAY || first_cycles > ACCESS_LIMIT) begin
+                fail_case(CLASS_NO_ANSWER, where, $sformatf("read of LP_GAIN after hresetn: %s after %0d hclk cycles",
+                                                            response_name(first_response), first_cycles));
+            end else if (first_data !== gain) begin
+                fail_case(CLASS_WRONG_VALUE, where, $sformatf("read of LP_GAIN after hresetn gave %h, expected %h",
+                                                              first_data, gain));
+            end
+        end
+
+        // Write WINDOW and read it back
+        check_window(where);
+    endtask
+
     // Hold both resets past both terms of each rule
     task automatic reset_block();
         logic [31:0] value;
@@ -579,10 +825,12 @@ module bist_access_tb;
         int group_okays;
         int group_error_responses;
         int group_hangs;
+        int group_abandons;
         int group_cases;
         real offset;
         string group;
         string counts;
+        string ends;
 
         // Read the run settings
         void'($value$plusargs("period_ps=%d", sample_period));
@@ -594,6 +842,7 @@ module bist_access_tb;
         void'($value$plusargs("phases=%d", phases));
         void'($value$plusargs("phase_first_ps=%f", phase_first));
         void'($value$plusargs("hang_cycles=%d", hang_cycles));
+        void'($value$plusargs("reset=%s", reset_text));
         parse_kinds(kinds_text, kinds);
         parse_numbers(lengths_text, lengths);
         for (int number = 0; number < CLASSES; number++) begin
@@ -610,6 +859,28 @@ module bist_access_tb;
         if (phases < 1) fail("no clk_sample phase to run");
         if (hang_cycles <= ACCESS_LIMIT) fail($sformatf("hang_cycles %0d, over %0d expected", hang_cycles,
                                                          ACCESS_LIMIT));
+        if (reset_text == "sample") meets = MEETS_SAMPLE_RESET;
+        else if (reset_text == "fabric") meets = MEETS_FABRIC_RESET;
+        else if (reset_text != "") fail($sformatf("unknown reset %s, sample or fabric expected", reset_text));
+        if (meets != MEETS_BIST) begin
+            foreach (kinds[k]) if (kinds[k] == KIND_REGISTER) fail("the reset runs take write and map accesses alone");
+        end
+
+        // Work out the minimum reset lengths
+        // Each covers 24 clk_sample and 8 hclk cycles. rst_sample_n is held for whole clk_sample cycles,
+        // 26 at 625 ps, and hresetn rises just after an hclk edge, 9 cycles after its fall at 714 ps.
+        sample_reset_cycles = RESET_SAMPLE_CYCLES;
+        while (sample_reset_cycles * sample_period < RESET_HCLK_CYCLES * HCLK_PERIOD) sample_reset_cycles++;
+        fabric_reset_low = RESET_SAMPLE_CYCLES * sample_period;
+        if (fabric_reset_low < RESET_HCLK_CYCLES * HCLK_PERIOD) fabric_reset_low = RESET_HCLK_CYCLES * HCLK_PERIOD;
+
+        // Run one pass per placement against a reset
+        if (meets != MEETS_BIST) begin
+            lengths.delete();
+            lengths.push_back(meets == MEETS_SAMPLE_RESET ? sample_reset_cycles : RESET_HCLK_CYCLES);
+        end
+
+        // Count the cases
         if (start_step >= 1 && start_last >= start_first) begin
             planned_cases = kinds.size() * lengths.size() * phases * int'((start_last - start_first) / start_step + 1);
         end
@@ -617,10 +888,23 @@ module bist_access_tb;
             $display("BIST_ACCESS FAIL: 0 cases, %0d errors in the run settings", errors);
             $fatal(1, "bist_access: bad run settings");
         end
-        $display("bist_access: clk_sample %0d ps, hclk %0d ps, kinds %s, pulses of %s clk_sample cycles",
-                 sample_period, HCLK_PERIOD, kinds_text, lengths_text);
-        $display("bist_access: mbist_en %0d to %0d ps after the data phase begins in steps of %0d ps", start_first,
-                 start_last, start_step);
+        case (meets)
+            MEETS_SAMPLE_RESET: begin
+                $display("bist_access: clk_sample %0d ps, hclk %0d ps, kinds %s, rst_sample_n low %0d cycles (%0d ps)",
+                         sample_period, HCLK_PERIOD, kinds_text, sample_reset_cycles,
+                         sample_reset_cycles * sample_period);
+            end
+            MEETS_FABRIC_RESET: begin
+                $display("bist_access: clk_sample %0d ps, hclk %0d ps, kinds %s, hresetn low %.0f ps to an hclk edge",
+                         sample_period, HCLK_PERIOD, kinds_text, fabric_reset_low);
+            end
+            default: begin
+                $display("bist_access: clk_sample %0d ps, hclk %0d ps, kinds %s, pulses of %s clk_sample cycles",
+                         sample_period, HCLK_PERIOD, kinds_text, lengths_text);
+            end
+        endcase
+        $display("bist_access: %s %0d to %0d ps after the data phase begins in steps of %0d ps", pin_name(),
+                 start_first, start_last, start_step);
         $display("bist_access: %0d data-phase placements from %.1f ps after a clk_sample edge, %0d cases", phases,
                  phase_first, planned_cases);
 
@@ -638,20 +922,26 @@ module bist_access_tb;
                     group_okays = okays;
                     group_error_responses = error_responses;
                     group_hangs = hangs;
+                    group_abandons = abandons;
                     group_cases = cases;
                     for (int number = 0; number < CLASSES; number++) begin
                         range_open[number] = 1'b0;
                         group_ranges[number] = "";
                     end
                     for (longint start = start_first; start <= start_last; start += start_step) begin
-                        run_case(kinds[k], start, lengths[l], offset);
+                        if (meets == MEETS_BIST) run_case(kinds[k], start, lengths[l], offset);
+                        else run_reset_case(kinds[k], start, offset);
                         note_case(start);
                     end
-                    group = $sformatf("%s, %0d cycles, data phase %.1f ps after clk_sample", kind_name(kinds[k]),
-                                      lengths[l], offset);
-                    $display("bist_access: %s: %0d cases, %0d OKAY, %0d ERROR, %0d hung, %0d failures, at %.2f us",
-                             group, cases - group_cases, okays - group_okays, error_responses - group_error_responses,
-                             hangs - group_hangs, errors - group_errors, $realtime / 1.0e6);
+                    group = $sformatf("%s, %s, data phase %.1f ps after clk_sample", kind_name(kinds[k]),
+                                      length_name(lengths[l]), offset);
+                    ends = $sformatf("%0d OKAY, %0d ERROR, %0d hung", okays - group_okays,
+                                     error_responses - group_error_responses, hangs - group_hangs);
+                    if (meets == MEETS_FABRIC_RESET) begin
+                        ends = {ends, $sformatf(", %0d abandoned", abandons - group_abandons)};
+                    end
+                    $display("bist_access: %s: %0d cases, %s, %0d failures, at %.2f us", group, cases - group_cases,
+                             ends, errors - group_errors, $realtime / 1.0e6);
 
                     // Show the failing starts of each class
                     for (int number = 0; number < CLASSES; number++) begin
@@ -670,13 +960,23 @@ module bist_access_tb;
         for (int number = 0; number < CLASSES; number++) begin
             counts = {counts, $sformatf(" %s %0d", class_name(number), class_counts[number])};
         end
-        $display("bist_access: clk_sample %0d ps: %0d cases, %0d OKAY, %0d ERROR, %0d hung, %.1f us run",
-                 sample_period, cases, okays, error_responses, hangs, $realtime / 1.0e6);
+        ends = $sformatf("%0d OKAY, %0d ERROR, %0d hung", okays, error_responses, hangs);
+        if (meets == MEETS_FABRIC_RESET) ends = {ends, $sformatf(", %0d abandoned", abandons)};
+        $display("bist_access: clk_sample %0d ps: %0d cases, %s, %.1f us run", sample_period, cases, ends,
+                 $realtime / 1.0e6);
+        case (meets)
+            MEETS_SAMPLE_RESET: $display("bist_access: longest access across the reset %0d hclk cycles", longest);
+            MEETS_FABRIC_RESET: begin
+                $display("bist_access: longest access ended before hresetn %0d hclk cycles, first read after it %0d",
+                         longest, longest_first);
+            end
+            default: ;
+        endcase
         $display("bist_access: failures by class:%s", counts);
         for (int number = 0; number < CLASSES; number++) begin
             if (class_counts[number] > 0) begin
-                $display("bist_access: %s in %0d cases, by kind, length, placement and mbist_en start:%s",
-                         class_name(number), class_counts[number], class_cases[number]);
+                $display("bist_access: %s in %0d cases, by kind, length, placement and %s start:%s",
+                         class_name(number), class_counts[number], pin_name(), class_cases[number]);
             end
         end
         if (cases != planned_cases) fail_setup($sformatf("%0d of %0d cases run", cases, planned_cases));
