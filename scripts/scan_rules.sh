@@ -2,10 +2,16 @@
 # Record store scan rules
 
 set -u
-cd "$(dirname "$0")/.."
+
+# Run from the repository root
+# A caller already there keeps its directory, so a copy of this script run from elsewhere sees the same tree.
+if [ ! -f tools/sim.mk ] || [ ! -d tests/scan_rules ]; then
+  cd "$(dirname "$0")/.."
+fi
 
 bench=tests/scan_rules/scan_rules_tb.sv
-cases="fit wrap"
+cases=
+cases_given=0
 lags=96
 seed=${SEED:-1}
 run_timeout=900
@@ -13,7 +19,7 @@ expect_fail=0
 declare -A copies=()
 
 usage() {
-  echo "usage: scripts/scan_rules.sh --copy PERIOD_PS=DIR ... [--cases 'fit wrap'] [--lags N] [--timeout S]"
+  echo "usage: scripts/scan_rules.sh --copy PERIOD_PS=DIR ... [--cases 'fit wrap stage'] [--lags N] [--timeout S]"
   echo "       [--bench FILE] [--seed N] [--expect-fail]"
   exit 2
 }
@@ -21,7 +27,7 @@ usage() {
 while [ $# -gt 0 ]; do
   case $1 in
     --copy) [ $# -ge 2 ] && [[ $2 == *=* ]] || usage; copies[${2%%=*}]=${2#*=}; shift 2 ;;
-    --cases) [ $# -ge 2 ] || usage; cases=$2; shift 2 ;;
+    --cases) [ $# -ge 2 ] || usage; cases=$2; cases_given=1; shift 2 ;;
     --lags) [ $# -ge 2 ] || usage; lags=$2; shift 2 ;;
     --timeout) [ $# -ge 2 ] || usage; run_timeout=$2; shift 2 ;;
     --bench) [ $# -ge 2 ] || usage; bench=$2; shift 2 ;;
@@ -30,6 +36,14 @@ while [ $# -gt 0 ]; do
     *) usage ;;
   esac
 done
+
+# Pick the default cases
+# A single scan_start also moves SCAN_ID, so release 1.6's RTL drops the entries of the stage case
+# as well and has nothing to fail there. Expected failures keep to fit and wrap unless named.
+if [ $cases_given -eq 0 ]; then
+  cases="fit wrap stage"
+  [ $expect_fail -eq 1 ] && cases="fit wrap"
+fi
 
 work=${SCAN_RULES_BUILD:-build/scan_rules}
 mkdir -p "$work"
@@ -57,7 +71,7 @@ done
 [ "$run_timeout" -ge 1 ] || fail "the timeout must be 1 s or more"
 [ -n "$cases" ] || fail "no case given"
 for name in $cases; do
-  [[ $name == fit || $name == wrap ]] || fail "unknown case $name, fit or wrap expected"
+  [[ $name == fit || $name == wrap || $name == stage ]] || fail "unknown case $name, fit, wrap or stage expected"
 done
 
 # Report whether the copies share their RTL
@@ -123,6 +137,7 @@ for period in $periods; do
     printf 'scan_rules:   %-5s %s  %3d s  %s\n' "$name" "$judged" "$seconds" "${counts:-no verdict}"
     [ "$part_count" -gt 0 ] && echo "$parts" | sed 's/^scan_rules: /      /'
     grep -e '^scan_rules:   [a-z0-9_]*: margin ' -e '^scan_rules:   [a-z0-9_]*: last tgt_valid pulse ' \
+      -e '^scan_rules:   [a-z0-9_]*: stages ' -e '^scan_rules:   [a-z0-9_]*: entry time ' \
       "$log" 2>/dev/null | sed 's/^scan_rules:   /      /'
     if [ $judged = PASS ]; then
       passed=$((passed + 1))

@@ -74,6 +74,19 @@ module scan_rules_tb;
     // Scan of the wrapping record
     localparam int WRAP_SCAN = 5;
 
+    // Scan of the staged record
+    localparam int STAGE_SCAN = 9;
+
+    // Pass edge guard
+    localparam int PASS_GUARD = 32;
+
+    // Pipeline edges of a record
+    localparam int CAPTURE_END = 0;
+    localparam int ARRAY_START = 1;
+    localparam int PEAK_START = 2;
+    localparam int PEAK_END = 3;
+    localparam int EDGES = 4;
+
     logic        clk_sample = 1'b0;
     logic        rst_sample_n = 1'b0;
     logic [31:0] adc_data = 32'd0;
@@ -120,6 +133,9 @@ module scan_rules_tb;
     int     fit_zone = 5;
     int     wrap_zone = 3;
     int     wrap_offset = 17;
+    int     stage_zone = 6;
+    int     stage_offset = 41;
+    int     stage_lag = 4;
 
     // Check counts
     int    checks = 0;
@@ -146,6 +162,13 @@ module scan_rules_tb;
     int          silent_changes = 0;
     logic [11:0] laser_power_before = 12'd0;
     logic [11:0] write_current_before = 12'd0;
+
+    // Control record timings
+    // In cycles after the opening sync. The entry time is when record_done reached irq, which
+    // follows the write by the event crossing.
+    longint edge_from [EDGES] = '{default: -1};
+    longint edge_by [EDGES] = '{default: -1};
+    longint control_entry = -1;
 
     function automatic void fail(string message);
         errors++;
@@ -644,29 +667,73 @@ module scan_rules_tb;
         fit_part("ctrl_0x2", "control", FIT_START, 32'h0, 1'b0, 1'b1);
     endtask
 
+    // Record parts
+
+    // Reset, advance the scan and lock
+    task automatic record_setup(int scan);
+        reset_block();
+        bus_write(REG_IRQ_ENABLE, RECORD_DONE);
+        bus_write(REG_WINDOW, WINDOW_START);
+        repeat (scan) bus_write(REG_CTRL, SCAN_START);
+        expect_read(REG_SCAN_ID, scan, "scan of the record");
+        wait_locked();
+    endtask
+
+    // Report record_done
+    task automatic report_record_done(longint opening, longint seen);
+        if (seen >= 0) begin
+            $display("scan_rules:   record_done at cycle %0d, %0d cycles after the opening sync", seen,
+                     seen - opening);
+        end else begin
+            $display("scan_rules:   no record_done by cycle %0d", cycle);
+        end
+    endtask
+
+    // Judge one record after its latest entry write
+    task automatic check_record(int index, int delay, bit kept, int scan);
+        logic [31:0] word;
+        logic [31:0] low;
+
+        // Check scan, counts and events
+        expect_read(REG_SCAN_ID, scan % 256, "SCAN_ID, 8 bits, wrapping");
+        expect_read(REG_RECORDS, kept ? 32'd1 : 32'd0, "RECORDS");
+        expect_read(REG_IRQ_STATUS, kept ? RECORD_DONE : 32'h0, "IRQ_STATUS");
+        check(irq === kept, $sformatf("irq %b with record_done enabled", irq));
+        expect_read(REG_SYNC_ERRORS, 32'd0, "SYNC_ERRORS");
+        expect_read(REG_NO_HALF_DROPS, 32'd0, "NO_HALF_DROPS");
+
+        // Check every valid flag
+        for (int w = 0; w < 32; w++) begin
+            bus_read(REG_VALID + 4 * w, word);
+            if (w == index / 32) begin
+                check(word === (kept ? 32'h1 << (index % 32) : 32'h0),
+                      $sformatf("VALID[%0d] 0x%08h, entry %0d %s", w, word, index, kept ? "valid" : "not valid"));
+            end else begin
+                check(word === 32'h0, $sformatf("VALID[%0d] 0x%08h, expected 0", w, word));
+            end
+        end
+        if (kept) begin
+            bus_read(MAP_BASE + 8 * index, low);
+            check(position_near(low[11:0], delay), $sformatf("entry %0d position %0d, expected near %0d", index,
+                                                             low[11:0], 16 * (PEAK_BASE + delay)));
+        end
+    endtask
+
     // Wrap parts
 
     // Start scans during one record
     task automatic wrap_part(int starts, string kind);
         int index = 64 * wrap_zone + wrap_offset;
         int delay = 4;
-        bit kept = (starts == 0);
         longint opening;
         longint run_from;
         longint run_to;
         longint seen;
         longint margin;
-        logic [31:0] word;
-        logic [31:0] low;
         logic [31:0] commands [$];
 
         begin_part($sformatf("scan_start_x%0d", starts), kind);
-        reset_block();
-        bus_write(REG_IRQ_ENABLE, RECORD_DONE);
-        bus_write(REG_WINDOW, WINDOW_START);
-        repeat (WRAP_SCAN) bus_write(REG_CTRL, SCAN_START);
-        expect_read(REG_SCAN_ID, WRAP_SCAN, "scan of the record");
-        wait_locked();
+        record_setup(WRAP_SCAN);
 
         // Open the record and start scans
         open_record(wrap_zone, wrap_offset, delay, opening);
@@ -689,37 +756,9 @@ module scan_rules_tb;
 
         // Wait past the latest entry write
         wait_record_done(entry_deadline(opening) + CROSSING, seen);
-        if (seen >= 0) begin
-            $display("scan_rules:   record_done at cycle %0d, %0d cycles after the opening sync", seen,
-                     seen - opening);
-        end else begin
-            $display("scan_rules:   no record_done by cycle %0d", cycle);
-        end
+        report_record_done(opening, seen);
         wait_cycle(entry_deadline(opening) + CROSSING);
-
-        // Check scan, counts and events
-        expect_read(REG_SCAN_ID, (WRAP_SCAN + starts) % 256, "SCAN_ID, 8 bits, wrapping");
-        expect_read(REG_RECORDS, kept ? 32'd1 : 32'd0, "RECORDS");
-        expect_read(REG_IRQ_STATUS, kept ? RECORD_DONE : 32'h0, "IRQ_STATUS");
-        check(irq === kept, $sformatf("irq %b with record_done enabled", irq));
-        expect_read(REG_SYNC_ERRORS, 32'd0, "SYNC_ERRORS");
-        expect_read(REG_NO_HALF_DROPS, 32'd0, "NO_HALF_DROPS");
-
-        // Check every valid flag
-        for (int w = 0; w < 32; w++) begin
-            bus_read(REG_VALID + 4 * w, word);
-            if (w == index / 32) begin
-                check(word === (kept ? 32'h1 << (index % 32) : 32'h0),
-                      $sformatf("VALID[%0d] 0x%08h, entry %0d %s", w, word, index, kept ? "valid" : "not valid"));
-            end else begin
-                check(word === 32'h0, $sformatf("VALID[%0d] 0x%08h, expected 0", w, word));
-            end
-        end
-        if (kept) begin
-            bus_read(MAP_BASE + 8 * index, low);
-            check(position_near(low[11:0], delay), $sformatf("entry %0d position %0d, expected near %0d", index,
-                                                             low[11:0], 16 * (PEAK_BASE + delay)));
-        end
+        check_record(index, delay, starts == 0, WRAP_SCAN + starts);
         end_part();
     endtask
 
@@ -729,6 +768,159 @@ module scan_rules_tb;
         wrap_part(0, "control");
         wrap_part(255, "control");
         wrap_part(256, "rule");
+    endtask
+
+    // Stage parts
+
+    // Note one pipeline edge
+    // Each edge is bounded by two status reads: it came after the start of the last read that showed
+    // the old state, and by the end of the first that showed the new one.
+    task automatic note_edge(int edge_index, bit reached, longint asked, longint answered, longint opening);
+        if (edge_by[edge_index] >= 0) return;
+        if (reached) begin
+            edge_by[edge_index] = answered - opening;
+        end else begin
+            edge_from[edge_index] = asked - opening;
+        end
+    endtask
+
+    // Follow the record through the pipeline
+    task automatic follow_record(longint opening);
+        logic [31:0] status;
+        longint asked;
+        longint seen = -1;
+        bit following = 1'b1;
+        foreach (edge_from[e]) begin
+            edge_from[e] = -1;
+            edge_by[e] = -1;
+        end
+        control_entry = -1;
+
+        // Read PIPE_STATUS until record_done
+        fork
+            begin
+                wait_record_done(entry_deadline(opening) + CROSSING, seen);
+                following = 1'b0;
+            end
+            while (following) begin
+                asked = cycle;
+                bus_read(REG_PIPE_STATUS, status);
+                note_edge(CAPTURE_END, status[1] === 1'b0, asked, cycle, opening);
+                note_edge(ARRAY_START, status[2] === 1'b1, asked, cycle, opening);
+                note_edge(PEAK_START, status[3] === 1'b1, asked, cycle, opening);
+                note_edge(PEAK_END, edge_by[PEAK_START] >= 0 && status[3] === 1'b0, asked, cycle, opening);
+            end
+        join
+        report_record_done(opening, seen);
+        if (seen >= 0) control_entry = seen - opening;
+    endtask
+
+    // Window of a stage in the control record
+    // Edges are taken at their safe bounds, and pass edges PASS_GUARD cycles clear, as the feeder runs
+    // ahead of the reads. The peak unit's time ends at the entry time, which follows the write.
+    function automatic void stage_window(string stage, output longint first, output longint last);
+        int pass;
+        first = 1;
+        last = 0;
+        if (stage == "capture") begin
+            last = edge_from[CAPTURE_END];
+        end else if ($sscanf(stage, "array pass %d", pass) == 1) begin
+            first = edge_by[ARRAY_START] + pass * RECORD_CYCLES + (pass > 0 ? PASS_GUARD : 0);
+            last = (pass == passes - 1) ? edge_from[PEAK_START]
+                                        : edge_from[ARRAY_START] + (pass + 1) * RECORD_CYCLES - PASS_GUARD;
+        end else if (stage == "peak unit") begin
+            first = edge_by[PEAK_START];
+            last = control_entry;
+        end
+    endfunction
+
+    // Control timings complete
+    function automatic bit control_measured();
+        foreach (edge_from[e]) if (edge_from[e] < 0 || edge_by[e] < 0) return 1'b0;
+        return control_entry > 0;
+    endfunction
+
+    // Measure the record with no scan_start
+    task automatic stage_control();
+        int index = 64 * stage_zone + stage_offset;
+        longint opening;
+
+        begin_part("control", "control");
+        record_setup(STAGE_SCAN);
+        open_record(stage_zone, stage_offset, stage_lag, opening);
+        $display("scan_rules:   record of entry %0d opened at %0d in scan %0d", index, opening, STAGE_SCAN);
+        follow_record(opening);
+        wait_cycle(entry_deadline(opening) + CROSSING);
+
+        // Check the measured stages
+        check(control_measured(), "not every stage edge or the entry time was measured");
+        check(edge_by[ARRAY_START] + passes * RECORD_CYCLES < edge_from[PEAK_START]
+              && edge_by[PEAK_START] < edge_from[PEAK_END] && edge_from[PEAK_END] < control_entry,
+              "stage edges out of order");
+        $display("scan_rules:   %s: stages capture to +%0d..+%0d, array from +%0d..+%0d, peak unit from +%0d..+%0d",
+                 part_name, edge_from[CAPTURE_END], edge_by[CAPTURE_END], edge_from[ARRAY_START],
+                 edge_by[ARRAY_START], edge_from[PEAK_START], edge_by[PEAK_START]);
+        $display("scan_rules:   %s: entry time +%0d on irq, entry written +%0d..+%0d", part_name, control_entry,
+                 edge_from[PEAK_END], edge_by[PEAK_END]);
+        check_record(index, stage_lag, 1'b1, STAGE_SCAN);
+        end_part();
+    endtask
+
+    // Start one scan at a chosen delay after the opening sync
+    task automatic stage_part(string name, string stage, longint delay);
+        int index = 64 * stage_zone + stage_offset;
+        longint opening;
+        longint started;
+        longint written;
+        longint first;
+        longint last;
+        longint margin;
+        longint seen;
+
+        begin_part(name, "rule");
+        check(control_measured(), "no stage timings from the control part");
+        record_setup(STAGE_SCAN);
+        open_record(stage_zone, stage_offset, stage_lag, opening);
+        $display("scan_rules:   record of entry %0d opened at %0d in scan %0d", index, opening, STAGE_SCAN);
+
+        // Write CTRL once
+        wait_cycle(opening + delay);
+        started = cycle - opening;
+        bus_write(REG_CTRL, SCAN_START);
+        written = cycle - opening;
+        margin = control_entry - written;
+        stage_window(stage, first, last);
+        $display("scan_rules:   scan_start meant for %s at delay %0d, written from +%0d to +%0d, stage +%0d..+%0d",
+                 stage, delay, started, written, first, last);
+        $display("scan_rules:   %s: margin %0d cycles (%.2f us) from the write to the entry time +%0d, delay %0d, %s",
+                 part_name, margin, margin * sample_period / 1.0e6, control_entry, delay, stage);
+        check(first <= last && started >= first && written <= last,
+              $sformatf("write from +%0d to +%0d outside %s at +%0d..+%0d", started, written, stage, first, last));
+
+        // Wait past the latest entry write
+        wait_record_done(entry_deadline(opening) + CROSSING, seen);
+        report_record_done(opening, seen);
+        wait_cycle(entry_deadline(opening) + CROSSING);
+        check_record(index, stage_lag, 1'b0, STAGE_SCAN + 1);
+        end_part();
+    endtask
+
+    task automatic run_stage_case();
+        $display("scan_rules: one scan_start at each stage of one record's life, entry %0d",
+                 64 * stage_zone + stage_offset);
+        stage_control();
+        stage_part("capture_early", "capture", 24);
+        stage_part("capture_mid", "capture", RECORD_CYCLES / 2);
+        stage_part("pass_0_early", "array pass 0", edge_by[ARRAY_START] + 256);
+
+        // Hit the last pass, which hands its mark to the peak unit
+        stage_part($sformatf("pass_%0d_mid", passes - 1), $sformatf("array pass %0d", passes - 1),
+                   edge_by[ARRAY_START] + (passes - 1) * RECORD_CYCLES + RECORD_CYCLES / 2);
+
+        // Close in on the entry write
+        stage_part("peak_300", "peak unit", control_entry - 300);
+        stage_part("peak_100", "peak unit", control_entry - 100);
+        stage_part("peak_40", "peak unit", control_entry - 40);
     endtask
 
     // Stop a hung run
@@ -756,6 +948,8 @@ module scan_rules_tb;
             run_fit_case();
         end else if (case_name == "wrap") begin
             run_wrap_case();
+        end else if (case_name == "stage") begin
+            run_stage_case();
         end else begin
             check(1'b0, $sformatf("unknown case %s", case_name));
         end
