@@ -5,6 +5,7 @@ import argparse
 import gzip
 import hashlib
 import json
+import math
 import os
 import re
 import sys
@@ -487,6 +488,14 @@ def net_log(path):
     return float(supply.group(1)), float(worst.group(1))
 
 
+def last_digit_half(value):
+    """Half a unit in the last of the three digits that the router's log prints."""
+    # The log rounds the exact drop half up, so 11.55 mV prints as 1.16e-02
+    # while the table's own worst reads 0.0115499... in binary.
+    exponent = math.floor(math.log10(abs(value))) if value else 0
+    return 0.5 * 10 ** (exponent - 2) * (1 + 1e-9)
+
+
 def voltage_table(path, rail, supply):
     """Node count and worst drop in V of a gzipped voltage table."""
     count, worst = 0, None
@@ -584,7 +593,7 @@ def check_ir(folder, design, build, runs):
             source_count = sum(1 for _ in open(source)) - 1 if source.is_file() else None
             judge(count > 0 and count == source_count, f"{run} {rail} table has {count} nodes, {source} {source_count}")
             judge(sha256_of(table, gzip.open) == sha256_of(source), f"{run} {rail} table is {source}")
-            judge(f"{worst:.2e}" == f"{logged:.2e}", f"{run} {rail} worst drop {worst * 1000:.2f} mV, "
+            judge(abs(worst - logged) <= last_digit_half(logged), f"{run} {rail} worst drop {worst * 1000:.3f} mV, "
                   f"{logged:.2e} V in {rail}.log")
             reported = re.search(r"([\d.]+) mV", items.get(f"drop/{rail}", ""))
             judge(reported is not None and float(f"{worst * 1000:.3g}") == float(reported.group(1)),
