@@ -876,3 +876,104 @@ minor faults were found, and the plan was fixed for each.
 Checked and found to hold by the reviewer: utilization with spares at about
 62.1% against 65%, hold on the 96 gate enables (+76.5 ps at FF), and the
 model check's tolerance terms, which do not depend on the period.
+
+Review of the bus answers and scan marks (release 1.9)
+------------------------------------------------------
+
+The plan's section on release 1.9 and the interface rules that it touches
+were reviewed by one reviewer who had only the requirements, the plan and
+the interface document, working cases edge by edge across the two clocks.
+Of its nine findings, two stated faults that the plan did not rule out and
+that the design already avoids, one a missing rule of the design's reset
+order, and six were faults or gaps of the documents. The plan and the
+interface document were fixed for each. No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run that covers it
+   * - BA-R1
+     - serious as written
+     - A map read waits behind a 64-entry fit, ``hresetn`` is held low for
+       its minimum, and the old read is granted after the fabric is back.
+       Its acknowledge would be taken by the first access after the reset,
+       and every later access would take the answer of the one before.
+     - None in the design: the sequencer drops the command and its
+       record-store request as soon as it sees ``fabric_up`` low, and gives
+       no answer. The plan now states it.
+     - The fabric-reset runs of ``make bist_access`` check the three
+       accesses after ``hresetn`` rises at phases across a write and a map
+       read.
+   * - BA-R2
+     - minor
+     - If the request toggle were cleared before the sample side saw
+       ``fabric_up`` fall, the reset's move of the toggle would run the last
+       command again, such as a second ``scan_start``.
+     - None in the design: ``fabric_up`` falls on the first ``hclk`` edge
+       after the pin and the toggle on the third, so the sample side sees
+       the fabric down first with 4 ns to spare. The plan now states the
+       order.
+     - The fabric-reset runs of ``make bist_access``
+   * - BA-R3
+     - minor
+     - The interface reset the sample side of every handshake, the plan
+       kept only the answer toggles. Built as the interface read, a reset
+       request receiver sees an old toggle as a new request, and read data
+       cleared by BIST returns 0 with OKAY.
+     - The interface's reset table names the event handshakes, and the
+       plan states that the request receiver, the answer toggles and the
+       read data take neither the sample reset nor BIST. The RTL was
+       already so.
+     - The sample-reset and BIST runs of ``make bist_access``, which read
+       back every register that an OKAY read returned
+   * - BA-R4
+     - minor
+     - The plan defined the ``scan_start`` cycle as the one whose ending
+       edge clears the flags, so a pulse on the edge that opens a half was
+       read as the new scan's, against the interface's rule.
+     - Both documents state the rule in register terms: a record belongs to
+       the scan held after the edge that ends its sync's pin cycle, and
+       every ``scan_start`` whose advance of ``SCAN_ID`` comes on a later
+       edge closes it. The RTL loads the mark clear on opening only for a
+       pulse that advanced ``SCAN_ID`` on that edge.
+     - ``make scan_rules`` places the first of 256 scan starts 21 to 26
+       cycles after the sync. The two edges at the opening are not placed
+       by a test (a listed weakness).
+   * - BA-R5
+     - minor
+     - A sample reset during BIST restarts the test, so ``mbist_done`` can
+       come later than 3,000 cycles after ``mbist_en`` rises.
+     - The limit counts from the later of the rise of ``mbist_en`` and the
+       end of the last sample reset.
+     - Reading of the RTL of ``tce_mbist``, which release 1.9 does not
+       change
+   * - BA-R6
+     - minor
+     - The interface had no row for releases 1.8 and 1.9, and ``ID`` does
+       not change, so firmware cannot tell release 1.9 from 1.7.
+     - Rows added. ``ID`` names the specified function, and release 1.9
+       changes no rule of it, so it stays 0x54434504.
+     - None
+   * - BA-R7
+     - wording
+     - The new row for ``CTRL`` = 0x3 said the fit always fails, but
+       ``fit_start`` is ignored while a fit runs.
+     - The row says so.
+     - None
+   * - BA-R8
+     - wording
+     - The reasons for the minimum reset lengths still spoke of refusing
+       and dropping requests, which release 1.9 no longer needs them for.
+     - The reasons name the event receivers and ``STATUS``.
+     - The reset sweeps on both routed netlists
+   * - BA-R9
+     - wording
+     - The record map said the two words of an entry always come from one
+       record, but a sample reset or BIST between the reads clears the
+       latch.
+     - The record map says that the high word then reads 0.
+     - None

@@ -164,7 +164,9 @@ matrix's response multiplexer with ``hresp`` and ``hrdata``.
    * - Sample-side register or record map
      - OKAY within 32 ``hclk`` cycles, through the crossing
    * - Any access that the interface document lists as an error
-     - ERROR in two cycles
+     - ERROR after one wait state, in two cycles
+   * - Sample-side access that meets a sample reset or BIST while it waits
+     - ERROR in two cycles after the wait states that it has had
 
 Every access must be a 32-bit aligned single transfer. Bursts are taken as a
 sequence of singles, and ``hprot`` is ignored. A sample-side access holds the
@@ -172,7 +174,8 @@ slave for up to 32 ``hclk`` cycles, so a master that polls for events should
 read ``IRQ_STATUS`` on the fabric side. ``hreadyout`` is high during a
 fabric reset, so the block never stalls the bus while it is held in reset. A
 transfer in the first cycle after ``hresetn`` rises is accepted and completed
-after a few wait states.
+after five wait states at a fabric-side register, or within the usual 32
+``hclk`` cycles at the sample side.
 
 ``irq`` is a level output on ``hclk``. Connect it to a level-sensitive input
 of the interrupt controller. From release 1.2 it also rises on a loss of the
@@ -206,9 +209,11 @@ pins.
 
 There are 16 scan chains, shifted at 200 MHz on both clocks with ``scan_en``
 high. Chains 0 to 14 are on ``clk_sample`` and chain 15 on ``hclk``. The
-longest chain has 749 flops. In revisions B and C chains 0 to 14 have 748 or 749
-flops and chain 15 has 123, the spare flip-flops included, so chain 15
-returns its data inverted again (release 1.2 had 742 or 743 and 118). Each ``scan_out`` is low while ``scan_en`` is low.
+longest chain has 747 flops. From release 1.9 chains 0 to 14 have 746 flops
+in revision C and 746 or 747 in the grade, and chain 15 has 126 and 127, the
+spare flip-flops included (748 or 749 and 123 in releases 1.4 to 1.8, 742 or
+743 and 118 in release 1.2). Each ``scan_out`` is low while ``scan_en`` is
+low.
 Each chain holds one clock domain only, so no chain needs a lockup latch.
 ``scan_en`` is also the clock gates' test enable. Every scan flop inverts, so a
 chain of odd length returns its data inverted. The order and length of every
@@ -219,7 +224,10 @@ Memory BIST starts when ``mbist_en`` rises with ``test_mode`` low. The block
 synchronizes ``mbist_en`` to ``clk_sample``, so it may change at any time.
 ``mbist_done`` rises within 3,000 ``clk_sample`` cycles, with ``mbist_fail``
 high if an SRAM failed, and both hold until ``mbist_en`` falls. BIST keeps the
-configuration, and every record-map entry is invalid after it.
+configuration, and every record-map entry is invalid after it. A pulse of any
+length that the synchronizer takes clears the function as a whole run does.
+A sample-side access that meets BIST ends with ERROR and no effect, or with
+OKAY if the block had done it before, and never stalls the bus.
 
 Power
 -----

@@ -226,6 +226,11 @@ after a ``clk_sample`` edge at 714 ps, or less than 500 ps at 625 ps, and the
 later one when it begins later. Near that point the request meets a
 ``clk_sample`` edge, and either cycle may come.
 
+A write of ``TED_CTRL.shift`` acts at the cycle-sum register, three registers
+before the pins, so the first east-pin cycle that it changes comes three
+cycles after the one that a write of ``mute`` committed on the same edge
+would change.
+
 A write whose address phase starts on the first ``hclk`` edge after a
 ``clk_sample`` cycle begins its data phase within two ``hclk`` cycles of that
 cycle, by the 6th ``clk_sample`` cycle after it at 714 ps and by the 7th at
@@ -258,18 +263,27 @@ access. The slave answers with an ERROR response and no effect to:
 - an access to a sample-side register or to the map while the sample domain is
   in reset or in BIST (``STATUS.sample_ready`` low).
 
-An ERROR response takes two cycles, as AHB-Lite requires: ``hresp`` high with
-``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. Fabric-side
-registers answer with one wait state. Sample-side registers and the map cross to
-the sample clock with a request and acknowledge handshake, so they take wait
-states. A sample-side access completes within 32 ``hclk`` cycles at either
-sample clock, which includes the wait behind a fit that holds the record
-store.
+Fabric-side registers answer with one wait state. An ERROR response comes
+after one wait state and takes two cycles, as AHB-Lite requires: ``hresp``
+high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high.
+Sample-side registers and the map cross to the sample clock with a request
+and acknowledge handshake, so they take more wait states. An access that
+meets a sample reset or BIST while it waits gets its two ERROR cycles after
+the wait states that it has had. A sample-side access completes within 32
+``hclk`` cycles at either sample clock, which includes the wait behind a fit
+that holds the record store, and however short a BIST run it meets.
 
-``hrdata`` changes only on the ``hclk`` edge that ends an OKAY data phase,
-where a read returns its data, and a fabric reset clears it to 0. It holds its
-value between transfers and through an ERROR response. The value that a write
-leaves on it is not defined.
+An access to the sample side that is in flight when a sample reset or BIST
+starts completes with ERROR and no effect, or with OKAY if the sample side
+had already done it. A write answered OKAY before BIST stays, because BIST
+keeps the configuration. One answered OKAY before a sample reset is then
+cleared by the reset.
+
+``hrdata`` is loaded on the ``hclk`` edge on which ``hreadyout`` rises at the
+end of a read, which starts the last cycle of the data phase, so the master
+samples it on the edge that ends that cycle. A fabric reset clears it to 0.
+It holds its value between transfers and through an ERROR response. The value
+that a write leaves on it is not defined.
 
 Register map
 ------------
@@ -416,7 +430,7 @@ take their reset values at a fabric reset.
      - ``FIT_COUNT``
      - sample
      - RO
-     - ``n`` (6:0), valid offsets that the last fit read
+     - ``n`` (6:0), valid offsets that the last fit read; reset 0
    * - 0x090
      - ``TARGETS``
      - sample
@@ -435,9 +449,12 @@ take their reset values at a fabric reset.
 
 ``CTRL`` commands in one write are taken in the order ``count_clear``,
 ``scan_start``, ``fit_start``. ``count_clear`` clears ``RECORDS``,
-``SYNC_ERRORS`` and ``NO_HALF_DROPS``. ``scan_start`` clears every valid flag
-and advances ``SCAN_ID`` by one, modulo 256. ``fit_start`` starts a fit, or is
-ignored while a fit is running.
+``SYNC_ERRORS`` and ``NO_HALF_DROPS``. An event of a counter in the cycle of
+its clear is counted after the clear, so the counter reads 1. ``scan_start``
+clears every valid flag and advances ``SCAN_ID`` by one, modulo 256.
+``fit_start`` starts a fit, or is ignored while a fit is running. A fit
+started by the same write as ``scan_start`` therefore finds no valid entry
+and fails.
 
 ``irq`` is high while any of bits 4 to 0 is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``, one ``hclk`` cycle after the bit is set. Each sample-side
@@ -489,7 +506,8 @@ read of a low word reads the whole entry from its SRAM, latches all 64 bits and
 returns bits 31:0. A read of any high word returns bits 63:32 of the latch, so
 read the low word first. A peak write between the two reads changes the SRAM
 but not the latch, so the pair always comes from one record. The latch is
-cleared by a sample reset and by BIST.
+cleared by a sample reset and by BIST, so a high-word read after either,
+however short, returns 0.
 
 Resets
 ------
@@ -512,7 +530,9 @@ reset.
      - All sample-side state: configuration to its reset values, counters, lock,
        both capture halves, the array, peak unit and fit, the valid flags, the
        entry latch, the targets (0, ``tgt_valid`` low), ``ted_valid`` (low),
-       BIST results, and the sample side of every handshake
+       BIST results, and the sample side of every event handshake. The
+       command in progress is dropped and refused, and the sample side of the
+       register handshake keeps its state.
      - The fabric side: ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` keep their
        values, and fabric-side registers stay accessible
    * - ``hresetn``
@@ -522,12 +542,23 @@ reset.
      - The whole sample side: capture, correlation, fit, configuration and
        the east ports
 
-A reset of one domain alone returns that domain to idle and drops any half-done
+A reset of one domain alone returns that domain to idle and ends any half-done
 handshake on both sides, and the other domain keeps running. No event crosses
 because of a reset or of BIST: every event receiver is disarmed while either
 domain is in reset or the sample side is in BIST, and a toggle that moves
 while its receiver is disarmed sets nothing. An event near a reset or a BIST
-entry is kept or lost as follows, for every bit of ``IRQ_STATUS``:
+entry is kept or lost as follows, for every bit of ``IRQ_STATUS``.
+
+The table counts from the event's cause, a ``clk_sample`` edge. For
+``lock_lost`` it is the edge that ends the first pin cycle that is not locked,
+and for ``record_dropped`` the edge that ends the pin cycle that loses the
+record's lock or brings the sync that finds no free half. For ``record_done``
+it is the edge that writes the entry, and for ``fit_done`` and ``fit_error``
+the edge on which ``FIT_COUNT`` takes the fit's count. The event's toggle
+moves on the next edge, or two edges later for ``record_dropped``. The windows
+were worked out for a toggle two edges after its cause, and a toggle that
+moves sooner falls on the same side of each window, so they hold for every
+event.
 
 .. list-table::
    :header-rows: 1
@@ -554,15 +585,33 @@ entry is kept or lost as follows, for every bit of ``IRQ_STATUS``:
 
 While the sample domain is in reset, ``STATUS.sample_ready`` is low and
 sample-side accesses get an ERROR response. An access that is in flight when a
-sample reset starts completes with ERROR, or with OKAY if the sample side had
-already answered it; a write that completed with ERROR may still have been
-applied before the reset cleared it.
+sample reset starts completes with ERROR and no effect, or with OKAY if the
+sample side had already done it, and the reset then clears what it wrote.
 
 The bus interface takes an AHB transfer in the first cycle after ``hresetn``
 rises. Its address phase is registered by flip-flops that are reset by
 ``hresetn`` itself, which AHB releases synchronously to ``hclk``, and the slave
 inserts wait states until its internal reset ends, then executes the transfer.
-``hreadyout`` is high during a fabric reset.
+A fabric-side register then answers after five wait states, six data-phase
+cycles in all, and a sample-side access completes within the usual 32
+``hclk`` cycles. ``hreadyout`` is high during a fabric reset.
+
+Seen at the ports, the sample side enters and leaves reset and BIST on these
+``clk_sample`` edges, counted from the first edge after the pin moves. Where a
+synchronizer takes the later edge, each comes one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - east outputs take their reset values
+     - west port taken again from the pin cycle that ends on
+   * - ``rst_sample_n``
+     - on the 3rd edge after it falls
+     - the 5th edge after it rises
+   * - ``mbist_en``
+     - on the 4th edge after it rises
+     - the 4th edge after it falls
 
 Rules at both sample clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,11 +642,13 @@ gives it at both sample clocks.
      - 17.1 ns (24 cycles), the ``clk_sample`` term is the longer
      - 16 ns (26 cycles), the ``hclk`` term is the longer because 24 cycles
        are only 15.0 ns
-     - A request that the fabric launched before it saw the sample side in
-       reset must arrive while that side is still in reset, so that it is
-       dropped and not run after the reset. The fabric can launch one up to a
+     - The fabric must see the sample side in reset through its
+       synchronizer, with one edge of doubt, before the toggles that the
+       reset moves arrive, so that they raise no event and
+       ``STATUS.sample_ready`` shows the reset. This takes up to a
        ``clk_sample`` cycle and three ``hclk`` cycles after the pin falls,
-       which is 6.7 ns at 714 ps and 6.6 ns at 625 ps.
+       6.7 ns at 714 ps and 6.6 ns at 625 ps. A request that reaches the
+       sample side after the reset is done as usual.
      - Holds. You must hold the pin low for at least 26 ``clk_sample`` cycles.
    * - ``hresetn`` low for 8 ``hclk`` and 24 ``clk_sample`` cycles
      - 17.1 ns, so 9 ``hclk`` cycles because the pin is released on an
@@ -723,16 +774,27 @@ falls outside the window that you give it, one cycle at 714 ps and two at
 Memory BIST
 -----------
 
-BIST starts when the synchronized ``mbist_en`` rises while ``test_mode`` is low.
-It holds the whole sample-side function in its reset state, except the
-configuration registers, and runs a March C- test of all 21 SRAMs at the sample
-clock. ``mbist_done`` rises within 3,000 ``clk_sample`` cycles (2.14 us at
-714 ps, 1.88 us at 625 ps) of the rise of ``mbist_en``, with
-``mbist_fail`` high if any read differed. Both hold until ``mbist_en`` falls,
-and are low while ``mbist_en`` is low. When the synchronized ``mbist_en`` falls,
+BIST starts when the synchronized ``mbist_en`` rises while ``test_mode`` is low,
+and also when a sample reset ends while it is high. It holds the whole
+sample-side function in its reset state, except the configuration registers,
+and runs a March C- test of all 21 SRAMs at the sample clock. A sample reset
+during BIST stops the test, which then starts again from the beginning.
+``mbist_done`` rises within 3,000 ``clk_sample`` cycles (2.14 us at 714 ps,
+1.88 us at 625 ps) of the rise of ``mbist_en``, or of the end of the last
+sample reset when that comes later, with ``mbist_fail`` high if any read
+differed. Both hold until ``mbist_en`` falls, and both fall on the
+3rd ``clk_sample`` edge after the pin falls, or the 4th where its
+synchronizer takes the later edge. When the synchronized ``mbist_en`` falls,
 the function leaves reset with every valid flag cleared and the configuration
-as it was. While BIST runs, ``STATUS.bist_active`` is high and sample-side
-accesses get an ERROR response.
+as it was.
+
+BIST holds the function from the rise of the synchronized ``mbist_en`` until
+its fall, also after ``mbist_done`` has risen, and ``STATUS.bist_active`` is
+high for that time. ``STATUS`` is taken through a synchronizer on ``hclk``, so
+a run shorter than about two ``hclk`` cycles may not show in it, though it
+clears the function as any run does. Sample-side accesses during BIST get
+an ERROR response, and an access in flight when BIST starts ends as section
+AHB-Lite port gives.
 
 Where requests meet
 -------------------
@@ -757,21 +819,32 @@ Where requests meet
      - The fit read goes first and the AHB read waits.
    * - ``scan_start`` and an entry write in the same cycle
      - valid flags
-     - ``scan_start`` is taken first, so the write is checked against the new
-       ``SCAN_ID`` and dropped.
-   * - An entry write of a record whose scan number is not ``SCAN_ID``
+     - ``scan_start`` is taken first, so the write belongs to the scan that
+       it closes and is dropped.
+   * - ``scan_start`` and ``fit_start`` in one ``CTRL`` write
+     - valid flags
+     - ``scan_start`` is taken first, so the fit finds no valid entry. It
+       fails with ``fit_error`` and ``FIT_COUNT`` 0, and the targets,
+       ``FIT_SLOPE``, ``FIT_CURVE`` and ``tgt_valid`` stay as they were.
+       While a fit is running, ``fit_start`` is ignored and the running fit
+       ends as it would have.
+   * - An entry write of a record whose scan has been closed
      - record store
-     - Dropped with no event and no count. A record always carries the scan
-       number that was current at its opening sync.
+     - Dropped with no event and no count. A record belongs to the scan that
+       the sample side holds after the ``clk_sample`` edge that ends the pin
+       cycle of its opening sync. Every ``scan_start`` whose advance of
+       ``SCAN_ID`` comes on a later edge closes it, however many come, also
+       when ``SCAN_ID`` has wrapped to the record's number again.
    * - Shadow-chain write and peak-unit read
      - profile store
      - They never meet: the peak unit finishes reading a profile before the
        next record's first shadow result is written.
    * - Configuration write during a record
      - record tag
-     - A record uses the configuration that is applied in the cycle of its
-       opening sync, for its whole life. A write applied after that sync takes
-       effect from the next record.
+     - A record uses the configuration that the sample side holds after the
+       ``clk_sample`` edge that ends the pin cycle of its opening sync, for
+       its whole life. A write committed on that edge applies to it, and one
+       committed on the next edge takes effect from the next record.
    * - Configuration write and read of the same register
      - register
      - Handled in the order the AHB transfers complete.
@@ -779,9 +852,11 @@ Where requests meet
      - every SRAM
      - BIST holds the function in reset, so they never share an SRAM. Records
        in flight when BIST starts are lost, and every valid flag is cleared.
-   * - Sample reset and an AHB access
+   * - Sample reset or BIST and an AHB access
      - handshake
-     - See Resets.
+     - ERROR with no effect, or OKAY if the sample side had already done the
+       access (section AHB-Lite port). Every access ends within 32 ``hclk``
+       cycles, however short the reset or BIST run.
 
 Releases
 --------
@@ -828,3 +903,15 @@ Releases
        0x54434504, so firmware can tell it from releases 1.5 and 1.6. Ports,
        registers, fields, reset values and every timing at the pins are those
        of release 1.6.
+   * - 1.8
+     - The 1.6 GHz grade built again from revision C's source, so that both
+       grades have release 1.6's function, ``TED_CTRL.mute`` and ``ID``
+       0x54434504.
+   * - 1.9
+     - Both grades meet four rules of this document that releases 1.0 to
+       1.8 broke: a fit started by the ``CTRL`` write that starts a scan
+       finds no valid entry, a sample-side access that meets BIST ends
+       within 32 ``hclk`` cycles however short the run, an access answered
+       ERROR at BIST entry has no effect, and the entry of a record whose
+       scan was closed is dropped also after ``SCAN_ID`` has wrapped. No rule,
+       port or register changes, so ``ID`` still reads 0x54434504.

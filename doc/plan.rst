@@ -130,8 +130,10 @@ A record opens at a cycle S that is locked and has v and y high, while
 ``ENABLE.capture`` is set and a capture half is free. The half that is free
 is taken; when both are free, half A is taken. If no half is free,
 ``NO_HALF_DROPS`` advances instead. At S ingress takes the record's tag:
-``offset`` and ``zone`` from ``POSITION``, ``start`` from ``WINDOW``, ``seed``,
-``taps`` and ``SCAN_ID``.
+``offset`` and ``zone`` from ``POSITION``, ``start`` from ``WINDOW``, ``seed``
+and ``taps``, as they stand after the ``clk_sample`` edge that ends pin cycle
+S. The tag also holds a closed mark, clear at S. Every ``scan_start`` after
+that edge sets it.
 
 The record writes its words 0 to 2,047 (cycles S to S + 2,047) into its half.
 Its closing sync is cycle R = S + 2,048. If any cycle from S + 1 to R is not
@@ -217,8 +219,11 @@ Entry
 
 The peak unit packs ``position``, ``width``, ``jitter_sum`` and ``jitter_sq``
 as the interface document's record map gives, and writes entry
-64 x ``zone`` + ``offset`` of the tag. The write is dropped when the tag's scan
-number is not the current ``SCAN_ID``. Otherwise the entry's valid flag sets,
+64 x ``zone`` + ``offset`` of the tag. The write is dropped when the tag's
+closed mark is set, that is, when any ``scan_start`` has come after the
+record's opening sync, however many, and also when it falls in a
+``scan_start`` cycle. ``SCAN_ID`` wraps at 256, so the number alone could
+not tell. Otherwise the entry's valid flag sets,
 ``RECORDS`` advances and ``record_done`` is raised. The entry is written within
 1,200 cycles after the record's last pass ends.
 
@@ -328,14 +333,18 @@ held open, so synchronous resets reach gated registers.
 The configuration lives only on the sample side. A register write crosses from
 ``hclk`` as an address and value held for a request and acknowledge handshake,
 and a read crosses the same way with its data held until the fabric side takes
-it. Status and events cross back through synchronizers and toggle handshakes.
-Every event receiver re-arms while either domain is in reset.
+it. The sample side answers each request exactly once, with the acknowledge
+when it has done it, or with a refusal toggle when a sample reset or BIST
+holds the function, and the fabric side waits for that answer alone. While
+the fabric side is in reset, requests are absorbed without an answer. Status
+and events cross back through synchronizers and toggle handshakes. Every
+event receiver re-arms while either domain is in reset.
 
 The minimum reset lengths of the interface document cover, for
 ``rst_sample_n``: the synchronizer and its two extra stages (4 cycles), one
 cycle of reset in every register, the fabric side seeing the sample domain in
-reset through its synchronizer and dropping its request (4 ``hclk`` cycles),
-and the sample side re-arming its receivers after that (4 cycles). 24
+reset through its synchronizer and disarming its event receivers (4 ``hclk``
+cycles), and the sample side re-arming its receivers after that (4 cycles). 24
 ``clk_sample`` cycles and 8 ``hclk`` cycles hold each with margin. The same
 chain in the other direction sets the length of ``hresetn``.
 
@@ -410,7 +419,7 @@ Sample path
      - ``u_array``
      - ``rel_valid`` (pulse), ``rel_half``, and the tag of that half:
        ``tag_start[12:0]``, ``tag_seed[15:0]``, ``tag_taps[15:0]``,
-       ``tag_offset[5:0]``, ``tag_zone[3:0]``, ``tag_scan[7:0]``,
+       ``tag_offset[5:0]``, ``tag_zone[3:0]``, ``tag_closed``,
        ``tag_jit_sum[15:0]``, ``tag_jit_sq[23:0]``, held until the half is
        freed
    * - ``u_array``
@@ -426,10 +435,10 @@ Sample path
    * - ``u_array``
      - ``u_peak``
      - ``done`` (pulse, last profile word written) with the record's
-       ``offset``, ``zone``, ``scan``, ``jit_sum``, ``jit_sq``
+       ``offset``, ``zone``, ``closed``, ``jit_sum``, ``jit_sq``
    * - ``u_peak``
      - ``u_records``
-     - ``wr_req``, ``wr_index[9:0]``, ``wr_entry[63:0]``, ``wr_scan[7:0]``;
+     - ``wr_req``, ``wr_index[9:0]``, ``wr_entry[63:0]``, ``wr_closed``;
        back ``wr_grant`` (pulse, the write happens)
 
 ``rel_valid`` rises in the input-register cycle of the closing sync plus 4,
@@ -448,8 +457,11 @@ A request is held until its grant. The peak write and the map read drop their
 request in the cycle after its grant, so a map read enables the record SRAMs
 once. The store keeps the 1,024 valid flags and offers them as
 ``valid_word[31:0]`` for ``valid_sel[4:0]`` and as ``zone_valid[63:0]`` for
-``zone_sel[3:0]``, both combinational. It takes ``scan_start`` (pulse) and
-``scan_id[7:0]``, and pulses ``written`` for each entry that it writes.
+``zone_sel[3:0]``, both combinational. ``zone_valid`` reads 0 in the
+``scan_start`` cycle, the cycle whose ending edge clears the flags. It takes
+``scan_start`` (pulse), which ingress, the array and the peak unit also take
+for their closed marks, and pulses ``written`` for each entry that it
+writes.
 
 ``u_lsq`` takes ``fit_start`` (pulse), ``fit_zone[3:0]``, ``lp_base``,
 ``lp_gain``, ``wc_base``, ``wc_gain``, ``zone_valid[63:0]`` and the fit port.
@@ -465,7 +477,7 @@ three counters and ``SCAN_ID`` on ``clk``. It gives the configuration
 (``cfg_capture``, ``cfg_offset``, ``cfg_zone``, ``cfg_start``, ``cfg_seed``,
 ``cfg_taps``, ``cfg_ted_shift``, ``cfg_fit_zone``, ``cfg_lp_base``,
 ``cfg_lp_gain``, ``cfg_wc_base``, ``cfg_wc_gain``), the command pulses
-(``scan_start``, ``fit_start``) and ``scan_id``. It takes the status levels
+(``scan_start``, ``fit_start``). It takes the status levels
 (``locked``, ``capturing``, ``array_busy``, ``peak_busy``, ``fit_busy``,
 ``fit_failed``, the fit results and targets), the event pulses
 (``written``, ``sync_error``, ``no_half``, ``fit_done``, ``fit_error``), the
@@ -2404,3 +2416,78 @@ matches their DEFs with the released checksums, and judges the new grade
 with its project checks, hot-spot check, hand-off and model check. ``make
 signoff`` builds the new grade as a fifth flow, and CI runs its RTL checks at
 625 ps, while its layout is built outside CI (``make test_1600_rev_c``).
+
+Bus answers and scan marks (release 1.9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.9 mends four faults of the function of release 1.6, which both
+grades of revision C carried. The units that change are written again in
+``rev_c/rtl/`` (``tce_ahb_regs``, ``tce_ingress``, ``tce_corr_array``,
+``tce_peak``, ``tce_record_store`` and the top), so both grades take them
+with revision C's source. ``ID`` stays 0x54434504. The ports, the register
+map and every rule of the interface document stay as they were, and the
+rules that the design now meets in a new way are stated there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - mend
+   * - ``CTRL`` = 0x3 fitted the entries that its own ``scan_start`` had
+       cleared, because the fit took its mask on the edge that cleared them
+     - ``zone_valid`` reads 0 in the ``scan_start`` cycle, so the fit of
+       the same write finds no valid entry
+   * - A BIST hold of one or two cycles could pass between two ``hclk``
+       edges unseen, while the sample side dropped the bus request, so the
+       bus waited for ever
+     - The sample side answers every request once: an acknowledge when it
+       has done it, a refusal when a sample reset or BIST holds the
+       function. The fabric side waits for the answer alone.
+   * - A write done on the edge before BIST held the function could get
+       ERROR, because its acknowledge and the fall of the ready flag
+       crossed on one ``hclk`` edge and the ready flag was read first
+     - The ready flag is no longer read while a request waits, and no
+       reset moves the acknowledge, so an acknowledge always means done
+   * - ``SCAN_ID`` wraps at 256, so a record opened 256 scan starts earlier
+       matched it again and its entry became valid
+     - Each record carries a closed mark instead of the scan number. Any
+       ``scan_start`` after the opening sync sets it, however many come.
+
+The answer toggles, ``ack_toggle`` and the new ``refuse_toggle``, each cross
+to ``hclk`` through a ``tce_sync``. They are cleared only while the fabric
+side is down (``fabric_up`` low at the sample side), where nobody waits.
+Requests that arrive then are absorbed without an answer, as before, and a
+command under way when the sample side sees ``fabric_up`` fall is dropped
+with its record-store request and gets no answer either. The fabric resets
+its request toggle two ``hclk`` edges after ``fabric_up`` falls, so the
+sample side always sees the fabric down before the toggle moves. The request
+receiver (``request_seen``), both answer toggles and the read data
+(``sample_value``) take neither the sample reset nor BIST. The receiver
+follows the request toggle while the function is held, so a reset raises no
+request of its own. A request that meets a sample reset or a BIST hold, or
+that is under way when either starts, gets the refusal, and the bus answers
+ERROR with no effect. An
+access that the sample side did before the hold gets OKAY, and its write
+stays through BIST, since BIST keeps the configuration. The fabric side still
+reads the ready flag in ``BUS_DECODE``, where a sample domain in reset or BIST
+gives ERROR after one wait state without a request.
+
+The closed mark is one flip-flop in each place that holds a record's tag: one
+for each capture half in ingress, the running and done copies in the array,
+and the peak unit's held tag. A half that opens clears its mark, and every
+``scan_start`` sets every mark. Where a tag is copied, a ``scan_start`` in the
+copy cycle sets the copy's mark, because the source's own mark sets only on
+the edge of the copy. The ``scan_start`` pulse is high in the cycle after the
+edge on which ``SCAN_ID`` advances, and a half opens on the edge that ends the
+input-register cycle of its sync. A pulse in that cycle therefore advanced
+``SCAN_ID`` on the edge that ended the sync's pin cycle, the record belongs
+to the new scan, and opening loads its mark clear. A pulse in any later cycle
+sets it. The record store drops the entry write of a closed
+record, and the 8-bit scan number is no longer carried with the tag.
+``SCAN_ID`` still reads 8 bits and wraps.
+
+Each fault has a directed test of its own that fails on release 1.6's source
+and passes on release 1.9's, run by ``make test``: ``tests/bist_access/``
+for the bus answers at both clocks, and ``tests/scan_rules/`` for the fit
+order and the closed mark. Both shipping layouts are built again from the new
+source by the flow, with revision C's and the grade's settings unchanged.
