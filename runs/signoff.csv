@@ -58,20 +58,20 @@ bayeux_tce-rev_c,bench_record_cycles,4096
 bayeux_tce-rev_c,bench_ted_latency_cycles,6
 bayeux_tce-rev_c,bench_virus_from_ns,10862.4
 bayeux_tce-rev_c,bench_virus_to_ns,12324.6
-bayeux_tce-rev_c,cell_area_um2,9410.44
+bayeux_tce-rev_c,cell_area_um2,9455.96
 bayeux_tce-rev_c,core_area_um2,29131.6
 bayeux_tce-rev_c,die_area_um2,29919.5
-bayeux_tce-rev_c,excepted_endpoints,438
+bayeux_tce-rev_c,excepted_endpoints,444
 bayeux_tce-rev_c,exceptions,13
-bayeux_tce-rev_c,hold_slack_ns,0.007826
-bayeux_tce-rev_c,logic_power_mw,39.6482
+bayeux_tce-rev_c,hold_slack_ns,0.007944
+bayeux_tce-rev_c,logic_power_mw,39.7776
 bayeux_tce-rev_c,max_delays_ns,0.714
 bayeux_tce-rev_c,period_ns,0.714
-bayeux_tce-rev_c,power_mw,76.6249
-bayeux_tce-rev_c,setup_slack_ns,0.030093
-bayeux_tce-rev_c,synth_cells,54265
-bayeux_tce-rev_c,timed_endpoints,82912
-bayeux_tce-rev_c,wire_length_um,345470
+bayeux_tce-rev_c,power_mw,76.7494
+bayeux_tce-rev_c,setup_slack_ns,0.022771
+bayeux_tce-rev_c,synth_cells,53647
+bayeux_tce-rev_c,timed_endpoints,82695
+bayeux_tce-rev_c,wire_length_um,342362
 bayeux_tce-ted_mute,bench_cycles,31043
 bayeux_tce-ted_mute,bench_record_cycles,4096
 bayeux_tce-ted_mute,bench_ted_latency_cycles,6
@@ -131,17 +131,17 @@ bayeux_tce_1600-rev_c,bench_record_cycles,4096
 bayeux_tce_1600-rev_c,bench_ted_latency_cycles,6
 bayeux_tce_1600-rev_c,bench_virus_from_ns,9522.25
 bayeux_tce_1600-rev_c,bench_virus_to_ns,10802.2
-bayeux_tce_1600-rev_c,cell_area_um2,9486.14
+bayeux_tce_1600-rev_c,cell_area_um2,9502.18
 bayeux_tce_1600-rev_c,core_area_um2,29131.6
 bayeux_tce_1600-rev_c,die_area_um2,29919.5
-bayeux_tce_1600-rev_c,excepted_endpoints,438
+bayeux_tce_1600-rev_c,excepted_endpoints,444
 bayeux_tce_1600-rev_c,exceptions,13
-bayeux_tce_1600-rev_c,hold_slack_ns,0.009261
-bayeux_tce_1600-rev_c,logic_power_mw,47.6346
+bayeux_tce_1600-rev_c,hold_slack_ns,0.009434
+bayeux_tce_1600-rev_c,logic_power_mw,47.7958
 bayeux_tce_1600-rev_c,max_delays_ns,0.625
 bayeux_tce_1600-rev_c,period_ns,0.625
-bayeux_tce_1600-rev_c,power_mw,89.9413
-bayeux_tce_1600-rev_c,setup_slack_ns,0.013992
-bayeux_tce_1600-rev_c,synth_cells,53852
-bayeux_tce_1600-rev_c,timed_endpoints,82928
-bayeux_tce_1600-rev_c,wire_length_um,341592
+bayeux_tce_1600-rev_c,power_mw,90.1039
+bayeux_tce_1600-rev_c,setup_slack_ns,0.016875
+bayeux_tce_1600-rev_c,synth_cells,54378
+bayeux_tce_1600-rev_c,timed_endpoints,82711
+bayeux_tce_1600-rev_c,wire_length_um,344503
