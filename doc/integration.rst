@@ -823,8 +823,8 @@ Take the grade's netlist, LEF, Liberty views, SPEF and scan order from
 ``build/handoff_1600_rev_c/``, since the grade is a new layout. Its timing
 models hold the shifted clock-to-output tables of section Timing models
 against the flat layout, and ``make model_check_1600_rev_c`` compares them
-with the flat layout at 625 ps. ``make signoff_1600`` rebuilds release 1.3's
-grade layout beside the new one and checks its DEF, and judges the new grade.
+with the flat layout at 625 ps. ``make signoff`` builds and judges the grade
+beside revision C.
 
 Releases
 --------
@@ -907,18 +907,31 @@ Section 1.6 GHz grade lists the grade's own targets.
      - what it does
    * - ``make signoff``
      - Looks up every tool and module it needs, cleans the build, rebuilds
-       release 1.2's base and ECO, the 1.6 GHz grade of release 1.3,
-       revision B, revision C and the grade on it to GDS, makes release 1.5's
-       metal change on revision B and release 1.6's on that, compares the
-       DEFs with
-       ``signoff/released_def.sha256``, and then runs revision C's project
-       checks, its whole sign-off (``signoff/bayeux_tce_rev_c.toml``), the IR
-       hot-spot check and its hand-off in ``build/handoff_rev_c/`` with the
-       chip-level model check (``make judge_rev_c``)
+       revision C and the grade on it to GDS side by side, compares their
+       DEFs with ``signoff/released_def.sha256``, and then runs for each its
+       project checks, its whole sign-off (``signoff/bayeux_tce_rev_c.toml``,
+       ``signoff/bayeux_tce_1600_rev_c.toml``), the IR hot-spot check and its
+       hand-off with the chip-level model check (``make judge_rev_c``,
+       ``make judge_1600_rev_c``). The older layouts keep their own targets,
+       which release 1.8's ``make signoff`` last ran.
    * - ``make signoff_rev_c``, ``make flow_rev_c``, ``make handoff_rev_c``
      - Revision C alone from a clean build of it, its layout, and its views
    * - ``make fold_equivalence_rev_c``
-     - Proves revision C's folded units equal to release 1.6's patched RTL
+     - Proves revision C's folded units of release 1.7 equal to release
+       1.6's patched RTL. Release 1.9 changed those units, so the proof holds
+       up to commit dde454f and is outside the build.
+   * - ``make bist_access``, ``make bist_access_bad``
+     - Sample-side accesses across BIST pulses, BIST entry and both resets at
+       both sample clocks (``tests/bist_access/``), and the BIST sweeps on
+       release 1.6's RTL, which must fail
+   * - ``make scan_rules``, ``make scan_rules_bad``
+     - The fit of a ``CTRL`` write that also starts a scan, 256 scan starts
+       during one record and one in each stage of a record
+       (``tests/scan_rules/``), at both sample clocks, and the first two on
+       release 1.6's RTL, which must fail
+   * - ``make reset_sweep_rev_c``, ``make reset_sweep_1600_rev_c``
+     - The gate-level reset sweep on each shipping layout's routed netlist at
+       SS and FF, after its hand-off
    * - ``make lag_cell_test``, ``make lag_cell_test_bad``
      - The lag cell's own test at the range limits, and its bad cases
    * - ``make virus_candidates``, ``make power_kinds``, ``make
@@ -934,13 +947,10 @@ Section 1.6 GHz grade lists the grade's own targets.
    * - ``make model_check_rev_c``
      - The chip-level check of revision C's timing models and its bad case
    * - ``make signoff_1600``
-     - Looks up every tool, cleans the grade's builds, rebuilds release 1.3's
-       grade layout beside the grade on revision C, compares their DEFs with
-       ``signoff/released_def.sha256``, and judges the grade on revision C
-       (``make judge_1600_rev_c``): its project checks, whole sign-off
-       (``signoff/bayeux_tce_1600_rev_c.toml``), the hot-spot check, and its
-       hand-off in ``build/handoff_1600_rev_c/`` with the chip-level model
-       check
+     - Looks up every tool, rebuilds release 1.3's grade layout from clean,
+       compares its DEF with ``signoff/released_def.sha256``, and judges it
+       (``make judge_1600``). The grade on revision C is judged by ``make
+       signoff``
    * - ``make flow_1600_rev_c``, ``make handoff_1600_rev_c``, ``make
        test_1600_rev_c``
      - The grade on revision C, its views, and its function and layout checks

@@ -2411,11 +2411,10 @@ Sign-off
 
 ``signoff/bayeux_tce_1600_rev_c.toml``, ``name = "bayeux_tce_1600-rev_c"``,
 includes the grade's locked limits and adds the 48.5 mW goal. ``make
-signoff_1600`` rebuilds release 1.3's grade layout beside the new one,
-matches their DEFs with the released checksums, and judges the new grade
-with its project checks, hot-spot check, hand-off and model check. ``make
-signoff`` builds the new grade as a fifth flow, and CI runs its RTL checks at
-625 ps, while its layout is built outside CI (``make test_1600_rev_c``).
+signoff`` builds the grade beside revision C, matches both DEFs with the
+released checksums, and judges each with its project checks, hot-spot
+check, hand-off and model check. CI runs the grade's RTL checks at 625 ps,
+while its layout is built outside CI (``make test_1600_rev_c``).
 
 Bus answers and scan marks (release 1.9)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
