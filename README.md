@@ -8,63 +8,63 @@ jitter sums from a live timing-error detector, stores one entry per offset and
 zone, and fits position against offset to set the 12-bit laser-power and
 write-current targets. It is one flat ASAP7 block, `bayeux_tce`, with
 `clk_sample` at 1.4 GHz and `hclk` at 500 MHz, 21 SRAMs and about 63,000
-instances, and firmware reaches it over 32-bit AHB-Lite. The 1.4 GHz layout
-that ships is release 1.7's `bayeux_tce-rev_c`: layout revision C, built again from
-synthesis in revision B's die, pins and floorplan with release 1.6's function
-in whole RTL files (`ID` 0x54434504), biased lag accumulation and a
-clock-gated upper accumulator part, which lower the logic power on each
-revision's own virus at SS from 46.15 mW to 39.65 mW. The 1.6 GHz grade,
-`bayeux_tce_1600-rev_c`, is built from the same source at 625 ps in the same
-pins and die, with the same function and `ID`, and draws 47.63 mW of logic on
-its own virus against release 1.3's grade's 54.83 mW. It ships from release
-1.8.
+instances, and firmware reaches it over 32-bit AHB-Lite. Both layouts that
+ship are release 1.9's, built from one source. The 1.4 GHz layout,
+`bayeux_tce-rev_c`, is layout revision C in revision B's die, pins and
+floorplan, with biased lag accumulation and a clock-gated upper accumulator
+part, which lower the logic power on its own virus at SS from revision B's
+46.15 mW to 39.78 mW. The 1.6 GHz grade, `bayeux_tce_1600-rev_c`, is built
+at 625 ps in the same pins and die and draws 47.80 mW of logic on its own
+virus against release 1.3's grade's 54.83 mW. Release 1.9 mends four faults
+of the bus handshake at BIST entry and of the record store's scan rules that
+both carried, so that they meet the interface document, and `ID` still reads
+0x54434504.
 
 <img src="doc/layout.png" width="600" alt="Routed layout of revision C: SRAMs, array, channels, spare clusters and pins">
 
-The picture shows revision C's routed layout, `bayeux_tce-rev_c`, with
+The picture shows revision C's routed layout of release 1.9, `bayeux_tce-rev_c`, with
 capture SRAMs A0 to A7 and B0 to B7 in the west, the correlation array in the
 middle and the profile and record SRAMs in the east.
 
 ## Targets and results
 
-The 1.4 GHz figures come from one `make judge_rev_c --record` run at commit
-4c463ee (`runs/rev_c.rst`), whose timing models were written again at commit
-e7506b3 and then passed the model check at every port
-(`runs/model_check_rev_c.rst`). The 1.6 GHz grade's come from one
-`make judge_1600_rev_c --record` run at commit 22b72f7
-(`runs/1600_rev_c.rst`). Both gave SIGNOFF PASS with every project check, the
-hot-spot check, the hand-off check and the model check passing.
-`runs/README.rst`, section Figures of every layout, gives the other layouts,
-release 1.3's grade and release 1.6 among them.
+Both columns come from `make judge_rev_c --record` and `make
+judge_1600_rev_c --record` on the layouts of release 1.9's source, recorded
+at commit debea88 (`runs/bus_answers.rst`). Both gave SIGNOFF PASS with
+every project check, the hot-spot check, the hand-off check and the model
+check passing, the grade's hand-off after a rounding fix of the project's own
+check (commit cb34dd4). The reset sweeps ran on the same layouts.
+`runs/README.rst`, section Figures of every layout, gives the older layouts,
+release 1.3's grade and releases 1.6 to 1.8 among them.
 
-| target | specification | 1.4 GHz `bayeux_tce-rev_c` (ships), 4c463ee | 1.6 GHz `bayeux_tce_1600-rev_c` (ships), 22b72f7 | part of the run |
+| target | specification | 1.4 GHz `bayeux_tce-rev_c` (ships), debea88 | 1.6 GHz `bayeux_tce_1600-rev_c` (ships), debea88 | part of the run |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +30.1 ps | +14.0 ps | sign-off |
-| Hold at SS, TT and FF | >= 0 | +7.8 ps (FF) | +9.3 ps (FF) | sign-off |
+| Setup at SS, 5% OCV, every mode | WNS >= 0 at the sample period (714 or 625 ps) and 2.0 ns | +22.8 ps | +16.9 ps | sign-off |
+| Hold at SS, TT and FF | >= 0 | +7.9 ps (FF) | +9.4 ps (FF) | sign-off |
 | Timing-error latency | <= 6 cycles | 6 cycles | 6 cycles | bench run `virus` |
 | Record period | <= 4,096 cycles | 4,096 cycles | 4,096 cycles | bench run `virus` |
-| SLVT share | <= 25% of cells | 13.5% of the routed cells | 22.8% of the routed cells | routed check |
-| Utilization of a 2:1 die | 62% (grade at most 65%, revisions B and C within a point without spares) | 61.2% placed without spares, 61.6% with them, 62.9% routed | 61.4% placed without spares, 61.8% with them, 62.8% routed without spares | floorplan and routed checks |
-| Logic power on the own virus, SS (`power_mw` less `macro_power_mw`) | <= 42.0 mW (revision C), <= 48.5 mW (grade on revision C) | 39.65 mW on `alternate411`, against 46.15 mW of revision B on `flip` | 47.63 mW on `alternate411`, against 54.83 mW of release 1.3's grade on `flip` | sign-off goal `logic_power_mw` |
-| Static IR drop at the virus power, SS | <= 2.4% | 1.75% (VDD, 11.0 mV), 1.64% (VSS, 10.3 mV) | 1.84% (VDD, 11.6 mV), 1.60% (VSS, 10.1 mV) | sign-off |
-| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.19% (VDD), 2.05% (VSS) | 2.30% (VDD), 2.00% (VSS) | scaled from sign-off |
-| IR hot spots at SS (0.6% of 0.63 V below the mesh) | none | none, worst 3.43 mV | none, worst 3.16 mV | `make ir_hotspots_rev_c`, `_1600_rev_c` |
-| SRAM power counted | >= 36.8 mW (grade >= 42.1 mW) | 37.0 mW of 76.6 mW | 42.3 mW of 89.9 mW | sign-off goal `macro_power_mw` |
-| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | 3.3 ps, slew 39.9 ps | 5.8 ps, slew 39.1 ps | sign-off `clocks` |
-| Upper accumulator gate enables after the clock tree, SS | >= 0 | +53.5 ps | +32.2 ps | `make gate_paths_rev_c`, `_1600_rev_c` |
+| SLVT share | <= 25% of cells | 11.4% of the routed cells | 23.1% of the routed cells | routed check |
+| Utilization of a 2:1 die | 62% (grade at most 65%, revisions B and C within a point without spares) | 61.1% placed without spares, 61.5% with them, 62.7% routed without spares | 61.4% placed without spares, 61.9% with them, 62.8% routed without spares | floorplan and routed checks |
+| Logic power on the own virus, SS (`power_mw` less `macro_power_mw`) | <= 42.0 mW (revision C), <= 48.5 mW (grade on revision C) | 39.78 mW on `alternate411`, against 46.15 mW of revision B on `flip` | 47.80 mW on `alternate411`, against 54.83 mW of release 1.3's grade on `flip` | sign-off goal `logic_power_mw` |
+| Static IR drop at the virus power, SS | <= 2.4% | 1.64% (VDD, 10.3 mV), 1.50% (VSS, 9.4 mV) | 1.83% (VDD, 11.5 mV), 1.73% (VSS, 10.9 mV) | sign-off |
+| Static IR drop at 1.25 x the virus power, SS | <= 3% | 2.04% (VDD), 1.87% (VSS) | 2.29% (VDD), 2.17% (VSS) | scaled from sign-off |
+| IR hot spots at SS (0.6% of 0.63 V below the mesh) | none | none, worst 2.87 mV | none, worst 2.93 mV | `make ir_hotspots_rev_c`, `_1600_rev_c` |
+| SRAM power counted | >= 36.8 mW (grade >= 42.1 mW) | 37.0 mW of 76.7 mW | 42.3 mW of 90.1 mW | sign-off goal `macro_power_mw` |
+| Clock tree at TT | port registers within 30 ps of the mean, slew <= 60 ps | 5.6 ps, slew 36.1 ps | 5.3 ps, slew 34.6 ps | sign-off `clocks` |
+| Upper accumulator gate enables after the clock tree, SS | >= 0 | +48.0 ps | +35.1 ps | `make gate_paths_rev_c`, `_1600_rev_c` |
 | Router DRC, DRC deck, LVS | clean | 0, pass, pass | 0, pass, pass | sign-off |
-| Coverage | 90% of lines and branches | 100% and 98.6% | 100% and 98.6% | sign-off |
+| Coverage | 90% of lines and branches | 99.8% and 98.5% | 99.8% and 98.5% | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
-| Spares | every logic cell within 25 um of a cluster | 43 clusters, 989 free, every logic cell within 22.6 um | 45 clusters, every logic cell within 21.5 um | routed check |
-| Slew, capacitance and fanout | within the kit's limits (320 ps slew at SS) | pass, worst data slew 210.1 ps | pass, worst data slew 203.8 ps | sign-off `electrical` |
-| Timing models against the flat layout | within the derived tolerance | every port bit in 3 modes at SS and FF | every port bit in 3 modes at SS and FF, closest `hsize[0]` at 58% of its tolerance | `make model_check_rev_c`, `_1600_rev_c` |
-| Instances | about 80,000 planned | 54,265 synthesized, 62,791 routed | 53,852 synthesized, 62,024 routed | sign-off, routed check |
+| Spares | every logic cell within 25 um of a cluster | 43 clusters, 989 free, every logic cell within 22.4 um | 45 clusters, every logic cell within 21.5 um | routed check |
+| Slew, capacitance and fanout | within the kit's limits (320 ps slew at SS) | pass, worst data slew 195.1 ps | pass, worst data slew 201.0 ps | sign-off `electrical` |
+| Timing models against the flat layout | within the derived tolerance | every port bit in 3 modes at SS and FF, closest `hsize[0]` at 59% of its tolerance | every port bit in 3 modes at SS and FF, closest `hsize[0]` at 64% of its tolerance | `make model_check_rev_c`, `_1600_rev_c` |
+| Instances | about 80,000 planned | 53,647 synthesized, 62,635 routed | 54,378 synthesized, 62,697 routed | sign-off, routed check |
 
 ## Releases
 
 Each release is a commit whose clean checkout gave SIGNOFF PASS in `make
-signoff SIGNOFF_ARGS=--release`, and from release 1.8 also in `make
-signoff_1600 SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
+signoff SIGNOFF_ARGS=--release`, in release 1.8 also in `make signoff_1600
+SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
 
 | release | commit | what it added | record |
 | --- | --- | --- | --- |
@@ -77,37 +77,49 @@ signoff_1600 SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
 | 1.6 | ad8cb35 | Hand-off acceptance: timing models of every mode checked against the flat layout, and a metal change that keeps the trunks' spacing and buffers the east reset | `runs/release_1.6.rst` |
 | 1.7 | 72c5d06 | Layout revision C with release 1.6's function in whole files, `ID` 0x54434504, biased accumulation and a gated upper accumulator part, which ships | `runs/release_1.7.rst` |
 | 1.8 | dde454f | The 1.6 GHz grade built again from revision C's source, with its function, spares and lower power, which ships as the 1.6 GHz grade; revision C's timing models written again | `runs/release_1.8.rst` |
+| 1.9 | 2b90569 | Four faults of the bus answers at BIST entry and of the scan rules mended in both grades' RTL, with a directed test each; both shipping layouts built again; `make signoff` judges the two shipping layouts only | `runs/release_1.9.rst` |
 
 ## Status
 
 RTL freeze is declared at commit b4f0183, whose RTL is that of commit db988ba,
 with the die fixed at 244.62 x 122.31 um. Releases 1.2 to 1.6 changed it only
 by patches applied to copies. Revision C (release 1.7) writes release 1.6's
-function into whole units in `rev_c/rtl/`, proved equal to the patched RTL
-(`make fold_equivalence_rev_c`), and changes the lag cell for power. The
-1.6 GHz grade is built again from revision C's source with one patch of its
-own, which restates the mute's window at 625 ps, and no RTL change
-(`runs/1600_rev_c.rst`). Closed: the specification, design review, grid and
-integration documents (`doc/`), the model and cases, the RTL, the testbench,
-the constraints, the flow to GDS, the hand-off, the project's checks, and each
-release's change with its review rows (`runs/README.rst`, section Closed
-work).
+function into whole units in `rev_c/rtl/`, which at release 1.7 were proved
+equal to the patched RTL (`make fold_equivalence_rev_c`, which holds up to
+commit dde454f), and changes the lag cell for power. The 1.6 GHz grade is
+built from revision C's source with one patch of its own, which restates the
+mute's window at 625 ps (`runs/1600_rev_c.rst`). Release 1.9 mends four
+faults in revision C's units: a BIST run of one or two cycles could hang
+the bus, a write answered ERROR at BIST entry could have been applied,
+`CTRL` = 0x3 fitted the entries that its own `scan_start` cleared, and a
+record opened 256 scan starts earlier could write a valid entry
+(`runs/bus_answers.rst`). Each has a directed test that fails on release
+1.6's RTL and passes at both clocks, in CI (`make bist_access`, `make
+scan_rules` and their bad cases). Closed: the specification, design review,
+grid and integration documents (`doc/`), the model and cases, the RTL, the
+testbench, the constraints, the flow to GDS, the hand-off, the project's
+checks, and each release's change with its review rows (`runs/README.rst`,
+section Closed work).
 
 Open and listed (each in full in `runs/README.rst`, section Open points):
 
-- Release 1.8 is commit dde454f, whose clean runs of `make signoff` and
-  `make signoff_1600` went from start to end: all eight DEFs equal, every
-  project check, SIGNOFF PASS for revision C and the grade on it with
-  `--release`, no hot spot, and the hand-off and model checks of both
-  (`runs/release_1.8.rst`). Nothing is open in `signoff/pending`.
-- `signoff/pending` is empty. Revision C's timing models of release 1.7 read
-  up to 0.85 ps of setup pessimism on `tgt_laser_power[4]` and `[5]`; the
-  hand-off step now shifts the writer's clock-to-output tables to the block's
-  own delay, and revision C's views written again pass at every port. The
-  writer's offset is measured, not explained, and the model check can no
-  longer see a writer error under 2 ps at each table's first point, which
-  the step sets from the same timer as the flat run
-  (`runs/model_check_rev_c.rst`).
+- Release 1.9 is commit 2b90569, whose clean run of `make signoff` went from
+  start to end in 76 minutes: both DEFs equal, every project check, SIGNOFF
+  PASS for revision C and the grade with `--release`, no hot spot, and both
+  hand-offs and model checks (`runs/release_1.9.rst`). Nothing is open in
+  `signoff/pending`.
+- The directed tests run the RTL, so the synchronizers' edge of doubt is
+  covered by sweeping phases only. No test places a `scan_start` on the two
+  edges around a record's opening, a command that runs on through a sample
+  reset is not caught since it gives no wrong answer at the ports, and
+  sign-off's coverage leaves open the peak unit's line that closes its tag,
+  which the directed `stage` case covers.
+- `ID` still reads 0x54434504, so firmware cannot tell release 1.9 from 1.7
+  and 1.8 by it (design review, BA-R6).
+- The hand-off step shifts the timing-model writer's clock-to-output tables
+  to the block's own delay. The writer's offset is measured, not explained,
+  and the model check can no longer see a writer error under 2 ps at each
+  table's first point (`runs/model_check_rev_c.rst`).
 - Mutants 104, 106 and 110 survive sign-off on revision C and the grade (104,
   106 and 109 in release 1.0's numbering). 104 is equivalent, and `make
   idle_rules` holds the other two outside sign-off on the base
@@ -118,12 +130,10 @@ Open and listed (each in full in `runs/README.rst`, section Open points):
   timing-error hop run east (plan section Parts).
 - The chip-level model check's tolerance is wide on long input nets, and
   power and drop rest on the SRAMs' typical views (`doc/integration.rst`).
-- Revision C's worst square below the mesh is 3.43 mV against the hot-spot
-  limit of 3.78 mV, closer than revision B's 2.68 mV.
-- The reset sweeps of revision C at 714 ps and of the grade at 625 ps set no
-  status bit in 288 runs each (`runs/1600_rev_c.rst`). Release 1.6's recorded
-  sweep took its delays from release 1.5's database and was not run again,
-  and no simulation exercises metastability.
+- The reset sweeps of release 1.9's revision C at 714 ps and grade at 625 ps
+  set no status bit in 288 runs each (`runs/bus_answers.rst`). Release 1.6's recorded sweep took
+  its delays from release 1.5's database and was not run again, and no
+  simulation exercises metastability.
 - The grade's bench accepts either cycle of the mute's window, so the split
   at 500 ps is seen in its log, not checked. The lag-cell test cannot see a
   gate that ignores the sample reset.
@@ -137,20 +147,27 @@ PASS is signed off. The project needs `signoff`, the team's synthesis, router,
 simulator and equivalence checker (in `tools/`, whose `tools/README.rst` gives
 the tool of each step), Yosys, OpenROAD, Verilator, KLayout, z3, GNU make, bc,
 patch, and Python 3 with numpy, pytest and matplotlib. `make signoff` cleans
-`build/`, rebuilds every released layout, compares the eight DEFs with
-`signoff/released_def.sha256`, and judges revision C with its checks,
+`build/`, rebuilds revision C and the grade on it, compares their two DEFs
+with `signoff/released_def.sha256`, and judges each with its checks,
 sign-off, hot-spot check, hand-off and the chip-level model check. `make
-signoff_1600` rebuilds both grade layouts, compares their DEFs, and judges the
-grade on revision C in the same way. `doc/integration.rst`, section Make
-targets, lists the other targets.
+reset_sweep_rev_c` and `make reset_sweep_1600_rev_c` run the gate-level reset
+sweeps on the built layouts. The layouts of releases 1.0 to 1.6 keep their own
+targets (`make signoff_1600` judges release 1.3's grade), and so do the
+ECO and metal-change scripts of releases 1.2, 1.5 and 1.6 (`make lock_irq`,
+`make ted_mute`, `make trunk_fix`) and revision C's fold proof (`make
+fold_equivalence_rev_c`). They stand outside the build and CI, and run at
+commit dde454f, whose `make signoff` last rebuilt them. `doc/integration.rst`,
+section Make targets, lists the other targets.
 
-CI (`.ci/run`) runs `make test`: the RTL checks of every copy with sign-off's
-mutants and coverage on the RTL, revision C's fold proof and lag-cell test,
-the grade's RTL checks at 625 ps, then revision C's flow and its layout checks
-as make jobs after the layout that each reads, with its hand-off views and
-model check. It leaves out revision B and its metal changes (`make
-test_rev_b`), both grade layouts (`make test_1600_rev_c`, `make test_1600`),
-release 1.2's layouts (`make test_released`), the BIST-entry test, the reset
-sweep, the virus candidates, and the mutants, sign-off and IR of revision C
-and the grade. CI of commit 137af47 passed in 2,023 s (34 minutes) from a clean
-clone with an empty home, beside the release run (`runs/release_1.8.rst`).
+CI (`.ci/run`) runs `make test`: the RTL checks of the base with sign-off's
+mutants and coverage on the RTL, revision C's copy with its lag-cell test,
+the grade's RTL checks at 625 ps, the directed tests of the bus answers and
+scan rules at both clocks with their bad cases, then revision C's flow and its
+layout checks as make jobs after the layout that each reads, with its hand-off
+views and model check. It leaves out the grade's layout (`make
+test_1600_rev_c`), the older releases' layouts and copies (`make test_rev_b`,
+`make test_1600`, `make test_released`), the BIST-entry test, the reset
+sweeps, the virus candidates, and the mutants, sign-off and IR of revision C
+and the grade. CI of commit 2b90569 passed in 1,228 s (20 minutes) from a
+clean clone with an empty home, beside the release run
+(`runs/release_1.9.rst`).
