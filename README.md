@@ -75,8 +75,8 @@ SIGNOFF_ARGS=--release` (`runs/README.rst`, section Releases).
 | 1.4 | 0062537 | Layout revision B with spare clusters, the version ties and the detector's region | `runs/release_1.4.rst` |
 | 1.5 | f0b44a2 | `TED_CTRL.mute` and `ID` 0x54434503 by a change of metal alone on revision B | `runs/release_1.5.rst` |
 | 1.6 | ad8cb35 | Hand-off acceptance: timing models of every mode checked against the flat layout, and a metal change that keeps the trunks' spacing and buffers the east reset | `runs/release_1.6.rst` |
-| 1.7 | 72c5d06 | Layout revision C with release 1.6's function in whole files, `ID` 0x54434504, biased accumulation and a gated upper accumulator part, which ships | `runs/release_1.7.rst` |
-| 1.8 | dde454f | The 1.6 GHz grade built again from revision C's source, with its function, spares and lower power, which ships as the 1.6 GHz grade; revision C's timing models written again | `runs/release_1.8.rst` |
+| 1.7 | 72c5d06 | Layout revision C with release 1.6's function in whole files, `ID` 0x54434504, biased accumulation and a gated upper accumulator part, which shipped until release 1.9 | `runs/release_1.7.rst` |
+| 1.8 | dde454f | The 1.6 GHz grade built again from revision C's source, with its function, spares and lower power, which shipped as the 1.6 GHz grade until release 1.9; revision C's timing models written again | `runs/release_1.8.rst` |
 | 1.9 | 2b90569 | Four faults of the bus answers at BIST entry and of the scan rules mended in both grades' RTL, with a directed test each; both shipping layouts built again; `make signoff` judges the two shipping layouts only | `runs/release_1.9.rst` |
 
 ## Status
