@@ -76,7 +76,8 @@ CI
 CI of commit 2b90569 (``.ci/run`` from a clean clone with an empty home)
 passed, ``make test`` taking 1,228 s (20 minutes) beside the release run and
 the grade's reset sweep. The later commits change documents, run records
-and the tools' description only.
+and the tools' description only, and CI of 04f786b, after the release's
+records, passed in 980 s with nothing beside it.
 
 Not run in the clone
 --------------------
