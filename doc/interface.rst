@@ -13,8 +13,8 @@ each release did). Where a figure differs between the grades, both are given.
 It also gives ``TED_CTRL.mute`` and ``ID`` 0x54434503 of release 1.5, a
 change of metal alone on revision B of the 1.4 GHz grade, and ``ID``
 0x54434504 of layout revision C (release 1.7), which has the same ports and
-registers. Both grades ship from release 1.9, whose RTL meets every rule
-below (section Releases gives the four that earlier releases broke).
+registers. Both grades ship from release 1.9, which mends four rules below
+that earlier releases broke (section Releases).
 
 Ports
 -----

@@ -152,7 +152,7 @@ handoff_views_rev_c: $(REV_C_DESIGN)
 	  HANDOFF_SPARES=1 INPUTS_handoff_virus='$(REV_C_VIRUS_INPUTS)' handoff_check_bad
 	$(MAKE) model_check_rev_c
 
-# Revision C's RTL checks, with the fold's proof and the lag cell's own test
+# Revision C's RTL checks, with the lag cell's own test
 .PHONY: ci-rev_c_function
 ci-rev_c_function: model_test_rev_c bench_rev_c idle_rules_rev_c reset_x_rev_c lag_cell_test lag_cell_test_bad
 	$(MAKE) signoff_bench_rev_c REV_C_BENCH_CHECKS=lock,design,bench

@@ -137,8 +137,9 @@ under 15 minutes. Synthesis gave 53,647 and 54,378 cells.
      - +16.9 ps
      - +9.4 ps
 
-``make judge_rev_c --record`` and ``make judge_1600_rev_c --record``
-(commit debea88) gave SIGNOFF PASS for both, with 28 checks passed, every
+``make judge_rev_c --record`` and ``make judge_1600_rev_c --record``, run
+at commits ab016d5 and 3875625 and recorded in ``runs/signoff.csv`` at
+commit debea88, gave SIGNOFF PASS for both, with 28 checks passed, every
 project check and no hot spot:
 
 .. code-block:: text

@@ -29,8 +29,10 @@ middle and the profile and record SRAMs in the east.
 ## Targets and results
 
 Both columns come from `make judge_rev_c --record` and `make
-judge_1600_rev_c --record` on the layouts of release 1.9's source, recorded
-at commit debea88 (`runs/bus_answers.rst`). Both gave SIGNOFF PASS with
+judge_1600_rev_c --record`, run in the working tree at commits ab016d5 and
+3875625 on the layouts of release 1.9's source (the RTL of ce202b6, the
+DEFs that release 2b90569 matched), and recorded in `runs/signoff.csv` at
+commit debea88 (`runs/bus_answers.rst`). Both gave SIGNOFF PASS with
 every project check, the hot-spot check, the hand-off check and the model
 check passing, the grade's hand-off after a rounding fix of the project's own
 check (commit cb34dd4). The reset sweeps ran on the same layouts.
